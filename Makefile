@@ -35,6 +35,7 @@ im2col_top_SDC = constraints/im2col_top.sdc
 im2col_top_DENSITY = 0.45
 im2col_top_CHAINS = $(SLICE)/scan_chains.txt
 im2col_top_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
+im2col_top_BLOCK_CLOCK = $(SLICE)/9_final.clock
 
 # The top is floorplanned and placed against the views of the routed slice,
 # so that its boundary timing sees the slice's own clock tree and wires.
@@ -50,7 +51,7 @@ ROUTE_SCRIPTS = $(COMMON_SCRIPTS) scripts/clock_report.tcl
 level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" BLOCK_DIR=$(SLICE) \
   SDC_FILE=build/$(1)/1_synth.sdc CORNERS="slow fast" SEED=$(SEED) THREADS=$(THREADS) \
-  PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views \
+  PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
   SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
@@ -104,7 +105,8 @@ build/$(1)/5_place.odb build/$(1)/5_place.def &: build/$(1)/5_place.stamp
 	$$(call run_stage,$(1),5_place,flow/common/place.tcl)
 
 build/$(1)/6_cts.stamp: FORCE | build/$(1)/5_place.odb
-	@$$(call stamp,$(1)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl
+	@$$(call stamp,$(1)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl \
+	  $$($(1)_BLOCK_CLOCK)
 
 build/$(1)/7_grt.stamp: FORCE | build/$(1)/6_cts.odb
 	@$$(call stamp,$(1)) build/$(1)/6_cts.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/global_route.tcl
@@ -180,6 +182,15 @@ $(SLICE_VIEWS) &: $(SLICE)/views.stamp
 build/views/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed -e 's/^library *( *$*)/library($*_fast)/' $< > $@
+
+# feed points of the top's supplies under the bumps, written from its grid;
+# the committed copy in signoff/ must match the grid that the flow builds
+$(TOP)/bumps.toml: $(TOP)/3_pdn.def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $< --out $@
+
+bump-check: $(TOP)/bumps.toml
+	@sed 1d $< | cmp -s - <(sed 1d signoff/im2col_top.bumps.toml) \
+	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
 
 # stage targets
 slice-synth: $(SLICE)/1_synth.v
@@ -279,7 +290,7 @@ ci:
 
 FORCE:
 
-.PHONY: all synth floorplan pdn place route picture ci FORCE \
+.PHONY: all synth floorplan pdn place route picture ci bump-check FORCE \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-scan slice-place \
   slice-cts slice-grt slice-detail-route slice-route slice-views \
   top-synth top-floorplan top-pdn top-gpl top-scan top-place \

@@ -1,8 +1,10 @@
 # A register's arrival is the middle of its early and late rise, as the port
-# budgets take it.
+# budgets take it. The tree's figures are those of the core clock.
 proc clock_pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+  # a falling-edge register reads "---" for the rising edge
+  if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]
+      && [string is double -strict $early] && [string is double -strict $late]} {
     return [list $clock $early $late]
   }
   return {}
@@ -18,12 +20,27 @@ proc clock_statistics {values} {
   return [list $count [lindex $sorted 0] [lindex $sorted end] $mean]
 }
 
-proc mean_register_arrival {corner} {
-  set middles {}
+# clock pins of the flops, without the memories and blocks that the timer
+# also counts as registers
+proc flop_clock_pins {} {
+  set pins {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {corner {clock_name {}}} {
+  set middles {}
+  foreach pin [flop_clock_pins] {
     set arrival [clock_pin_arrival $pin $corner]
     if {$arrival ne {}} {
       lassign $arrival clock early late
+      if {$clock_name ne {} && $clock ne $clock_name} {
+        continue
+      }
       lappend middles [expr {($early + $late) / 2}]
     }
   }
@@ -62,7 +79,7 @@ proc port_register_cells {} {
 
 proc report_clock_tree {file} {
   set out [open $file w]
-  set flops [all_registers -clock_pins -edge_triggered]
+  set flops [flop_clock_pins]
   set memories {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -86,6 +103,9 @@ proc report_clock_tree {file} {
         continue
       }
       lassign $arrival clock early late
+      if {$clock ne "clk"} {
+        continue
+      }
       set middle [expr {($early + $late) / 2}]
       lappend middles $middle
       lappend lates $late

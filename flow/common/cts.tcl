@@ -104,6 +104,10 @@ foreach port [$block getBTerms] {
   if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
     continue
   }
+  # a systolic port of the top lies on its slice's own pin
+  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] isBlock]} {
+    continue
+  }
   set input [expr {[$port getIoType] eq "INPUT"}]
   set master [[ord::get_db] findMaster [expr {$input ? "BUFx4_ASAP7_75t_L" : "BUFx4_ASAP7_75t_SL"}]]
   set buffer [odb::dbInst_create $block $master port_buffer_$port_buffers]
@@ -144,6 +148,14 @@ foreach macro $::env(MACROS) {
   foreach memory [get_macros $macro] {
     set pin [$memory findITerm clk]
     lappend memory_clock_pins $pin
+    $pin disconnect
+  }
+}
+set block_clock_pins {}
+foreach name $::env(BLOCKS) {
+  foreach instance [get_macros $name] {
+    set pin [$instance findITerm clk]
+    lappend block_clock_pins $pin
     $pin disconnect
   }
 }
@@ -232,22 +244,25 @@ proc nearest_net {nets x y} {
 # Each memory gets a buffer of its own, fed from the nearest net of the
 # level of the tree that clocks it closest to the registers' mean arrival at
 # the slow corner. Hung straight on a branch, its far pin sees a slow edge.
-estimate_parasitics -placement
-set mean [mean_register_arrival slow]
-foreach pin $memory_clock_pins {
+proc hang_clock_pin {pin levels target} {
+  global mean
   set name [[$pin getInst] getName]
   set best {}
   set best_offset {}
-  foreach nets [list $free_leaves $free_branches $free_trunks] {
+  foreach nets $levels {
     if {[dict size $nets] == 0} {
       continue
     }
     set net [nearest_net $nets {*}[pin_center $pin]]
     set buffer [own_clock_buffer $pin $net $name]
     estimate_parasitics -placement
-    lassign [clock_pin_arrival [get_pins $name/clk] slow] clock early late
+    set arrival [clock_pin_arrival [get_pins $name/[[$pin getMTerm] getName]] slow]
+    if {$arrival eq {}} {
+      error "no clock arrival at $name"
+    }
+    lassign $arrival clock early late
     set offset [expr {($early + $late) / 2 - $mean}]
-    if {$best_offset eq {} || abs($offset) < abs($best_offset)} {
+    if {$best_offset eq {} || abs($offset - $target) < abs($best_offset - $target)} {
       set best $net
       set best_offset $offset
     }
@@ -257,7 +272,152 @@ foreach pin $memory_clock_pins {
     odb::dbNet_destroy $out
   }
   own_clock_buffer $pin $best $name
-  puts [format "memory %s clocked from %s, %.1f ps from the mean" $name [$best getName] $best_offset]
+  puts [format "%s clocked from %s, %.1f ps from the mean" $name [$best getName] $best_offset]
+}
+
+# the memories and slices run on the core clock
+estimate_parasitics -placement
+set mean [mean_register_arrival slow clk]
+foreach pin $memory_clock_pins {
+  hang_clock_pin $pin [list $free_leaves $free_branches $free_trunks] 0
+}
+
+# a chain of clock buffers from a point to a pin, one every step um along
+# the way, first down or up and then across
+proc clock_repeater_chain {net x y pin name step} {
+  global block
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [pin_center $pin] end_x end_y
+  set length [expr {(abs($end_y - $y) + abs($end_x - $x)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  $pin disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / $count * $dbu}]
+    set vertical [expr {abs($end_y - $y)}]
+    if {$along <= $vertical} {
+      set at_x $x
+      set at_y [expr {$y + ($end_y > $y ? 1 : -1) * $along}]
+    } else {
+      set at_x [expr {$x + ($end_x > $x ? 1 : -1) * ($along - $vertical)}]
+      set at_y $end_y
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_clock_repeater_$index]
+    set out [odb::dbNet_create $block ${name}_clock_$index]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($at_x)}] [expr {round($at_y)}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  $pin connect $net
+  return $count
+}
+
+proc pin_middle {pin corner} {
+  lassign [clock_pin_arrival $pin $corner] clock early late
+  expr {($early + $late) / 2}
+}
+
+# a buffer between a pin and its net, placed at x y
+proc delay_buffer {pin x y name} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  set net [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $pin connect $out
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# A slice's registers lie its own insertion delay (the slow corner's mean
+# from its clock report) behind its clock pin. A buffer at the clock port
+# drives a chain of repeaters to each slice pin, and the nearer slices get
+# delay buffers at the start of their chains until they come within 10 ps
+# of the farthest. The top's own tree hangs behind delay buffers on the
+# same port buffer, until its registers' mean lies 15 ps ahead of the
+# slices' registers. The slices then lag the top by 10 to 25 ps, inside the
+# 30 ps between the engine ports' budgets at the two levels (380 and
+# 350 ps), and the hold of those ports, whose nets pass straight from the
+# slice pins to the top's, needs that lag.
+if {[llength $block_clock_pins] > 0} {
+  set report [open $::env(BLOCK_CLOCK_REPORT)]
+  regexp {corner slow registers \d+\s+insertion_mean_ps ([0-9.]+)} [read $report] -> insertion
+  close $report
+  set clock_port [$block findBTerm clk]
+  set port_net [$clock_port getNet]
+  set roots [$port_net getITerms]
+  set port_box [$clock_port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_port_buffer]
+  set spine [odb::dbNet_create $block clock_spine]
+  $spine setSigType CLOCK
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $spine
+  foreach load $roots {
+    $load disconnect
+    $load connect $spine
+  }
+  $port_buffer setLocation $port_x [expr {$port_y - 2000}]
+  $port_buffer setPlacementStatus PLACED
+
+  foreach pin $block_clock_pins {
+    set name [[$pin getInst] getName]
+    set count [clock_repeater_chain $spine $port_x $port_y $pin $name 80]
+    estimate_parasitics -placement
+    dict set slice_registers $name [expr {[pin_middle [get_pins $name/clk] slow] + $insertion}]
+    puts [format "%s clocked through %d buffers, its registers at %.1f ps" $name $count \
+      [dict get $slice_registers $name]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $slice_registers]]
+  foreach pin $block_clock_pins {
+    set name [[$pin getInst] getName]
+    set first [[$block findInst ${name}_clock_repeater_1] findITerm A]
+    set delays 0
+    while {[dict get $slice_registers $name] < $latest - 10 && $delays < 8} {
+      set first [delay_buffer $first $port_x [expr {$port_y - 2000}] ${name}_clock_delay_$delays]
+      incr delays
+      estimate_parasitics -placement
+      dict set slice_registers $name [expr {[pin_middle [get_pins $name/clk] slow] + $insertion}]
+    }
+    puts [format "%s behind %d delay buffers, its registers at %.1f ps" $name $delays \
+      [dict get $slice_registers $name]]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $slice_registers]]
+
+  estimate_parasitics -placement
+  set mean [mean_register_arrival slow clk]
+  set target [expr {$earliest - 15}]
+  set delays 0
+  while {$mean < $target - 8} {
+    if {$delays == 16} {
+      error [format "the tree's mean stays at %.1f ps, short of %.1f ps" $mean $target]
+    }
+    set inputs {}
+    foreach load $roots {
+      lappend inputs [delay_buffer $load $port_x [expr {$port_y - 4000}] clock_root_delay_$delays]
+      break
+    }
+    set delayed [[lindex $roots 0] getNet]
+    foreach load [lrange $roots 1 end] {
+      $load disconnect
+      $load connect $delayed
+    }
+    set roots [concat $inputs]
+    incr delays
+    estimate_parasitics -placement
+    set mean [mean_register_arrival slow clk]
+  }
+  puts [format "tree delayed by %d buffers at its root, registers' mean %.1f ps, slices' registers %.1f to %.1f ps" \
+    $delays $mean $earliest [tcl::mathfunc::max {*}[dict values $slice_registers]]]
 }
 
 # Each chain-end latch takes a buffer of its own from two levels above its
@@ -268,8 +428,23 @@ foreach pin $memory_clock_pins {
 # input instead. On the gate's output the latch was clocked some 60 ps late
 # and scan_out missed its budget, and the gate passes every edge in shift,
 # where the latch does its work.
+# At the top, whose latches stand together at the west edge far from the
+# tree, a chain from the port buffer ahead of the tree's root delay reaches
+# the first, and each of the others takes a buffer of its own beside it.
+# That clocks them well ahead of the registers.
+set latch_net {}
 foreach latch $end_latches {
   set pin [$latch findITerm CLK]
+  if {[llength $block_clock_pins] > 0} {
+    if {$latch_net eq {}} {
+      clock_repeater_chain $spine $port_x $port_y $pin [$latch getName] 80
+      set latch_net [$pin getNet]
+    } else {
+      $pin disconnect
+      own_clock_buffer $pin $latch_net [$latch getName]
+    }
+    continue
+  }
   set net [$pin getNet]
   foreach level {1 2} {
     set driver [net_driver $net]

@@ -36,8 +36,12 @@ lassign [master_size [lindex $slices 0]] slice_width slice_height
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 
 # die: the slice row with its channels, at most 12 um each, and the planned height
-set west_channel 12.0
-set slice_gap 10.0
+# The slices stand on a 0.108 um grid, a whole number of M3 tracks and of
+# sites, so that their north pins meet the top's M3 tracks.
+set slice_grid 0.108
+set west_channel [expr {floor(12.0 / $slice_grid) * $slice_grid}]
+set slice_pitch [expr {ceil(($slice_width + 9.9) / $slice_grid) * $slice_grid}]
+set slice_gap [expr {$slice_pitch - $slice_width}]
 set east_channel 12.0
 set die_height 230.0
 set width [expr {$west_channel + 4 * $slice_width + 3 * $slice_gap + $east_channel}]
@@ -58,7 +62,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # slices in a row on the south edge, so that their systolic ports are the die's
 # They reach into the core's margin, where place_macro refuses them, so the
 # database places them.
-set slice_pitch [expr {$slice_width + $slice_gap}]
 foreach slice $slices {
   set index [lsearch $slices $slice]
   set x [expr {$west_channel + $index * $slice_pitch}]
@@ -72,7 +75,10 @@ foreach slice $slices {
 set bank_channel 24.0
 set band_bottom $slice_height
 set bank_y [expr {$band_bottom + ($height - $band_bottom - $bank_height) / 2}]
-set bank_y [expr {round($bank_y / $row_height) * $row_height}]
+# on a whole number of rows and of M4 tracks (2.16 um), so that the banks'
+# M4 pins meet the tracks
+set bank_grid 2.16
+set bank_y [expr {round($bank_y / $bank_grid) * $bank_grid}]
 foreach bank $banks {
   set index [lsearch $banks $bank]
   set pair [expr {$index / 2}]
@@ -121,7 +127,9 @@ foreach slice $slices {
 set_io_pin_constraint -pin_names [port_names {clk rst_n pclk presetn net_wr_* apb_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {tck trst_n jtag_* test_mode scan_en scan_in* scan_out*}] \
   -region left:[expr {$slice_height + 2}]-[expr {$height - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# M3 and M4 only, because the M5, M6 and M7 straps of the grid reach the die
+# edge and would cover pins there
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 check_macros
 run_hook $::env(SCAN_SWAP_HOOK)
