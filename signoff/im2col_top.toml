@@ -1,9 +1,10 @@
-include = "signoff/im2col_top.limits.toml"
+include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml"]
 design = "designs/im2col_top.json"
 
 [files]
 synth = "build/im2col_top/1_synth.v"
-def = "build/im2col_top/5_place.def"
+def = "build/im2col_top/9_final.def"
+gds = "build/im2col_top/9_final.gds"
 
 [power]
 workload = "test=workload"
