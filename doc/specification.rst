@@ -822,6 +822,44 @@ are held stable while a synchronized request, acknowledge or DONE bit
 qualifies them. Each crossing path is bounded to one period of the
 destination clock, with clock latency ignored, and has no hold check.
 
+Clock trees
+-----------
+
+Each level builds its own tree for ``clk`` from its clock pin. The line
+buffer's and the tile's memories take a buffer of their own on the tree
+level that clocks them nearest the registers' mean arrival. A slice's
+registers lie its own insertion delay behind its clock pin, so the top
+clocks each slice pin through a chain of repeaters from a buffer at its
+clock port, delays the chains of the nearer slices to the farthest one's
+arrival, and delays its own tree at the root until the slices' registers
+lag the top's by 15 to 30 ps. The engine ports pass straight from the slice
+pins to the top's, so their setup needs that lag to stay within the 30 ps
+between the two levels' budgets (380 and 350 ps), and their hold needs it
+to be positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at the slow and fast corners
+     - slice
+     - top
+   * - register skew, the spread of the registers' mean clock arrivals
+     - 80 ps
+     - 80 ps
+   * - mean insertion delay of the registers
+     - 250 ps
+     - 500 ps
+   * - each slice's registers from the top's registers' mean
+     -
+     - 40 ps
+
+The skew limit is about twice what the first routed slice gave (36 ps at
+SS), and 8% of the period. The slice's insertion limit allows 25% over its
+first routed tree (197 ps at SS), and the top's adds 250 ps for its own
+tree from the north edge. The two levels' registers then stay within the
+skew limit of each other. ``scripts/check_targets.py`` checks these figures
+from the flow's clock reports.
+
 Resets
 ------
 
