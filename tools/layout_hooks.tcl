@@ -14,6 +14,7 @@ proc stage_checks {stage} {
     8_route {placement clocked routed route_violations}
     9_final {placement clocked routed route_violations power_grid}
     views {placement clocked routed}
+    flat {clocked}
   }
   check_run [dict get $checks $stage]
 }

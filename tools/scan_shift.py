@@ -14,6 +14,8 @@ MODEL_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
 
+PHYSICAL_CELLS = ["TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
+
 
 # The kit has models of its RVT cells only, and the other thresholds differ in
 # name alone, so run-time copies are renamed. Flop and latch outputs get 10 ps,
@@ -33,10 +35,12 @@ def write_models(platform_dir, thresholds, folder):
                 file.write(text)
             paths.append(path)
 
-        # taps have no model; they have no pins in the netlist either
+        # taps, fillers and decaps have no model; they have no pins in the
+        # netlist either
         path = os.path.join(folder, f"physical_{vt}.v")
         with open(path, "w") as file:
-            file.write(f"module TAPCELL_ASAP7_75t_{vt} ();\nendmodule\n")
+            for cell in PHYSICAL_CELLS:
+                file.write(f"module {cell}_ASAP7_75t_{vt} ();\nendmodule\n")
         paths.append(path)
     return paths
 
@@ -68,6 +72,7 @@ def main():
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--vt", nargs="+", default=["L", "SL"])
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -86,7 +91,8 @@ def main():
         file.write("\n".join(os.path.abspath(path) for path in files) + "\n")
 
     command = ["poppy", "sim", "-f", os.path.join(args.out, "files.f"), "--top", "scan_shift_tb",
-               "-D", f"SCAN_DUT={args.top}", "-nospecify", "--seed", args.seed]
+               "-D", f"SCAN_DUT={args.top}", "-nospecify", "--seed", args.seed,
+               "--threads", args.threads, "--build-threads", args.threads]
     command += [f"+length{k}={n}" for k, n in sorted(lengths.items())]
     log = os.path.join(args.out, "scan_shift.log")
     with open(log, "w") as out:
