@@ -16,18 +16,28 @@ floorplan-faults-layout: $(SLICE)/4_scan.def
 .PHONY: floorplan-check floorplan-check-top floorplan-faults floorplan-faults-layout
 
 # shift through every chain of the stitched slice, and of the stitched top
-# with the stitched slice in each of its four places
+# with the stitched slice in each of its four places. The netlists, chain
+# files and output folders can be given, so that the same targets serve the
+# routed netlists.
+SCAN_SHIFT ?= tools/scan_shift.py
 SCAN_SHIFT_NETLIST ?= $(SLICE)/4_scan.v
+SCAN_SHIFT_CHAINS ?= $(SLICE)/scan_chains.txt
+SCAN_SHIFT_OUT ?= $(SLICE)/scan_shift
+SCAN_SHIFT_TOP_NETLIST ?= $(TOP)/4_scan.v
+SCAN_SHIFT_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SCAN_SHIFT_BLOCK_NETLIST ?= $(SLICE)/4_scan.v
+SCAN_SHIFT_TOP_OUT ?= $(TOP)/scan_shift
+SCAN_SHIFT_THREADS ?= 4
 
 scan-shift: $(SCAN_SHIFT_NETLIST)
-	$(PYTHON) tools/scan_shift.py --top im2col_slice --netlist $(SCAN_SHIFT_NETLIST) \
-	  --chains $(SLICE)/scan_chains.txt --models sim/fakeram_256x64.sv --out $(SLICE)/scan_shift \
-	  --platform-dir $(PLATFORM_DIR)
+	$(PYTHON) $(SCAN_SHIFT) --top im2col_slice --netlist $(SCAN_SHIFT_NETLIST) \
+	  --chains $(SCAN_SHIFT_CHAINS) --models sim/fakeram_256x64.sv --out $(SCAN_SHIFT_OUT) \
+	  --platform-dir $(PLATFORM_DIR) --threads $(SCAN_SHIFT_THREADS)
 
-scan-shift-top: $(TOP)/4_scan.v $(SLICE)/4_scan.v
-	$(PYTHON) tools/scan_shift.py --top im2col_top --netlist $(TOP)/4_scan.v $(SLICE)/4_scan.v \
-	  --chains $(TOP)/scan_chains.txt --block $(foreach slice,0 1 2 3,u_slice$(slice)=$(SLICE)/scan_chains.txt) \
-	  --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv --out $(TOP)/scan_shift \
-	  --platform-dir $(PLATFORM_DIR)
+scan-shift-top: $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_BLOCK_NETLIST)
+	$(PYTHON) $(SCAN_SHIFT) --top im2col_top --netlist $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_BLOCK_NETLIST) \
+	  --chains $(SCAN_SHIFT_TOP_CHAINS) --block $(foreach slice,0 1 2 3,u_slice$(slice)=$(SCAN_SHIFT_CHAINS)) \
+	  --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv --out $(SCAN_SHIFT_TOP_OUT) \
+	  --platform-dir $(PLATFORM_DIR) --threads $(SCAN_SHIFT_THREADS)
 
 .PHONY: scan-shift scan-shift-top
