@@ -19,7 +19,11 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/1_synth.log 2>&1
 # no metal fill, and the layout's DRC at sign-off judges density.
 LAYOUT_ALLOW = STA-1556,STA-3793,STA-9764,DRT-9890
 layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
-  --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2:.log=.record.json) -log $(2) $(1) > /dev/null
+  --no-guess --allow $(LAYOUT_ALLOW)$(3) --run-record $(2:.log=.record.json) -log $(2) $(1) > /dev/null
+
+# Timing views also pass LPN-0006: a view leaves out the exceptions with
+# -through or -to (the top's crossings), which only makes it stricter.
+VIEW_ALLOW = ,LPN-0006
 
 tool_versions:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy; do $$tool --version | head -1; done

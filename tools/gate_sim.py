@@ -13,6 +13,21 @@ SHOWN = ("FIGURE", "ERROR", "BIST GATE", "RESET GATE", "status ", "expected ", "
          "power-up", "core reset", "APB reset", "TAP reset", "all resets")
 
 
+# A copy of a memory model whose read data changes 10 ps after the clock, as
+# the flops' outputs do in the cell models. With no delay, a flop whose clock
+# passes more buffers of the zero-delay tree takes the next cycle's word.
+def delayed_model(path, folder):
+    text = open(path).read()
+    delayed = re.sub(r"\balways_ff\b", "always", text)
+    delayed = re.sub(r"(\brd_out\s*<=)\s*", r"\1 #0.01 ", delayed)
+    if delayed.count("#0.01") == 0:
+        sys.exit(f"{path}: no read data assignment to delay")
+    copy = os.path.join(folder, os.path.basename(path))
+    with open(copy, "w") as file:
+        file.write(delayed)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, help="testbench file; its module has the file's name")
@@ -35,7 +50,8 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     files = write_models(args.platform_dir, args.vt, os.path.join(args.out, "models"))
-    files += args.models + args.netlist + [args.bench]
+    files += [delayed_model(path, os.path.join(args.out, "models")) for path in args.models]
+    files += args.netlist + [args.bench]
     file_list = os.path.join(args.out, f"{args.name}.f")
     with open(file_list, "w") as file:
         file.write("\n".join(os.path.abspath(path) for path in files) + "\n")
