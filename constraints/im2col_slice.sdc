@@ -81,7 +81,9 @@ set_output_delay {*}$core -min 0 $north_outputs
 
 # systolic engine port (south edge)
 set_input_delay {*}$core -max 380 [get_ports eng_ready]
-set_input_delay {*}$core -min 0 [get_ports eng_ready]
+# The top drives eng_ready straight from its port, and its tree leads the
+# slices' registers by up to 30 ps, so the slice keeps that much more hold.
+set_input_delay {*}$core -min -35 [get_ports eng_ready]
 set engine_outputs [get_ports {eng_valid eng_last eng_data*}]
 set_output_delay {*}$core -max 380 $engine_outputs
 set_output_delay {*}$core -min 0 $engine_outputs

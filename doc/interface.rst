@@ -436,7 +436,9 @@ ix = ox s - pad_left + kx d, the column is
   that is channel 2c in the low byte and channel 2c + 1 in the high byte.
 
 ``eng_last`` is high on the last vector of each pass, where a pass is the
-K x K x 8 vectors of one output block, row and group.
+K x K x 8 vectors of one output block, row and group. It is low whenever
+``eng_valid`` is low, from reset on. ``eng_data`` is undefined while
+``eng_valid`` is low.
 
 ``eng_valid`` does not depend on ``eng_ready`` in the same cycle, and once
 high, ``eng_valid`` and the vector are held until transferred, unless the core

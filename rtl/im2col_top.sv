@@ -50,8 +50,11 @@ module im2col_top
   output logic [7:0]                  scan_out
 );
 
-  // chains are stitched in the layout
-  assign scan_out = 8'd0;
+  // The slices' chains are joined here, west to east. The layout adds the
+  // top's own segment and its lockup latches between slice 3 and scan_out.
+  logic [7:0] slice_scan_out [4];
+
+  assign scan_out = slice_scan_out[3];
 
   // resets and the apb clock
   logic core_rst_n;
@@ -456,8 +459,8 @@ module im2col_top
     .eng_ready       (eng_ready[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
-    .scan_out        (),
+    .scan_in         (scan_in),
+    .scan_out        (slice_scan_out[0]),
     .mbist_start     (slice_mbist_start),
     .mbist_done      (slice_mbist_done[0]),
     .mbist_fail      (slice_mbist_fail[0])
@@ -493,8 +496,8 @@ module im2col_top
     .eng_ready       (eng_ready[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan_out[0]),
+    .scan_out        (slice_scan_out[1]),
     .mbist_start     (slice_mbist_start),
     .mbist_done      (slice_mbist_done[1]),
     .mbist_fail      (slice_mbist_fail[1])
@@ -530,8 +533,8 @@ module im2col_top
     .eng_ready       (eng_ready[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan_out[1]),
+    .scan_out        (slice_scan_out[2]),
     .mbist_start     (slice_mbist_start),
     .mbist_done      (slice_mbist_done[2]),
     .mbist_fail      (slice_mbist_fail[2])
@@ -567,8 +570,8 @@ module im2col_top
     .eng_ready       (eng_ready[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan_out[2]),
+    .scan_out        (slice_scan_out[3]),
     .mbist_start     (slice_mbist_start),
     .mbist_done      (slice_mbist_done[3]),
     .mbist_fail      (slice_mbist_fail[3])

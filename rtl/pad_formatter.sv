@@ -78,7 +78,8 @@ module pad_formatter #(
   assign queue_room_one = count <= 2'd2;
   assign queue_room_two = count <= 2'd1;
   assign eng_valid = head_valid;
-  assign eng_last = entry_last[0];
+  // the queue's entries have no reset, so last is held low with valid
+  assign eng_last = entry_last[0] && head_valid;
   assign eng_data = entry_data[0];
   assign final_sent = pop && entry_final[0];
 

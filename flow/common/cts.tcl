@@ -167,10 +167,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable {*}[clock_tree_options]
 set_propagated_clock [all_clocks]
 
-# tree nets by level: leaves drive register clock pins, branches drive leaf
-# buffers and trunks drive branch buffers; clock gates start trees of their own
+# tree nets of the core clock by level: leaves drive register clock pins,
+# branches drive leaf buffers and trunks drive branch buffers; clock gates
+# start trees of their own
 set leaves {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net eq "NULL"} {
     continue
@@ -261,6 +262,9 @@ proc hang_clock_pin {pin levels target} {
       error "no clock arrival at $name"
     }
     lassign $arrival clock early late
+    if {$clock ne "clk"} {
+      error "$name would be clocked by $clock from [$net getName]"
+    }
     set offset [expr {($early + $late) / 2 - $mean}]
     if {$best_offset eq {} || abs($offset - $target) < abs($best_offset - $target)} {
       set best $net
