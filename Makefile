@@ -17,7 +17,10 @@ include tools/flow.mk
 -include tests/floorplan.mk
 -include formal/model.mk
 -include tools/sim.mk
+-include tests/targets.mk
+-include tests/gate.mk
 
+.DEFAULT_GOAL := all
 all: place
 
 # settings by level
@@ -163,20 +166,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# views of the routed slice for the top, one corner a session, on its
-# extracted wires and from constraints without driving cells
+# views of a routed level, one corner a session, on its extracted wires and
+# from constraints without driving cells; the top is built on the slice's
+define view_rules
+$(1)_VIEWS_OUT = build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib)
 
-$(SLICE)/views.stamp: FORCE | $(SLICE)/9_final.odb
-	@$(call stamp,im2col_slice) $(SLICE)/9_final.odb $(SLICE)/9_final.spef $(SLICE)/1_synth.sdc \
-	  $(COMMON_SCRIPTS) flow/im2col_slice/views.tcl
+build/$(1)/views.stamp: FORCE | build/$(1)/9_final.odb
+	@$$(call stamp,$(1)) build/$(1)/9_final.odb build/$(1)/9_final.spef build/$(1)/1_synth.sdc \
+	  $$(COMMON_SCRIPTS) flow/common/views.tcl
 
-$(SLICE_VIEWS) &: $(SLICE)/views.stamp
-	@echo "views of im2col_slice"
+$$($(1)_VIEWS_OUT) &: build/$(1)/views.stamp
+	@echo "views of $(1)"
 	@for corner in slow typical fast; do \
-	  env $(call level_env,im2col_slice) CORNERS=$$corner SDC_NO_DRIVERS=1 \
-	    $(call layout,flow/im2col_slice/views.tcl,$(SLICE)/views_$$corner.log) \
-	    || { tail -20 $(SLICE)/views_$$corner.log; exit 1; }; \
+	  env $$(call level_env,$(1)) CORNERS=$$$$corner SDC_NO_DRIVERS=1 \
+	    $$(call layout,flow/common/views.tcl,build/$(1)/views_$$$$corner.log,$$(VIEW_ALLOW)) \
+	    || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # the memories' typical view, renamed for the fast corner
 build/views/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
@@ -192,6 +200,49 @@ bump-check: $(TOP)/bumps.toml
 	@sed 1d $< | cmp -s - <(sed 1d signoff/im2col_top.bumps.toml) \
 	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
 
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the constraints, whose mode the variable SIGNOFF_MODE selects
+HANDOFF = build/handoff
+
+handoff: $(foreach level,$(LEVELS),build/$(level)/9_final.gds $($(level)_VIEWS_OUT))
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/9_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# the whole sign-off: both levels from their sources to GDS, the sign-off
+# command at each level, slice first, then the project's own checks; every
+# step runs, and any failure fails the target
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+
+signoff: route handoff
+	@status=0; failures=""; \
+	check() { \
+	  name=$$1; shift; \
+	  if "$$@" > build/signoff_$$name.log 2>&1; then echo "$$name: pass"; \
+	  else status=1; failures="$$failures $$name"; echo "$$name: FAIL"; tail -8 build/signoff_$$name.log; fi; \
+	}; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1; \
+	  tail -1 build/signoff_$$level.log; \
+	  tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || { status=1; failures="$$failures $$level"; }; \
+	done; \
+	check floorplan $(MAKE) --no-print-directory target-check; \
+	check bumps $(MAKE) --no-print-directory bump-check; \
+	check flat_timing $(MAKE) --no-print-directory flat-timing; \
+	check ir_sum $(MAKE) --no-print-directory ir-sum; \
+	check scan_shift $(MAKE) --no-print-directory scan-shift-final scan-shift-final-top; \
+	check bist $(MAKE) --no-print-directory bist-gate; \
+	check reset $(MAKE) --no-print-directory reset-gate; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	exit $$status
+
 # stage targets
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -204,6 +255,7 @@ slice-grt: $(SLICE)/7_grt.odb
 slice-detail-route: $(SLICE)/8_route.odb
 slice-route: $(SLICE)/9_final.odb $(SLICE)/9_final.gds
 slice-views: $(SLICE_VIEWS)
+top-views: $(im2col_top_VIEWS_OUT)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
@@ -221,18 +273,18 @@ pdn: slice-pdn top-pdn
 place: slice-place top-place
 route: slice-route top-route
 
-# layout pictures of the placed levels: DEF, macro LEFs, width in pixels
-layout_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(1) MACRO_LEFS="$(2)" \
+# layout pictures of the routed levels: DEF, macro LEFs, width in pixels
+layout_picture = QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(1) MACRO_LEFS="$(2)" \
   PICTURE=$@ PICTURE_WIDTH=$(3) openroad -no_splash -exit scripts/layout_picture.tcl > $(dir $(1))picture.log 2>&1 \
   || { tail -5 $(dir $(1))picture.log; exit 1; }
 
-picture: doc/im2col_slice_placed.png doc/im2col_top_placed.png
+picture: doc/im2col_slice_routed.png doc/im2col_top_routed.png
 
-doc/im2col_slice_placed.png: $(SLICE)/5_place.def scripts/layout_picture.tcl
+doc/im2col_slice_routed.png: $(SLICE)/9_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x64.lef,700)
 
-doc/im2col_top_placed.png: $(TOP)/5_place.def $(SLICE)/im2col_slice.lef scripts/layout_picture.tcl
-	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE)/im2col_slice.lef,800)
+doc/im2col_top_routed.png: $(TOP)/9_final.def $(SLICE)/im2col_slice.lef scripts/layout_picture.tcl
+	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE)/im2col_slice.lef,900)
 
 # checks of every landing: each step runs whatever failed before it, and
 # the two mutation checks run beside the others, five cores each
@@ -290,8 +342,8 @@ ci:
 
 FORCE:
 
-.PHONY: all synth floorplan pdn place route picture ci bump-check FORCE \
+.PHONY: all synth floorplan pdn place route picture ci bump-check handoff signoff FORCE \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-scan slice-place \
   slice-cts slice-grt slice-detail-route slice-route slice-views \
   top-synth top-floorplan top-pdn top-gpl top-scan top-place \
-  top-cts top-grt top-detail-route top-route
+  top-cts top-grt top-detail-route top-route top-views

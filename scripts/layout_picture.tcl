@@ -21,4 +21,10 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
+# signal and clock wires of a routed level
+if {[info exists ::env(PICTURE_WIRES)]} {
+  foreach control {Nets/Signal Nets/Clock {Shape Types/Routing/*}} {
+    lappend options -display_option [list $control true]
+  }
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
