@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=other_resets",
       "+test=arbitration",
-      "+test=registers"
+      "+test=registers",
+      "+test=bist_fault +ram_fault=u_slice1.u_line.u_pair_b_high"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,6 +61,11 @@ CASES = {
     "bp_k4_s2": Layer(30, 10, groups=2, kernel=4, stride=2, run_rows=1, pad_top=1, pad_bottom=2, pad_left=1,
                       pad_right=2, base=0, row_pitch=60, group_pitch=30),
 
+    # stride 2 and dilation 3 over three groups: every tap is a full window load, and
+    # the rows of the next passes wait for the slots that each pass releases
+    "bp_k2_s2_d3": Layer(25, 15, groups=3, kernel=2, stride=2, dilation=3, run_rows=1, pad_top=2, pad_bottom=2,
+                         pad_left=1, pad_right=2, base=0, row_pitch=75, group_pitch=25),
+
     # resets and control; the network writes indices 64 to 127 meanwhile
     "ctl_k3": Layer(32, 8, groups=2, kernel=3, run_rows=1, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
                     base=0, row_pitch=0, group_pitch=32),

@@ -163,3 +163,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+[[coverage.exclude]]
+module = "bank_arbiter"
+text = ["end else if (!write_urgent) begin"]
+reason = "write_grant is write_valid && (write_urgent || !write_bank_wanted), so a write that waits ungranted never has write_urgent set, and the age counter's hold arm cannot be reached"
+
+[[coverage.exclude]]
+module = "jtag_tap"
+text = ["if (answer && core_reset_sync && (bist_outcome == BIST_ACCEPTED)) begin"]
+reason = "the core clears bist_ack at the edge that raises core_reset_flag and raises it again only after the flag has been low for 32 cycles, and both reach tck through equal two-flop synchronizers, so answer and core_reset_sync meet only when one synchronizer resolves a changing input a cycle later than the other, which simulation does not model"

@@ -462,6 +462,41 @@ module im2col_tb;
     apb_penable = 1'b0;
   endtask
 
+  // an access whose setup and access phases fall inside an APB reset; it
+  // completes at the first edge with apb_pready high
+  task automatic apb_access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                         input int reset_cycles, output logic [31:0] rdata, output logic error);
+    int waited = 0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (reset_cycles) @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    while (!apb_pready && waited < 8) begin
+      @(posedge pclk);
+      waited++;
+    end
+    if (!apb_sync2) begin
+      fail($sformatf("APB access at 0x%03h completed while the APB domain was in reset", address));
+    end else if (waited != 2) begin
+      fail($sformatf("APB access at 0x%03h that waited through a reset completed %0d cycles after the release edge, expected 2",
+                     address, waited));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit expect_error = 1'b0);
     logic [31:0] rdata;
     logic error;
@@ -593,6 +628,71 @@ module im2col_tb;
     end
   endtask
 
+  // an instruction scan split by Pause-IR; with update_from_exit2 it leaves
+  // Exit2-IR for Update-IR after two bits, which loads instruction bits 1:0
+  // into bits 3:2 above the captured zeros
+  task automatic tap_ir_paused(input logic [3:0] instruction, input bit update_from_exit2, output logic [3:0] captured);
+    logic [63:0] low;
+    logic [63:0] high;
+    high = '0;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift({62'h0, instruction[1:0]}, 2, low);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    if (!update_from_exit2) begin
+      tap_move(1'b0);
+      tap_shift({62'h0, instruction[3:2]}, 2, high);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    captured = {high[1:0], low[1:0]};
+  endtask
+
+  // a data scan split by Pause-DR after the first split_bits bits
+  task automatic tap_dr_paused(input logic [63:0] data_in, input int bits, input int split_bits,
+                               output logic [63:0] data_out);
+    logic [63:0] first;
+    logic [63:0] second;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(data_in, split_bits, first);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_shift(data_in >> split_bits, bits - split_bits, second);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    data_out = first | (second << split_bits);
+  endtask
+
+  // Capture-IR straight to Exit1-IR and Update-IR, which loads the captured 0001
+  task automatic tap_ir_empty();
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Capture-DR straight to Exit1-DR, Pause-DR and Update-DR, with no bit shifted
+  task automatic tap_dr_empty();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
   // MBIST_STATUS: DONE 0, RUNNING 1, OUTCOME 3:2, fail flags 27:4
   task automatic bist_status(output logic [27:0] status);
     logic [3:0] captured;
@@ -609,13 +709,41 @@ module im2col_tb;
     tap_dr(64'h1, 1, out);
   endtask
 
-  // after an accepted start, poll until DONE and judge the run
-  task automatic bist_finish(input longint start_cycle, input bit expect_running);
+  // macros in MBIST_STATUS order: banks 0 to 7, then line-buffer macros 0 to 3
+  // of slices 0 to 3 (pair A low and high, pair B low and high)
+  function automatic string macro_name(input int m);
+    if (m < 8) begin
+      return $sformatf("bank %0d", m);
+    end
+    return $sformatf("slice %0d line-buffer macro %0d", (m - 8) / 4, (m - 8) % 4);
+  endfunction
+
+  function automatic string macro_path(input int m);
+    string pairs [4] = '{"u_pair_a_low", "u_pair_a_high", "u_pair_b_low", "u_pair_b_high"};
+    if (m < 8) begin
+      return $sformatf("im2col_tb.dut.u_bank%0d.u_ram", m);
+    end
+    return $sformatf("im2col_tb.dut.u_slice%0d.u_line.%s.u_ram", (m - 8) / 4, pairs[(m - 8) % 4]);
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // after an accepted start, poll until DONE and judge the run; expected_fail
+  // holds the macros that must fail, in MBIST_STATUS order
+  task automatic bist_finish(input longint start_cycle, input bit expect_running, input logic [23:0] expected_fail = '0);
     logic [27:0] status;
     int polls = 0;
     bist_status(status);
-    if (expect_running && (status[0] !== 1'b0 || status[1] !== 1'b1)) begin
-      fail($sformatf("MBIST_STATUS 0x%07h soon after an accepted start: DONE should be 0 and RUNNING 1", status));
+    if (expect_running && (status[0] !== 1'b0 || status[1] !== 1'b1 || status[27:4] !== '0)) begin
+      fail($sformatf("MBIST_STATUS 0x%07h soon after an accepted start: DONE should be 0, RUNNING 1 and no fail flag set",
+                     status));
     end
     while (status[0] !== 1'b1 && polls < 100) begin
       tap_idle(4);
@@ -633,12 +761,9 @@ module im2col_tb;
       fail($sformatf("MBIST_STATUS 0x%07h at the end: RUNNING should be 0 and OUTCOME 1", status));
     end
     for (int m = 0; m < 24; m++) begin
-      if (status[4 + m] !== 1'b0) begin
-        if (m < 8) begin
-          fail($sformatf("BIST fails bank %0d", m));
-        end else begin
-          fail($sformatf("BIST fails slice %0d line-buffer macro %0d", (m - 8) / 4, (m - 8) % 4));
-        end
+      if (status[4 + m] !== expected_fail[m]) begin
+        fail($sformatf("BIST %s %s, expected %s", status[4 + m] === 1'b1 ? "fails" : "passes", macro_name(m),
+                       expected_fail[m] ? "fail" : "pass"));
       end
     end
   endtask
@@ -995,6 +1120,7 @@ module im2col_tb;
     run_case("bp_k3");
     run_case("bp_k4_s2");
     run_case("k3_g4");
+    run_case("bp_k2_s2_d3");
     ready_mode = 0;
   endtask
 
@@ -1127,6 +1253,33 @@ module im2col_tb;
     end
     expect_status(OUTCOME_NONE, 1'b1);
     apb_write(ADDR_CONTROL, 32'h2);
+
+    // a TAP reset during the run changes nothing, and a core reset after it
+    // still reads as an aborted run
+    bist_request();
+    tap_idle(20);
+    @(negedge tck);
+    trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    tap_idle(4);
+    bist_status(status);
+    if (status !== 28'h000_0006) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset during a BIST run, expected RUNNING and OUTCOME 1", status));
+    end
+    core_reset_pulse(12);
+    quiet_cycles(100);
+    tap_idle(8);
+    bist_status(status);
+    if (status !== 28'h000_000C) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset and a core reset during a BIST run, expected OUTCOME 3 alone",
+                     status));
+    end
+    expect_status(OUTCOME_NONE, 1'b1);
+    apb_write(ADDR_CONTROL, 32'h2);
+
     bist_start = cycle;
     bist_request();
     watch_bist_window();
@@ -1210,6 +1363,33 @@ module im2col_tb;
 
     // the tile still serves a layer after March C-
     run_case("k2_s3_d2");
+
+    // accesses inside an APB reset are decoded with every register at its
+    // reset value, and a write that is allowed then takes effect
+    apb_write(ADDR_SHAPE, 32'h0012_3456);
+    apb_access_across_reset(1'b0, ADDR_SHAPE, 32'h0, 4, rdata, error);
+    if (rdata !== 32'h0 || error !== 1'b0) begin
+      fail($sformatf("SHAPE read across an APB reset gave 0x%08h pslverr %b, expected 0 and 0", rdata, error));
+    end
+    apb_access_across_reset(1'b0, ADDR_ID, 32'h0, 3, rdata, error);
+    if (rdata !== ID_VALUE || error !== 1'b0) begin
+      fail($sformatf("ID read across an APB reset gave 0x%08h pslverr %b", rdata, error));
+    end
+    apb_access_across_reset(1'b1, ADDR_BASE, 32'h0003_0201, 5, rdata, error);
+    if (rdata !== 32'h0 || error !== 1'b0) begin
+      fail($sformatf("BASE write across an APB reset gave prdata 0x%08h pslverr %b, expected 0 and 0", rdata, error));
+    end
+    apb_expect(ADDR_BASE, 32'h0003_0201);
+    apb_expect(ADDR_SHAPE, 32'h0);
+    apb_access_across_reset(1'b1, ADDR_STATUS, 32'h0000_0001, 3, rdata, error);
+    if (error !== 1'b1) begin
+      fail("STATUS write across an APB reset completed without pslverr");
+    end
+    apb_access_across_reset(1'b0, 12'h020, 32'h0, 3, rdata, error);
+    if (rdata !== 32'h0 || error !== 1'b1) begin
+      fail($sformatf("unmapped read across an APB reset gave 0x%08h pslverr %b, expected 0 and 1", rdata, error));
+    end
+    expect_status(OUTCOME_NONE, 1'b0);
   endtask
 
   task automatic test_arbitration();
@@ -1364,6 +1544,7 @@ module im2col_tb;
   task automatic test_registers();
     logic [31:0] rdata;
     logic [63:0] out;
+    logic [27:0] status;
     logic [3:0] captured;
     int outcome;
     longint bist_start;
@@ -1458,6 +1639,29 @@ module im2col_tb;
     end
     tap_idle(4);
 
+    // scans through the pause states
+    tap_ir_paused(IR_IDCODE, 1'b0, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("paused instruction scan captured %b, expected 0001", captured));
+    end
+    tap_dr_paused(64'h0, 32, 13, out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read across Pause-DR gave 0x%08h, expected 0x%08h", out[31:0], IDCODE_VALUE));
+    end
+    tap_ir(IR_BYPASS, captured);
+    tap_ir_empty();
+    tap_check_idcode();
+
+    // MBIST_START loaded from Exit2-IR, then Update-DR with nothing shifted
+    // in: the register holds its captured 0, so no run is requested
+    tap_ir_paused({2'b00, IR_MBIST_START[3:2]}, 1'b1, captured);
+    tap_dr_empty();
+    tap_idle(8);
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after an empty MBIST_START scan, expected 0", status));
+    end
+
     // March C- through the TAP while the network offers writes
     write_whole_tile();
     bist_start = cycle;
@@ -1472,6 +1676,90 @@ module im2col_tb;
 
     // the tile serves a layer after March C-
     run_case("k2_s3_d2");
+  endtask
+
+  // March C- through the TAP with the macros that +ram_fault names failing
+  // (the memory models invert read bit 0 of every instance whose path holds
+  // the text); the result must name exactly those macros
+  task automatic test_bist_fault();
+    string pattern = "";
+    logic [23:0] expected = '0;
+    logic [27:0] status;
+    longint bist_start;
+    int outcome;
+
+    if (!$value$plusargs("ram_fault=%s", pattern) || pattern.len() == 0) begin
+      fail("run bist_fault needs +ram_fault=TEXT, part of the path of the macro to fail");
+      return;
+    end
+    for (int m = 0; m < 24; m++) begin
+      expected[m] = contains(macro_path(m), pattern);
+    end
+    if (expected == '0) begin
+      fail($sformatf("+ram_fault=%s names no macro of the tile or the line buffers", pattern));
+      return;
+    end
+    for (int m = 0; m < 24; m++) begin
+      if (expected[m]) begin
+        $display("+ram_fault=%s fails %s", pattern, macro_name(m));
+      end
+    end
+
+    // a run with the network offering writes
+    write_whole_tile();
+    tap_reset_by_tms();
+    bist_start = cycle;
+    bist_request();
+    watch_bist_window();
+    queue_writes(0, 64);
+    tap_idle(4);
+    bist_finish(bist_start, 1'b1, expected);
+    wait (cycle > window_high);
+    judge_bist_window();
+    wait_writes(4000);
+
+    // a TAP reset leaves the result readable
+    @(negedge tck);
+    trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    bist_status(status);
+    if (status !== {expected, 2'b01, 2'b01}) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset, expected 0x%07h", status, {expected, 2'b01, 2'b01}));
+    end
+
+    // a layer start during a second run is refused, and the second run
+    // clears the flags until it ends with the same result
+    load_case("ctl_k3");
+    program_layer();
+    bist_start = cycle;
+    bist_request();
+    tap_idle(4);
+    bist_status(status);
+    if (status !== 28'h000_0006) begin
+      fail($sformatf("MBIST_STATUS 0x%07h during a second run, expected RUNNING and OUTCOME 1 alone", status));
+    end
+    disarm();
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_answer(outcome);
+    if (outcome != OUTCOME_BUSY) begin
+      fail($sformatf("layer start during a BIST run answered OUTCOME %0d, expected 3", outcome));
+    end
+    bist_finish(bist_start, 1'b0, expected);
+    apb_write(ADDR_CONTROL, 32'h2);
+
+    // a core reset clears the result, and the outcome reads 0 for a run that ended
+    core_reset_pulse(12);
+    quiet_cycles(100);
+    tap_idle(8);
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a core reset, expected 0", status));
+    end
+    expect_status(OUTCOME_NONE, 1'b1);
+    apb_write(ADDR_CONTROL, 32'h2);
   endtask
 
   longint limit_ns = 400000;
@@ -1525,6 +1813,7 @@ module im2col_tb;
       "other_resets": test_other_resets();
       "arbitration": test_arbitration();
       "registers": test_registers();
+      "bist_fault": test_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
