@@ -112,7 +112,14 @@ set_output_delay {*}$core -min 0 $engine_outputs
 # apb
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$apb -max 2500 $apb_inputs
-set_input_delay {*}$apb -min 0 $apb_inputs
+# In shift the apb flops take clk through the clock mux, later than the
+# core's mean, and the flow repairs hold in func alone. The other modes
+# therefore keep 20 ps more hold on the apb inputs than pclk needs.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$apb -min 0 $apb_inputs
+} else {
+  set_input_delay {*}$apb -min -20 $apb_inputs
+}
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 2500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs

@@ -104,10 +104,6 @@ foreach port [$block getBTerms] {
   if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
     continue
   }
-  # a systolic port of the top lies on its slice's own pin
-  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] isBlock]} {
-    continue
-  }
   set input [expr {[$port getIoType] eq "INPUT"}]
   set master [[ord::get_db] findMaster [expr {$input ? "BUFx4_ASAP7_75t_L" : "BUFx4_ASAP7_75t_SL"}]]
   set buffer [odb::dbInst_create $block $master port_buffer_$port_buffers]
@@ -400,6 +396,7 @@ if {[llength $block_clock_pins] > 0} {
   estimate_parasitics -placement
   set mean [mean_register_arrival slow clk]
   set target [expr {$earliest - 15}]
+  set tree_loads $roots
   set delays 0
   while {$mean < $target - 8} {
     if {$delays == 16} {
@@ -433,35 +430,35 @@ if {[llength $block_clock_pins] > 0} {
 # and scan_out missed its budget, and the gate passes every edge in shift,
 # where the latch does its work.
 # At the top, whose latches stand together at the west edge far from the
-# tree, a chain from the port buffer ahead of the tree's root delay reaches
-# the first, and each of the others takes a buffer of its own beside it.
-# That clocks them well ahead of the registers.
-set latch_net {}
-foreach latch $end_latches {
-  set pin [$latch findITerm CLK]
-  if {[llength $block_clock_pins] > 0} {
-    if {$latch_net eq {}} {
-      clock_repeater_chain $spine $port_x $port_y $pin [$latch getName] 80
-      set latch_net [$pin getNet]
-    } else {
-      $pin disconnect
-      own_clock_buffer $pin $latch_net [$latch getName]
-    }
-    continue
+# tree, a chain from the end of the tree's root delay reaches them, and each
+# takes a buffer of its own on its last net. The chain is shorter than the
+# tree's way to its registers, which clocks the latches 15 to 45 ps ahead.
+if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
+  set first [[lindex $end_latches 0] findITerm CLK]
+  set tree_net [[lindex $tree_loads 0] getNet]
+  clock_repeater_chain $tree_net $port_x $port_y $first scan_lockups 80
+  set latch_net [$first getNet]
+  $first disconnect
+  foreach latch $end_latches {
+    own_clock_buffer [$latch findITerm CLK] $latch_net [$latch getName]
   }
-  set net [$pin getNet]
-  foreach level {1 2} {
+} else {
+  foreach latch $end_latches {
+    set pin [$latch findITerm CLK]
+    set net [$pin getNet]
+    foreach level {1 2} {
+      set driver [net_driver $net]
+      if {$driver eq {} || ![is_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
     set driver [net_driver $net]
-    if {$driver eq {} || ![is_buffer $driver]} {
-      break
+    if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
     }
-    set net [[$driver findITerm A] getNet]
+    own_clock_buffer $pin $net [$latch getName]
   }
-  set driver [net_driver $net]
-  if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
-    set net [[$driver findITerm CLK] getNet]
-  }
-  own_clock_buffer $pin $net [$latch getName]
 }
 global_connect
 detailed_placement

@@ -52,28 +52,30 @@ puts [format "outline: %.3f x %.3f um, slices %.3f x %.3f um, east channel %.3f 
   $width $height $slice_width $slice_height $east_channel]
 
 # The core keeps one row height free along the north and south edges, where
-# the outer rails get their vias. The slices stand on the die's south edge.
+# the outer rails get their vias.
 set margin $row_height
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $margin $width [expr {$height - $margin}]" \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# slices in a row on the south edge, so that their systolic ports are the die's
-# They reach into the core's margin, where place_macro refuses them, so the
-# database places them.
+# slices in a row above a strip of 16 rows along the south edge, which
+# holds a buffer for each systolic port between the die edge and the slice
+# pin above it; each port needs a buffer of its own level, and a net with
+# no wire has no parasitics to time it by
+set strip [expr {16 * $row_height}]
 foreach slice $slices {
   set index [lsearch $slices $slice]
   set x [expr {$west_channel + $index * $slice_pitch}]
   $slice setOrient R0
-  $slice setLocation [expr {round($x * $dbu)}] 0
+  $slice setLocation [expr {round($x * $dbu)}] [expr {round($strip * $dbu)}]
   $slice setPlacementStatus FIRM
 }
 
 # banks in pairs above the slices, pins facing the pair's shared channel, the
 # even bank mirrored and the odd one as drawn
 set bank_channel 24.0
-set band_bottom $slice_height
+set band_bottom [expr {$strip + $slice_height}]
 set bank_y [expr {$band_bottom + ($height - $band_bottom - $bank_height) / 2}]
 # on a whole number of rows and of M4 tracks (2.16 um), so that the banks'
 # M4 pins meet the tracks
@@ -103,9 +105,8 @@ foreach bank $banks {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25 \
   -halo_width_x 2 -halo_width_y 2
 
-# systolic ports straight over the slices' own pins
-# Each port takes the shape of the pin below it, as the slice's obstruction
-# keeps place_pin away.
+# systolic ports on the die edge straight below the slices' own pins, each
+# of the slice pin's width and layer
 set block [ord::get_db_block]
 foreach slice $slices {
   set index [lsearch $slices $slice]
@@ -118,7 +119,7 @@ foreach slice $slices {
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set shape [$iterm getBBox]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    odb::dbBox_create $bpin $layer [$shape xMin] 0 [$shape xMax] [expr {[$shape yMax] - [$shape yMin]}]
     $bpin setPlacementStatus FIRM
   }
 }
