@@ -287,7 +287,8 @@ doc/im2col_top_routed.png: $(TOP)/9_final.def $(SLICE)/im2col_slice.lef scripts/
 	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE)/im2col_slice.lef,900)
 
 # checks of every landing: each step runs whatever failed before it, and
-# the two mutation checks run beside the others, five cores each
+# the two mutation checks run beside the others, five cores each; coverage
+# is checked from the RTL freeze on
 CI_OUT = build/ci
 CI_MUTANT_CORES = 5
 
@@ -322,8 +323,8 @@ ci:
 	rm -f $(CI_OUT)/*.status; \
 	background slice_mutants signoff run signoff/im2col_slice.toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_OUT)/mutants_slice; \
 	background top_mutants signoff run signoff/im2col_top.toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_OUT)/mutants_top; \
-	step slice_bench signoff run signoff/im2col_slice.toml --only lock,design,bench --out $(CI_OUT)/signoff_slice; \
-	step top_bench signoff run signoff/im2col_top.toml --only lock,design,bench --out $(CI_OUT)/signoff_top; \
+	step slice_bench signoff run signoff/im2col_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_slice; \
+	step top_bench signoff run signoff/im2col_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_top; \
 	step slice_flow $(MAKE) slice-scan; \
 	step slice_equivalence $(MAKE) equivalence; \
 	step slice_early signoff run signoff/im2col_slice.toml --early $(SLICE)/4_scan.def --out $(CI_OUT)/early_slice; \
@@ -331,6 +332,8 @@ ci:
 	step top_early signoff run signoff/im2col_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/early_top; \
 	step floorplan_check $(MAKE) floorplan-check; \
 	step floorplan_faults $(MAKE) floorplan-faults floorplan-faults-layout; \
+	step target_faults $(PYTHON) tests/target_faults.py targets --out $(CI_OUT)/target_faults; \
+	step ir_sum_faults $(PYTHON) tests/target_faults.py ir --out $(CI_OUT)/target_faults; \
 	step scan_shift $(MAKE) scan-shift; \
 	step model_tests $(PYTHON) -m pytest -q tests; \
 	wait; \
