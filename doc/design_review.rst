@@ -5,15 +5,16 @@ This table records the faults found in the plan of Nyanza-IM2COL before
 design work, by working concrete cases through it step by step: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. It also records the
-faults that the models, the RTL and the testbench showed during design. Each
-row gives the failing case, its severity, the fix now in the Specification
-(or the reason for none) and the test or run that covers it.
+faults that the models, the RTL, the testbench and the routed layouts showed
+during design. Each row gives the failing case, its severity, the fix now in
+the Specification (or the reason for none) and the test or run that covers
+it.
 
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
-the two differ. D1 to D8 were found while the protocol models, the RTL and
-the testbench were written, and D6 and D7 are still open. No requirement was
-changed.
+the two differ. D1 to D17 were found while the protocol models, the RTL, the
+testbench and the layouts were made and checked. D6, D7, D9, D11, D16 and D17
+are still open, and D10 in part. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
 12 (Specification, section Levels and sizes), and the rows whose figures
@@ -24,11 +25,11 @@ cases they contain. Every run checks each vector of each slice against the
 reference model, and a layer that does not end fails it. The protocol
 models are ``formal/tile_read.m`` (tile read protocol) and
 ``formal/line_buffer_tags.m`` (line-buffer tag pipeline), and their runs are
-named as in the Protocol models document, section Runs. Sign-off checks that
-need a routed layout are planned and have not yet been run, and the table
-says so where a row rests on one. High severity means wrong or lost data, a
-hang, or a missed acceptance criterion. Medium means a missed target that a
-change of plan recovers.
+named as in the Protocol models document, section Runs. Sign-off checks of
+the routed layouts are named with the commit or the whole sign-off run that
+made them, and the whole runs' figures stand in ``runs/signoff.csv``. High
+severity means wrong or lost data, a hang, or a missed acceptance criterion.
+Medium means a missed target that a change of plan recovers.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,8 @@ change of plan recovers.
        counts its filled columns, and a load waits only for the columns it
        reads.
      - ``test=workload`` (rate figure) and ``test=backpressure`` (``bp_k3``,
-       ``bp_k4_s2`` and ``k3_g4`` with the engines' ready drawn at random),
+       ``bp_k4_s2``, ``k3_g4`` and ``bp_k2_s2_d3`` with the engines' ready
+       drawn at random),
        in which a lost or overwritten word shows as a wrong vector or a
        hang. ``line_buffer_tags`` and ``line_buffer_tags_wide`` for fill
        before read.
@@ -105,8 +107,9 @@ change of plan recovers.
      - ``test=core_reset``: a core reset in mid-layer, and core resets 0, 3,
        7, 12 and 25 ns after START, each answered with OUTCOME 5 and no
        vector until a new start. ``test=registers``: START written while the
-       core is in reset, answered with 5. A BIST start held across a core
-       reset is not yet tested.
+       core is in reset, answered with 5. ``test=arbitration``: a BIST
+       start requested during a core reset reads OUTCOME 3 alone in
+       MBIST_STATUS after release and runs nothing.
    * - R6
      - Software writes a new layer and starts it while a layer runs. The
        shadow registers change under the running slices, whose row counters
@@ -131,7 +134,9 @@ change of plan recovers.
        every cycle of a reset that ``engN_valid`` and ``net_wr_ready``, or
        ``apb_pready``, are low, and serves a network write, an APB read and
        a TAP access in the first cycle after release. Timing of the reset
-       net in all modes is a sign-off check, planned and not yet run.
+       net in every mode: the whole sign-off run of the slice
+       (``runs/signoff.csv``), and at the top the whole sign-off run of the
+       top (``runs/signoff.csv`` and ``runs/top-routing.rst``).
    * - R8
      - Scan shift at 100 MHz at the FF corner, from the last flop of a top
        segment to the first flop of slice 0's chain. The slice's flops can
@@ -143,9 +148,18 @@ change of plan recovers.
        chain passes through the four slices first and ends with its top
        segment, so the last latch lies next to ``scan_out``.
      - The scan shift simulation (``tools/scan_shift.py``) shifts every
-       chain of the placed and stitched slice and top with ``clk`` alone.
-       Hold at FF in shift mode and flat timing across the levels need a
-       routed layout, and are planned and not yet run.
+       chain of the placed and stitched slice and top with ``clk`` alone,
+       and of the routed netlists (``make scan-shift-final`` and
+       ``scan-shift-final-top``, both passing). Flat timing (``make
+       flat-timing``, ``scripts/flat_timing.tcl``) of every mode at SS and
+       FF across both levels passed at commit 0798ea9 (worst hold +3.1 ps,
+       shift at FF). At commit 6b5fec2 it missed ``scan_out`` setup by
+       3.6 ps at SS in func, capture and mbist (D16), and hold by 3.2 ps at
+       FF in shift (``u_regfile.layer_padding[15]`` to
+       ``u_start_control.pad_right[3]``). Hold at FF in shift: slack of the
+       whole sign-off run of the slice (``runs/signoff.csv``) passes, and
+       the top's is the whole sign-off run of the top (``runs/signoff.csv``
+       and ``runs/top-routing.rst``).
    * - R9
      - A top 430 µm wide holds four 100 µm slices 10 µm apart, so slice 0's
        west test and BIST pins lie on the die edge, where no top-level
@@ -156,8 +170,8 @@ change of plan recovers.
      - The floorplan check (``scripts/check_floorplan.py``: pin sides,
        channels of at most 12 µm) on the placed slice and top, with
        ``make floorplan-faults`` showing that it refuses faulty layouts.
-       Sign-off routing of the top with no open on those nets is planned and
-       not yet run.
+       Routing with no open on slice 0's test pins: the whole sign-off run
+       of the top (``runs/signoff.csv`` and ``runs/top-routing.rst``).
    * - R10
      - The peak workload is about 2 W/mm² over the slice row, and one rail's
        bumps are 71 µm apart on the 50 µm alternating array. Scaled from
@@ -167,9 +181,11 @@ change of plan recovers.
      - At the workload's power the top gets 2.1% and the slice 0.3%,
        together 2.4%, which is 3% at 1.25 times the power. The top's M8 and
        M9 straps are sized for its share and fed along each bump pad.
-     - Sign-off ir at both levels with the bumps as sources, and the
-       project's sum of the two levels' drops. Both need the routed grid and
-       the workload's power, and are planned and not yet run.
+     - Sign-off ir at both levels: the slice 0.19% against 0.3% in its
+       whole sign-off run (``runs/signoff.csv``), the top VDD 1.79% and VSS
+       1.66% against 2.1% with the bumps as feed points, at commit 0798ea9.
+       The sum of the two levels' drops, ``make ir-sum``
+       (``scripts/ir_sum.py``).
    * - R11
      - A 3x3 stride-1 workload never has 256 cycles in which four bank reads
        are granted each cycle, because each slice fetches in bursts. With
@@ -181,8 +197,13 @@ change of plan recovers.
        cycle while it streams. The peak window is at least 128 cycles.
      - ``test=workload``, which prints the window and asserts in each cycle
        of it that all four engines and the network port transfer. Bank
-       grants are not seen at the ports and are not asserted. Power and IR
-       drop are to be taken over the window, and are not yet run.
+       grants are not seen at the ports and stay argued, not asserted (D10).
+       Sign-off power takes the workload between ``FIGURE peak_start_ns``
+       and ``FIGURE peak_end_ns`` (2293 to 2966 ns). Slice power was
+       32.2 mW at commit fc5afd9 and passes in the whole sign-off run of the
+       slice (``runs/signoff.csv``). The top's is in the whole sign-off run
+       of the top (``runs/signoff.csv`` and ``runs/top-routing.rst``). IR
+       drop as for R10.
    * - S1
      - A 5x5 layer at dilation 2 and stride 1, R = 3. In ascending order
        output rows y and y + 2 share four input rows, but row y + 1 between
@@ -228,8 +249,9 @@ change of plan recovers.
        synchronous resets are driven from that clocked signal, so the
        domain enters reset on one edge.
      - ``test=core_reset`` and ``test=other_resets``, as for R7. The
-       sign-off crossings check (reset scheme) and timing of the reset net
-       in all modes are planned and not yet run.
+       sign-off crossings check (reset scheme) passes in the whole sign-off
+       run of the slice (``runs/signoff.csv``) and at the top at commit
+       0798ea9. Timing of the reset net as for R7.
    * - S4
      - The peak workload needs each slice to read a word in every cycle for
        at least 128 cycles. The credit loop is nine cycles, so eight credits
@@ -270,8 +292,10 @@ change of plan recovers.
        ``clk`` alone, and a lockup latch sits where a chain changes between
        the two clock branches.
      - The scan shift simulation through every chain of the placed and
-       stitched top, with only ``clk`` running. Sign-off timing in shift
-       mode and the crossings check are planned and not yet run.
+       stitched top and of the routed netlists (``make
+       scan-shift-final-top``, passing), with only ``clk`` running. The
+       sign-off crossings check passes at both levels (as for S3). Timing
+       in shift as for R8.
    * - D1
      - A 1x1 stride-1 layer in the line-buffer model. A load reads columns
        0 and 1 (both pair A) of a row still being filled, and its read of
@@ -329,8 +353,9 @@ change of plan recovers.
        (an inverter and an AO22), which case analysis on ``scan_en`` and
        ``test_mode`` cuts.
      - The early sign-off runs on the synthesized netlists (sdc,
-       constrained, exceptions). Timing of every mode on the routed top is
-       planned and not yet run.
+       constrained, exceptions). Timing of every mode on the routed top:
+       flat timing (R8) and the whole sign-off run of the top
+       (``runs/signoff.csv`` and ``runs/top-routing.rst``).
    * - D6
      - A 7x7 or 5x5 layer at a change of group, run or row class. The
        previous output row's rows are released together after its last
@@ -383,11 +408,18 @@ change of plan recovers.
        fails March C-, which no port can cause; the workload's four bank
        grants a cycle in its peak window are not visible either.
      - low
-     - None yet. A bench of the top with a faulty SRAM model would show
-       the fail path; the project has none. The grants are argued in the
-       Specification, section Verification figures.
-     - Not covered by the project's bench: these stay as surviving mutants
-       (signoff/pending) and as an argued condition of the peak window.
+     - The memory models fail the macros that ``+ram_fault`` names, so
+       the testbench and the gate-level BIST can run March C- with a faulty
+       macro. The grants stay argued in the Specification, section
+       Verification figures.
+     - ``test=bist_fault``: March C- with slice 1's line-buffer macro 3
+       failing (``+ram_fault``). MBIST_STATUS must show bit 19 as its only
+       fail flag and keep it through a TAP reset and a second run, a layer
+       start meanwhile is refused, and the status reads 0 after a core
+       reset.
+       ``make bist-gate`` runs the routed netlists with a faulty slice macro
+       and with a faulty bank. The top's mutation check catches 29 of 30.
+       The four bank grants of the peak window stay argued, not asserted.
    * - D11
      - ``k3_g4`` (3x3, 10-pixel rows, four groups). Slice 0, whose first
        taps are padding, issues its first vector two cycles before slices 1
@@ -399,3 +431,66 @@ change of plan recovers.
      - The testbench checks aligned starts only for the six cases in which
        the rule holds (``k1_s2``, ``k6_s2``, ``k3_w20``, ``k3_s3_w34``,
        ``k5_d2_r3``, ``k7_r3``); ``k3_g4`` is left unmarked.
+   * - D12
+     - Clock tree of the routed top. The top's tree hung the slices' clock
+       pins on its nearest nets, 3 to 159 ps ahead of its registers' mean,
+       while the slices' registers lie 197 ps behind their pins. The
+       slices' registers came up to 194 ps after the top's, and setup
+       (−69.9 ps) and hold (−147.5 ps) failed after the tree.
+     - high
+     - Repeater chains from a clock-port buffer to each slice pin, delay
+       buffers for the nearer slices, and the top's tree delayed at its
+       root until the slices' registers lag the top's by 15 to 30 ps
+       (Specification, section Clock trees).
+     - ``make target-check`` (``block_clocks``, at most 40 ps, 30.9 ps
+       measured) and flat timing (R8).
+   * - D13
+     - Gate-level BIST of the routed netlists. Banks 0 and 1 read unknown
+       fail flags, because the tree stage had hung them on the nearest tree
+       net, which belonged to ``tck``.
+     - high
+     - Memories hang on core-clock nets only, and the tree stage stops
+       otherwise.
+     - ``make bist-gate``: 3480 core cycles, all 24 macros pass, and a
+       faulty macro sets exactly its fail flag.
+   * - D14
+     - Reset simulation of the routed netlists from X. ``engN_last`` was
+       unknown after every reset, because the formatter's queue entries
+       have no reset.
+     - medium
+     - ``eng_last`` is gated by the queue's valid, and the Interface
+       document states that it is low whenever ``eng_valid`` is low.
+     - ``make reset-gate``, which passes.
+   * - D15
+     - Sign-off of the routed top. The engine ports lay on the slice pins,
+       so their nets had no wire, no parasitics and no buffer of the top's
+       (sign-off parasitics and electrical, 780 ports).
+     - medium
+     - The slices stand 16 rows above the south edge, and each engine port
+       gets a buffer in that strip.
+     - The whole sign-off run of the top (``runs/signoff.csv`` and
+       ``runs/top-routing.rst``).
+   * - D16
+     - ``scan_out`` leaves the falling-edge lockup latch at the end of each
+       top chain against a budget of 40% of the 1 ns period in func,
+       capture and mbist. That needs the latch clocked about 60 ps or more
+       ahead of the registers' mean, while sign-off holds port registers
+       within 50 ps of it. Flat timing at commit 6b5fec2 missed
+       ``scan_out`` by 3.6 ps with the latch 59 ps ahead.
+     - medium
+     - None yet. The budget in the 1 GHz modes, in which the tester does
+       not strobe ``scan_out``, is to be decided.
+     - Flat timing (R8), and the slack and clocks checks of sign-off.
+   * - D17
+     - Stride-2 layers of several groups, with every engine ready, run
+       below the rate that the rate method computes (vectors per 1000
+       cycles, measured against computed):
+
+       * 29x11, 5x5, stride 2, two groups: 938 against 973
+       * 24x14, 5x5, stride 2, four groups: 868 to 945 against 915 to 959
+       * 29x15, 2x2, stride 2, three groups, runs of 3: 952 against 984
+     - low
+     - None yet. Whether the RTL or the rate method is wrong is not
+       decided.
+     - Not covered. The cases are not in the testbench, which would fail
+       them.

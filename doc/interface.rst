@@ -729,7 +729,9 @@ MBIST_STATUS:
      - fail flags of slices 1, 2 and 3
 
 Line-buffer macro 0 and 1 are pair A (low and high 64 bits), 2 and 3 are
-pair B. A BIST start is requested in the ``tck`` cycle after Update-DR and
+pair B. The order of the fail flags is checked with one failing macro,
+line-buffer macro 3 of slice 1, which must set bit 19 alone.
+A BIST start is requested in the ``tck`` cycle after Update-DR and
 crosses to the core by the same four-phase handshake as a layer start. The
 core refuses it while a layer is checked or runs and while a BIST run is in
 progress. Otherwise it accepts it, waits for the accepted network writes to

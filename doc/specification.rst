@@ -1313,9 +1313,58 @@ needs are defined here or in the section named.
        under Test, Memory BIST, counted from the first ``tck`` edge of the
        sequence to the last status bit read
 
+The testbench has twelve runs, each chosen by a plusarg (``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``workload``
+     - the workload, then ``next_k1``, which reads the words written during
+       it
+   * - ``groups``
+     - ``k7_g2``, ``k3_g4``, ``k5_g4``, ``k7_g3``, ``k7_r3``
+   * - ``stride``
+     - ``k1_s2``, ``s4_d4_p15``, ``k6_s2``, ``k2_s3_d2``, ``k3_w20``,
+       ``k3_s2_w20``, ``k3_s3_w34``, ``k3_s4_w24``, ``k5_w10``
+   * - ``dilation``
+     - ``k5_d2``, ``k3_d4``, ``k3_s2_d3``, ``k4_s3_d4``, ``k7_d2_r3``,
+       ``k7_d2_r5``, ``k5_d2_r3``, ``k5_d2_r5``, ``k5_d3``, ``k2_d2``
+   * - ``backpressure``
+     - ``bp_k3``, ``bp_k4_s2``, ``k3_g4`` and ``bp_k2_s2_d3`` (2x2, stride 2,
+       dilation 3, three groups), with the engines' ready drawn at random
+   * - ``limits``
+     - ``tall_k1``, ``g16_k1`` and ``k1_h70``, a start refused with a
+       configuration error at each range limit, and a layer after them
+   * - ``random``
+     - twelve random layers, ``rand_00`` to ``rand_11``
+   * - ``core_reset``
+     - a core reset in mid-layer and at five delays after START, a core
+       reset during a BIST run, and a TAP reset during a BIST run followed
+       by a core reset, after which MBIST_STATUS must read OUTCOME 3
+   * - ``other_resets``
+     - APB and TAP resets in mid-traffic, an access in the first cycle after
+       each release, and APB accesses inside an APB reset, which must
+       complete after the release with the reset values
+   * - ``arbitration``
+     - starts that meet a running layer, a core reset or each other, and
+       ``bank0_k4`` and ``bank0_next``, whose reads meet network writes in
+       their bank
+   * - ``registers``
+     - the APB registers and STATUS, the TAP instructions, scans through
+       Pause-IR and Pause-DR, scans ended from Capture and Exit2 without
+       shifting, and March C- through the TAP while the network offers
+       writes
+   * - ``bist_fault``
+     - March C- with slice 1's line-buffer macro 3 failing (``+ram_fault``).
+       MBIST_STATUS must show bit 19 as its only fail flag and keep it
+       through a TAP reset and a second run, a layer start meanwhile must be
+       refused, and MBIST_STATUS must read 0 after a core reset.
+
 The workload run with ``WINDOW_COLUMNS`` = 12 gave 4000, with a peak window
 of 673 cycles (``FIGURE peak_start_ns`` 2293, ``FIGURE peak_end_ns`` 2966),
-and all eleven testbench runs passed.
+and all twelve testbench runs passed.
 
 A figure of 4000 needs each slice to issue a vector in each cycle from the
 first vector of the layer to its last, so the four slices must start in the
