@@ -86,7 +86,7 @@
       "+test=other_resets",
       "+test=arbitration",
       "+test=registers",
-      "+test=bist_fault +ram_fault=u_slice1.u_line.u_pair_b_high"
+      "+test=bist_fault +ram_fault=u_slice1.*u_pair_b_high"
     ]
   },
   "spec": "doc/interface.rst",

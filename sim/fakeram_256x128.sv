@@ -11,17 +11,41 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
-  // +ram_fault=TEXT inverts read bit 0 of every instance whose path contains TEXT
+  // +ram_fault=TEXT inverts read bit 0 of every instance whose path holds the
+  // pieces of TEXT between its '*' in order
   logic fault = 1'b0;
 
+  // A netlist escapes flattened names, so the path is compared without
+  // backslashes and spaces.
   initial begin
     string pattern;
+    string name;
     string path;
-    path = $sformatf("%m");
+    name = $sformatf("%m");
+    path = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != "\\" && name[i] != " ") begin
+        path = {path, name.substr(i, i)};
+      end
+    end
     if ($value$plusargs("ram_fault=%s", pattern) && pattern.len() > 0) begin
-      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-          fault = 1'b1;
+      fault = 1'b1;
+      for (int end_at = 0, start = 0, at = 0; end_at <= pattern.len(); end_at++) begin
+        if (end_at == pattern.len() || pattern[end_at] == "*") begin
+          if (end_at > start) begin
+            string piece;
+            bit found;
+            piece = pattern.substr(start, end_at - 1);
+            found = 1'b0;
+            for (int i = at; i + piece.len() <= path.len() && !found; i++) begin
+              if (path.substr(i, i + piece.len() - 1) == piece) begin
+                found = 1'b1;
+                at = i + piece.len();
+              end
+            end
+            fault = fault && found;
+          end
+          start = end_at + 1;
         end
       end
     end

@@ -726,13 +726,30 @@ module im2col_tb;
     return $sformatf("im2col_tb.dut.u_slice%0d.u_line.%s.u_ram", (m - 8) / 4, pairs[(m - 8) % 4]);
   endfunction
 
+  // text holds the pieces of part between its '*' in order, as the memory
+  // models match +ram_fault
   function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+    int at = 0;
+    int start = 0;
+    for (int end_at = 0; end_at <= part.len(); end_at++) begin
+      if (end_at == part.len() || part[end_at] == "*") begin
+        if (end_at > start) begin
+          string piece = part.substr(start, end_at - 1);
+          bit found = 1'b0;
+          for (int i = at; i + piece.len() <= text.len() && !found; i++) begin
+            if (text.substr(i, i + piece.len() - 1) == piece) begin
+              found = 1'b1;
+              at = i + piece.len();
+            end
+          end
+          if (!found) begin
+            return 1'b0;
+          end
+        end
+        start = end_at + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // after an accepted start, poll until DONE and judge the run; expected_fail
