@@ -1,11 +1,14 @@
 # A register's arrival is the middle of its early and late rise, as the port
 # budgets take it. The tree's figures are those of the core clock.
-proc clock_pin_arrival {pin corner} {
+proc clock_pin_arrival {pin corner {clock_name {}}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  # a falling-edge register reads "---" for the rising edge
-  if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]
-      && [string is double -strict $early] && [string is double -strict $late]} {
-    return [list $clock $early $late]
+  # a falling-edge register reads "---" for the rising edge; a pin that two
+  # clocks reach lists both
+  foreach {match clock early late} [regexp -all -inline {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    if {[string is double -strict $early] && [string is double -strict $late]
+        && ($clock_name eq {} || $clock eq $clock_name)} {
+      return [list $clock $early $late]
+    }
   }
   return {}
 }

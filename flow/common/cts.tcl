@@ -419,6 +419,58 @@ if {[llength $block_clock_pins] > 0} {
   }
   puts [format "tree delayed by %d buffers at its root, registers' mean %.1f ps, slices' registers %.1f to %.1f ps" \
     $delays $mean $earliest [tcl::mathfunc::max {*}[dict values $slice_registers]]]
+
+  # In shift the APB flops take clk through the clock mux and the APB tree.
+  # The tree builder hangs the mux's clk input on a leaf like a register,
+  # which clocks the APB flops early against the core's, and shift then
+  # misses hold between the domains. The input is hung again where the core
+  # tree reaches the mux and APB tree's delay (from the mux's pclk input to
+  # the APB flops) ahead of the mean.
+  set levels [list $free_leaves]
+  while {1} {
+    set upper [ungated_nets [upper_nets [lindex $levels end]]]
+    if {[dict size $upper] == 0} {
+      break
+    }
+    lappend levels $upper
+  }
+  set mux_pins {}
+  foreach nets $levels {
+    dict for {name net} $nets {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] && ![$master isSequential]
+            && ![$master isBlock]} {
+          lappend mux_pins $iterm
+        }
+      }
+    }
+  }
+  set apb_arrivals {}
+  foreach flop [flop_clock_pins] {
+    set arrival [clock_pin_arrival $flop slow pclk]
+    if {$arrival ne {}} {
+      lappend apb_arrivals [expr {([lindex $arrival 1] + [lindex $arrival 2]) / 2}]
+    }
+  }
+  set apb_insertion [lindex [clock_statistics $apb_arrivals] 3]
+  foreach pin $mux_pins {
+    set mux_delay $apb_insertion
+    foreach other [[$pin getInst] getITerms] {
+      if {![$other isInputSignal]} {
+        continue
+      }
+      set arrival [clock_pin_arrival [get_pins [[$pin getInst] getName]/[[$other getMTerm] getName]] slow pclk]
+      if {$arrival ne {}} {
+        set mux_delay [expr {$apb_insertion - ([lindex $arrival 1] + [lindex $arrival 2]) / 2}]
+      }
+    }
+    $pin disconnect
+    hang_clock_pin $pin $levels [expr {-$mux_delay}]
+    puts [format "%s: the mux and APB tree take %.1f ps" [[$pin getInst] getName] $mux_delay]
+  }
+  puts [format "APB tree insertion %.1f ps over %d flops, %d mux inputs hung on the core tree" \
+    $apb_insertion [llength $apb_arrivals] [llength $mux_pins]]
 }
 
 # Each chain-end latch takes a buffer of its own from two levels above its
