@@ -12,9 +12,9 @@ it.
 
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
-the two differ. D1 to D17 were found while the protocol models, the RTL, the
-testbench and the layouts were made and checked. D6, D7, D9, D11, D16 and D17
-are still open, and D10 in part. No requirement was changed.
+the two differ. D1 to D18 were found while the protocol models, the RTL, the
+testbench and the layouts were made and checked. D6, D7, D9, D11 and D17 are
+still open, and D10 in part. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
 12 (Specification, section Levels and sizes), and the rows whose figures
@@ -156,7 +156,9 @@ Medium means a missed target that a change of plan recovers.
        shift at FF). At commit 6b5fec2 it missed ``scan_out`` setup by
        3.6 ps at SS in func, capture and mbist (D16), and hold by 3.2 ps at
        FF in shift (``u_regfile.layer_padding[15]`` to
-       ``u_start_control.pad_right[3]``). Hold at FF in shift: slack of the
+       ``u_start_control.pad_right[3]``, D18). At commit 2f54c80 it passes
+       every mode (worst setup +2.3 ps at SS, worst hold +1.5 ps in shift
+       at FF). Hold at FF in shift: slack of the
        whole sign-off run of the slice (``runs/signoff.csv``) passes, and
        the top's is the whole sign-off run of the top (``runs/signoff.csv``
        and ``runs/top-routing.rst``).
@@ -473,14 +475,17 @@ Medium means a missed target that a change of plan recovers.
    * - D16
      - ``scan_out`` leaves the falling-edge lockup latch at the end of each
        top chain against a budget of 40% of the 1 ns period in func,
-       capture and mbist. That needs the latch clocked about 60 ps or more
-       ahead of the registers' mean, while sign-off holds port registers
-       within 50 ps of it. Flat timing at commit 6b5fec2 missed
-       ``scan_out`` by 3.6 ps with the latch 59 ps ahead.
+       capture and mbist. That needs the latch clocked well ahead of the
+       registers' mean, while sign-off holds port registers within 50 ps of
+       it. With a chain of its own from the port buffer the latches led by
+       133 ps (sign-off clocks failed); with delay buffers sized by the
+       tree stage's estimate they lagged, and ``scan_out`` missed by 75 ps.
      - medium
-     - None yet. The budget in the 1 GHz modes, in which the tester does
-       not strobe ``scan_out``, is to be decided.
-     - Flat timing (R8), and the slack and clocks checks of sign-off.
+     - The latches' chain starts at the end of the tree's root delay, so
+       its lead is the difference between its own repeaters and the tree's
+       depth, without estimated delay buffers.
+     - The whole sign-off run of the top (slack and clocks pass) and flat
+       timing (+2.3 ps at SS, commit 2f54c80).
    * - D17
      - Stride-2 layers of several groups, with every engine ready, run
        below the rate that the rate method computes (vectors per 1000
@@ -494,3 +499,16 @@ Medium means a missed target that a change of plan recovers.
        decided.
      - Not covered. The cases are not in the testbench, which would fail
        them.
+   * - D18
+     - The whole sign-off run of the top at commit 24d9623 missed hold by
+       5.8 ps at FF in shift on 42 paths from APB flops to the core
+       (``u_regfile`` to ``u_start_control``). In shift the APB flops take
+       ``clk`` through the clock mux, whose ``clk`` input the tree builder
+       had hung on a leaf like a register, so they were clocked ahead of
+       the core's flops by the mux and APB tree's delay. The flow repairs
+       hold in func alone, where these paths are crossings.
+     - medium
+     - The mux's ``clk`` input hangs on the core tree net that leads the
+       registers' mean by the mux and APB tree's delay (110 ps at SS).
+     - The whole sign-off run of the top, and flat timing in shift (+1.5 ps
+       at FF, commit 2f54c80).
