@@ -201,7 +201,7 @@ bump-check: $(TOP)/bumps.toml
 	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
 
 # hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and the constraints, whose mode the variable SIGNOFF_MODE selects
+# SPEF, and the constraints of each mode
 HANDOFF = build/handoff
 
 handoff: $(foreach level,$(LEVELS),build/$(level)/9_final.gds $($(level)_VIEWS_OUT))
@@ -211,7 +211,9 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/9_final.gds $($(level)_VIEWS_O
 	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  for mode in func shift capture mbist; do \
+	    { echo "set sdc_mode $$mode"; cat constraints/$$level.sdc; } > $(HANDOFF)/$$level/$${level}_$$mode.sdc; \
+	  done; \
 	done
 	@ls -l $(HANDOFF)/*
 
