@@ -101,6 +101,67 @@ placer's estimate of the fullest tile instead.
      - 0
      - 5,942
 
+   * - top, stock tree with the slices on its nearest nets
+     - working tree before 1567cd3
+     - top
+     - 6_cts
+     - -69.9
+     - -452.5
+     - -73.6
+     - routable
+     - not routed
+     - 2,611
+   * - top, chains to the slices and a root delay
+     - 1567cd3
+     - top
+     - 9_final, GDS
+     - +72.7 (flow)
+     - 0
+     - -4.3 (flow)
+     - overflow 0
+     - 0
+     - 3,364
+   * - engine ports buffered in a strip, latches on the root delay
+     - 6b5fec2
+     - top
+     - 9_final, GDS
+     - +3.8 (flow)
+     - 0
+     - +6.1 (flow)
+     - overflow 0
+     - 0
+     - not recorded
+   * - whole sign-off of the slice, SIGNOFF PASS
+     - 24d9623
+     - slice
+     - sign-off
+     - +45.0
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (sampled windows)
+     - 5,918
+   * - whole sign-off of the top, hold in shift missed
+     - 24d9623
+     - top
+     - sign-off, stopped after ir
+     - not recorded
+     - 0
+     - -5.8 (shift, FF)
+     - overflow 0
+     - not run
+     - not recorded
+   * - whole sign-off of the top, mux input on the core tree
+     - 2f54c80
+     - top
+     - sign-off
+     - +38.3
+     - 0
+     - +0.1 (shift, FF)
+     - overflow 0
+     - 12 (M4.S.2)
+     - 3,395
+
 Records
 -------
 
@@ -122,3 +183,10 @@ Records
      - twelve window columns
    * - ``slice-routing.rst``
      - pins off the M5 straps and a gap between stacked macros
+   * - ``whole-signoff.rst``
+     - the first whole sign-off runs of both levels, the slice's wildcard
+       fault name and the top's open DRC markers
+   * - ``top-routing.rst``
+     - the top's clock tree around the slices' insertion delay, memories on
+       the core clock's nets, the engine ports' buffer strip, and the open
+       conflict between scan_out's budget and the port registers' skew

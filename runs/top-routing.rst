@@ -77,11 +77,13 @@ branch from the end of the tree's root delay.
      - +6.1
      - 9_final; ``scan_out`` from the falling-edge latches
 
-The flat timing of the last run (both netlists, each level's SPEF, 5% OCV)
-missed ``scan_out`` by 3.6 ps at SS in func, capture and mbist, and hold by
-3.2 ps at FF in shift (``u_regfile.layer_padding[15]`` to
-``u_start_control.pad_right[3]``). The latches' clock then leads the mean by
-59 ps at SS, over the 50 ps that sign-off allows port registers, while
-``scan_out``'s budget of 40% of the 1 ns period wants more lead. The two
-cannot both be met with a falling-edge latch at the end of the chain, and
-the record of the whole sign-off run gives the figures that stand.
+The flat timing of that run (both netlists, each level's SPEF, 5% OCV)
+missed ``scan_out`` by 3.6 ps at SS in func, capture and mbist, with the
+latches' clock 59 ps ahead of the mean, and hold by 3.2 ps at FF in shift
+(``u_regfile.layer_padding[15]`` to ``u_start_control.pad_right[3]``).
+The whole sign-off run of commit 24d9623 passed ``scan_out`` and the port
+registers' skew, and confirmed the hold miss in shift (-5.8 ps on 42
+paths), which commit 2f54c80 mended by hanging the clock mux's ``clk``
+input on the core tree (Design review, D18). Flat timing then passes every
+mode, worst setup +2.3 ps at SS and hold +1.5 ps in shift at FF, and the
+whole runs are in ``whole-signoff.rst``.

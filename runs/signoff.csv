@@ -1,0 +1,390 @@
+name,figure,value
+im2col_slice,bench_cycles,3459
+im2col_slice,bench_longest_write_refusal,8
+im2col_slice,bench_mbist_cycles,3990
+im2col_slice,bench_net_writes_per_kcycle,998
+im2col_slice,bench_peak_end_ns,2966
+im2col_slice,bench_peak_start_ns,2293
+im2col_slice,bench_rate_bank0_k4,1000
+im2col_slice,bench_rate_bank0_k4_s0,1000
+im2col_slice,bench_rate_bank0_k4_s1,1000
+im2col_slice,bench_rate_bank0_k4_s2,1000
+im2col_slice,bench_rate_bank0_k4_s3,1000
+im2col_slice,bench_rate_bank0_next,1000
+im2col_slice,bench_rate_bank0_next_s0,1000
+im2col_slice,bench_rate_bank0_next_s1,1000
+im2col_slice,bench_rate_bank0_next_s2,1000
+im2col_slice,bench_rate_bank0_next_s3,1000
+im2col_slice,bench_rate_bp_k2_s2_d3,427
+im2col_slice,bench_rate_bp_k2_s2_d3_s0,499
+im2col_slice,bench_rate_bp_k2_s2_d3_s1,867
+im2col_slice,bench_rate_bp_k2_s2_d3_s2,422
+im2col_slice,bench_rate_bp_k2_s2_d3_s3,261
+im2col_slice,bench_rate_bp_k3,484
+im2col_slice,bench_rate_bp_k3_s0,504
+im2col_slice,bench_rate_bp_k3_s1,870
+im2col_slice,bench_rate_bp_k3_s2,444
+im2col_slice,bench_rate_bp_k3_s3,259
+im2col_slice,bench_rate_bp_k4_s2,432
+im2col_slice,bench_rate_bp_k4_s2_s0,497
+im2col_slice,bench_rate_bp_k4_s2_s1,871
+im2col_slice,bench_rate_bp_k4_s2_s2,450
+im2col_slice,bench_rate_bp_k4_s2_s3,239
+im2col_slice,bench_rate_ctl_k3,1000
+im2col_slice,bench_rate_ctl_k3_s0,1000
+im2col_slice,bench_rate_ctl_k3_s1,1000
+im2col_slice,bench_rate_ctl_k3_s2,1000
+im2col_slice,bench_rate_ctl_k3_s3,1000
+im2col_slice,bench_rate_g16_k1,1000
+im2col_slice,bench_rate_g16_k1_s0,1000
+im2col_slice,bench_rate_g16_k1_s1,1000
+im2col_slice,bench_rate_k1_h70,1000
+im2col_slice,bench_rate_k1_h70_s0,1000
+im2col_slice,bench_rate_k1_h70_s1,1000
+im2col_slice,bench_rate_k1_h70_s2,1000
+im2col_slice,bench_rate_k1_h70_s3,1000
+im2col_slice,bench_rate_k1_s2,750
+im2col_slice,bench_rate_k1_s2_s0,750
+im2col_slice,bench_rate_k1_s2_s1,750
+im2col_slice,bench_rate_k1_s2_s2,750
+im2col_slice,bench_rate_k1_s2_s3,750
+im2col_slice,bench_rate_k2_d2,1000
+im2col_slice,bench_rate_k2_d2_s0,1000
+im2col_slice,bench_rate_k2_s3_d2,870
+im2col_slice,bench_rate_k2_s3_d2_s0,870
+im2col_slice,bench_rate_k3_d4,1000
+im2col_slice,bench_rate_k3_d4_s0,1000
+im2col_slice,bench_rate_k3_d4_s1,1000
+im2col_slice,bench_rate_k3_g4,1000
+im2col_slice,bench_rate_k3_g4_s0,1000
+im2col_slice,bench_rate_k3_g4_s1,1000
+im2col_slice,bench_rate_k3_g4_s2,1000
+im2col_slice,bench_rate_k3_s2_d3,984
+im2col_slice,bench_rate_k3_s2_d3_s0,984
+im2col_slice,bench_rate_k3_s2_w20,1000
+im2col_slice,bench_rate_k3_s2_w20_s0,1000
+im2col_slice,bench_rate_k3_s2_w20_s1,1000
+im2col_slice,bench_rate_k3_s2_w20_s2,1000
+im2col_slice,bench_rate_k3_s2_w20_s3,1000
+im2col_slice,bench_rate_k3_s3_w34,800
+im2col_slice,bench_rate_k3_s3_w34_s0,800
+im2col_slice,bench_rate_k3_s3_w34_s1,800
+im2col_slice,bench_rate_k3_s3_w34_s2,800
+im2col_slice,bench_rate_k3_s3_w34_s3,800
+im2col_slice,bench_rate_k3_s4_w24,1000
+im2col_slice,bench_rate_k3_s4_w24_s0,1000
+im2col_slice,bench_rate_k3_s4_w24_s1,1000
+im2col_slice,bench_rate_k3_w20,1000
+im2col_slice,bench_rate_k3_w20_s0,1000
+im2col_slice,bench_rate_k3_w20_s1,1000
+im2col_slice,bench_rate_k3_w20_s2,1000
+im2col_slice,bench_rate_k3_w20_s3,1000
+im2col_slice,bench_rate_k4_s3_d4,1000
+im2col_slice,bench_rate_k4_s3_d4_s0,1000
+im2col_slice,bench_rate_k5_d2,1000
+im2col_slice,bench_rate_k5_d2_r3,975
+im2col_slice,bench_rate_k5_d2_r3_s0,973
+im2col_slice,bench_rate_k5_d2_r3_s1,973
+im2col_slice,bench_rate_k5_d2_r3_s2,973
+im2col_slice,bench_rate_k5_d2_r3_s3,982
+im2col_slice,bench_rate_k5_d2_r5,989
+im2col_slice,bench_rate_k5_d2_r5_s0,989
+im2col_slice,bench_rate_k5_d2_r5_s1,989
+im2col_slice,bench_rate_k5_d2_s0,1000
+im2col_slice,bench_rate_k5_d2_s1,1000
+im2col_slice,bench_rate_k5_d2_s2,1000
+im2col_slice,bench_rate_k5_d3,985
+im2col_slice,bench_rate_k5_d3_s0,983
+im2col_slice,bench_rate_k5_d3_s1,1000
+im2col_slice,bench_rate_k5_g4,950
+im2col_slice,bench_rate_k5_g4_s0,950
+im2col_slice,bench_rate_k5_g4_s1,950
+im2col_slice,bench_rate_k5_g4_s2,950
+im2col_slice,bench_rate_k5_w10,1000
+im2col_slice,bench_rate_k5_w10_s0,1000
+im2col_slice,bench_rate_k5_w10_s1,1000
+im2col_slice,bench_rate_k5_w10_s2,1000
+im2col_slice,bench_rate_k5_w10_s3,1000
+im2col_slice,bench_rate_k6_s2,1000
+im2col_slice,bench_rate_k6_s2_s0,1000
+im2col_slice,bench_rate_k6_s2_s1,1000
+im2col_slice,bench_rate_k6_s2_s2,1000
+im2col_slice,bench_rate_k6_s2_s3,1000
+im2col_slice,bench_rate_k7_d2_r3,986
+im2col_slice,bench_rate_k7_d2_r3_s0,987
+im2col_slice,bench_rate_k7_d2_r3_s1,987
+im2col_slice,bench_rate_k7_d2_r3_s2,981
+im2col_slice,bench_rate_k7_d2_r5,992
+im2col_slice,bench_rate_k7_d2_r5_s0,992
+im2col_slice,bench_rate_k7_d2_r5_s1,992
+im2col_slice,bench_rate_k7_g2,1000
+im2col_slice,bench_rate_k7_g2_s0,1000
+im2col_slice,bench_rate_k7_g2_s1,1000
+im2col_slice,bench_rate_k7_g3,972
+im2col_slice,bench_rate_k7_g3_s0,972
+im2col_slice,bench_rate_k7_g3_s1,972
+im2col_slice,bench_rate_k7_g3_s2,972
+im2col_slice,bench_rate_k7_r3,1000
+im2col_slice,bench_rate_k7_r3_s0,1000
+im2col_slice,bench_rate_k7_r3_s1,1000
+im2col_slice,bench_rate_k7_r3_s2,1000
+im2col_slice,bench_rate_k7_r3_s3,1000
+im2col_slice,bench_rate_next_k1,744
+im2col_slice,bench_rate_next_k1_s0,744
+im2col_slice,bench_rate_next_k1_s1,744
+im2col_slice,bench_rate_next_k1_s2,744
+im2col_slice,bench_rate_next_k1_s3,744
+im2col_slice,bench_rate_rand_00,832
+im2col_slice,bench_rate_rand_00_s0,828
+im2col_slice,bench_rate_rand_00_s1,850
+im2col_slice,bench_rate_rand_00_s2,825
+im2col_slice,bench_rate_rand_00_s3,825
+im2col_slice,bench_rate_rand_01,1000
+im2col_slice,bench_rate_rand_01_s0,1000
+im2col_slice,bench_rate_rand_01_s1,1000
+im2col_slice,bench_rate_rand_02,1000
+im2col_slice,bench_rate_rand_02_s0,1000
+im2col_slice,bench_rate_rand_03,1000
+im2col_slice,bench_rate_rand_03_s0,1000
+im2col_slice,bench_rate_rand_03_s1,1000
+im2col_slice,bench_rate_rand_04,1000
+im2col_slice,bench_rate_rand_04_s0,1000
+im2col_slice,bench_rate_rand_05,1000
+im2col_slice,bench_rate_rand_05_s0,1000
+im2col_slice,bench_rate_rand_06,1000
+im2col_slice,bench_rate_rand_06_s0,1000
+im2col_slice,bench_rate_rand_07,1000
+im2col_slice,bench_rate_rand_07_s0,1000
+im2col_slice,bench_rate_rand_08,1000
+im2col_slice,bench_rate_rand_08_s0,1000
+im2col_slice,bench_rate_rand_09,1000
+im2col_slice,bench_rate_rand_09_s0,1000
+im2col_slice,bench_rate_rand_10,993
+im2col_slice,bench_rate_rand_10_s0,982
+im2col_slice,bench_rate_rand_10_s1,1000
+im2col_slice,bench_rate_rand_10_s2,1000
+im2col_slice,bench_rate_rand_11,977
+im2col_slice,bench_rate_rand_11_s0,977
+im2col_slice,bench_rate_s4_d4_p15,1000
+im2col_slice,bench_rate_s4_d4_p15_s0,1000
+im2col_slice,bench_rate_s4_d4_p15_s1,1000
+im2col_slice,bench_rate_s4_d4_p15_s2,1000
+im2col_slice,bench_rate_s4_d4_p15_s3,1000
+im2col_slice,bench_rate_tall_k1,998
+im2col_slice,bench_rate_tall_k1_s0,1000
+im2col_slice,bench_rate_tall_k1_s1,1000
+im2col_slice,bench_rate_tall_k1_s2,993
+im2col_slice,bench_rate_tall_k1_s3,1000
+im2col_slice,bench_rate_workload,1000
+im2col_slice,bench_rate_workload_s0,1000
+im2col_slice,bench_rate_workload_s1,1000
+im2col_slice,bench_rate_workload_s2,1000
+im2col_slice,bench_rate_workload_s3,1000
+im2col_slice,bench_vectors_per_kcycle,4000
+im2col_slice,cell_area_um2,5917.99
+im2col_slice,core_area_um2,13068.6
+im2col_slice,die_area_um2,13130.2
+im2col_slice,excepted_endpoints,0
+im2col_slice,exceptions,9
+im2col_slice,hold_slack_ns,0.003915
+im2col_slice,period_ns,1
+im2col_slice,power_mw,32.1421
+im2col_slice,setup_slack_ns,0.044984
+im2col_slice,synth_cells,26148
+im2col_slice,timed_endpoints,79723
+im2col_slice,wire_length_um,170898
+im2col_top,bench_cycles,3459
+im2col_top,bench_longest_write_refusal,8
+im2col_top,bench_mbist_cycles,3990
+im2col_top,bench_net_writes_per_kcycle,998
+im2col_top,bench_peak_end_ns,2966
+im2col_top,bench_peak_start_ns,2293
+im2col_top,bench_rate_bank0_k4,1000
+im2col_top,bench_rate_bank0_k4_s0,1000
+im2col_top,bench_rate_bank0_k4_s1,1000
+im2col_top,bench_rate_bank0_k4_s2,1000
+im2col_top,bench_rate_bank0_k4_s3,1000
+im2col_top,bench_rate_bank0_next,1000
+im2col_top,bench_rate_bank0_next_s0,1000
+im2col_top,bench_rate_bank0_next_s1,1000
+im2col_top,bench_rate_bank0_next_s2,1000
+im2col_top,bench_rate_bank0_next_s3,1000
+im2col_top,bench_rate_bp_k2_s2_d3,427
+im2col_top,bench_rate_bp_k2_s2_d3_s0,499
+im2col_top,bench_rate_bp_k2_s2_d3_s1,867
+im2col_top,bench_rate_bp_k2_s2_d3_s2,422
+im2col_top,bench_rate_bp_k2_s2_d3_s3,261
+im2col_top,bench_rate_bp_k3,484
+im2col_top,bench_rate_bp_k3_s0,504
+im2col_top,bench_rate_bp_k3_s1,870
+im2col_top,bench_rate_bp_k3_s2,444
+im2col_top,bench_rate_bp_k3_s3,259
+im2col_top,bench_rate_bp_k4_s2,432
+im2col_top,bench_rate_bp_k4_s2_s0,497
+im2col_top,bench_rate_bp_k4_s2_s1,871
+im2col_top,bench_rate_bp_k4_s2_s2,450
+im2col_top,bench_rate_bp_k4_s2_s3,239
+im2col_top,bench_rate_ctl_k3,1000
+im2col_top,bench_rate_ctl_k3_s0,1000
+im2col_top,bench_rate_ctl_k3_s1,1000
+im2col_top,bench_rate_ctl_k3_s2,1000
+im2col_top,bench_rate_ctl_k3_s3,1000
+im2col_top,bench_rate_g16_k1,1000
+im2col_top,bench_rate_g16_k1_s0,1000
+im2col_top,bench_rate_g16_k1_s1,1000
+im2col_top,bench_rate_k1_h70,1000
+im2col_top,bench_rate_k1_h70_s0,1000
+im2col_top,bench_rate_k1_h70_s1,1000
+im2col_top,bench_rate_k1_h70_s2,1000
+im2col_top,bench_rate_k1_h70_s3,1000
+im2col_top,bench_rate_k1_s2,750
+im2col_top,bench_rate_k1_s2_s0,750
+im2col_top,bench_rate_k1_s2_s1,750
+im2col_top,bench_rate_k1_s2_s2,750
+im2col_top,bench_rate_k1_s2_s3,750
+im2col_top,bench_rate_k2_d2,1000
+im2col_top,bench_rate_k2_d2_s0,1000
+im2col_top,bench_rate_k2_s3_d2,870
+im2col_top,bench_rate_k2_s3_d2_s0,870
+im2col_top,bench_rate_k3_d4,1000
+im2col_top,bench_rate_k3_d4_s0,1000
+im2col_top,bench_rate_k3_d4_s1,1000
+im2col_top,bench_rate_k3_g4,1000
+im2col_top,bench_rate_k3_g4_s0,1000
+im2col_top,bench_rate_k3_g4_s1,1000
+im2col_top,bench_rate_k3_g4_s2,1000
+im2col_top,bench_rate_k3_s2_d3,984
+im2col_top,bench_rate_k3_s2_d3_s0,984
+im2col_top,bench_rate_k3_s2_w20,1000
+im2col_top,bench_rate_k3_s2_w20_s0,1000
+im2col_top,bench_rate_k3_s2_w20_s1,1000
+im2col_top,bench_rate_k3_s2_w20_s2,1000
+im2col_top,bench_rate_k3_s2_w20_s3,1000
+im2col_top,bench_rate_k3_s3_w34,800
+im2col_top,bench_rate_k3_s3_w34_s0,800
+im2col_top,bench_rate_k3_s3_w34_s1,800
+im2col_top,bench_rate_k3_s3_w34_s2,800
+im2col_top,bench_rate_k3_s3_w34_s3,800
+im2col_top,bench_rate_k3_s4_w24,1000
+im2col_top,bench_rate_k3_s4_w24_s0,1000
+im2col_top,bench_rate_k3_s4_w24_s1,1000
+im2col_top,bench_rate_k3_w20,1000
+im2col_top,bench_rate_k3_w20_s0,1000
+im2col_top,bench_rate_k3_w20_s1,1000
+im2col_top,bench_rate_k3_w20_s2,1000
+im2col_top,bench_rate_k3_w20_s3,1000
+im2col_top,bench_rate_k4_s3_d4,1000
+im2col_top,bench_rate_k4_s3_d4_s0,1000
+im2col_top,bench_rate_k5_d2,1000
+im2col_top,bench_rate_k5_d2_r3,975
+im2col_top,bench_rate_k5_d2_r3_s0,973
+im2col_top,bench_rate_k5_d2_r3_s1,973
+im2col_top,bench_rate_k5_d2_r3_s2,973
+im2col_top,bench_rate_k5_d2_r3_s3,982
+im2col_top,bench_rate_k5_d2_r5,989
+im2col_top,bench_rate_k5_d2_r5_s0,989
+im2col_top,bench_rate_k5_d2_r5_s1,989
+im2col_top,bench_rate_k5_d2_s0,1000
+im2col_top,bench_rate_k5_d2_s1,1000
+im2col_top,bench_rate_k5_d2_s2,1000
+im2col_top,bench_rate_k5_d3,985
+im2col_top,bench_rate_k5_d3_s0,983
+im2col_top,bench_rate_k5_d3_s1,1000
+im2col_top,bench_rate_k5_g4,950
+im2col_top,bench_rate_k5_g4_s0,950
+im2col_top,bench_rate_k5_g4_s1,950
+im2col_top,bench_rate_k5_g4_s2,950
+im2col_top,bench_rate_k5_w10,1000
+im2col_top,bench_rate_k5_w10_s0,1000
+im2col_top,bench_rate_k5_w10_s1,1000
+im2col_top,bench_rate_k5_w10_s2,1000
+im2col_top,bench_rate_k5_w10_s3,1000
+im2col_top,bench_rate_k6_s2,1000
+im2col_top,bench_rate_k6_s2_s0,1000
+im2col_top,bench_rate_k6_s2_s1,1000
+im2col_top,bench_rate_k6_s2_s2,1000
+im2col_top,bench_rate_k6_s2_s3,1000
+im2col_top,bench_rate_k7_d2_r3,986
+im2col_top,bench_rate_k7_d2_r3_s0,987
+im2col_top,bench_rate_k7_d2_r3_s1,987
+im2col_top,bench_rate_k7_d2_r3_s2,981
+im2col_top,bench_rate_k7_d2_r5,992
+im2col_top,bench_rate_k7_d2_r5_s0,992
+im2col_top,bench_rate_k7_d2_r5_s1,992
+im2col_top,bench_rate_k7_g2,1000
+im2col_top,bench_rate_k7_g2_s0,1000
+im2col_top,bench_rate_k7_g2_s1,1000
+im2col_top,bench_rate_k7_g3,972
+im2col_top,bench_rate_k7_g3_s0,972
+im2col_top,bench_rate_k7_g3_s1,972
+im2col_top,bench_rate_k7_g3_s2,972
+im2col_top,bench_rate_k7_r3,1000
+im2col_top,bench_rate_k7_r3_s0,1000
+im2col_top,bench_rate_k7_r3_s1,1000
+im2col_top,bench_rate_k7_r3_s2,1000
+im2col_top,bench_rate_k7_r3_s3,1000
+im2col_top,bench_rate_next_k1,744
+im2col_top,bench_rate_next_k1_s0,744
+im2col_top,bench_rate_next_k1_s1,744
+im2col_top,bench_rate_next_k1_s2,744
+im2col_top,bench_rate_next_k1_s3,744
+im2col_top,bench_rate_rand_00,832
+im2col_top,bench_rate_rand_00_s0,828
+im2col_top,bench_rate_rand_00_s1,850
+im2col_top,bench_rate_rand_00_s2,825
+im2col_top,bench_rate_rand_00_s3,825
+im2col_top,bench_rate_rand_01,1000
+im2col_top,bench_rate_rand_01_s0,1000
+im2col_top,bench_rate_rand_01_s1,1000
+im2col_top,bench_rate_rand_02,1000
+im2col_top,bench_rate_rand_02_s0,1000
+im2col_top,bench_rate_rand_03,1000
+im2col_top,bench_rate_rand_03_s0,1000
+im2col_top,bench_rate_rand_03_s1,1000
+im2col_top,bench_rate_rand_04,1000
+im2col_top,bench_rate_rand_04_s0,1000
+im2col_top,bench_rate_rand_05,1000
+im2col_top,bench_rate_rand_05_s0,1000
+im2col_top,bench_rate_rand_06,1000
+im2col_top,bench_rate_rand_06_s0,1000
+im2col_top,bench_rate_rand_07,1000
+im2col_top,bench_rate_rand_07_s0,1000
+im2col_top,bench_rate_rand_08,1000
+im2col_top,bench_rate_rand_08_s0,1000
+im2col_top,bench_rate_rand_09,1000
+im2col_top,bench_rate_rand_09_s0,1000
+im2col_top,bench_rate_rand_10,993
+im2col_top,bench_rate_rand_10_s0,982
+im2col_top,bench_rate_rand_10_s1,1000
+im2col_top,bench_rate_rand_10_s2,1000
+im2col_top,bench_rate_rand_11,977
+im2col_top,bench_rate_rand_11_s0,977
+im2col_top,bench_rate_s4_d4_p15,1000
+im2col_top,bench_rate_s4_d4_p15_s0,1000
+im2col_top,bench_rate_s4_d4_p15_s1,1000
+im2col_top,bench_rate_s4_d4_p15_s2,1000
+im2col_top,bench_rate_s4_d4_p15_s3,1000
+im2col_top,bench_rate_tall_k1,998
+im2col_top,bench_rate_tall_k1_s0,1000
+im2col_top,bench_rate_tall_k1_s1,1000
+im2col_top,bench_rate_tall_k1_s2,993
+im2col_top,bench_rate_tall_k1_s3,1000
+im2col_top,bench_rate_workload,1000
+im2col_top,bench_rate_workload_s0,1000
+im2col_top,bench_rate_workload_s1,1000
+im2col_top,bench_rate_workload_s2,1000
+im2col_top,bench_rate_workload_s3,1000
+im2col_top,bench_vectors_per_kcycle,4000
+im2col_top,cell_area_um2,3394.6
+im2col_top,core_area_um2,117139
+im2col_top,die_area_um2,117414
+im2col_top,excepted_endpoints,3290
+im2col_top,exceptions,25
+im2col_top,hold_slack_ns,0.000127
+im2col_top,max_delays_ns,36
+im2col_top,period_ns,1
+im2col_top,power_mw,200.202
+im2col_top,setup_slack_ns,0.03828
+im2col_top,synth_cells,11413
+im2col_top,timed_endpoints,37843
+im2col_top,wire_length_um,447939
