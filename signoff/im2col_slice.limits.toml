@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Slice outline sized at 52% utilization (frozen RTL), aspect ratio at most 1.2
+[[goal]]
+figure = "die_area_um2"
+min = 13000
+max = 13260
