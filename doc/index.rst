@@ -20,6 +20,9 @@ held in a cluster's tile into patch vectors for four systolic engines.
    * - `Integration notes <integration.html>`_
      - hand-off views, clocks and resets to provide, pins, scan and BIST
        access, layer start and layer placement
+   * - `Production test <production_test.html>`_
+     - scan chains and their protocol, the TAP's instructions, the March C-
+       procedure in SVF, and the fail-bit map
    * - `Design review <design_review.html>`_
      - faults found in the plan before design work, with their fixes and the
        tests that cover them

@@ -11,9 +11,14 @@ GATE_THREADS ?= 4
 gate_sim = $(PYTHON) $(GATE_SIM) --netlist $(1) $(GATE_SLICE_NETLIST) \
   --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv --platform-dir $(PLATFORM_DIR) --threads $(GATE_THREADS)
 
-# March C- through the TAP, clean and with one macro's read bit 0 inverted.
-# A fault that the bench is not told of must fail it. The masks hold the 24
-# fail flags of MBIST_STATUS, bank 0 in bit 0.
+# March C- through the TAP, replayed from the hand-off's SVF: clean, with one
+# macro's read bit 0 inverted, with a fault that the bench is not told of,
+# from a file laid out otherwise and from a file whose wait is too short.
+# With a fault, the file's compare must fail on that macro's flag alone. The
+# masks hold the 24 fail flags of MBIST_STATUS, bank 0 in bit 0.
+BIST_SVF ?= handoff/test/mbist_march_c.svf
+BIST_SVF_SHORT ?= tests/cases/bist_svf/mbist_short_wait.svf
+BIST_SVF_HAND ?= tests/cases/bist_svf/mbist_hand_written.svf
 GATE_FAULT_SLICE ?= u_slice2.u_line.u_pair_b_low
 GATE_FAULT_SLICE_MASK ?= 040000
 GATE_FAULT_BANK ?= u_bank5
@@ -21,14 +26,54 @@ GATE_FAULT_BANK_MASK ?= 000020
 bist_bench = $(call gate_sim,$(GATE_TOP_NETLIST)) --bench tb/bist_gate_tb.sv --out $(GATE_BUILD)/bist \
   --pass-line "BIST GATE PASS"
 
-bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
 	@status=0; \
-	$(bist_bench) --name clean || status=1; \
-	$(bist_bench) --name slice_fault --plusargs ram_fault=$(GATE_FAULT_SLICE) expect_fail=$(GATE_FAULT_SLICE_MASK) || status=1; \
-	$(bist_bench) --name bank_fault --plusargs ram_fault=$(GATE_FAULT_BANK) expect_fail=$(GATE_FAULT_BANK_MASK) || status=1; \
-	$(bist_bench) --name unexpected_fault --plusargs ram_fault=$(GATE_FAULT_SLICE) \
-	  --expect-fail "^ERROR.*fail flag 1, expected 0" || status=1; \
+	$(bist_bench) --name clean --plusargs svf=$(BIST_SVF) || status=1; \
+	$(bist_bench) --name slice_fault --plusargs svf=$(BIST_SVF) ram_fault=$(GATE_FAULT_SLICE) \
+	  expect_fail=$(GATE_FAULT_SLICE_MASK) || status=1; \
+	$(bist_bench) --name bank_fault --plusargs svf=$(BIST_SVF) ram_fault=$(GATE_FAULT_BANK) \
+	  expect_fail=$(GATE_FAULT_BANK_MASK) || status=1; \
+	$(bist_bench) --name unexpected_fault --plusargs svf=$(BIST_SVF) ram_fault=$(GATE_FAULT_SLICE) \
+	  --expect-fail "^ERROR.*SDR bit 22 \(slice 2 pair_b_low fail flag\): TDO 1, expected 0" || status=1; \
+	$(bist_bench) --name hand_written --plusargs svf=$(BIST_SVF_HAND) || status=1; \
+	$(bist_bench) --name short_wait --plusargs svf=$(BIST_SVF_SHORT) \
+	  --expect-fail "^ERROR.*SDR bit 0 \(DONE\): TDO 0, expected 1" || status=1; \
 	exit $$status
+
+# the committed SVF is the generator's, then its runs
+bist-svf: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+	@mkdir -p $(GATE_BUILD)
+	@$(PYTHON) scripts/bist_svf.py --out $(GATE_BUILD)/mbist_march_c.svf
+	@cmp -s $(GATE_BUILD)/mbist_march_c.svf $(BIST_SVF) \
+	  || { echo "$(BIST_SVF) differs from what scripts/bist_svf.py writes: make test-handoff"; exit 1; }
+	@echo "$(BIST_SVF) is the generator's"
+	@$(MAKE) --no-print-directory bist-gate
+
+# every row of the fail-bit map: a fault in that macro alone sets its flag
+# alone; a map with two macros swapped must fail both of its rows
+MBIST_FAIL_MAP ?= handoff/test/mbist_fail_map.csv
+MBIST_FAIL_MAP_SWAPPED = tests/cases/bist_svf/mbist_fail_map_swapped.csv
+
+# rows of map $(1), runs named $(2), options $(3), rows expected $(4)
+define fail_map_runs
+	@mkdir -p $(GATE_BUILD)/bist
+	@status=0; rows=0; \
+	for row in $$(grep '^[0-9]' $(1) | cut -d, -f2,4); do \
+	  flag=$${row%%,*}; instance=$${row#*,}; rows=$$((rows + 1)); \
+	  $(bist_bench) --name $(2)_$$flag --plusargs svf=$(BIST_SVF) ram_fault=$${instance//\//.} \
+	    expect_fail=$$(printf '%06x' $$((1 << flag))) $(3) > $(GATE_BUILD)/bist/$(2)_$$flag.out 2>&1 \
+	    || { status=1; cat $(GATE_BUILD)/bist/$(2)_$$flag.out; }; \
+	  echo "flag $$flag, $$instance: $$(tail -1 $(GATE_BUILD)/bist/$(2)_$$flag.out)"; \
+	done; \
+	[ $$rows -eq $(4) ] || { echo "$(1) has $$rows macros, expected $(4)"; status=1; }; \
+	exit $$status
+endef
+
+bist-fail-map: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(MBIST_FAIL_MAP) $(BIST_SVF)
+	$(call fail_map_runs,$(MBIST_FAIL_MAP),flag,,24)
+
+bist-fail-map-fault: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
+	$(call fail_map_runs,$(MBIST_FAIL_MAP_SWAPPED),swapped,--expect-fail "fault injected. but TDO met",2)
 
 # no control output unknown after each reset, on the netlist and on a copy
 # in which one flop behind net_wr_ready keeps no reset
@@ -55,4 +100,36 @@ scan-shift-final-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	  SCAN_SHIFT_BLOCK_NETLIST=$(GATE_SLICE_NETLIST) SCAN_SHIFT_TOP_CHAINS=$(GATE_TOP_CHAINS) \
 	  SCAN_SHIFT_TOP_OUT=$(GATE_BUILD)/scan_shift_top
 
-.PHONY: bist-gate reset-gate scan-shift-final scan-shift-final-top
+# scan chain maps: the committed maps against the routed netlists, and two
+# faulty maps, which the check must refuse
+CHAIN_MAP = scripts/chain_map.py
+GATE_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
+GATE_TOP_DEF ?= $(TOP)/9_final.def
+GATE_SLICE_DEF ?= $(SLICE)/9_final.def
+HANDOFF_TEST = handoff/test
+
+chain-map-check: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+	@status=0; \
+	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/im2col_slice_chains.csv $(GATE_SLICE_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/im2col_top_chains.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check tests/cases/chain_map/im2col_slice_length.csv $(GATE_SLICE_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 5, position 1 .*flops 1210 in the map, 1211 in the netlist" || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check tests/cases/chain_map/im2col_top_swapped.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 3, position 3 .*partition u_slice2 in the map, u_slice1 in the netlist" || status=1; \
+	exit $$status
+
+# the hand-off's test files, written from the routed netlists and layouts
+test-handoff: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_DEF) $(GATE_SLICE_DEF)
+	@mkdir -p $(HANDOFF_TEST)
+	$(PYTHON) $(CHAIN_MAP) $(GATE_SLICE_NETLIST) --chains $(GATE_SLICE_CHAINS) --platform-dir $(PLATFORM_DIR) \
+	  --csv $(HANDOFF_TEST)/im2col_slice_chains.csv --rst $(HANDOFF_TEST)/im2col_slice_chains.rst
+	$(PYTHON) $(CHAIN_MAP) $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) --chains $(GATE_TOP_CHAINS) \
+	  --platform-dir $(PLATFORM_DIR) --csv $(HANDOFF_TEST)/im2col_top_chains.csv --rst $(HANDOFF_TEST)/im2col_top_chains.rst
+	$(PYTHON) scripts/mbist_map.py --top-def $(GATE_TOP_DEF) --block-def $(GATE_SLICE_DEF) --platform-dir $(PLATFORM_DIR) \
+	  --csv $(HANDOFF_TEST)/mbist_fail_map.csv --rst $(HANDOFF_TEST)/mbist_fail_map.rst
+	$(PYTHON) scripts/bist_svf.py --out $(HANDOFF_TEST)/mbist_march_c.svf
+
+.PHONY: bist-gate bist-svf bist-fail-map bist-fail-map-fault reset-gate scan-shift-final scan-shift-final-top \
+  chain-map-check test-handoff
