@@ -13,7 +13,7 @@ it.
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
 the two differ. D1 to D18 were found while the protocol models, the RTL, the
-testbench and the layouts were made and checked. D6, D7, D9, D11 and D17 are
+testbench and the layouts were made and checked. D6, D9, D11 and D17 are
 still open, and D10 in part. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
@@ -23,12 +23,14 @@ depend on the column count give the effect at 12 where it differs.
 Testbench runs are named by their plusargs (``test=groups``) with the layer
 cases they contain. Every run checks each vector of each slice against the
 reference model, and a layer that does not end fails it. The protocol
-models are ``formal/tile_read.m`` (tile read protocol) and
-``formal/line_buffer_tags.m`` (line-buffer tag pipeline), and their runs are
-named as in the Protocol models document, section Runs. Sign-off checks of
-the routed layouts are named with the commit or the whole sign-off run that
-made them, and the whole runs' figures stand in ``runs/signoff.csv``. High
-severity means wrong or lost data, a hang, or a missed acceptance criterion.
+models are ``formal/tile_read.m`` (tile read protocol),
+``formal/line_buffer_tags.m`` (line-buffer tag pipeline) and
+``formal/line_buffer_last_use.m`` (the RTL's slot allocation and release),
+and their runs are named as in the Protocol models document, section Runs.
+Sign-off checks of the routed layouts are named with the commit or the whole
+sign-off run that made them, and the whole runs' figures stand in
+``runs/signoff.csv``. High severity means wrong or lost data, a hang, or a
+missed acceptance criterion.
 Medium means a missed target that a change of plan recovers.
 
 .. list-table::
@@ -379,11 +381,23 @@ Medium means a missed target that a change of plan recovers.
        eight ahead. Ownership and deadlock of the RTL's rule are not model
        checked.
      - high
-     - None yet. The RTL's rule is to be modelled and run to the end at a
-       smaller size (Protocol models, section Differences from the RTL).
-     - The testbench runs, which check every vector and that each layer
-       ends, for the layers they contain (``test=groups``,
-       ``test=dilation``, ``test=stride``, ``test=random``).
+     - The RTL's allocation and release at commit 0798ea9 are modelled in
+       ``formal/line_buffer_last_use.m`` and run to the end at 4 slots,
+       kernels up to 3x3 and four output rows mapped ahead (Protocol
+       models, section Last-use release model). With the row order the
+       rule keeps slot ownership and fill before read, fetches each shared
+       row once in a pass and does not deadlock. With natural order it does
+       not deadlock either, but fetches shared rows again. The model
+       deadlocks when it is given fewer slots than kernel rows. The early
+       load start before the swap and the layer-start hold are in no model.
+     - ``line_buffer_last_use`` (72 layers, 489,103 states, no error) and
+       ``line_buffer_last_use_natural_order`` (no deadlock). Counterexamples
+       found as expected: ``line_buffer_last_use_refetch``,
+       ``line_buffer_last_use_early_release`` and
+       ``line_buffer_last_use_two_slots``. The testbench runs, which check
+       every vector and that each layer ends, for the layers they contain
+       (``test=groups``, ``test=dilation``, ``test=stride``,
+       ``test=random``).
    * - D8
      - A power-up with both resets asserted. The APB domain leaves reset
        while the core's reset flag is high, counts that as a core reset, and

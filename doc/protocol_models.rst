@@ -12,15 +12,25 @@ decided while writing them are listed below. The RTL keeps them except where
 it is listed under Differences from the RTL, and each difference there is
 open until the models follow the RTL or the RTL follows the rule.
 
+The line-buffer RTL allocates and releases slots by output row, not by the
+tag model's rule. A third model (``formal/line_buffer_last_use.m``) follows
+the RTL's allocation and release cycle by cycle and is run to the end at a
+smaller size than the RTL (section Last-use release model).
+
 The models are run by ``make model`` (``formal/model.mk``), which is not part
 of CI. It needs the Debian package ``rumur``. Each run generates the verifier
 with ``rumur --threads 2``, compiles it with ``gcc -std=c11 -O2 -mcx16`` and
 runs it with a limit of 300 seconds. ``formal/run_model.py`` makes each
 variant by changing named constants of a model in a copy under
-``build/model``. A run without an expected error fails on any error or on the
-time limit. A run that names an expected error fails unless the verifier
-reports exactly that error, so each counterexample below is reproduced by
-every ``make model``.
+``build/model``. A run without an expected error fails on any error or on a
+``cover`` that the search never reached. A run that names an expected error
+fails unless the verifier reports exactly that error, so each counterexample
+below is reproduced by every ``make model``. A run that is cut short is
+undecided and fails whether or not it names an error: one that reaches the
+time limit, one whose verifier was generated with a depth bound, and one
+whose verifier stops without its summary (for example out of memory).
+``line_buffer_last_use`` given a limit of 1 second, for example, fails as
+``undecided, time-out after 1 s``.
 
 Every field that carries no meaning in a state (a queue entry past the count,
 a free slot's tag, an idle stage) is undefined, so that idle values do not
@@ -225,15 +235,14 @@ tap, once the fetch of its row has finished and no word for it is in flight
 or in the fill buffer. Under rule 9 natural row order deadlocks, which is
 the counterexample below.
 
-The nearest model setting to the RTL is ``LAST_USE_RELEASE``, which releases
-a slot once no need between the window's current need and the address
-generator's last checked need reads its row, and no word for it is on its
-way. It counts needs of one block and kernel row, where the RTL counts whole
-output rows. Both row orders were run with it, and both passed 5 minutes
-without an error (natural order at 2,050,000 states, grouped order at
-1,240,000 states) and were stopped, so the setting is not checked and not
-part of ``make model``. The RTL's release rule is therefore not checked by
-any model run, and this is the first open difference below.
+The setting ``LAST_USE_RELEASE`` releases a slot once no need between the
+window's current need and the address generator's last checked need reads
+its row, and no word for it is on its way. It counts needs of one block and
+kernel row, where the RTL counts whole output rows. Both row orders were run
+with it, and both passed 5 minutes without an error (natural order at
+2,050,000 states, grouped order at 1,240,000 states) and were stopped, so
+the setting is not checked and not part of ``make model``. The RTL's own
+rule is checked by the last-use release model below.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -246,6 +255,174 @@ row is fetched in ascending column order, and the address generator finishes
 one row before it checks the next need, where the design may interleave
 rows by block. Strides and dilations of 3 and 4, kernels above 3, other
 slices, reset and BIST are not modelled.
+
+Last-use release model
+----------------------
+
+The model follows the line-buffer RTL at commit 0798ea9 (``row_fetch``,
+``slot_tags``, ``tap_sequence`` and ``window_load``) for slice 0 through a
+whole layer, and starts the next layer when it ends. Output rows are numbered
+in the order of the walk (run, group, row order of the run). The model holds
+the slot table with the RTL's fields (valid, row, group, the number of the
+last output row that mapped the slot, retired, fetching, and a fill position
+for each pair), the allocator, the requester with one credit pool and one
+fill queue for each pair, the reads in flight, the tap sequencer's lookups
+and the window loader with its back and front banks. As model-only records
+each slot keeps the output row whose claim is being fetched and which columns
+have been written.
+
+The allocator checks one kernel row of the next output row a cycle. A row in
+padding needs no slot. A hit marks the slot with the output row's number and
+clears its retired flag, and a miss claims the lowest free slot and marks it.
+The allocator waits on a kernel row while no slot is free. It starts an
+output row only while fewer than ``MAP_AHEAD`` allocated output rows are
+unfinished by the window, and fewer than two allocated output rows wait for
+the requester. The requester takes allocated output rows in order and
+fetches the rows that each one claimed block by block, the new kernel rows
+of a block in order and the block's columns in ascending order, one a cycle
+while the column's pair has a credit. When an output row's fetch ends, its
+claimed slots stop fetching. The tap sequencer looks up the slot of each
+need by its tag once the need's output row is allocated, up to one need
+ahead of the window loader, and the loader reads that slot.
+
+The cycle after the window loader finishes the last tap of an output row,
+every slot that carries that row's number is marked retired, unless the
+allocator hits it in that cycle. A retired slot is released in a cycle in
+which it is not fetching, no word for it is in flight or in the fill buffer,
+and the allocator does not hit it. The released slot can be claimed in the
+following cycle.
+
+One cycle of the model takes the allocator's decision and the retire and
+release decisions from the state at the start of the cycle. It then
+performs, in order: the engine takes the front bank (``eng_ready`` is a free
+input) and the back bank swaps in, the window loader reads up to one column
+of each pair, the fill buffer writes each pair that no load reads, a
+response may arrive in request order (a free input), the requester issues
+one column or takes the next output row, the tap sequencer makes one lookup,
+and the slot table takes the cycle's touch, claim, retire and release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - no two slots hold one row and group; no slot is released while a need
+       still to be loaded of an output row that has mapped its kernel row
+       reads it, while it is fetching, or while a word for it is in flight or
+       in the fill buffer; every tap lookup finds its row; a load reads only
+       from a slot that holds its row; a word is written only into the slot
+       that holds its row, each column once and in ascending order within its
+       pair
+   * - data
+     - a load reads a column once the fill position of the column's pair has
+       passed it, and the column must then have been written
+   * - order
+     - responses fill in request order; within a group pass no row is
+       claimed twice, so the rows that the output rows of a pass share are
+       fetched once
+   * - deadlock
+     - no reachable state is stuck (the checker's stuttering test), and
+       every layer ends with all slots free and all credits returned
+
+The run also fails unless the search reaches each of three cases: the
+allocator waiting for a free slot, three output rows mapped ahead of the
+window, and a hit that moves a slot to a later output row while two output
+rows are mapped.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - model
+     - design
+   * - row slots
+     - 4
+     - 8
+   * - largest kernel
+     - 3
+     - 7
+   * - output rows mapped ahead of the window (``MAP_AHEAD``)
+     - 4
+     - 8
+   * - output rows waiting for the requester
+     - 2
+     - 2
+   * - credits and fill queue, each pair
+     - 2
+     - 12
+   * - window columns
+     - 2
+     - 12
+   * - input row width
+     - 5
+     - up to 64
+   * - rows in a run
+     - 1, 3 or 5
+     - 1 to 7
+
+One run explores every combination of kernel 1 to 3, stride 1 or 2,
+dilation 1 or 2, runs of 1, 3 or 5 rows, and 1 or 2 channel groups (72
+layers). The layer shapes are those of the line-buffer tag model, and a run
+of 5 rows has an output 5 rows high without vertical padding.
+
+The model keeps the design's two ratios: K + 1 slots for the largest kernel,
+and as many output rows mapped ahead as there are slots. At 3x3 one slot is
+free beyond the current output row's rows, while four output rows can be
+mapped, so the allocator runs into full slots and each release decides when
+it goes on. Runs of 5 rows at dilation 2 give a row class of three output
+rows, in which rows pass from one output row to the next twice. Loads and
+fetches follow the RTL's column bounds (rule 17 as the RTL has it), so the
+fill check also holds the RTL's fetched columns against the columns its loads
+read.
+
+Results
+~~~~~~~
+
+With the row order the RTL's rule holds ownership and fill before read,
+fetches each shared row once in a pass, and does not deadlock
+(``line_buffer_last_use``). Releasing a slot one output row before its last
+mapping row ends is caught (``line_buffer_last_use_early_release``).
+
+With natural order the RTL's rule does not deadlock, unlike rule 9
+(``line_buffer_last_use_natural_order``, run with the fetch-once check off).
+The allocator waits only for a slot, and only on the oldest output row that is
+not yet allocated. Every earlier output row is fully allocated and finishes
+its taps, after which every slot that an earlier row marked last is released.
+Only the waiting row's own kernel rows stay, fewer than K, so a slot is
+free whenever there are at least as many slots as kernel rows. With fewer slots than kernel
+rows the model deadlocks (``line_buffer_last_use_two_slots``, 2 slots at
+3x3). What the row order buys under the RTL's rule is that shared rows are
+fetched once. At 3x3, stride 1, dilation 2 and runs of 3 rows in natural
+order, output row 0 holds input rows 0, 2 and 4, and row 1 claims row 1 in
+the fourth slot and waits. Row 0 ends and releases rows 0, 2 and 4, which no
+mapped row reads, and row 2 then fetches rows 2 and 4 again
+(``line_buffer_last_use_refetch``).
+
+Two paths of the RTL's release are never taken at this size. A hit in the
+cycle in which its slot would be released was not reached, and a variant in
+which the hit does not hold the release, run once outside ``make model``,
+passes as well. A retired slot that still waits for its fetch or its words
+cannot occur, because every output row that reads a row reads every fetched
+column of it, so the last one to read it ends after all of its words are
+written.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The next layer starts only when every slot is free, so the stale mark that
+the RTL gives the previous layer's slots at a layer start is not modelled,
+and neither is the layer-start hold. A full load starts only after the swap,
+where the RTL may start it up to two cycles earlier. The allocator starts an
+output row in the cycle after the previous one, where the RTL takes two
+more cycles, and the requester skips unused columns at once, where the RTL
+steps through them. The tile is a FIFO of reads with a free delay and no
+request register. Pixel values and the window's contents are not kept.
+Strides and dilations of 3 and 4, kernels above 3, other slices, reset and
+BIST are not modelled.
 
 Rules for the specification
 ---------------------------
@@ -327,53 +504,66 @@ Line buffer:
 Differences from the RTL
 ------------------------
 
-The line-buffer RTL departs from the rules above as follows. None of these
-is covered by a model run. The testbench checks every vector of every layer
-it runs and that each layer ends, which covers them only for the layers it
-runs.
+The line-buffer RTL departs from the rules above as follows. The last-use
+release model follows the RTL in the first four rows, at its smaller size.
+The last two rows are in neither model. The testbench checks every vector of
+every layer it runs and that each layer ends, which covers them only for the
+layers it runs.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
      - what the RTL does
+     - last-use model
    * - 9, release
      - Releases a slot after the window load of the last tap of the last
        output row that mapped it, when its fetch has finished and no word
        for it is in flight or in the fill buffer (Specification, section
        Line buffer).
+     - as the RTL
    * - 10, address generator
      - Checks one kernel row a cycle and maps a whole output row before its
        fetch and its taps start. Up to eight output rows are mapped ahead of
        the window, rather than one group pass. The requester fetches the new
        rows of an output row block by block, interleaving the rows.
+     - as the RTL, with four output rows ahead
    * - credits
      - Two pools of 12, one a line-buffer pair, where the model has one
        pool. A column waits while its pair's pool is empty.
-   * - 16, back bank
-     - A full load may start up to two cycles before the swap, when its
-       first column cannot land before the swap.
+     - two pools of 2
    * - 17, output edge
      - Reads columns past the output width only when s divides d, where the
        shift needs them, and never past the last column that a tap of an
        output column inside the output width reads. Rule 17 as written reads
        every column inside the row at every stride.
+     - as the RTL
+   * - 16, back bank
+     - A full load may start up to two cycles before the swap, when its
+       first column cannot land before the swap.
+     - as rule 16
    * - layer start
      - The first swap of a layer waits for the layer-start hold
        (Specification, section Layer start in the slice), which the model
        does not have.
+     - not modelled
 
 The difference in rule 17 removes only loads of columns that no output
-column shows. The others change when slots are free and when loads start,
-which is what the ownership and deadlock properties are about, so the
-release rule and the allocation of the RTL must be modelled and run to the
-end at a smaller size before the model's result can stand for the RTL.
+column shows. The release rule and the allocation change when slots are free
+and when loads start, which is what the ownership and deadlock properties are
+about, and the last-use model checks them as the RTL has them. The early
+start of rule 16 moves a full load at most two cycles ahead of the swap. The
+model's engine may take the front bank after one cycle, so its loads can
+already follow one another more closely than the RTL's eight-cycle taps with
+the early start. This is argued, not run.
 
 Runs
 ----
 
 All runs used 2 threads. The figures are the checker's own, and the time is
-the verifier's wall time.
+the verifier's wall time. They come from one ``make model``, which took 9
+minutes 31 seconds in all, with the generation and compilation of each
+verifier.
 
 .. list-table::
    :header-rows: 1
@@ -389,43 +579,73 @@ the verifier's wall time.
      - no error
      - 201,120
      - 6,394,352
-     - 48
+     - 54
    * - ``tile_read_no_takeover``
      - ``WRITE_TAKEOVER=false``
      - write starved (expected)
-     - 75,888
-     - 937,195
-     - 7
+     - 95,664
+     - 1,702,627
+     - 15
    * - ``line_buffer_tags``
      - none
      - no error
      - 1,006,703
      - 2,786,724
-     - 159
+     - 168
    * - ``line_buffer_tags_wide``
      - ``COLUMNS=4 CREDITS=3 ROW_WIDTH=4``
      - no error
      - 889,737
      - 2,760,907
-     - 143
+     - 147
    * - ``line_buffer_tags_natural_order``
      - ``GROUPED_ROW_ORDER=false``
      - deadlock (expected)
-     - 229,842
-     - 622,948
-     - 26
+     - 224,919
+     - 609,814
+     - 28
    * - ``line_buffer_tags_single_count``
      - wide, ``COUNT_PER_PAIR=false``
      - unfilled column read (expected)
-     - 52,966
-     - 147,027
-     - 6
+     - 54,300
+     - 151,102
+     - 7
    * - ``line_buffer_tags_output_edge``
      - ``LOAD_PAST_OUTPUT_EDGE=false``
      - wrong window pixel (expected)
-     - 26,483
-     - 65,370
+     - 26,238
+     - 64,742
      - 4
+   * - ``line_buffer_last_use``
+     - none
+     - no error
+     - 489,103
+     - 1,516,208
+     - 25
+   * - ``line_buffer_last_use_natural_order``
+     - ``GROUPED_ROW_ORDER=false FETCH_ONCE=false``
+     - no error
+     - 466,876
+     - 1,446,969
+     - 18
+   * - ``line_buffer_last_use_refetch``
+     - ``GROUPED_ROW_ORDER=false``
+     - row fetched twice in one group pass (expected)
+     - 172,462
+     - 528,697
+     - 7
+   * - ``line_buffer_last_use_early_release``
+     - ``EARLY_RELEASE=true``
+     - slot released while a mapped output row reads it (expected)
+     - 6,709
+     - 12,517
+     - under 1
+   * - ``line_buffer_last_use_two_slots``
+     - ``SLOTS=2``
+     - deadlock (expected)
+     - 288
+     - 217
+     - under 1
 
 The state counts of runs that stop at an error depend on the order in which
 the two threads explore, and change from run to run.
@@ -482,3 +702,16 @@ line buffer, and it covers each case by the layers whose vectors it checks.
        output columns, s = d = 4) in ``test=stride``,
        ``k3_g4`` (10) in ``test=groups``, and ``bp_k3`` (40) in
        ``test=backpressure``. Every vector of the last block is checked.
+   * - refetch under the RTL's release, ``line_buffer_last_use_refetch``
+     - At 3x3, stride 1, dilation 2, runs of 3 rows, natural order, output
+       row 1 claims the fourth slot for input row 1 and waits. Row 0 ends
+       and releases input rows 2 and 4 with row 0, and row 2 fetches them
+       again.
+     - The ``test=dilation`` cases above, which run in the row order of the
+       interface. The testbench cannot see how often a row is fetched.
+
+``line_buffer_last_use_early_release`` and ``line_buffer_last_use_two_slots``
+are faults put into the model, not into the design. They show that its
+ownership and deadlock checks fail on a release one output row early (at
+1x1, stride 2, the slot of output row 4 is released when row 0 ends) and on
+fewer slots than kernel rows.

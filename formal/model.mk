@@ -19,3 +19,12 @@ model:
 	  --set ROW_WIDTH=4 --set COUNT_PER_PAIR=false --expect "window load read a column not yet filled"
 	$(MODEL_RUN) formal/line_buffer_tags.m line_buffer_tags_output_edge --set LOAD_PAST_OUTPUT_EDGE=false \
 	  --expect "window column holds another pixel than its tap"
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_natural_order \
+	  --set GROUPED_ROW_ORDER=false --set FETCH_ONCE=false
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_refetch --set GROUPED_ROW_ORDER=false \
+	  --expect "row fetched twice in one group pass"
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_early_release --set EARLY_RELEASE=true \
+	  --expect "slot released while an output row that mapped it still reads it"
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_two_slots --set SLOTS=2 \
+	  --expect "deadlock"

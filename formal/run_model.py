@@ -41,10 +41,17 @@ def main():
     source.write_text(text)
 
     # verifier
-    subprocess.run(["rumur", "--quiet", "--threads", str(args.threads),
-                    "--output", str(verifier_c), str(source)], check=True)
-    subprocess.run(["gcc", "-std=c11", "-O2", "-mcx16", "-o", str(verifier),
-                    str(verifier_c), "-lpthread"], check=True)
+    for command in (["rumur", "--quiet", "--threads", str(args.threads),
+                     "--output", str(verifier_c), str(source)],
+                    ["gcc", "-std=c11", "-O2", "-mcx16", "-o", str(verifier),
+                     str(verifier_c), "-lpthread"]):
+        if subprocess.run(command).returncode != 0:
+            fail(name, f"{command[0]} failed on {source}")
+
+    # a depth bound would stop the search early and still print no error
+    bound = re.search(r"^#define BOUND (\d+)", verifier_c.read_text(), re.MULTILINE)
+    if bound is None or int(bound.group(1)) != 0:
+        fail(name, "undecided, the verifier is built with a depth bound")
 
     # run
     start = time.monotonic()
@@ -53,8 +60,10 @@ def main():
                                 timeout=args.timeout)
     except subprocess.TimeoutExpired as expired:
         output = expired.stdout or b""
-        log.write_bytes(output if isinstance(output, bytes) else output.encode())
-        fail(name, f"time-out after {args.timeout} s")
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        log.write_text(output)
+        fail(name, f"undecided, time-out after {args.timeout} s, see {log}")
     seconds = time.monotonic() - start
     log.write_text(result.stdout + result.stderr)
 
@@ -65,6 +74,13 @@ def main():
     error = re.search(r"error trace for the error:\s*\n\s*(.+)", result.stdout)
     found = error.group(1).strip() if error else None
     clean = "No error found." in result.stdout and result.returncode == 0
+
+    missed = re.findall(r'cover "(.+)" not hit', result.stdout)
+    if found is None and missed:
+        fail(name, f"cover not hit: {', '.join(missed)} ({figures}), see {log}")
+    if found is None and not clean:
+        fail(name, f"undecided, verifier exit {result.returncode} without an error trace "
+                   f"({figures}), see {log}")
 
     if args.expect is None:
         if not clean:
