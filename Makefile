@@ -200,22 +200,7 @@ bump-check: $(TOP)/bumps.toml
 	@sed 1d $< | cmp -s - <(sed 1d signoff/im2col_top.bumps.toml) \
 	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# SPEF, and the constraints of each mode
-HANDOFF = build/handoff
-
-handoff: $(foreach level,$(LEVELS),build/$(level)/9_final.gds $($(level)_VIEWS_OUT))
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/9_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  for mode in func shift capture mbist; do \
-	    { echo "set sdc_mode $$mode"; cat constraints/$$level.sdc; } > $(HANDOFF)/$$level/$${level}_$$mode.sdc; \
-	  done; \
-	done
-	@ls -l $(HANDOFF)/*
+include handoff.mk
 
 # the whole sign-off: both levels from their sources to GDS, the sign-off
 # command at each level, slice first, then the project's own checks; every
@@ -240,7 +225,8 @@ signoff: route handoff
 	check flat_timing $(MAKE) --no-print-directory flat-timing; \
 	check ir_sum $(MAKE) --no-print-directory ir-sum; \
 	check scan_shift $(MAKE) --no-print-directory scan-shift-final scan-shift-final-top; \
-	check bist $(MAKE) --no-print-directory bist-gate; \
+	check chain_map $(MAKE) --no-print-directory chain-map-check; \
+	check bist $(MAKE) --no-print-directory bist-svf; \
 	check reset $(MAKE) --no-print-directory reset-gate; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	exit $$status

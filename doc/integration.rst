@@ -6,13 +6,19 @@ Nyanza-IM2COL is handed to chip integration as one hardened block,
 slice ``im2col_slice``. The accelerator places one ``im2col_top`` in each of
 its 16 compute clusters, with the four systolic engines of the cluster
 abutting its south edge. The design, its budgets and its floorplan are
-described in the Specification, and the ports and registers in the Interface
-document.
+described in the Specification, the ports and registers in the Interface
+document, and the scan chains and the BIST procedure for the tester in the
+Production test document.
+
+Figures below name the commit of the run that gave them. The layout
+figures come from the routed build of commit 2f54c80, whose slice layout is
+the one of the slice's whole sign-off run at commit 24d9623. The design is
+not signed off (section Known limitations).
 
 Hand-off views
 --------------
 
-The hand-off holds these views of each level, built from the checkout.
+``make handoff`` builds these views of each level in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +42,22 @@ The hand-off holds these views of each level, built from the checkout.
      - the top's own nets
      - the slice's nets
    * - SDC
-     - one file a mode (func, shift, capture, mbist)
-     - one file a mode
+     - one flat file a mode (func, shift, capture, mbist)
+     - one flat file a mode
+   * - pin map
+     - ``im2col_top_pins.csv``
+     - ``im2col_slice_pins.csv``
+   * - bump map
+     - ``im2col_top_bumps.csv``
+     -
+
+``make views`` copies every view but the GDS, the netlists and the SPEF into
+``views/im2col_top`` and ``views/im2col_slice``, where they are committed.
+The sign-off command's ``rebuilt`` check (``signoff/*.views.toml``) holds
+each committed view equal to the one that ``make handoff`` built last. The
+GDS, netlists and SPEF are not committed, and ``make handoff`` writes their
+sha256 sums into ``build/handoff/CHECKSUMS`` with the commit it built. Each
+generated view names its generator in its first line.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) take their LEF,
 Liberty and GDS from the ASAP7 platform. Their Liberty has typical timing
@@ -46,7 +66,52 @@ path), and figures that depend on them are estimates.
 
 The slice views are needed only to rebuild or time the top. Flat timing of
 the chip reads the top's netlist and SPEF and, for each slice instance, the
-slice's netlist and SPEF under that instance's path.
+slice's netlist and SPEF under that instance's path. The Liberty views were
+written without driving cells on the inputs, so the integrator's timer adds
+its own.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is plain SDC 2.1 with times in ps and capacitances in fF: clocks,
+case analysis for its mode, derates, loads and drivers, input and output
+delays, and the exceptions with their reasons as comments. It needs no
+variable, procedure or file of this project's machines.
+``scripts/flat_sdc.tcl`` writes it by reading ``constraints/LEVEL.sdc`` in
+OpenSTA on the routed level at the three corners, as sign-off reads it after
+the clock tree, and writing every constraint again with its values.
+
+The port budgets count from the mean clock arrival of the level's registers
+(Specification, section Port budgets). The flat SDC therefore gives each
+input and output delay a ``-reference_pin``: the clock pin of the register
+whose arrival lies nearest that mean at every corner, and a comment gives
+the mean at each corner. The SDC is thus written for the routed netlist
+that it was made from, and its clocks are propagated. A chip-level session
+reads it with the top's instance as the current instance.
+
+``make sdc-check`` reads the source and the flat SDC in two OpenSTA
+sessions of the routed level and requires the same constraints as written
+back by the timer, and the same endpoint slacks and port slacks at every
+corner, in every mode. ``make sdc-check-faults`` shows that it refuses a
+flat SDC that has lost the BIST case analysis, one with a changed engine
+budget, and one that sources a file. ``make handoff`` ships no SDC that
+fails the check.
+
+Pin and bump maps
+~~~~~~~~~~~~~~~~~
+
+The pin map lists each signal pin of the routed DEF with its direction,
+edge, layer and the centre of its shape in µm from the southwest corner,
+along each edge from its west or south end (``scripts/pin_map.py``). The
+supply pins are the M6 straps of the slice and the M9 straps of the top,
+and are given in the LEF.
+
+The bump map lists the 40 bumps that the top's grid is built for, with
+their supply, centre, pad size and the M9 straps of their supply that each
+pad covers (``scripts/bump_map.py``, on the grid of
+``scripts/bump_sources.py``). Sign-off's IR-drop analysis feeds each bump
+at five points along each of those straps within its pad
+(``signoff/im2col_top.bumps.toml``).
 
 Clocks and resets
 -----------------
@@ -82,13 +147,92 @@ or forwarded at the boundary.
      - 1 during scan shift only, and changed only while ``clk`` and
        ``pclk`` are stopped
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock pin reaches its registers through the level's own tree. The
+Liberty views give the earliest and latest register from the pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``, read here at an input
+transition of 20 ps. The port budgets count from the registers' mean
+arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
+``clk`` figures include the slices' registers, which lag the top's by 15 to
+30 ps (Specification, section Clock trees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - Liberty, earliest to latest (ps)
+     - mean at sign-off (ps)
+   * - slice ``clk``
+     - slow
+     - 132.8 to 202.7
+     - 199.0
+   * -
+     - typical
+     - 102.7 to 151.8
+     - 147.4
+   * -
+     - fast
+     - 85.2 to 122.9
+     - 118.3
+   * - top ``clk``
+     - slow
+     - 272.6 to 388.9
+     - 344.5
+   * -
+     - typical
+     - 209.5 to 296.2
+     - 257.9
+   * -
+     - fast
+     - 173.2 to 243.4
+     - 209.6
+   * - top ``pclk``
+     - slow
+     - 111.6 to 130.5
+     - 125.1
+   * -
+     - typical
+     - 83.5 to 96.2
+     - 92.3
+   * -
+     - fast
+     - 67.4 to 77.3
+     - 73.9
+   * - top ``tck``
+     - slow
+     - 149.3 to 154.0
+     - 175.7
+   * -
+     - typical
+     - 114.2 to 117.8
+     - 133.5
+   * -
+     - fast
+     - 94.2 to 97.3
+     - 109.1
+
+The Liberty columns come from the views of commit 2f54c80. The means come
+from the whole sign-off runs, the slice's at commit 24d9623 and the top's at
+commit 2f54c80, in every mode alike.
+
+Power-up and resets
+~~~~~~~~~~~~~~~~~~~
+
+At power-up ``rst_n``, ``presetn`` and ``trst_n`` are held low while
+``clk`` and ``pclk`` run, with ``test_mode`` and ``scan_en`` at 0. The resets
+may then be released in any order. STATUS reads 0 once the core's first 64
+cycles out of reset have passed, and a layer can be started from then on.
+
 ``rst_n`` and ``presetn`` are synchronized inside the top for assertion and
 release. A domain enters reset on the second rising edge of its clock after
 the pin falls, and leaves it on the second rising edge after the pin rises.
 Its ports are held off for exactly that time, so transfers may still
 complete in up to two cycles after the pin falls. The resets may be asserted
 and released in any order, and each may be used alone. What each does alone
-is given in the Interface document, section Clocks and resets. Two
+is given in the Interface document, section Clocks and resets. Three
 consequences matter to the system:
 
 * A network write accepted shortly before the core enters reset may be
@@ -99,55 +243,247 @@ consequences matter to the system:
   in that time is answered after it. A START written while the core is in
   reset, or still pending when the reset begins, is answered with OUTCOME 5
   and starts nothing, and software writes START again.
-* A core reset clears the BIST result, so MBIST_STATUS reads 0 after it.
+* A core reset clears the BIST result. MBIST_STATUS then reads 0, except
+  OUTCOME, which reads 3 for a run that the reset aborted.
 
-The BIST sequence below assumes 20 core cycles a ``tck`` cycle. A slower
-``tck`` lengthens it in proportion.
+Port budgets
+------------
+
+The budgets are given in the Specification, section Port budgets. The
+table gives the worst slack of the paths from each input group and to each
+output group, setup at the slow corner and hold at the fast corner, over
+func, capture and mbist, and over shift for the scan ports. It comes from
+the flat SDC's session of ``make sdc-check`` on the routed build of commit
+2f54c80 (``build/handoff_work/LEVEL/check_MODE.ports``), which reads the
+flow's SPEF. Sign-off extracts the wires again, so its figures differ
+slightly (``scan_out`` setup at the top in func: +38.3 ps at sign-off, +49.5
+ps here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - level
+     - budget
+     - setup slack (ps)
+     - hold slack (ps)
+   * - ``net_wr_valid``, ``net_wr_addr``, ``net_wr_data``
+     - top
+     - 450 ps input delay
+     - +108.8
+     - +14.5
+   * - ``net_wr_ready``
+     - top
+     - 450 ps output delay
+     - +209.0
+     - +68.3
+   * - ``eng0_ready`` to ``eng3_ready``
+     - top
+     - 350 ps input delay
+     - +72.5
+     - +51.9
+   * - ``engN_valid``, ``engN_last``, ``engN_data``
+     - top
+     - 350 ps output delay
+     - +201.3
+     - +85.9
+   * - ``apb_*`` inputs
+     - top
+     - 2.5 ns on ``pclk``
+     - +1984.4
+     - +9.2
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - top
+     - 2.5 ns on ``pclk``
+     - +2275.5
+     - +49.7
+   * - ``jtag_tms``, ``jtag_tdi``
+     - top
+     - 8 ns on ``tck``
+     - +11487.4
+     - +86.3
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - top
+     - 8 ns from the falling edge of ``tck``
+     - +1894.3
+     - +10027.3
+   * - ``scan_in``
+     - top
+     - 4 ns in shift (40% of the period)
+     - +5673.6
+     - +20.2
+   * - ``scan_out``
+     - top
+     - 4 ns in shift (40% of the period)
+     - +947.1
+     - +4998.7
+   * - ``rd_rsp_*``, ``cfg_*``, ``ctl_start``, ``rst_n``
+     - slice
+     - 300 ps input delay
+     - +47.9
+     - +12.7
+   * - ``rd_req_*``, ``ctl_busy``
+     - slice
+     - 550 ps output delay
+     - +47.9
+     - +26.0
+   * - ``eng_ready``
+     - slice
+     - 380 ps input delay
+     - +90.2
+     - +23.2
+   * - ``eng_valid``, ``eng_last``, ``eng_data``
+     - slice
+     - 380 ps output delay
+     - +150.5
+     - +42.9
+   * - ``mbist_start``
+     - slice
+     - 500 ps input delay
+     - +322.5
+     - +17.2
+   * - ``mbist_done``, ``mbist_fail``
+     - slice
+     - 500 ps output delay
+     - +297.7
+     - +56.3
+   * - ``scan_in``
+     - slice
+     - 4 ns in shift
+     - +5815.2
+     - +17.8
+   * - ``scan_out``
+     - slice
+     - 4 ns in shift
+     - +940.0
+     - +4999.8
+
+The slice's worst input and output paths are one path: ``rst_n`` gates
+``rd_req_valid`` directly, so it has 300 ps in and 550 ps out of the cycle.
+The ``eng*`` budget of 350 ps assumes that each engine's input registers lie
+against the top's south edge. The scan ports also hold 40% of the 1 ns
+period in func, capture and mbist, where ``scan_out`` has +49.5 ps at the
+top and +45.4 ps at the slice. The reset inputs are bounded to one period of
+their domain's clock and have no hold check (``rst_n`` +201.3 ps,
+``presetn`` +2394.9 ps, ``trst_n`` +19561.3 ps).
 
 Floorplan and pins
 ------------------
 
-The top is 511.3 x 230 µm. The width is computed from the slice outline
-of the flow run of ``WINDOW_COLUMNS`` = 12 (Specification, section
-Floorplan), and the flow computes it again from the slice outline of each
-build. Signals route on M1 to M7. M8 and M9 carry power only. The top's
-grid and its IR-drop analysis assume bumps on a 50 µm array, with VDD and
-VSS alternating and the first bump 25 µm from the southwest corner of the
-top. The chip places each top so that its bumps fall there. Each bump feeds
-the M9 straps under its pad.
+The top is 510.408 x 230.040 µm at commit 2f54c80. Its width follows from
+the slice outline (Specification, section Floorplan), and the flow computes
+it again from the slice outline of each build. Signals route on M1 to M7.
+M8 and M9 carry power only, and the chip routes no signal over the top on
+them. The pins are on M3 on the north and south edges and on M4 on the west
+edge. The pin map gives each one.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - count
    * - north
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``net_wr_*``
+     - 226
    * - west
      - ``tck``, ``trst_n``, ``jtag_*``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
+     - 24
    * - south
      - ``eng0_*`` to ``eng3_*``, each under its slice, west to east
+     - 780
    * - east
      - none
+     - 0
 
-The port budgets are given in the Specification, section Port budgets. The
-``eng*`` budget of 350 ps assumes that each engine's input registers lie
-against the top's south edge.
+Power, IR drop and bumps
+------------------------
+
+Sign-off measures power at the typical corner over the peak window of the
+testbench's workload (2,293 to 2,966 ns, 673 cycles), in which every slice
+issues a vector, four bank reads are granted and the network writes in every
+cycle. It measures it in func only. Shift, capture and mbist were not
+measured. SRAM power is the estimate of the Specification (3 mW per
+``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure below
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func at the workload
+     - slice (24d9623)
+     - top (2f54c80)
+   * - total power
+     - 32.1 mW
+     - 200.2 mW, 1.7 W/mm² over the die
+   * - clock tree
+     - 2.2 mW
+     - 1.6 mW
+   * - registers
+     - 5.2 mW
+     - 1.3 mW
+   * - other logic
+     - 1.3 mW
+     - 5.7 mW
+   * - macros
+     - 23.5 mW (four line-buffer SRAMs)
+     - 191.6 mW (four slices at 32.1 mW each, eight banks)
+   * - static IR drop, VDD and VSS
+     - 0.18% and 0.18% (1.25 and 1.23 mV), within 0.3%
+     - 1.96% and 1.87% (13.7 and 13.1 mV), within 2.1%
+
+The drops of the two levels add to 2.14% on VDD at the workload's power
+(``make ir-sum``), 2.67% at 1.25 times that power, within the specification's
+3%. The top's worst drop lies at the centre of its north edge (247.8,
+226.3 µm), 43 µm north of the last bump pads.
+
+The top's grid and its IR-drop analysis assume 40 bumps, 20 VDD and 20 VSS,
+on a 50 µm array that starts 25 µm from the top's southwest corner: 10
+columns and 4 rows, VDD where column plus row is even, with pads of 16 µm.
+The chip places each top so that its bumps fall there, with the same supply
+pattern. The bump map gives each bump. M8 (horizontal) and M9 (vertical)
+carry 2 µm VDD and VSS straps 1 µm apart, a pair every 12.5 µm from 10 µm,
+so that each pad covers an M9 strap of its own supply. The slice takes its
+supply from the top's M7 straps through its M6 pins.
 
 The slice placed four times
 ---------------------------
 
-``u_slice0`` to ``u_slice3`` are placed in R0 along the south edge of the
-top, at x = 12.0, 136.3, 260.6 and 385.0 µm for the trial's slice width of
-114.318 µm, with 10 µm channels between them and a 12 µm channel west of
-``u_slice0``. The four instances share one GDS, LEF and Liberty view. Each
-is told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice
-k serves engine k. Slice k takes output-row runs k, k + 4,
-k + 8 and so on, so the engines receive the rows of a layer in that
-interleave. The slice is hardened with ``WINDOW_COLUMNS`` at 12 and is
-instantiated without a parameter override, so each ``engN_data`` is 192 bits
-wide, 24 bytes a cycle for each engine.
+``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 136.080,
+260.172 and 384.264 µm and y = 4.320 µm, for the slice outline of
+114.156 x 115.020 µm (commit 2f54c80). The channels between them are
+9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
+11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
+told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
+serves engine k. Slice k takes output-row runs k, k + 4, k + 8 and so on, so
+the engines receive the rows of a layer in that interleave.
+
+The engines abut the top's south edge. Each slice's ``eng_*`` pins lie on
+its own south edge, and the top's ``engN_*`` pins lie at the same x on the
+top's south edge, 4.32 µm below them, with a buffer of the top's on each in
+the strip between. The pins of engine 0 span x = 34.893 to 98.973 µm, and
+those of engines 1 to 3 lie 124.092 µm further east each.
+
+The slice is hardened with ``WINDOW_COLUMNS`` at 12 and is instantiated
+without a parameter override, so each ``engN_data`` is 192 bits wide, 24
+bytes a cycle for each engine and 96 bytes a cycle in all. Window column i
+is bits 16i + 15 to 16i (Interface, section Patch vectors). The plan's 16
+columns would give 256 bits, 32 bytes a cycle for each engine, and the
+engines' input width must follow the hardened value.
+
+Each slice keeps a 12 x 12 µm area at its southeast corner free for a
+thermal and process monitor. In top coordinates the four areas span x =
+114.144 to 126.144, 238.236 to 250.236, 362.328 to 374.328 and 486.420 to
+498.420 µm, at y = 4.320 to 16.320 µm. They hold no cell and no signal wire
+of the slice. The slice's M5 and M6 supply straps cross them, and the top's
+M7 to M9 straps pass above.
+
+Spare cells
+-----------
+
+Spare cells, about 1% of the cells of each level, are being added for
+metal-only changes. Their kinds, count and places will be given here.
 
 Scan
 ----
@@ -155,7 +491,9 @@ Scan
 The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
-segment, and wherever a chain changes clock branch.
+segment, and wherever a chain changes clock branch. At commit 2f54c80 each
+top chain holds 5,243 or 5,244 flops and each slice chain 1,211. The chain
+maps for the tester are described in the Production test document.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +525,9 @@ The TAP has a 4-bit instruction register, and data registers shift least
 significant bit first. MBIST_START is 0x8 and MBIST_STATUS is 0x9. One run
 tests all 24 macros, the eight tile banks and the four line-buffer macros of
 each slice. The sequence below starts a run and reads its result. TMS is
-listed one ``tck`` cycle at a time, and TDI is shown where it matters.
+listed one ``tck`` cycle at a time, and TDI is shown where it matters. It
+assumes 20 core cycles a ``tck`` cycle, and a slower ``tck`` lengthens it in
+proportion.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +661,56 @@ port). Overlapped writing is possible only when both layers fit in the 256
 indices of a bank together, which limits each to 1,024 words when the tile is
 split in halves. In the example above the layer uses indices 0 to 127, and
 the next one can be written at base 128 while it runs.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limitation
+     - figure and run
+   * - The top is not signed off. Its whole run failed DRC on M4 spacing
+       beside the east line-buffer macros' pins in slice 2, inside the
+       slice's own routing.
+     - 12 M4.S.2 markers (top, 2f54c80). The slice's DRC covered 36 of its
+       144 windows (24d9623).
+   * - Hold margins are small in shift at the fast corner.
+     - +0.1 ps at the top's sign-off, +1.5 ps in flat timing of both
+       levels (2f54c80). The slice holds +3.9 ps (24d9623).
+   * - Timing through the SRAMs rests on their typical-only Liberty with a
+       10% derate, so it is an estimate.
+     - Every figure of paths through ``fakeram_256x64`` and
+       ``fakeram_256x128``.
+   * - Power and IR drop rest on the estimated SRAM power, and power was
+       measured in func only.
+     - 200.2 mW for the top, 32.1 mW for a slice (2f54c80, 24d9623). Shift,
+       capture and mbist not measured.
+   * - The slice has 12 window columns, below the plan's 16.
+     - 96 bytes a cycle for the four engines, against 128 at 16 columns.
+   * - Rates fall below the rate tables in some layers (Design review, D6,
+       D9 and D17).
+     - 744 against 750 vectors per 1000 cycles for ``next_k1``, 938
+       against 973 for a 5x5 stride-2 layer of two groups, and about 20
+       cycles of refill at a 7x7 group change (an estimate).
+   * - OpenSTA leaves the registers behind a clock gate whose enable is held
+       at 1 untimed, so in shift it finds unconstrained ends that sign-off
+       times. It also counts an end that only a ``set_max_delay`` bounds,
+       such as a reset synchronizer's first stage, as unconstrained. The
+       source and the flat SDC give the same counts.
+     - Unconstrained ends in OpenSTA: slice 7,896 in shift and none in the
+       other modes, top 3,845 in shift, 7 in capture and 2 in func and
+       mbist (2f54c80).
+   * - The flat SDC's reference pins are chosen by OpenSTA at the three
+       corners together, with the memories' clock pins in the mean.
+       Sign-off chooses at each corner alone and leaves the memories out.
+     - Means of 200.3, 148.1 and 118.6 ps for the slice's ``clk`` in the
+       flat SDC, against 199.0, 147.4 and 118.3 ps at sign-off.
+   * - The monitor keep-out is a placement blockage. No routing track or
+       pin is reserved for the monitor.
+     - 12 x 12 µm at each slice's southeast corner.
+   * - The Liberty views leave out the exceptions that name ``-to`` or
+       ``-through``, which are the top's clock crossings. The views are
+       stricter than the SDC on those paths.
+     - Four ``set_max_delay`` and four ``set_false_path -hold`` between
+       ``clk`` and ``pclk`` or ``tck`` (2f54c80).
