@@ -1,4 +1,4 @@
-include = ["signoff/im2col_slice.limits.toml", "signoff/im2col_slice.views.toml"]
+include = ["signoff/im2col_slice.limits.toml", "signoff/im2col_slice.views.toml", "signoff/im2col_slice.faults.toml"]
 design = "designs/im2col_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml", "signoff/im2col_top.views.toml"]
+include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml", "signoff/im2col_top.views.toml", "signoff/im2col_top.faults.toml"]
 design = "designs/im2col_top.json"
 
 [files]
