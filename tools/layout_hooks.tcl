@@ -12,6 +12,8 @@ proc stage_checks {stage} {
     6_cts {placement clocked power_grid}
     7_grt {placement clocked}
     8_route {placement clocked routed route_violations}
+    8_eco {placement clocked routed route_violations}
+    8_eco_check {clocked}
     9_final {placement clocked routed route_violations power_grid}
     views {placement clocked routed}
     flat {clocked}
@@ -27,4 +29,11 @@ proc routability_report {file} {
 # port budgets count from the registers' mean arrival.
 proc clock_tree_options {} {
   return {-max_skew 30}
+}
+
+# An ECO's hold repair works on the ends that miss and no others. By default
+# it also pads ends that meet hold narrowly, which took 678 buffers for 36
+# ends that missed by 2 ps at most.
+proc eco_hold_options {} {
+  return {-hold_missed_only}
 }
