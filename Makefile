@@ -31,6 +31,7 @@ im2col_slice_VIEWS =
 im2col_slice_DENSITY = 0.62
 im2col_slice_CHAINS =
 im2col_slice_BLOCK_LAYOUTS =
+im2col_slice_SPARE_CLUSTERS = 22
 
 im2col_top_MACROS = fakeram_256x128
 im2col_top_BLOCKS = im2col_slice
@@ -39,6 +40,7 @@ im2col_top_DENSITY = 0.45
 im2col_top_CHAINS = $(SLICE)/scan_chains.txt
 im2col_top_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
 im2col_top_BLOCK_CLOCK = $(SLICE)/9_final.clock
+im2col_top_SPARE_CLUSTERS = 18
 
 # The top is floorplanned and placed against the views of the routed slice,
 # so that its boundary timing sees the slice's own clock tree and wires.
@@ -55,7 +57,7 @@ level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DI
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" BLOCK_DIR=$(SLICE) \
   SDC_FILE=build/$(1)/1_synth.sdc CORNERS="slow fast" SEED=$(SEED) THREADS=$(THREADS) \
   PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
-  SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK)
+  SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
 
@@ -90,7 +92,8 @@ build/$(1)/4_scan.stamp: FORCE | build/$(1)/4_gpl.odb
 	  flow/common/scan_place.tcl $$(SCAN_STITCH_HOOK) $$(SCAN_PROCS) $$($(1)_CHAINS)
 
 build/$(1)/5_place.stamp: FORCE | build/$(1)/4_scan.odb
-	@$$(call stamp,$(1)) build/$(1)/4_scan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/place.tcl
+	@$$(call stamp,$(1) spares $$($(1)_SPARE_CLUSTERS)) build/$(1)/4_scan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) \
+	  flow/common/place.tcl flow/common/spares.tcl
 
 build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.def &: build/$(1)/2_floorplan.stamp
 	$$(call run_stage,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
@@ -117,8 +120,12 @@ build/$(1)/7_grt.stamp: FORCE | build/$(1)/6_cts.odb
 build/$(1)/8_route.stamp: FORCE | build/$(1)/7_grt.odb
 	@$$(call stamp,$(1)) build/$(1)/7_grt.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/route.tcl
 
-build/$(1)/9_final.stamp: FORCE | build/$(1)/8_route.odb
-	@$$(call stamp,$(1)) build/$(1)/8_route.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/finish.tcl
+build/$(1)/8_eco.stamp: FORCE | build/$(1)/8_route.odb
+	@$$(call stamp,$(1) modes $$(ECO_MODES)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
+	  $$(COMMON_SCRIPTS) flow/common/eco.tcl
+
+build/$(1)/9_final.stamp: FORCE | build/$(1)/8_eco.odb
+	@$$(call stamp,$(1)) build/$(1)/8_eco.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/finish.tcl
 
 build/$(1)/9_final_gds.stamp: FORCE | build/$(1)/9_final.def $$($(1)_BLOCK_LAYOUTS) $$($(1)_VIEWS)
 	@$$(call stamp,$(1)) build/$(1)/9_final.def flow/common/stream_gds.py $$($(1)_BLOCK_LAYOUTS) \
@@ -132,6 +139,9 @@ build/$(1)/7_grt.odb build/$(1)/7_grt.def &: build/$(1)/7_grt.stamp
 
 build/$(1)/8_route.odb build/$(1)/8_route.def &: build/$(1)/8_route.stamp
 	$$(call run_stage,$(1),8_route,flow/common/route.tcl)
+
+build/$(1)/8_eco.odb build/$(1)/8_eco.rpt &: build/$(1)/8_eco.stamp
+	$$(call run_eco,$(1))
 
 build/$(1)/9_final.odb build/$(1)/9_final.def build/$(1)/9_final.v build/$(1)/9_final.spef &: build/$(1)/9_final.stamp
 	$$(call run_stage,$(1),9_final,flow/common/finish.tcl)
@@ -162,6 +172,47 @@ define run_stage
 	@start=$$(date +%s); env $(call level_env,$(1)) $(call layout,$(3),build/$(1)/$(2).log) \
 	  || { tail -20 build/$(1)/$(2).log; exit 1; }; \
 	  echo "$(2) of $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# timing ECO on the routed database: every mode is checked for setup at the
+# slow corner and hold at the fast one, one corner a session as sign-off
+# times them, and a mode with an end that misses is repaired in place; after
+# a repair every mode is checked again. Without a miss the routed database
+# goes on unchanged.
+ECO_MODES = func shift capture mbist
+
+define run_eco
+	@echo "8_eco of $(1)"
+	@start=$$(date +%s); dir=build/$(1); report=$$dir/8_eco.rpt; \
+	rm -f $$dir/8_eco_*.ends $$dir/8_eco_*.changed $$dir/8_eco.spef $$report; \
+	cp $$dir/8_route.odb $$dir/8_eco.odb; cp $$dir/8_route.def $$dir/8_eco.def; \
+	eco() { \
+	  env $(call level_env,$(1)) ECO_STEP=$$1 SIGNOFF_MODE=$$2 CORNERS="$$3" \
+	    $(call layout,flow/common/eco.tcl,$$dir/8_eco_session.log) \
+	    || { tail -20 $$dir/8_eco_session.log; exit 1; }; \
+	  mv $$dir/8_eco_session.log $$dir/8_eco_$$4.log; \
+	  mv $$dir/8_eco_session.record.json $$dir/8_eco_$$4.record.json; \
+	}; \
+	eco extract func slow extract; \
+	repaired=0; \
+	for round in before after; do \
+	  for mode in $(ECO_MODES); do \
+	    for corner in slow fast; do \
+	      eco check $$mode $$corner $${round}_$${mode}_$$corner; \
+	      echo "$$round $$(head -1 $$dir/8_eco_$${mode}_$$corner.ends)" >> $$report; \
+	    done; \
+	    if [ $$round = before ] && [ $$(cat $$dir/8_eco_$${mode}_slow.ends $$dir/8_eco_$${mode}_fast.ends | wc -l) -gt 2 ]; then \
+	      eco repair $$mode "slow fast" repair_$$mode; \
+	      echo "repair $$mode: $$(cat $$dir/8_eco_$$mode.changed)" >> $$report; \
+	      eco extract $$mode slow extract_$$mode; \
+	      repaired=1; \
+	    fi; \
+	  done; \
+	  [ $$repaired = 1 ] || break; \
+	done; \
+	if [ $$repaired = 0 ]; then echo "no end misses in any mode: the routed database goes on unchanged" >> $$report; fi; \
+	cat $$report; \
+	echo "8_eco of $(1): $$(( $$(date +%s) - start )) s"
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -241,6 +292,7 @@ slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
 slice-grt: $(SLICE)/7_grt.odb
 slice-detail-route: $(SLICE)/8_route.odb
+slice-eco: $(SLICE)/8_eco.odb
 slice-route: $(SLICE)/9_final.odb $(SLICE)/9_final.gds
 slice-views: $(SLICE_VIEWS)
 top-views: $(im2col_top_VIEWS_OUT)
@@ -253,6 +305,7 @@ top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-detail-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/8_eco.odb
 top-route: $(TOP)/9_final.odb $(TOP)/9_final.gds
 
 synth: slice-synth top-synth
@@ -335,6 +388,6 @@ FORCE:
 
 .PHONY: all synth floorplan pdn place route picture ci bump-check handoff signoff FORCE \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-scan slice-place \
-  slice-cts slice-grt slice-detail-route slice-route slice-views \
+  slice-cts slice-grt slice-detail-route slice-eco slice-route slice-views \
   top-synth top-floorplan top-pdn top-gpl top-scan top-place \
-  top-cts top-grt top-detail-route top-route top-views
+  top-cts top-grt top-detail-route top-eco top-route top-views

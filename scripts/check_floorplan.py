@@ -38,6 +38,7 @@ TARGETS = {
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LOCKUP = re.compile(r"^DLLx")
 SCAN_FLOP = re.compile(r"^SDFHx")
+SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB|INV)")
 ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
@@ -376,10 +377,15 @@ def check_chains(report, design, chain_path, targets):
         faults.append(f"{len(chains)} chains, expected {targets['chains']}")
     if lengths and max(lengths.values()) - min(lengths.values()) > 1:
         faults.append(f"lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one flop")
+    # spare flops wait off the chains for a metal-only change
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
-    if scan_flops - on_chains:
-        faults.append(f"{len(scan_flops - on_chains)} scan flops on no chain, first {sorted(scan_flops - on_chains)[0]}")
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    if scan_flops - spares - on_chains:
+        unchained = sorted(scan_flops - spares - on_chains)
+        faults.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
     detail = f"{len(chains)} chains, lengths {' '.join(str(lengths[k]) for k in sorted(lengths))}"
+    if spares:
+        detail += f", {len(spares)} spare flops off the chains"
     report.item("chains", not faults, detail + ("; " + "; ".join(faults) if faults else ", each ending in a lockup latch"))
 
 

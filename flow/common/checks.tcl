@@ -181,3 +181,64 @@ proc report_stage {stage} {
   report_cell_usage -verbose > $build/$stage.cells
   routability_report $build/$stage.congestion
 }
+
+# spare cells by master, as "master count" pairs
+proc spare_census {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  set census {}
+  foreach master [lsort [dict keys $counts]] {
+    lappend census $master [dict get $counts $master]
+  }
+  return $census
+}
+
+# the spares are all still there at their own size, inputs tied low, flops
+# on a clock net, outputs free
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set expected [odb::dbIntProperty_find $block spare_cells]
+  if {$expected eq "NULL"} {
+    return
+  }
+  set census [spare_census]
+  set count [tcl::mathop::+ 0 {*}[dict values $census]]
+  if {$count != [$expected getValue]} {
+    error "$count spare cells, [$expected getValue] were placed"
+  }
+  set placed [[odb::dbStringProperty_find $block spare_masters] getValue]
+  if {$census ne $placed} {
+    error "spare cells changed from {$placed} to {$census}"
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [$inst getName]/[$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[string match *_tie [$inst getName]] != ($net ne "NULL")} {
+          error "spare output $pin is [expr {$net eq {NULL} ? {free} : {connected}}]"
+        }
+      } elseif {$net eq "NULL"} {
+        error "spare input $pin is free"
+      } elseif {[$mterm getName] eq "CLK"} {
+        if {[llength [get_property [get_pins $pin] clocks]] == 0} {
+          error "spare clock pin $pin is on [$net getName], which carries no clock"
+        }
+      } elseif {![string match spare_*_low [$net getName]]} {
+        error "spare input $pin is on [$net getName]"
+      }
+    }
+  }
+  puts "spares: $count cells checked"
+}

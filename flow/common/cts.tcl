@@ -156,12 +156,25 @@ foreach name $::env(BLOCKS) {
   }
 }
 
+# The spare flops are held against repair, and a held sink stops the tree
+# builder, so they are released while the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # tree from the north clock pin, trunks from M4 to the level's top layer
 set_routing_layers -clock M4-[top_routing_layer]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable {*}[clock_tree_options]
 set_propagated_clock [all_clocks]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # tree nets of the core clock by level: leaves drive register clock pins,
 # branches drive leaf buffers and trunks drive branch buffers; clock gates

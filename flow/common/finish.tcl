@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source [file join [file dirname $::env(FLOW_DIR)] scripts clock_report.tcl]
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 8_eco
 set_propagated_clock [all_clocks]
 
 # fill every gap in the rows, as the decks expect

@@ -2,6 +2,16 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 load_stage 4_scan
 
+# spare cells for metal-only changes; the other cells make room around the
+# clusters, which are then legalised with them
+source $::env(FLOW_DIR)/common/spares.tcl
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(SEED)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

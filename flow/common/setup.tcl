@@ -82,6 +82,7 @@ proc load_stage {stage} {
 proc write_stage {stage} {
   global build
   check_constrained
+  check_spares
   stage_checks $stage
   write_db $build/$stage.odb
   write_def $build/$stage.def
@@ -92,11 +93,12 @@ proc top_routing_layer {} {
   [[ord::get_db_tech] findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName
 }
 
-# stage checks, routability report and bounds on the clock tree, which the
-# layout tool's hooks fill in
+# stage checks, routability report, bounds on the clock tree and the reach
+# of an ECO's hold repair, which the layout tool's hooks fill in
 proc stage_checks {stage} {}
 proc routability_report {file} {}
 proc clock_tree_options {} {}
+proc eco_hold_options {} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
