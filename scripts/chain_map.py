@@ -220,7 +220,9 @@ def map_rows(level):
             row["position"] = position
             position += 1
             rows.append({column: str(row.get(column, "")) for column in COLUMNS})
-    scan_flops = {name for name, master in level.links.masters.items() if master.startswith("SDF")}
+    # spare flops for metal-only ECOs stand off the chains with their inputs tied
+    scan_flops = {name for name, master in level.links.masters.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
     if scan_flops - on_chains:
         faults.append(f"{len(scan_flops - on_chains)} scan flops of {level.name} on no chain, "
                       f"first {sorted(scan_flops - on_chains)[0]}")

@@ -433,6 +433,10 @@ if {[llength $block_clock_pins] > 0} {
   puts [format "tree delayed by %d buffers at its root, registers' mean %.1f ps, slices' registers %.1f to %.1f ps" \
     $delays $mean $earliest [tcl::mathfunc::max {*}[dict values $slice_registers]]]
 
+  # taken now, since the clock mux's input may be among these loads and is
+  # hung elsewhere below
+  set tree_net [[lindex $tree_loads 0] getNet]
+
   # In shift the APB flops take clk through the clock mux and the APB tree.
   # The tree builder hangs the mux's clk input on a leaf like a register,
   # which clocks the APB flops early against the core's, and shift then
@@ -459,6 +463,8 @@ if {[llength $block_clock_pins] > 0} {
       }
     }
   }
+  # a net can stand in two levels, where a branch also drives registers
+  set mux_pins [lsort -unique $mux_pins]
   set apb_arrivals {}
   foreach flop [flop_clock_pins] {
     set arrival [clock_pin_arrival $flop slow pclk]
@@ -500,7 +506,6 @@ if {[llength $block_clock_pins] > 0} {
 # tree's way to its registers, which clocks the latches 15 to 45 ps ahead.
 if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
   set first [[lindex $end_latches 0] findITerm CLK]
-  set tree_net [[lindex $tree_loads 0] getNet]
   clock_repeater_chain $tree_net $port_x $port_y $first scan_lockups 80
   set latch_net [$first getNet]
   $first disconnect
