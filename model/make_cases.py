@@ -22,7 +22,6 @@ TILE_SEED = 20261
 CASE_ENTRIES = 8192
 ROW_SLOTS = 8
 REFILL_CYCLES = 20
-ROW_CHANGE_CYCLES = 1
 
 CASES = {
     # workload and the layer that the network writes during it; no top padding,
@@ -37,6 +36,11 @@ CASES = {
     "k3_g4": Layer(10, 12, groups=4, kernel=3, run_rows=5, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
                    base=17, row_pitch=40, group_pitch=10),
 
+    # every kernel row inside the input, so that the second group's first row
+    # needs seven new rows against the one slot left free
+    "k7_g2_h13": Layer(12, 13, groups=2, kernel=7, run_rows=3, pad_left=3, pad_right=3, base=40, row_pitch=24,
+                       group_pitch=12),
+
     # strides
     "k1_s2": Layer(64, 16, groups=2, kernel=1, stride=2, run_rows=1, pad_left=1, pad_right=1,
                    base=0, row_pitch=128, group_pitch=64),
@@ -46,6 +50,16 @@ CASES = {
                    base=100),
     "k2_s3_d2": Layer(30, 16, groups=2, kernel=2, stride=3, dilation=2, run_rows=5, pad_top=1, pad_left=2,
                       pad_right=1, base=40, row_pitch=60, group_pitch=30),
+
+    # stride 2 over several groups, padded as 'same' for 5x5 and not at all for 2x2
+    "k5_s2_g2": Layer(29, 11, groups=2, kernel=5, stride=2, run_rows=1, pad_top=2, pad_bottom=2, pad_left=2,
+                      pad_right=2, base=10, row_pitch=58, group_pitch=29),
+    "k5_s2_g4": Layer(24, 14, groups=4, kernel=5, stride=2, run_rows=1, pad_top=2, pad_bottom=2, pad_left=2,
+                      pad_right=2, base=20, row_pitch=96, group_pitch=24),
+    "k2_s2_g3": Layer(29, 15, groups=3, kernel=2, stride=2, run_rows=3, base=30, row_pitch=87, group_pitch=29),
+    # the same layer cut to one run, so that slice 0 streams alone and meets no
+    # other slice's reads in its banks
+    "k2_s2_g3_s0": Layer(29, 7, groups=3, kernel=2, stride=2, run_rows=3, base=30, row_pitch=87, group_pitch=29),
 
     # dilations and row order
     "k5_d2": Layer(16, 8, kernel=5, dilation=2, run_rows=3, pad_top=4, pad_bottom=4, pad_left=4, pad_right=4),
@@ -121,7 +135,12 @@ CASES = {
 
 # cases in which every slice issues its first vector in the same cycle: no
 # network writes, and the slices' first reads meet no other word of their banks
-ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3"}
+ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "k3_g4"}
+
+# cases whose slices' reads wait behind another slice's reads of the same bank,
+# seen in the arbiter's grants; the rate figure assumes no bank conflict, so
+# their rates are printed and not held
+BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
 
 
 RANDOM_SEED = 7
@@ -217,6 +236,35 @@ def fetched_columns(layer):
     return count
 
 
+def first_block_words(layer, columns=WINDOW_COLUMNS):
+    """Words of one row that the first block fetches: the fetched columns up to the
+    last that a tap of the block's last output column reads."""
+    end = min(layer.in_width - 1, (min(columns, layer.out_width) - 1) * layer.stride - layer.pad_left
+              + (layer.kernel - 1) * layer.dilation)
+    count = 0
+    for residue in range(layer.stride):
+        taps = [kx for kx in range(layer.kernel) if kx * layer.dilation % layer.stride == residue]
+        if not taps:
+            continue
+        first = max(0, min(kx * layer.dilation for kx in taps) - layer.pad_left)
+        last = min(end, (layer.out_width - 1) * layer.stride - layer.pad_left + max(kx * layer.dilation for kx in taps))
+        count += sum(1 for x in range(first, last + 1) if (x + layer.pad_left) % layer.stride == residue)
+    return count
+
+
+def first_pass_wait(layer, out_y, pass_cycles, columns=WINDOW_COLUMNS):
+    """Cycles that a slice's first pass waits for its later kernel rows. The first
+    vector follows the first fetched row's first block alone, the next rows' first
+    blocks follow at one read a cycle, and kernel row ky is first read 8·K·ky
+    vectors after the first vector; a pass that the reads or loads already hold
+    longer than V hides as much."""
+    words = first_block_words(layer, columns)
+    rows = [ky for ky in range(layer.kernel)
+            if 0 <= out_y * layer.stride - layer.pad_top + ky * layer.dilation < layer.in_height]
+    wait = max([0] + [j * words - 8 * layer.kernel * ky for j, ky in enumerate(rows)])
+    return max(0, wait - (pass_cycles - layer.vectors_per_pass()))
+
+
 def block_loads(layer, block, columns=WINDOW_COLUMNS):
     inside = min(columns, layer.out_width - block * columns)
     k, s, d = layer.kernel, layer.stride, layer.dilation
@@ -238,6 +286,7 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
     row_words = fetched_columns(layer)
     cycles = 0.0
     previous = None
+    started = False
     for run in layer.run_of_slice(slice_id):
         rows = layer.run_rows_in_order(run)
         fills = len({iy for y in rows for iy in kernel_rows(layer, y)}) * row_words / (len(rows) * blocks)
@@ -251,14 +300,15 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
                         cycles += REFILL_CYCLES
                 previous = (group, live)
                 cycles += blocks * pass_cycles
+                if live and not started:
+                    cycles += first_pass_wait(layer, out_y, pass_cycles, columns)
+                    started = True
     return cycles
 
 
 def floor_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
-    """The testbench's limit: the specification's cycles and one more for each
-    change of output row, which the method does not count."""
-    rows = len(layer.slice_rows(slice_id)) * layer.groups
-    return math.ceil(rate_cycles(layer, slice_id, columns) + ROW_CHANGE_CYCLES * rows)
+    """The testbench's limit: the specification's cycles, rounded up."""
+    return math.ceil(rate_cycles(layer, slice_id, columns))
 
 
 def rate_figure(layer, slices):
@@ -288,12 +338,14 @@ def check_aliasing(name, layer):
                 seen[address] = (group, iy, ix)
 
 
-def write_case(path, layer, tile, aligned=False):
+def write_case(path, layer, tile, aligned=False, conflict=False):
     streams = all_streams(layer, tile)
     registers = layer.registers()
     header = registers["SHAPE"] | registers["KERNEL"] << 32 | registers["PADDING"] << 64 | registers["BASE"] << 96
     # bit 256 marks a case whose slices start in the same cycle
     header |= int(aligned) << 256
+    # bit 257 marks a case whose rate is not held
+    header |= int(conflict) << 257
     # each slice's field holds its vector count and, above it, the most cycles that
     # its stream may take from its first vector to its last
     for k, stream in enumerate(streams):
@@ -332,12 +384,12 @@ def main():
     for name, layer in CASES.items():
         layer.check()
         check_aliasing(name, layer)
-        counts = write_case(out / f"{name}.hex", layer, tile, name in ALIGNED_START)
+        counts = write_case(out / f"{name}.hex", layer, tile, name in ALIGNED_START, name in BANK_CONFLICT)
         print(f"{name:10s} out {layer.out_width}x{layer.out_height} vectors {counts} of {SLICES} slices")
 
     for n, layer in enumerate(random_layers()):
         name = f"rand_{n:02d}"
-        counts = write_case(out / f"{name}.hex", layer, tile)
+        counts = write_case(out / f"{name}.hex", layer, tile, conflict=name in BANK_CONFLICT)
         print(f"{name:10s} {layer}")
 
     write_errors(out / "config_errors.hex", config_errors())

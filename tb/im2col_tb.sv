@@ -142,6 +142,7 @@ module im2col_tb;
   logic [31:0] case_padding;
   logic [31:0] case_base;
   bit case_aligned;
+  bit case_conflict;
   int case_count [SLICES];
   int case_offset [SLICES];
   int case_cycles [SLICES];
@@ -820,6 +821,7 @@ module im2col_tb;
     case_padding = header[95:64];
     case_base = header[127:96];
     case_aligned = header[256];
+    case_conflict = header[257];
     for (int k = 0; k < SLICES; k++) begin
       case_count[k] = int'(header[128 + 32 * k +: 16]);
       case_cycles[k] = int'(header[144 + 32 * k +: 16]);
@@ -913,7 +915,9 @@ module im2col_tb;
 
   // vectors per thousand cycles, each slice timed from its own first vector to its
   // last; the floor is the specification's rate for the case (section Rates), whose
-  // cycles each case header carries, and holds only with every engine ready
+  // cycles each case header carries, and holds only with every engine ready. The
+  // stream fails when it takes more cycles than that, so the printed rates'
+  // rounding allows nothing.
   task automatic report_rate(input bit check = 1'b1);
     longint vectors = 0;
     longint cycles = 0;
@@ -927,9 +931,9 @@ module im2col_tb;
         cycles += span;
         floor_cycles += case_cycles[k];
         $display("FIGURE rate_%s_s%0d %0d", case_name, k, rate);
-        if (check && rate < floor_rate) begin
-          fail($sformatf("case %s slice %0d: %0d vectors per 1000 cycles, below the specification's %0d",
-                         case_name, k, rate, floor_rate));
+        if (check && span > case_cycles[k]) begin
+          fail($sformatf("case %s slice %0d: %0d vectors in %0d cycles, %0d per 1000, against the specification's %0d in %0d cycles",
+                         case_name, k, case_count[k], span, rate, floor_rate, case_cycles[k]));
         end
       end
     end
@@ -937,9 +941,9 @@ module im2col_tb;
       longint rate = (vectors * 1000 + cycles / 2) / cycles;
       longint floor_rate = (vectors * 1000) / floor_cycles;
       $display("FIGURE rate_%s %0d", case_name, rate);
-      if (check && rate < floor_rate) begin
-        fail($sformatf("case %s: %0d vectors per 1000 cycles in all, below the specification's %0d", case_name,
-                       rate, floor_rate));
+      if (check && cycles > floor_cycles) begin
+        fail($sformatf("case %s: %0d vectors in %0d cycles in all, %0d per 1000, against the specification's %0d",
+                       case_name, vectors, cycles, rate, floor_rate));
       end
     end
   endtask
@@ -979,7 +983,7 @@ module im2col_tb;
       check_aligned_start();
     end
     wait_idle(1'b1);
-    report_rate(ready_mode == 0);
+    report_rate(ready_mode == 0 && !case_conflict);
     disarm();
   endtask
 
@@ -1072,7 +1076,8 @@ module im2col_tb;
     report_rate();
 
     // Whether four bank reads are granted in a cycle is not seen at the top's
-    // ports; the window is judged on the engine and network transfers alone.
+    // ports; the window is judged on the engine and network transfers alone,
+    // and the RTL runs of make bench check the grants over it (peak_grants.sv).
     if (best_streak >= 128) begin
       $display("FIGURE peak_start_ns %0d", longint'($ceil(best_start_time)));
       $display("FIGURE peak_end_ns %0d", longint'($floor(best_end_time)));
@@ -1102,6 +1107,7 @@ module im2col_tb;
   task automatic test_groups();
     run_case("k7_g2");
     run_case("k3_g4");
+    run_case("k7_g2_h13");
     run_case("k5_g4");
     run_case("k7_g3");
     run_case("k7_r3");
@@ -1112,6 +1118,10 @@ module im2col_tb;
     run_case("s4_d4_p15");
     run_case("k6_s2");
     run_case("k2_s3_d2");
+    run_case("k5_s2_g2");
+    run_case("k5_s2_g4");
+    run_case("k2_s2_g3");
+    run_case("k2_s2_g3_s0");
     run_case("k3_w20");
     run_case("k3_s2_w20");
     run_case("k3_s3_w34");

@@ -279,7 +279,7 @@ def test_rate_refill_and_limit():
     layer = Layer(12, 9, groups=3, kernel=7, run_rows=1, pad_left=3, pad_right=3)
     passes = layer.vectors_per_pass()
     assert rate_cycles(layer, 0) == 3 * passes + 2 * 20
-    assert floor_cycles(layer, 0) == 3 * passes + 2 * 20 + 3
+    assert floor_cycles(layer, 0) == 3 * passes + 2 * 20
 
 
 def test_aligned_cases_are_cases():
