@@ -466,21 +466,21 @@ module row_fetch #(
   end
 
   // The first vector of a layer waits until the answers to the first fetched
-  // segment are in and a few cycles more for the first window load, or until
-  // the first row turns out to need no fetch. Every slice then starts at the
-  // same point, whether or not its first taps are padding, which keeps the
+  // segment are in and a first window load could have read all of them, or
+  // until the first row turns out to need no fetch. Every slice then starts at
+  // the same point, whether or not its first taps are padding, which keeps the
   // four engines in step.
   logic [2:0] hold_state;
   logic [6:0] hold_issued;
   logic [6:0] hold_answered;
-  logic [1:0] hold_wait;
+  logic [2:0] hold_wait;
 
   localparam logic [2:0] HOLD_FIRST = 3'd0;
   localparam logic [2:0] HOLD_SEGMENT = 3'd1;
   localparam logic [2:0] HOLD_WRITES = 3'd2;
   localparam logic [2:0] HOLD_LOAD = 3'd3;
   localparam logic [2:0] HOLD_DONE = 3'd4;
-  localparam logic [1:0] HOLD_CYCLES = 2'd2;
+  localparam logic [2:0] HOLD_CYCLES = 3'd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
@@ -513,7 +513,7 @@ module row_fetch #(
           end
         end
         HOLD_LOAD: begin
-          hold_wait <= hold_wait + 2'd1;
+          hold_wait <= hold_wait + 3'd1;
           if (hold_wait == HOLD_CYCLES) begin
             hold_state <= HOLD_DONE;
           end
