@@ -467,13 +467,14 @@ module row_fetch #(
 
   // The first vector of a layer waits until the answers to the first fetched
   // segment are in and a first window load could have read all of them, or
-  // until the first row turns out to need no fetch. Every slice then starts at
-  // the same point, whether or not its first taps are padding, which keeps the
-  // four engines in step.
+  // until the walk has placed all of the slice's rows, or eight, without a
+  // fetch. Every slice then starts at the same point, whether or not its first
+  // taps or rows are padding, which keeps the four engines in step.
   logic [2:0] hold_state;
   logic [6:0] hold_issued;
   logic [6:0] hold_answered;
   logic [2:0] hold_wait;
+  logic       walk_over;
 
   localparam logic [2:0] HOLD_FIRST = 3'd0;
   localparam logic [2:0] HOLD_SEGMENT = 3'd1;
@@ -481,6 +482,14 @@ module row_fetch #(
   localparam logic [2:0] HOLD_LOAD = 3'd3;
   localparam logic [2:0] HOLD_DONE = 3'd4;
   localparam logic [2:0] HOLD_CYCLES = 3'd5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start) begin
+      walk_over <= 1'b0;
+    end else if (push_pending && walk_last) begin
+      walk_over <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
@@ -497,7 +506,7 @@ module row_fetch #(
           if (issue) begin
             hold_issued <= 7'd1;
             hold_state <= segment_done ? HOLD_WRITES : HOLD_SEGMENT;
-          end else if (fetch_row_done) begin
+          end else if (!lead_ok || (walk_over && (queue_count == 2'd0) && !fetch_busy)) begin
             hold_state <= HOLD_DONE;
           end
         end
