@@ -365,15 +365,18 @@ Medium means a missed target that a change of plan recovers.
        previous output row's rows are released together after its last
        window load, so the new output row claims its last 2K − 8 slots only
        then, and its fetch and first tap wait for them. The pass starts
-       about 20 cycles late (an estimate), 5% of a 7x7 pass.
+       14 to 17 cycles late (``k5_g4`` at 0.950, ``k7_g3`` at 0.972).
      - medium
-     - None yet. Releasing rows kernel row by kernel row in the last block,
-       or fetching the rows that have slots before the others are claimed,
-       would hide the wait (Specification, section Refill at a group
-       change).
-     - None yet. A testbench case with a 7x7 layer of two groups whose rows
-       all lie inside the input is planned. ``k7_g2`` has four input rows,
-       so its group change fits in the free slots.
+     - In the last block of an output row, the load of each kernel row's
+       last tap also marks that row's slot for release. The new output row
+       claims its slots during the last block, at least 56 cycles (7x7) or
+       120 cycles (5x5) before the pass ends, and its first window is
+       fetched in that time (Specification, sections Line buffer and
+       Refill at a group change).
+     - ``test=groups``: ``k7_g2_h13`` (7x7, two groups, every row inside
+       the input) at 1.000 in every slice (was 0.979 in slice 2),
+       ``k5_g4`` and ``k7_g3`` at 1.000. ``test=dilation``: the 7x7 and 5x5
+       cases at 1.000 (were 0.973 to 0.992).
    * - D7
      - The line-buffer model checks release rule 9 (no tap of the current
        group pass still reads the row), while the RTL releases a slot after
@@ -408,16 +411,27 @@ Medium means a missed target that a change of plan recovers.
      - ``test=registers``, which reads STATUS as 0 after the power-up of
        the testbench.
    * - D9
-     - Any layer with more than one output row per slice. The RTL loses up
-       to one cycle at each change of output row, which the rate method
-       does not count, so ``next_k1`` runs at 0.744 against the table's
-       0.75, and ``tall_k1``, ``rand_00``, ``rand_10`` and ``rand_11`` run
-       up to 2.3% under their computed figures.
+     - Layers whose first vector leaves too little read lead. ``next_k1``
+       runs at 0.744 against 0.750, ``rand_00`` up to 0.5% under, and
+       ``tall_k1`` (slice 2) and ``rand_11`` (slice 0) at 0.993 and 0.977.
+       The loss is not one cycle at each change of output row but a few
+       cycles once. The layer-start hold ended three cycles after the first
+       segment's answers, so a layer whose reads run at one a cycle (1x1)
+       reached its first change of output row two cycles short of data.
+       Where a slice's first output row lies in padding the hold ended at
+       once, and the first row that needs a fetch stalled for its read
+       latency (4 to 8 cycles).
      - low
-     - None yet. The testbench's limits allow one cycle an output row, and
-       the rate tables give the figures without it.
-     - The rate limits of every case run with ready engines (Specification,
-       section Rates of the testbench cases).
+     - The hold ends six cycles after the answers, and a slice whose first
+       output rows lie in padding waits for the segment of the first row
+       that needs a fetch (Specification, section Layer start in the
+       slice).
+     - The rate figures of every case run with ready engines, without
+       allowance: ``next_k1`` at 0.753, ``tall_k1`` and ``rand_11`` at
+       1.000, ``rand_00`` at its figures. ``rand_10`` (slice 0 at 0.988)
+       stays under its figure: its reads meet slice 2's reads of other words
+       in bank 3 and wait up to 26 cycles, which the rate method assumes
+       away.
    * - D10
      - The bench sees only the top's ports. A mismatch bit of a BIST engine
        stuck at 0, or a fail flag never loaded, shows only when a macro
@@ -440,13 +454,17 @@ Medium means a missed target that a change of plan recovers.
      - ``k3_g4`` (3x3, 10-pixel rows, four groups). Slice 0, whose first
        taps are padding, issues its first vector two cycles before slices 1
        and 2 although their reads do not compete for a bank, against the
-       rule that the start hold aligns the slices' first vectors. It seems
-       to happen where the first tap needs the whole first fetched segment.
+       rule that the start hold aligns the slices' first vectors. The first
+       taps of slices 1 and 2 read the last columns of the first fetched
+       segment, whose fills wait behind the load's own reads of their pair,
+       and complete two cycles after the hold (up to three in other cases).
      - low
-     - None yet. The workload's figure is not affected.
-     - The testbench checks aligned starts only for the six cases in which
-       the rule holds (``k1_s2``, ``k6_s2``, ``k3_w20``, ``k3_s3_w34``,
-       ``k5_d2_r3``, ``k7_r3``); ``k3_g4`` is left unmarked.
+     - The hold ends six cycles after the segment's answers instead of
+       three, which covers such a load (Specification, section Layer start
+       in the slice).
+     - ``test=groups``: ``k3_g4`` is marked for aligned starts, and its
+       slices 0 to 2 issue their first vectors in the same cycle, as do the
+       six cases marked before.
    * - D12
      - Clock tree of the routed top. The top's tree hung the slices' clock
        pins on its nearest nets, 3 to 159 ps ahead of its registers' mean,
@@ -508,11 +526,22 @@ Medium means a missed target that a change of plan recovers.
        * 29x11, 5x5, stride 2, two groups: 938 against 973
        * 24x14, 5x5, stride 2, four groups: 868 to 945 against 915 to 959
        * 29x15, 2x2, stride 2, three groups, runs of 3: 952 against 984
+
+       The two 5x5 layers paid the refill wait of D6 at each change of
+       group, longer than the method's estimate. The 2x2 layer runs at 0.847
+       to 0.913. Its slice 0 alone (the same stream, from a layer of seven
+       rows that deals run 0 only) runs at 0.988: with the other slices its
+       reads meet theirs in the banks they share, wait up to 45 cycles and
+       empty its credits, and the first pass also waits 7 cycles for the first
+       block of its second kernel row, 24 words at stride 2 against 16
+       vectors of the first.
      - low
-     - None yet. Whether the RTL or the rate method is wrong is not
-       decided.
-     - Not covered. The cases are not in the testbench, which would fail
-       them.
+     - The 5x5 layers: the RTL, fixed with D6. The 2x2 layer: the rate
+       method, which assumes no bank conflicts and counts no wait in the
+       first pass of a slice. The RTL is left as it is.
+     - ``test=stride``: ``k5_s2_g2`` (0.994 to 1.000) and ``k5_s2_g4``
+       (0.955 to 0.994) reach their figures. ``k2_s2_g3`` stays under its
+       figure until the rate method or the case changes.
    * - D18
      - The whole sign-off run of the top at commit 24d9623 missed hold by
        5.8 ps at FF in shift on 42 paths from APB flops to the core
@@ -526,3 +555,15 @@ Medium means a missed target that a change of plan recovers.
        registers' mean by the mux and APB tree's delay (110 ps at SS).
      - The whole sign-off run of the top, and flat timing in shift (+1.5 ps
        at FF, commit 2f54c80).
+   * - D19
+     - The top's whole sign-off run at commit 2f54c80 found 12 M4.S.2
+       markers (M4 spacing, 40 nm) at slice 2's east line-buffer memory.
+       An M5 supply strap of the slice lay over the east pair's pin edge,
+       and its vias to the memories' M4 supply stripes stood 39 nm from the
+       pins' wires. The slice's own DRC takes the memories' pins from their
+       LEF and does not count markers on them, so only the top saw it.
+     - high
+     - The slice's M5 straps move to an offset of 1.5 um, at least 1.1 um
+       from both pin edges (runs, M4 spacing at the east memories' pins).
+     - The kit's deck on a clip of the routed slice (8 markers before, none
+       after), and the DRC of the top's whole sign-off run.

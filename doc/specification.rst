@@ -405,11 +405,12 @@ has finished the last tap of the output row whose number the slot carries,
 the fetch of its row is finished, and every word requested for it has been
 written into the line buffer. Its tag then no longer matches. A row that a
 later output row reads is found by its tag while the slot is live, and its
-number moves on, so the slot stays. The rows that the next output row does
-not read are therefore released together, at the end of the last window
-load of the output row, not kernel row by kernel row. At a layer start the
-slots of the previous layer are marked for release, and their tags never
-match again.
+number moves on, so the slot stays. In the last block of an output row no
+later tap reads a kernel row once its last tap is loaded, so that load also
+marks the row's slot, under the same conditions. The rows that the next
+output row does not read are therefore released kernel row by kernel row
+during the last block, in kernel row order. At a layer start the slots of
+the previous layer are marked for release, and their tags never match again.
 
 The requester issues the reads of an output row once all of its kernel rows
 have slots. It goes block by block, and in each block through the new kernel
@@ -470,14 +471,26 @@ The slice registers ``ctl_start``, and ``layer_setup`` derives the layer's
 constants in four further stages, so the row walk, the allocator and the tap
 sequencer start six cycles after ``ctl_start``. The first swap into the
 front bank, and with it the first vector, then waits for the layer-start
-hold in ``row_fetch``. The hold ends three cycles after every answer to the
+hold in ``row_fetch``. The hold ends six cycles after every answer to the
 first fetched segment has arrived (the columns of the first block in the
-first kernel row that needs a fetch), or at once when the slice's first
-output row needs no fetch. Every slice thus waits for one segment of the
-same length, whether or not its first kernel rows lie in padding, and the
-four slices issue their first vectors in the same cycle when their reads are
-granted alike. A slice that is given no output row lowers ``ctl_busy`` in
-the cycle after raising it.
+first kernel row that needs a fetch, in the first output row that has one).
+Every slice thus waits for one segment of the same length, whether or not
+its first kernel rows or output rows lie in padding, and the four slices
+issue their first vectors in the same cycle when their reads are granted
+alike. A slice whose first output rows lie wholly in padding would otherwise
+reach the first row that needs a fetch with its vectors already flowing, and
+stall for that row's read latency. The hold ends without a segment only when
+the walk has placed all of the slice's output rows, or eight, the most that
+are allocated ahead of the window, and none of them needed a fetch.
+
+The six cycles cover a first window load that reads the last columns of the
+segment. Such a load takes their pair ahead of the fill buffer, so the fills
+of the last columns can wait behind the load's own reads, and the tap is
+complete up to three cycles later than a load that meets no fill. The hold
+also gives the reads that follow the segment that much more lead, which a
+layer whose reads run at one a cycle from the start (a 1x1 kernel) needs at
+its first change of output row. A slice that is given no output row lowers
+``ctl_busy`` in the cycle after raising it.
 
 Rates
 -----
@@ -520,8 +533,8 @@ blocks, the last of 4 columns.
      - issue
    * - 5x5 and 7x7, stride 1, first pass of a group, run or row class
      - K new rows
-     - about 0.91 (5x5) and 0.95 (7x7) over that pass (refill, see below)
-     - slot release
+     - 1.0 (refill hidden, see below)
+     - issue
    * - 1x1, any stride
      - W a pass
      - 0.75 at strides 1 and 2, 0.73 at stride 3, 1.0 at stride 4
@@ -568,16 +581,18 @@ and fetched while the previous one ends, and its first pass starts without a
 stall. This holds for every output row of kernels up to 4x4.
 
 An output row with more new rows than free slots, such as the first row of a
-group for 5x5 and 7x7, claims the rest only when the previous output row's
-last window load releases its rows. Its fetch, and its first tap, wait for
-all of its slots. The pass then waits for the remaining claims, one a
-cycle, the start of the fetch, and the columns of its first window with
-their read latency, which the eight cycles of the previous pass's last tap
-and the three vectors of the output queue only partly cover. The cost is
-about 20 cycles for each such output row (an estimate), 5% of a 7x7 pass of
-392 vectors and 10% of a 5x5 pass of 200. Where s / gcd(s, d) exceeds
-8 − K, every output row of a class pays it, once for its B passes. The
-7x7 kernel does so whenever s does not divide d.
+group for 5x5 and 7x7, claims the rest as the last block of the previous
+output row releases its kernel rows, one after the last tap of each kernel
+row (see Line buffer). Its fetch, and its first tap, wait for all of its
+slots. With K new rows and 8 − K free slots, the last claim follows the
+release of kernel row 2K − 9 (counted from 0) of the previous output row,
+so at least (8 − K)·8K vectors of the previous pass remain: 56 cycles for
+7x7 and 120 for 5x5. The fetch of the new row's first kernel row and its read latency
+fit in that time, and the first pass of the new row starts without a stall.
+Where s / gcd(s, d) exceeds 8 − K, as for 7x7 when s does not divide d, the
+rows that the next output row does not read are the previous row's first
+kernel rows, so its claims are served the same way. No testbench case has
+such a layer.
 
 The first pass of a layer has no previous pass to overlap. Its first vector
 waits for the layer-start hold (see Layer start in the slice), and this
@@ -596,16 +611,16 @@ outnumber the slots that the previous output row leaves free adds the refill
 estimate of 20 cycles. The first output row of a slice adds nothing, because
 its latency is not counted.
 
-The method counts no cycle for the change from one output row to the next.
-The testbench allows one cycle for each output row of a slice's stream, and
-requires the rate of every slice, and of the four slices together, to reach
-the figure computed with these cycles added (the limit below). The rate is
-measured from each slice's first vector to its last, both counted. The random
-layers of ``test=random`` are held to limits computed the same way. Runs in
-which the engines stall (``test=backpressure``) and ``bank0_k4``, whose reads
-meet network writes in their bank, are not held to a rate, because the rates
-assume neither. ``model/make_cases.py`` computes the figures and writes each
-slice's limit into its case.
+The testbench holds the rate of every slice, and of the four slices
+together, to the figure of this method, with no allowance. A slice's stream
+fails when it takes more cycles, from its first vector to its last, both
+counted, than the method gives. The random layers of ``test=random`` are held
+to figures computed the same way. Runs in which the engines stall
+(``test=backpressure``) and ``bank0_k4``, whose reads meet network writes in
+their bank, are not held to a rate, because the rates assume neither.
+``model/make_cases.py`` computes the figures and writes each slice's cycles
+into its case. The cases that miss their figures on the present RTL are open
+items, listed with their measured rates in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -614,177 +629,162 @@ slice's limit into its case.
      - layer
      - vectors a cycle, all slices
      - slowest slice
-     - limit, all slices
    * - ``workload``
-     - 3x3, s = 1, d = 1, R = 1, G = 2, 64 pixels in, 64 out
+     - 3x3, s = 1, d = 1, R = 1, G = 2, 64x8 pixels in, 64x8 out
      - 1.000
      - 1.000
-     - 0.997
    * - ``next_k1``
-     - 1x1, s = 1, d = 1, R = 1, G = 2, 64 pixels in, 64 out
+     - 1x1, s = 1, d = 1, R = 1, G = 2, 64x8 pixels in, 64x8 out
      - 0.750
      - 0.750
-     - 0.738
    * - ``k7_g2``
-     - 7x7, s = 1, d = 1, R = 3, G = 2, 12 pixels in, 12 out
+     - 7x7, s = 1, d = 1, R = 3, G = 2, 12x4 pixels in, 12x4 out
      - 1.000
      - 1.000
-     - 0.997
    * - ``k3_g4``
-     - 3x3, s = 1, d = 1, R = 5, G = 4, 10 pixels in, 10 out
+     - 3x3, s = 1, d = 1, R = 5, G = 4, 10x12 pixels in, 10x12 out
      - 1.000
      - 1.000
-     - 0.986
+   * - ``k7_g2_h13``
+     - 7x7, s = 1, d = 1, R = 3, G = 2, 12x13 pixels in, 12x7 out
+     - 0.989
+     - 0.975
    * - ``k1_s2``
-     - 1x1, s = 2, d = 1, R = 1, G = 2, 64 pixels in, 33 out
+     - 1x1, s = 2, d = 1, R = 1, G = 2, 64x16 pixels in, 33x8 out
      - 0.738
      - 0.738
-     - 0.716
    * - ``s4_d4_p15``
-     - 3x3, s = 4, d = 4, R = 1, G = 1, 20 pixels in, 11 out
+     - 3x3, s = 4, d = 4, R = 1, G = 1, 20x20 pixels in, 11x11 out
      - 1.000
      - 1.000
-     - 0.986
    * - ``k6_s2``
-     - 6x6, s = 2, d = 1, R = 1, G = 1, 20 pixels in, 10 out
+     - 6x6, s = 2, d = 1, R = 1, G = 1, 20x7 pixels in, 10x4 out
      - 1.000
      - 1.000
-     - 0.996
    * - ``k2_s3_d2``
-     - 2x2, s = 3, d = 2, R = 5, G = 2, 30 pixels in, 11 out
+     - 2x2, s = 3, d = 2, R = 5, G = 2, 30x16 pixels in, 11x5 out
      - 0.800
      - 0.800
-     - 0.780
+   * - ``k5_s2_g2``
+     - 5x5, s = 2, d = 1, R = 1, G = 2, 29x11 pixels in, 15x6 out
+     - 0.983
+     - 0.975
+   * - ``k5_s2_g4``
+     - 5x5, s = 2, d = 1, R = 1, G = 4, 24x14 pixels in, 12x7 out
+     - 0.912
+     - 0.879
+   * - ``k2_s2_g3``
+     - 2x2, s = 2, d = 1, R = 3, G = 3, 29x15 pixels in, 14x7 out
+     - 1.000
+     - 1.000
    * - ``k5_d2``
-     - 5x5, s = 1, d = 2, R = 3, G = 1, 16 pixels in, 16 out
+     - 5x5, s = 1, d = 2, R = 3, G = 1, 16x8 pixels in, 16x8 out
      - 1.000
      - 1.000
-     - 0.997
    * - ``k3_d4``
-     - 3x3, s = 1, d = 4, R = 7, G = 1, 16 pixels in, 16 out
+     - 3x3, s = 1, d = 4, R = 7, G = 1, 16x14 pixels in, 16x14 out
      - 1.000
      - 1.000
-     - 0.993
    * - ``k3_s2_d3``
-     - 3x3, s = 2, d = 3, R = 7, G = 1, 24 pixels in, 12 out
+     - 3x3, s = 2, d = 3, R = 7, G = 1, 24x14 pixels in, 12x7 out
      - 0.923
      - 0.923
-     - 0.911
    * - ``k4_s3_d4``
-     - 4x4, s = 3, d = 4, R = 7, G = 1, 40 pixels in, 14 out
+     - 4x4, s = 3, d = 4, R = 7, G = 1, 40x20 pixels in, 14x7 out
      - 1.000
      - 1.000
-     - 0.996
    * - ``bp_k3``
-     - 3x3, s = 1, d = 1, R = 1, G = 1, 40 pixels in, 40 out
+     - 3x3, s = 1, d = 1, R = 1, G = 1, 40x6 pixels in, 40x6 out
      - 1.000
      - 1.000
-     - 0.996
    * - ``bp_k4_s2``
-     - 4x4, s = 2, d = 1, R = 1, G = 2, 30 pixels in, 15 out
+     - 4x4, s = 2, d = 1, R = 1, G = 2, 30x10 pixels in, 15x5 out
      - 1.000
      - 1.000
-     - 0.996
+   * - ``bp_k2_s2_d3``
+     - 2x2, s = 2, d = 3, R = 1, G = 3, 25x15 pixels in, 13x8 out
+     - 1.000
+     - 1.000
    * - ``ctl_k3``
-     - 3x3, s = 1, d = 1, R = 1, G = 2, 32 pixels in, 32 out
+     - 3x3, s = 1, d = 1, R = 1, G = 2, 32x8 pixels in, 32x8 out
      - 1.000
      - 1.000
-     - 0.995
    * - ``tall_k1``
-     - 1x1, s = 1, d = 1, R = 7, G = 1, 1 pixels in, 1 out
+     - 1x1, s = 1, d = 1, R = 7, G = 1, 1x255 pixels in, 1x285 out
      - 1.000
      - 1.000
-     - 0.888
    * - ``g16_k1``
-     - 1x1, s = 1, d = 1, R = 3, G = 16, 4 pixels in, 4 out
+     - 1x1, s = 1, d = 1, R = 3, G = 16, 4x4 pixels in, 4x4 out
      - 1.000
      - 1.000
-     - 0.888
    * - ``k1_h70``
-     - 1x1, s = 1, d = 1, R = 7, G = 1, 1 pixels in, 1 out
+     - 1x1, s = 1, d = 1, R = 7, G = 1, 1x70 pixels in, 1x70 out
      - 1.000
      - 1.000
-     - 0.888
    * - ``k7_d2_r3``
-     - 7x7, s = 1, d = 2, R = 3, G = 1, 12 pixels in, 12 out
+     - 7x7, s = 1, d = 2, R = 3, G = 1, 12x20 pixels in, 12x8 out
      - 0.981
      - 0.975
-     - 0.978
    * - ``k7_d2_r5``
-     - 7x7, s = 1, d = 2, R = 5, G = 1, 12 pixels in, 12 out
+     - 7x7, s = 1, d = 2, R = 5, G = 1, 12x22 pixels in, 12x10 out
      - 0.989
      - 0.989
-     - 0.987
    * - ``k5_d2_r3``
-     - 5x5, s = 1, d = 2, R = 3, G = 1, 10 pixels in, 10 out
+     - 5x5, s = 1, d = 2, R = 3, G = 1, 10x27 pixels in, 10x19 out
      - 0.954
      - 0.952
-     - 0.950
    * - ``k5_d2_r5``
-     - 5x5, s = 1, d = 2, R = 5, G = 1, 12 pixels in, 12 out
+     - 5x5, s = 1, d = 2, R = 5, G = 1, 12x18 pixels in, 12x10 out
      - 0.980
      - 0.980
-     - 0.975
    * - ``k5_d3``
-     - 5x5, s = 1, d = 3, R = 7, G = 1, 12 pixels in, 12 out
+     - 5x5, s = 1, d = 3, R = 7, G = 1, 12x20 pixels in, 12x8 out
      - 0.975
      - 0.972
-     - 0.970
    * - ``k3_w20``
-     - 3x3, s = 1, d = 1, R = 1, G = 1, 20 pixels in, 20 out
+     - 3x3, s = 1, d = 1, R = 1, G = 1, 20x10 pixels in, 20x10 out
      - 1.000
      - 1.000
-     - 0.993
    * - ``k3_s2_w20``
-     - 3x3, s = 2, d = 1, R = 1, G = 1, 20 pixels in, 9 out
+     - 3x3, s = 2, d = 1, R = 1, G = 1, 20x16 pixels in, 9x7 out
      - 1.000
      - 1.000
-     - 0.986
    * - ``k3_s3_w34``
-     - 3x3, s = 3, d = 1, R = 1, G = 1, 34 pixels in, 11 out
+     - 3x3, s = 3, d = 1, R = 1, G = 1, 34x12 pixels in, 11x4 out
      - 0.727
      - 0.727
-     - 0.720
    * - ``k3_s4_w24``
-     - 3x3, s = 4, d = 1, R = 1, G = 1, 24 pixels in, 7 out
+     - 3x3, s = 4, d = 1, R = 1, G = 1, 24x8 pixels in, 7x2 out
      - 1.000
      - 1.000
-     - 0.986
    * - ``k5_w10``
-     - 5x5, s = 1, d = 1, R = 1, G = 1, 10 pixels in, 11 out
+     - 5x5, s = 1, d = 1, R = 1, G = 1, 10x8 pixels in, 11x8 out
      - 1.000
      - 1.000
-     - 0.995
    * - ``k2_d2``
-     - 2x2, s = 1, d = 2, R = 1, G = 1, 64 pixels in, 64 out
+     - 2x2, s = 1, d = 2, R = 1, G = 1, 64x3 pixels in, 64x1 out
      - 1.000
      - 1.000
-     - 0.994
    * - ``k5_g4``
-     - 5x5, s = 1, d = 1, R = 1, G = 4, 12 pixels in, 12 out
+     - 5x5, s = 1, d = 1, R = 1, G = 4, 12x7 pixels in, 12x3 out
      - 0.930
      - 0.930
-     - 0.925
    * - ``k7_g3``
-     - 7x7, s = 1, d = 1, R = 1, G = 3, 12 pixels in, 12 out
+     - 7x7, s = 1, d = 1, R = 1, G = 3, 12x9 pixels in, 12x3 out
      - 0.967
      - 0.967
-     - 0.964
    * - ``k7_r3``
-     - 7x7, s = 1, d = 1, R = 3, G = 1, 12 pixels in, 12 out
+     - 7x7, s = 1, d = 1, R = 3, G = 1, 12x17 pixels in, 12x11 out
      - 1.000
      - 1.000
-     - 0.997
    * - ``bank0_k4``
-     - 4x4, s = 1, d = 1, R = 1, G = 4, 21 pixels in, 21 out
+     - 4x4, s = 1, d = 1, R = 1, G = 4, 21x1 pixels in, 21x4 out
      - 1.000
      - 1.000
-     - 0.996
    * - ``bank0_next``
-     - 4x4, s = 1, d = 1, R = 1, G = 4, 21 pixels in, 21 out
+     - 4x4, s = 1, d = 1, R = 1, G = 4, 21x1 pixels in, 21x4 out
      - 1.000
      - 1.000
-     - 0.996
 
 Clocks
 ------

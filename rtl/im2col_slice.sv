@@ -165,6 +165,8 @@ module im2col_slice #(
 
   // row fetch
   logic        retire;
+  logic        row_free;
+  logic [2:0]  row_free_slot;
   logic        answer;
   logic        fill_a_accept;
   logic        fill_b_accept;
@@ -220,6 +222,8 @@ module im2col_slice #(
     .residue_next  (residue_next),
     .first_residue (first_residue),
     .retire        (retire),
+    .row_free      (row_free),
+    .row_free_slot (row_free_slot),
     .answer        (answer),
     .fill_a        (fill_a_accept),
     .fill_a_slot   (fill_a_slot),
@@ -357,6 +361,7 @@ module im2col_slice #(
   logic         tap_last;
   logic         tap_final;
   logic         tap_row_end;
+  logic         tap_row_free;
   logic         tap_pop;
 
   tap_sequence #(
@@ -406,6 +411,7 @@ module im2col_slice #(
     .tap_last             (tap_last),
     .tap_final            (tap_final),
     .tap_row_end          (tap_row_end),
+    .tap_row_free         (tap_row_free),
     .tap_pop              (tap_pop)
   );
 
@@ -449,6 +455,7 @@ module im2col_slice #(
     .tap_last             (tap_last),
     .tap_final            (tap_final),
     .tap_row_end          (tap_row_end),
+    .tap_row_free         (tap_row_free),
     .tap_pop              (tap_pop),
     .filled_a             (filled_a),
     .filled_b             (filled_b),
@@ -471,7 +478,9 @@ module im2col_slice #(
     .front_mask           (front_mask),
     .front_last           (front_last),
     .front_final          (front_final),
-    .retire               (retire)
+    .retire               (retire),
+    .row_free             (row_free),
+    .row_free_slot        (row_free_slot)
   );
 
   logic [W-1:0]     back_load;

@@ -21,6 +21,8 @@ module slot_tags #(
   input  logic               fill_b,
   input  logic [2:0]         fill_b_slot,
   input  logic               retire,
+  input  logic               row_free,
+  input  logic [2:0]         row_free_slot,
   input  logic [3:0]         retire_seq,
   output logic [SLOTS-1:0]   live,
   output logic [SLOTS*8-1:0] live_row,
@@ -53,12 +55,14 @@ module slot_tags #(
     for (int s = 0; s < SLOTS; s++) begin
       logic touched;
       logic claimed;
+      logic freed;
       logic ending;
       logic release_now;
       logic [4:0] count;
       touched = touch && (owner_slot == 3'(s));
       claimed = claim && (owner_slot == 3'(s));
-      ending = retire && live[s] && (last_use[s] == retire_seq) && !touched;
+      freed = row_free && (row_free_slot == 3'(s));
+      ending = (retire || freed) && live[s] && (last_use[s] == retire_seq) && !touched;
       release_now = valid[s] && retired[s] && !fetching[s] && (outstanding[s] == 5'd0) && !touched;
       count = outstanding[s];
       if (request && (request_slot == 3'(s))) begin

@@ -46,6 +46,7 @@ module tap_sequence #(
   output logic                      tap_last,
   output logic                      tap_final,
   output logic                      tap_row_end,
+  output logic                      tap_row_free,
   input  logic                      tap_pop
 );
 
@@ -171,6 +172,7 @@ module tap_sequence #(
   logic              stage1_last;
   logic              stage1_final;
   logic              stage1_row_end;
+  logic              stage1_row_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
@@ -195,6 +197,7 @@ module tap_sequence #(
       stage1_row_valid <= row_valid;
       stage1_last <= last_kx && last_ky;
       stage1_row_end <= last_kx && last_ky && last_block;
+      stage1_row_free <= last_kx && last_block && row_valid;
       stage1_final <= last_kx && last_ky && last_block && walk_last;
     end
   end
@@ -231,6 +234,7 @@ module tap_sequence #(
   logic         stage2_last;
   logic         stage2_final;
   logic         stage2_row_end;
+  logic         stage2_row_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
@@ -251,6 +255,7 @@ module tap_sequence #(
       stage2_last <= stage1_last;
       stage2_final <= stage1_final;
       stage2_row_end <= stage1_row_end;
+      stage2_row_free <= stage1_row_free;
     end
   end
 
@@ -277,7 +282,7 @@ module tap_sequence #(
     end
   end
 
-  localparam int ENTRY = 2 + 3 + 3 + 6 + 2 * (1 + P + 6 + W) + W + 3;
+  localparam int ENTRY = 2 + 3 + 3 + 6 + 2 * (1 + P + 6 + W) + W + 4;
 
   logic [ENTRY-1:0] push_entry;
   logic [W-1:0]     rest_a;
@@ -306,7 +311,8 @@ module tap_sequence #(
     stage2_mask,
     stage2_last,
     stage2_final,
-    stage2_row_end
+    stage2_row_end,
+    stage2_row_free
   };
 
   // two-entry tap queue
@@ -353,7 +359,8 @@ module tap_sequence #(
     tap_mask,
     tap_last,
     tap_final,
-    tap_row_end
+    tap_row_end,
+    tap_row_free
   } = fifo_entry[fifo_read];
 
 endmodule

@@ -25,6 +25,7 @@ module window_load #(
   input  logic                      tap_last,
   input  logic                      tap_final,
   input  logic                      tap_row_end,
+  input  logic                      tap_row_free,
   output logic                      tap_pop,
   input  logic [SLOTS*7-1:0]        filled_a,
   input  logic [SLOTS*7-1:0]        filled_b,
@@ -47,7 +48,9 @@ module window_load #(
   output logic [WINDOW_COLUMNS-1:0] front_mask,
   output logic                      front_last,
   output logic                      front_final,
-  output logic                      retire
+  output logic                      retire,
+  output logic                      row_free,
+  output logic [2:0]                row_free_slot
 );
 
   localparam int W = WINDOW_COLUMNS;
@@ -61,6 +64,7 @@ module window_load #(
   logic [2:0]   load_slot;
   logic [5:0]   load_origin;
   logic         load_row_end;
+  logic         load_row_free;
   logic [2:0]   shift_left;
   logic         next_a;
   logic [P-1:0] next_a_position;
@@ -195,6 +199,7 @@ module window_load #(
       load_slot <= tap_slot;
       load_origin <= tap_origin;
       load_row_end <= tap_row_end;
+      load_row_free <= tap_row_free;
       next_a_position <= tap_first_a_position;
       next_a_column <= tap_first_a_column;
       rest_a <= tap_rest_a;
@@ -251,17 +256,25 @@ module window_load #(
   end
 
   // a tap is complete in the back bank two cycles after its last read, so
-  // the count is visible in the cycle its last word lands
+  // the count is visible in the cycle its last word lands; in the last block
+  // the last tap of a kernel row also frees that row's slot, so that the next
+  // output row can claim and fetch it while this one ends
   logic done_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
       done_pipe <= 1'b0;
       retire <= 1'b0;
+      row_free <= 1'b0;
     end else begin
       done_pipe <= load_done;
       retire <= load_done && load_row_end;
+      row_free <= load_done && load_row_free;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row_free_slot <= load_slot;
   end
 
   // pending taps: pushed when loading starts, popped into the front bank
