@@ -608,8 +608,15 @@ cycles, with F and L averaged over the passes of one group of a run. F counts
 once every input row inside the input that the run reads, with the columns
 fetched as under Line buffer. An output row whose new rows inside the input
 outnumber the slots that the previous output row leaves free adds the refill
-estimate of 20 cycles. The first output row of a slice adds nothing, because
-its latency is not counted.
+estimate of 20 cycles. The first output row of a slice adds the wait of its
+first pass for its later kernel rows: the first vector follows the first
+fetched row's first block, the first blocks of the next fetched rows follow
+at one read a cycle, and kernel row ky is first read 8·K·ky vectors after the
+first vector. The wait is the largest lag of a row's first block behind its
+first read, less the cycles by which reads or loads already make the pass
+longer than V. It is nonzero only where a first block holds more words than
+eight vectors a kernel row cover, as for 2x2 at stride 2 (24 words against
+16 vectors).
 
 The testbench holds the rate of every slice, and of the four slices
 together, to the figure of this method, with no allowance. A slice's stream
@@ -617,10 +624,14 @@ fails when it takes more cycles, from its first vector to its last, both
 counted, than the method gives. The random layers of ``test=random`` are held
 to figures computed the same way. Runs in which the engines stall
 (``test=backpressure``) and ``bank0_k4``, whose reads meet network writes in
-their bank, are not held to a rate, because the rates assume neither.
-``model/make_cases.py`` computes the figures and writes each slice's cycles
-into its case. The cases that miss their figures on the present RTL are open
-items, listed with their measured rates in ``tb/pending``.
+their bank, are not held to a rate, because the rates assume neither. Nor
+are ``k2_s2_g3`` and ``rand_10``, in which a slice's reads wait behind
+another slice's reads of the same bank (up to 45 and 26 cycles, seen in the
+arbiter's grants): their rates are printed and their vectors checked. The
+one-slice form ``k2_s2_g3_s0``, whose slice 0 meets no other slice's reads,
+is held to the figure. ``model/make_cases.py`` computes the figures and
+writes each slice's cycles into its case. A case that misses its figure is
+an open item, listed with its measured rate in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
