@@ -197,13 +197,19 @@ Medium means a missed target that a change of plan recovers.
        costing eight cycles in 24. The power window has nothing to measure.
      - high
      - Runs with the group outermost, the fill buffer of R2, and fetches as
-       early as slots and credits allow, so that each slice reads at one a
-       cycle while it streams. The peak window is at least 128 cycles.
+       early as slots and credits allow. Each slice reads at one a cycle
+       while it streams only at the layer start, for the rows of its first
+       two passes (360 cycles in the workload). A write stream that visits
+       the banks in turn waits for the read heads, so the network writes
+       the next layer row by row, rows 6 and 7 first, into banks that
+       those reads do not touch. The peak window is at least 128 cycles.
      - ``test=workload``, which prints the window and asserts in each cycle
-       of it that all four engines and the network port transfer. Bank
-       grants are not seen at the ports and stay argued, not asserted (D10).
-       Sign-off power takes the workload between ``FIGURE peak_start_ns``
-       and ``FIGURE peak_end_ns`` (2293 to 2966 ns). Slice power was
+       of it that all four engines and the network port transfer. The RTL
+       runs of ``make bench`` also assert four bank grants in each cycle of
+       it (D10). Sign-off power takes the workload between
+       ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` (1240 to
+       1495 ns). The power and IR figures that follow are from the earlier window
+       of 2293 to 2966 ns and must be taken again. Slice power was
        32.2 mW at commit fc5afd9 and passes in the whole sign-off run of the
        slice (``runs/signoff.csv``). The top's is in the whole sign-off run
        of the top (``runs/signoff.csv`` and ``runs/top-routing.rst``). IR

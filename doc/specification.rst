@@ -1303,15 +1303,15 @@ needs are defined here or in the section named.
      - a 3x3, stride-1 layer of at most 1,024 words (64 pixels, 8 rows, two
        groups) on all four slices, 1,728 vectors a slice in six blocks a
        row, while the network writes the next layer into another index
-       range
+       range row by row, rows 6 and 7 first
    * - ``FIGURE vectors_per_kcycle``
      - vectors of all four slices times 1000 over the cycles from the
        layer's first vector to its last, both counted, rounded (4000 at full
        rate, and at least 4000 is required)
    * - ``FIGURE peak_start_ns``, ``FIGURE peak_end_ns``
      - a window of at least 128 cycles in which, in each cycle, the four
-       engine ports transfer a vector and the network port accepts a write
-       (power and IR drop are taken over it)
+       engine ports transfer a vector, four bank reads are granted and the
+       network port accepts a write (power and IR drop are taken over it)
    * - other rates
      - printed by the runs and held to the limits under Rates of the
        testbench cases
@@ -1384,9 +1384,25 @@ the same number of vectors, and the layer-start hold (see Layer start in the
 slice) gives each the same start latency. The workload also has no top
 padding, so that every slice fetches three rows before its first vector.
 
+The peak of bank reads lies at the layer start. Each slice fetches the rows
+of its first output row for both groups, six rows of 64 words, at one read a
+cycle while it streams, and at stride 1 with odd R the four slices read four
+different banks. Later output rows need one new row a pass, fetched in short
+bursts, because the slots hold only the rows of two passes ahead.
+
+A write takes a bank only when no slice's read head wants it, or after
+waiting eight cycles, when it takes the bank from the reads. A write stream
+that visits the banks in turn (index times 8 plus bank) thus meets a read
+head within eight writes, and with four reads a cycle it is accepted in runs
+of at most six cycles. The testbench therefore writes the next layer row by
+row, each row's 128 words into one bank, and writes rows 6 and 7 first. The
+slices' first output rows read input rows 0 to 5 only, so those 256 writes
+never wait. The window is the longest run of cycles in which the four engine
+ports transfer and the network port accepts a write into bank 6 or 7.
+
 Whether four bank reads are granted in a cycle is not seen at the top's
-ports. In the peak window each slice fetches ahead at one read a cycle, and
-at stride 1 with odd R the four slices read four different banks, so the
-window is also the peak of bank reads. The network's writes in that window
-go to the four banks that the slices do not read, or a write that waits
-eight cycles takes a bank from the reads.
+ports. The RTL runs of ``make bench`` check four grants in every cycle of the
+window and that the longest run with all four conditions is at least 128
+cycles. The workload run gave a window of 256 cycles (``FIGURE
+peak_start_ns`` 1240, ``FIGURE peak_end_ns`` 1495) and a longest run with all
+four conditions of 279 cycles.

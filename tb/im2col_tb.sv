@@ -393,7 +393,10 @@ module im2col_tb;
     wait_writes(3 * TILE_WORDS + 100);
   endtask
 
-  // peak window: every engine and the network port transfer in one cycle
+  // peak window: every engine transfers and the network port takes a write
+  // into a bank that the slices do not read meanwhile
+  localparam logic [7:0] PEAK_WRITE_BANKS = 8'b1100_0000;
+
   bit measure_peak = 1'b0;
   int streak = 0;
   int best_streak = 0;
@@ -421,7 +424,7 @@ module im2col_tb;
       if (net_wr_valid && net_wr_ready) begin
         write_cycles = write_cycles + 1;
       end
-      if ((&(eng_valid & eng_ready)) && net_wr_valid && net_wr_ready) begin
+      if ((&(eng_valid & eng_ready)) && net_wr_valid && net_wr_ready && PEAK_WRITE_BANKS[net_wr_addr[2:0]]) begin
         peak_cycles = peak_cycles + 1;
         if (streak == 0) begin
           streak_start_time = $realtime;
@@ -1038,6 +1041,10 @@ module im2col_tb;
     longint vectors = 0;
 
     // the layer reads indices 0 to 127 while the network writes 128 to 255
+    // of the next layer row by row, so each row's words go to one bank.
+    // Rows 6 and 7 go first: the slices' first output rows read input rows
+    // 0 to 5 only, so those writes never wait for a bank while four reads are
+    // granted a cycle, and a write that meets a read head waits eight cycles.
     load_case("workload");
     first = cycle;
     queue_writes(0, 128);
@@ -1052,7 +1059,11 @@ module im2col_tb;
       start_layer(outcome);
       begin
         wait (received[0] > 0 || received[1] > 0 || received[2] > 0 || received[3] > 0);
-        queue_writes(128, 256);
+        queue_bank_writes(6, 128, 256, 1'b0);
+        queue_bank_writes(7, 128, 256, 1'b0);
+        for (int bank = 0; bank < 6; bank++) begin
+          queue_bank_writes(bank, 128, 256, 1'b0);
+        end
       end
     join
     if (outcome != OUTCOME_RUNNING && outcome != OUTCOME_FINISHED) begin
@@ -1076,14 +1087,14 @@ module im2col_tb;
     report_rate();
 
     // Whether four bank reads are granted in a cycle is not seen at the top's
-    // ports; the window is judged on the engine and network transfers alone,
-    // and the RTL runs of make bench check the grants over it (peak_grants.sv).
+    // ports; the window is judged on the engine and network transfers, and
+    // the RTL runs of make bench check the grants over it (peak_grants.sv).
     if (best_streak >= 128) begin
       $display("FIGURE peak_start_ns %0d", longint'($ceil(best_start_time)));
       $display("FIGURE peak_end_ns %0d", longint'($floor(best_end_time)));
       $display("peak window of %0d cycles", best_streak);
     end else begin
-      $display("cycles with all four engines transferring %0d (longest run %0d), with a network write %0d, with both %0d",
+      $display("cycles with all four engines transferring %0d (longest run %0d), with a network write %0d, with both and the write in bank 6 or 7 %0d",
                engine_cycles, best_engine_streak, write_cycles, peak_cycles);
       fail($sformatf("no window of 128 cycles with every engine and the network port transferring; longest %0d",
                      best_streak));

@@ -13,12 +13,26 @@ module peak_grants;
   realtime sample_time [$];
   int sample_reads [$];
 
+  int full_streak = 0;
+  int best_full_streak = 0;
+
   // banks read in each cycle while the bench measures the peak window; two
   // slices whose heads share one word count once, as the bank reads it once
   always @(posedge im2col_tb.clk) begin
     if (im2col_tb.measure_peak) begin
+      int reads;
+      reads = $countones(im2col_tb.dut.u_bank_arbiter.bank_read);
       sample_time.push_back($realtime);
-      sample_reads.push_back($countones(im2col_tb.dut.u_bank_arbiter.bank_read));
+      sample_reads.push_back(reads);
+      if ((&(im2col_tb.eng_valid & im2col_tb.eng_ready)) && im2col_tb.net_wr_valid && im2col_tb.net_wr_ready
+          && reads == PEAK_BANK_READS) begin
+        full_streak++;
+        if (full_streak > best_full_streak) begin
+          best_full_streak = full_streak;
+        end
+      end else begin
+        full_streak = 0;
+      end
     end
   end
 
@@ -51,6 +65,12 @@ module peak_grants;
         end
       end
       $display("FIGURE peak_grant_cycles %0d", checked);
+      $display("longest run with every engine, a network write and %0d bank reads in each cycle: %0d cycles",
+               PEAK_BANK_READS, best_full_streak);
+      if (best_full_streak < 128) begin
+        report($sformatf("no run of 128 cycles with every engine, a network write and %0d bank reads; longest %0d",
+                         PEAK_BANK_READS, best_full_streak));
+      end
       if (checked == 0 || checked != im2col_tb.best_streak) begin
         report($sformatf("bank grants checked in %0d cycles of a peak window of %0d", checked, im2col_tb.best_streak));
       end
