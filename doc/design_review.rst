@@ -12,9 +12,8 @@ it.
 
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
-the two differ. D1 to D18 were found while the protocol models, the RTL, the
-testbench and the layouts were made and checked. D6, D9, D11 and D17 are
-still open, and D10 in part. No requirement was changed.
+the two differ. D1 to D19 were found while the protocol models, the RTL, the
+testbench and the layouts were made and checked. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
 12 (Specification, section Levels and sizes), and the rows whose figures
@@ -446,16 +445,21 @@ Medium means a missed target that a change of plan recovers.
      - low
      - The memory models fail the macros that ``+ram_fault`` names, so
        the testbench and the gate-level BIST can run March C- with a faulty
-       macro. The grants stay argued in the Specification, section
-       Verification figures.
+       macro. The workload writes the next layer row by row into the banks
+       that the slices read last, and ``tb/peak_grants.sv``, built by
+       ``make bench`` alone, counts the arbiter's grants in every cycle of
+       the peak window (Specification, section Verification figures).
      - ``test=bist_fault``: March C- with slice 1's line-buffer macro 3
        failing (``+ram_fault``). MBIST_STATUS must show bit 19 as its only
        fail flag and keep it through a TAP reset and a second run, a layer
        start meanwhile is refused, and the status reads 0 after a core
        reset.
        ``make bist-gate`` runs the routed netlists with a faulty slice macro
-       and with a faulty bank. The top's mutation check catches 29 of 30.
-       The four bank grants of the peak window stay argued, not asserted.
+       and with a faulty bank. ``make bench``, ``test=workload``: four
+       bank grants in each of the window's 256 cycles (``FIGURE
+       peak_grant_cycles 256``); the check fails on the earlier write order
+       (longest run 5 cycles). The sign-off bench cannot reach into the
+       arbiter, so the grants are checked by ``make bench`` only.
    * - D11
      - ``k3_g4`` (3x3, 10-pixel rows, four groups). Slice 0, whose first
        taps are padding, issues its first vector two cycles before slices 1
