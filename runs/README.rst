@@ -190,3 +190,15 @@ Records
      - the top's clock tree around the slices' insertion delay, memories on
        the core clock's nets, the engine ports' buffer strip, and the open
        conflict between scan_out's budget and the port registers' skew
+   * - ``slice-pin-access.rst``
+     - the slice's M5 straps clear of the memories' pin edges, which removed
+       the top's M4.S.2 markers
+   * - ``rate-fixes.rst``
+     - the rate check without allowance, the layer-start hold, the
+       kernel-row release, and the bank-conflict cases
+   * - ``peak-window.rst``
+     - the workload's write order, so that the peak window holds four bank
+       grants a cycle
+   * - ``spares-eco.rst``
+     - spare cells in both levels, the top tree's mux pin taken once, and
+       the ECO stage
