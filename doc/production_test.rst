@@ -55,15 +55,16 @@ flops and the reset synchronizer flops are not on the chains.
      - data at ``scan_out``
    * - ``im2col_top``
      - 8
-     - 5,244 in chain 0, 5,243 in chains 1 to 7 (4 x 1,211 in the slices,
-       15 or 16 APB flops and 383 or 384 core flops in the top)
+     - 5,251 in chains 0 to 2, 5,248 in chain 3, 5,247 in chains 4 to 7
+       (4 x 1,213 or 1,212 in the slices, 15 or 16 APB flops and 383 or
+       384 core flops in the top)
      - 6
-     - true in chain 0, inverted in chains 1 to 7
+     - inverted, but true in chain 3
    * - ``im2col_slice``
      - 8
-     - 1,211
+     - 1,213 in chains 0 to 2, 1,212 in chains 3 to 7
      - 1
-     - inverted
+     - inverted in chains 0 to 2, true in chains 3 to 7
 
 A lockup latch (``DLLx1``, open while its clock is low) ends each slice chain,
 the APB part of each top segment and each top segment. It holds the chain's
@@ -120,7 +121,7 @@ Protocol
 
 During shift the clock multiplexer clocks the APB register flops from
 ``clk``, so every chain shifts on ``clk`` alone. A pattern is loaded and the
-previous one unloaded in 5,244 shift cycles, 52.4 us at 100 MHz. The tester
+previous one unloaded in 5,251 shift cycles, 52.5 us at 100 MHz. The tester
 may change ``scan_in`` up to 4 ns after a rising edge of ``clk``. Each
 ``scan_out`` pin is driven by its lockup latch, so it changes after a falling
 edge of ``clk`` and is valid from 4 ns before the next rising edge, where the

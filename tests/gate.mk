@@ -114,9 +114,11 @@ chain-map-check: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	  --platform-dir $(PLATFORM_DIR) || status=1; \
 	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/im2col_top_chains.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) || status=1; \
-	$(PYTHON) $(CHAIN_MAP) --check tests/cases/chain_map/im2col_slice_length.csv $(GATE_SLICE_NETLIST) \
-	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 5, position 1 .*flops 1210 in the map, 1211 in the netlist" || status=1; \
-	$(PYTHON) $(CHAIN_MAP) --check tests/cases/chain_map/im2col_top_swapped.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
+	$(PYTHON) tests/faulty_chain_maps.py --slice-map $(HANDOFF_TEST)/im2col_slice_chains.csv \
+	  --top-map $(HANDOFF_TEST)/im2col_top_chains.csv --out $(GATE_BUILD)/chain_map || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/im2col_slice_length.csv $(GATE_SLICE_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 5, position 1 .*flops [0-9]+ in the map, [0-9]+ in the netlist" || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/im2col_top_swapped.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 3, position 3 .*partition u_slice2 in the map, u_slice1 in the netlist" || status=1; \
 	exit $$status
 
