@@ -16,6 +16,7 @@ include tools/flow.mk
 -include tools/equivalence.mk
 -include tests/floorplan.mk
 -include formal/model.mk
+-include formal/mutants.mk
 -include tools/sim.mk
 -include tests/targets.mk
 -include tests/gate.mk

@@ -109,6 +109,10 @@ CASES = {
     "k3_s4_w24": Layer(24, 8, kernel=3, stride=4, run_rows=1, pad_top=1, pad_bottom=1, pad_left=1, pad_right=3,
                        base=70),
 
+    # stride 4 with kernel columns on every residue of a wide row, so that the
+    # fetch bound of residue 3 lies above column 31
+    "k4_s4_w48": Layer(48, 8, kernel=4, stride=4, run_rows=1, base=120),
+
     # an input width with bit 2 clear and right padding of 3, whose padded
     # columns fall inside the output width
     "k5_w10": Layer(10, 8, kernel=5, run_rows=1, pad_top=2, pad_bottom=2, pad_left=2, pad_right=3, base=160),

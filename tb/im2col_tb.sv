@@ -1137,6 +1137,7 @@ module im2col_tb;
     run_case("k3_s2_w20");
     run_case("k3_s3_w34");
     run_case("k3_s4_w24");
+    run_case("k4_s4_w48");
     run_case("k5_w10");
   endtask
 
