@@ -529,6 +529,27 @@ if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
     }
     own_clock_buffer $pin $net [$latch getName]
   }
+
+  # A latch clocked more than 40 ps ahead of the registers' mean breaks the
+  # port skew limit of 50 ps at its scan_out, so it takes up to two more
+  # buffers in series. One level down the tree it came 21 ps after the mean,
+  # and scan_out missed its budget by 3.7 ps.
+  estimate_parasitics -placement
+  set mean [mean_register_arrival slow clk]
+  foreach latch $end_latches {
+    set name [$latch getName]
+    set pin [$latch findITerm CLK]
+    set offset [expr {[pin_middle [get_pins $name/CLK] slow] - $mean}]
+    foreach stage {1 2} {
+      if {$offset >= -40} {
+        break
+      }
+      own_clock_buffer $pin [$pin getNet] ${name}_delay_$stage
+      estimate_parasitics -placement
+      set offset [expr {[pin_middle [get_pins $name/CLK] slow] - $mean}]
+    }
+    puts [format "%s clocked %.1f ps from the mean" $name $offset]
+  }
 }
 global_connect
 detailed_placement
