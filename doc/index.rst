@@ -18,11 +18,14 @@ held in a cluster's tile into patch vectors for four systolic engines.
      - ports, registers, tile format, vector order, and the outcome where
        requests meet
    * - `Integration notes <integration.html>`_
-     - hand-off views, clocks and resets to provide, pins, scan and BIST
-       access, layer start and layer placement
+     - the committed views and flat SDC, clocks and their insertion delays,
+       port budgets and slack, resets and layer start, power and IR drop,
+       abutment, spare cells and known limitations
    * - `Production test <production_test.html>`_
      - scan chains and their protocol, the TAP's instructions, the March C-
        procedure in SVF, and the fail-bit map
    * - `Design review <design_review.html>`_
      - faults found in the plan before design work, with their fixes and the
        tests that cover them
+   * - `Release notes <release_notes.html>`_
+     - the changes since the RTL freeze, with their reasons

@@ -11,9 +11,9 @@ document, and the scan chains and the BIST procedure for the tester in the
 Production test document.
 
 Figures below name the commit of the run that gave them. The layout
-figures come from the routed build of commit 2f54c80, whose slice layout is
-the one of the slice's whole sign-off run at commit 24d9623. The design is
-not signed off (section Known limitations).
+figures come from the routed build of commit 899f3cc. Its layouts are
+those of commit 3a8c679, whose views are committed in ``views/``. The
+design is not signed off (section Known limitations).
 
 Hand-off views
 --------------
@@ -167,56 +167,60 @@ arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
      - mean at sign-off (ps)
    * - slice ``clk``
      - slow
-     - 132.8 to 202.7
-     - 199.0
+     - 118.4 to 208.8
+     - 193.8
    * -
      - typical
-     - 102.7 to 151.8
-     - 147.4
+     - 92.7 to 155.0
+     - 144.0
    * -
      - fast
-     - 85.2 to 122.9
-     - 118.3
+     - 77.8 to 126.4
+     - 116.7
    * - top ``clk``
      - slow
-     - 272.6 to 388.9
+     - 235.7 to 374.9
      - 344.5
    * -
      - typical
-     - 209.5 to 296.2
+     - 181.7 to 282.9
      - 257.9
    * -
      - fast
-     - 173.2 to 243.4
+     - 150.4 to 234.1
      - 209.6
    * - top ``pclk``
      - slow
-     - 111.6 to 130.5
+     - 111.6 to 129.5
      - 125.1
    * -
      - typical
-     - 83.5 to 96.2
+     - 83.5 to 96.4
      - 92.3
    * -
      - fast
-     - 67.4 to 77.3
+     - 67.2 to 77.1
      - 73.9
    * - top ``tck``
      - slow
-     - 149.3 to 154.0
+     - 155.7 to 163.1
      - 175.7
    * -
      - typical
-     - 114.2 to 117.8
+     - 120.1 to 125.8
      - 133.5
    * -
      - fast
-     - 94.2 to 97.3
+     - 99.8 to 104.4
      - 109.1
 
-The Liberty columns come from the views of commit 2f54c80. The means come
-from the whole sign-off runs, the slice's at commit 24d9623 and the top's at
-commit 2f54c80, in every mode alike.
+The Liberty column comes from the views of commit 899f3cc. The means come
+from the whole sign-off runs, the slice's from the release run at commit
+899f3cc and the top's at commit 2f54c80, in every mode alike. The flow's
+clock report of commit 899f3cc (``make target-check``) gives a mean register
+insertion of 195.2 ps at the slow corner and 117.2 ps at the fast corner for
+the slice's ``clk``, and 332.0 and 201.8 ps for the top's, and puts the
+slices' registers 15.2 to 29.7 ps behind the top's.
 
 Power-up and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -254,10 +258,9 @@ table gives the worst slack of the paths from each input group and to each
 output group, setup at the slow corner and hold at the fast corner, over
 func, capture and mbist, and over shift for the scan ports. It comes from
 the flat SDC's session of ``make sdc-check`` on the routed build of commit
-2f54c80 (``build/handoff_work/LEVEL/check_MODE.ports``), which reads the
+899f3cc (``build/handoff_work/LEVEL/check_MODE.ports``), which reads the
 flow's SPEF. Sign-off extracts the wires again, so its figures differ
-slightly (``scan_out`` setup at the top in func: +38.3 ps at sign-off, +49.5
-ps here).
+slightly.
 
 .. list-table::
    :header-rows: 1
@@ -270,107 +273,107 @@ ps here).
    * - ``net_wr_valid``, ``net_wr_addr``, ``net_wr_data``
      - top
      - 450 ps input delay
-     - +108.8
-     - +14.5
+     - +124.1
+     - +19.5
    * - ``net_wr_ready``
      - top
      - 450 ps output delay
-     - +209.0
-     - +68.3
+     - +153.7
+     - +61.0
    * - ``eng0_ready`` to ``eng3_ready``
      - top
      - 350 ps input delay
-     - +72.5
-     - +51.9
+     - +28.8
+     - +35.4
    * - ``engN_valid``, ``engN_last``, ``engN_data``
      - top
      - 350 ps output delay
-     - +201.3
-     - +85.9
+     - +116.2
+     - +89.5
    * - ``apb_*`` inputs
      - top
      - 2.5 ns on ``pclk``
-     - +1984.4
-     - +9.2
+     - +1993.8
+     - +6.1
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - top
      - 2.5 ns on ``pclk``
-     - +2275.5
-     - +49.7
+     - +2257.7
+     - +48.6
    * - ``jtag_tms``, ``jtag_tdi``
      - top
      - 8 ns on ``tck``
-     - +11487.4
-     - +86.3
+     - +11470.5
+     - +108.4
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - top
      - 8 ns from the falling edge of ``tck``
-     - +1894.3
-     - +10027.3
+     - +1888.7
+     - +10034.6
    * - ``scan_in``
      - top
      - 4 ns in shift (40% of the period)
-     - +5673.6
-     - +20.2
+     - +5720.6
+     - +11.6
    * - ``scan_out``
      - top
      - 4 ns in shift (40% of the period)
-     - +947.1
-     - +4998.7
+     - +978.5
+     - +4983.2
    * - ``rd_rsp_*``, ``cfg_*``, ``ctl_start``, ``rst_n``
      - slice
      - 300 ps input delay
-     - +47.9
-     - +12.7
+     - +50.2
+     - +7.6
    * - ``rd_req_*``, ``ctl_busy``
      - slice
      - 550 ps output delay
-     - +47.9
-     - +26.0
+     - +50.2
+     - +25.7
    * - ``eng_ready``
      - slice
      - 380 ps input delay
-     - +90.2
-     - +23.2
+     - +39.8
+     - +16.1
    * - ``eng_valid``, ``eng_last``, ``eng_data``
      - slice
      - 380 ps output delay
-     - +150.5
-     - +42.9
+     - +107.1
+     - +50.5
    * - ``mbist_start``
      - slice
      - 500 ps input delay
-     - +322.5
-     - +17.2
+     - +333.8
+     - +14.3
    * - ``mbist_done``, ``mbist_fail``
      - slice
      - 500 ps output delay
-     - +297.7
-     - +56.3
+     - +189.5
+     - +67.5
    * - ``scan_in``
      - slice
      - 4 ns in shift
-     - +5815.2
-     - +17.8
+     - +5805.8
+     - +3.2
    * - ``scan_out``
      - slice
      - 4 ns in shift
-     - +940.0
-     - +4999.8
+     - +917.7
+     - +4992.0
 
 The slice's worst input and output paths are one path: ``rst_n`` gates
 ``rd_req_valid`` directly, so it has 300 ps in and 550 ps out of the cycle.
 The ``eng*`` budget of 350 ps assumes that each engine's input registers lie
 against the top's south edge. The scan ports also hold 40% of the 1 ns
-period in func, capture and mbist, where ``scan_out`` has +49.5 ps at the
-top and +45.4 ps at the slice. The reset inputs are bounded to one period of
-their domain's clock and have no hold check (``rst_n`` +201.3 ps,
-``presetn`` +2394.9 ps, ``trst_n`` +19561.3 ps).
+period in func, capture and mbist, where ``scan_out`` has +78.2 ps at the
+top and +18.1 ps at the slice. The reset inputs are bounded to one period of
+their domain's clock and have no hold check (``rst_n`` +116.2 ps,
+``presetn`` +2376.9 ps, ``trst_n`` +19582.1 ps).
 
 Floorplan and pins
 ------------------
 
-The top is 510.408 x 230.040 µm at commit 2f54c80. Its width follows from
+The top is 511.272 x 230.040 µm at commit 899f3cc. Its width follows from
 the slice outline (Specification, section Floorplan), and the flow computes
 it again from the slice outline of each build. Signals route on M1 to M7.
 M8 and M9 carry power only, and the chip routes no signal over the top on
@@ -401,9 +404,12 @@ Power, IR drop and bumps
 ------------------------
 
 Sign-off measures power at the typical corner over the peak window of the
-testbench's workload (2,293 to 2,966 ns, 673 cycles), in which every slice
-issues a vector, four bank reads are granted and the network writes in every
-cycle. It measures it in func only. Shift, capture and mbist were not
+testbench's workload, in which every slice issues a vector, four bank reads
+are granted and the network writes in every cycle. At commit 899f3cc that
+window runs from 1,243 to 1,498 ns (256 cycles), over which the slice's
+figures below were measured. The top's were measured over the window of its
+run, 2,293 to 2,966 ns (673 cycles).
+Sign-off measures power in func only. Shift, capture and mbist were not
 measured. SRAM power is the estimate of the Specification (3 mW per
 ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure below
 is an estimate.
@@ -412,31 +418,31 @@ is an estimate.
    :header-rows: 1
 
    * - figure, func at the workload
-     - slice (24d9623)
+     - slice (release run, 899f3cc)
      - top (2f54c80)
    * - total power
-     - 32.1 mW
+     - 35.9 mW
      - 200.2 mW, 1.7 W/mm² over the die
    * - clock tree
-     - 2.2 mW
+     - 2.6 mW
      - 1.6 mW
    * - registers
-     - 5.2 mW
+     - 6.6 mW
      - 1.3 mW
    * - other logic
-     - 1.3 mW
+     - 3.0 mW
      - 5.7 mW
    * - macros
-     - 23.5 mW (four line-buffer SRAMs)
+     - 23.7 mW (four line-buffer SRAMs)
      - 191.6 mW (four slices at 32.1 mW each, eight banks)
    * - static IR drop, VDD and VSS
-     - 0.18% and 0.18% (1.25 and 1.23 mV), within 0.3%
+     - 0.24% and 0.22% (1.66 and 1.57 mV), within 0.3%
      - 1.96% and 1.87% (13.7 and 13.1 mV), within 2.1%
 
-The drops of the two levels add to 2.14% on VDD at the workload's power
-(``make ir-sum``), 2.67% at 1.25 times that power, within the specification's
-3%. The top's worst drop lies at the centre of its north edge (247.8,
-226.3 µm), 43 µm north of the last bump pads.
+The drops of the whole runs at commits 24d9623 (slice, 0.18%) and 2f54c80
+add to 2.14% on VDD at the workload's power (``make ir-sum``), 2.67% at
+1.25 times that power, within the specification's 3%. The top's worst drop in its run lies at the centre of its north edge
+(247.8, 226.3 µm), 43 µm north of the last bump pads.
 
 The top's grid and its IR-drop analysis assume 40 bumps, 20 VDD and 20 VSS,
 on a 50 µm array that starts 25 µm from the top's southwest corner: 10
@@ -450,9 +456,9 @@ supply from the top's M7 straps through its M6 pins.
 The slice placed four times
 ---------------------------
 
-``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 136.080,
-260.172 and 384.264 µm and y = 4.320 µm, for the slice outline of
-114.156 x 115.020 µm (commit 2f54c80). The channels between them are
+``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 136.296,
+260.604 and 384.912 µm and y = 4.320 µm, for the slice outline of
+114.372 x 115.020 µm (commit 899f3cc). The channels between them are
 9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
 11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
 told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
@@ -462,8 +468,8 @@ the engines receive the rows of a layer in that interleave.
 The engines abut the top's south edge. Each slice's ``eng_*`` pins lie on
 its own south edge, and the top's ``engN_*`` pins lie at the same x on the
 top's south edge, 4.32 µm below them, with a buffer of the top's on each in
-the strip between. The pins of engine 0 span x = 34.893 to 98.973 µm, and
-those of engines 1 to 3 lie 124.092 µm further east each.
+the strip between. The pins of engine 0 span x = 35.829 to 99.693 µm, and
+those of engines 1 to 3 lie 124.308 µm further east each.
 
 The slice is hardened with ``WINDOW_COLUMNS`` at 12 and is instantiated
 without a parameter override, so each ``engN_data`` is 192 bits wide, 24
@@ -474,16 +480,67 @@ engines' input width must follow the hardened value.
 
 Each slice keeps a 12 x 12 µm area at its southeast corner free for a
 thermal and process monitor. In top coordinates the four areas span x =
-114.144 to 126.144, 238.236 to 250.236, 362.328 to 374.328 and 486.420 to
-498.420 µm, at y = 4.320 to 16.320 µm. They hold no cell and no signal wire
+114.360 to 126.360, 238.668 to 250.668, 362.976 to 374.976 and 487.284 to
+499.284 µm, at y = 4.320 to 16.320 µm. They hold no cell and no signal wire
 of the slice. The slice's M5 and M6 supply straps cross them, and the top's
 M7 to M9 straps pass above.
 
 Spare cells
 -----------
 
-Spare cells, about 1% of the cells of each level, are being added for
-metal-only changes. Their kinds, count and places will be given here.
+Each level holds spare cells for metal-only changes, about 1% of its
+cells, in clusters of 15. A cluster holds two ``SDFHx1`` and one ``SDFHx2``
+scan flop, ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``INVx1``,
+``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``AO22x1`` and ``OA22x2``, all
+LVT, and a ``TIELOx1`` that holds every input of the others low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - cell area
+     - cluster spacing
+   * - ``im2col_slice``
+     - 22
+     - 330
+     - 49.7 µm²
+     - about 19 µm
+   * - ``im2col_top``, its own
+     - 18
+     - 270
+     - 40.7 µm²
+     - about 40 µm
+
+The clusters are spread evenly over the core area that is clear of the
+memories and their halos, the slices, the keep-out and the narrow strips
+(the top's channels and engine-port strip), and they are placed after scan
+stitching. The four slice instances share one layout, so a metal change in
+the slice applies to all four, and the top holds 1,590 spare cells in all
+(commit 899f3cc).
+
+A spare is named ``spare_<cluster>_<n>``, with n from 0 to 13 in the order
+above, and the cluster's tie cell is ``spare_<cluster>_tie``, driving the
+net ``spare_<cluster>_low``. Every input is on that net, the flops' D, SI
+and SE included, and every output is open. The flops' clock pins are on
+the level's core clock tree, so a flop taken into use is already clocked,
+and the spare flops are on no scan chain. Seen from the top, the slices'
+spares are ``u_sliceN/spare_*``.
+
+An ECO finds the spares by name in the routed database or the netlist,
+takes the cluster nearest the logic that it changes, moves the inputs that
+it needs from the tie net to their new nets, connects the output, and
+routes only the nets that it touched. Before each stage of the flow saves
+its database, it checks that every cell named ``spare_*`` is still there
+at its own size, with its inputs on its tie net, its output open and its
+clock on a clock net, and that the count and masters are those placed
+(``spare_cells`` and ``spare_masters`` in the database). An ECO that uses a
+spare therefore renames it and updates those two records.
+
+The flow's own ECO stage (``8_eco``) repairs timing misses with new cells
+and leaves the spares alone. At commit 899f3cc it added one hold buffer at
+the top, in shift, and changed nothing in the slice.
 
 Scan
 ----
@@ -491,9 +548,11 @@ Scan
 The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
-segment, and wherever a chain changes clock branch. At commit 2f54c80 each
-top chain holds 5,243 or 5,244 flops and each slice chain 1,211. The chain
-maps for the tester are described in the Production test document.
+segment, and wherever a chain changes clock branch. At commit 899f3cc top
+chains 0 to 2 hold 5,251 flops, chain 3 holds 5,248 and chains 4 to 7 hold
+5,247. Slice chains 0 to 2 hold 1,213 flops and chains 3 to 7 hold 1,212.
+The chain maps for the tester are described in the Production test
+document.
 
 .. list-table::
    :header-rows: 1
@@ -670,29 +729,40 @@ Known limitations
 
    * - limitation
      - figure and run
-   * - The top is not signed off. Its whole run failed DRC on M4 spacing
-       beside the east line-buffer macros' pins in slice 2, inside the
-       slice's own routing.
-     - 12 M4.S.2 markers (top, 2f54c80). The slice's DRC covered 36 of its
-       144 windows (24d9623).
+   * - The top's layout of commit 899f3cc has not been through a whole
+       sign-off run. Its figures that only sign-off gives (power, IR drop,
+       sign-off slack and the registers' mean clock arrival) come from the
+       earlier layout named with them. The slice's release run at commit
+       899f3cc fails the port-skew check at one port register.
+     - Top at commit 2f54c80. Slice: ``scan_lockup_4_0`` 50.9 ps from the
+       registers' mean at the slow corner, against at most 50 ps.
+   * - Sign-off's DRC runs the deck on a sample of windows in each draw, so
+       a marker outside the sample is not seen. Markers on the memories'
+       pins count only at the top, where the slice's layout is merged.
+     - The slice's sign-off DRC samples 36 of its 144 windows a draw. The
+       top's default draw (250 of its 1,248 windows) found no marker on the
+       layout with the slice's M5 straps at their new offset (commit
+       d8026cf).
    * - Hold margins are small in shift at the fast corner.
-     - +0.1 ps at the top's sign-off, +1.5 ps in flat timing of both
-       levels (2f54c80). The slice holds +3.9 ps (24d9623).
+     - +1.8 ps in flat timing of both levels and after the flow's ECO stage
+       at the top, and +3.2 ps at the slice's ``scan_in`` against its own
+       budget (899f3cc). At sign-off +0.1 ps at the top (2f54c80) and
+       +3.2 ps in the slice (release run, 899f3cc).
    * - Timing through the SRAMs rests on their typical-only Liberty with a
        10% derate, so it is an estimate.
      - Every figure of paths through ``fakeram_256x64`` and
        ``fakeram_256x128``.
    * - Power and IR drop rest on the estimated SRAM power, and power was
        measured in func only.
-     - 200.2 mW for the top, 32.1 mW for a slice (2f54c80, 24d9623). Shift,
-       capture and mbist not measured.
+     - 200.2 mW for the top (2f54c80), 35.9 mW for a slice (release run,
+       899f3cc). Shift, capture and mbist not measured.
    * - The slice has 12 window columns, below the plan's 16.
      - 96 bytes a cycle for the four engines, against 128 at 16 columns.
-   * - Rates fall below the rate tables in some layers (Design review, D6,
-       D9 and D17).
-     - 744 against 750 vectors per 1000 cycles for ``next_k1``, 938
-       against 973 for a 5x5 stride-2 layer of two groups, and about 20
-       cycles of refill at a 7x7 group change (an estimate).
+   * - The rate tables hold only without bank conflicts. Where the reads
+       of several slices meet in one bank, a slice waits and runs below its
+       figure (Design review, D9 and D17).
+     - A 2x2 stride-2 layer of three groups at 0.847 to 0.913 vectors a
+       cycle with four slices, against 0.988 for its one-slice form.
    * - OpenSTA leaves the registers behind a clock gate whose enable is held
        at 1 untimed, so in shift it finds unconstrained ends that sign-off
        times. It also counts an end that only a ``set_max_delay`` bounds,
@@ -700,12 +770,13 @@ Known limitations
        source and the flat SDC give the same counts.
      - Unconstrained ends in OpenSTA: slice 7,896 in shift and none in the
        other modes, top 3,845 in shift, 7 in capture and 2 in func and
-       mbist (2f54c80).
+       mbist (899f3cc).
    * - The flat SDC's reference pins are chosen by OpenSTA at the three
        corners together, with the memories' clock pins in the mean.
        Sign-off chooses at each corner alone and leaves the memories out.
-     - Means of 200.3, 148.1 and 118.6 ps for the slice's ``clk`` in the
-       flat SDC, against 199.0, 147.4 and 118.3 ps at sign-off.
+     - Means of 195.2, 144.8 and 117.2 ps for the slice's ``clk`` in the
+       flat SDC, against 193.8, 144.0 and 116.7 ps at the slice's sign-off
+       (899f3cc).
    * - The monitor keep-out is a placement blockage. No routing track or
        pin is reserved for the monitor.
      - 12 x 12 µm at each slice's southeast corner.
@@ -713,4 +784,4 @@ Known limitations
        ``-through``, which are the top's clock crossings. The views are
        stricter than the SDC on those paths.
      - Four ``set_max_delay`` and four ``set_false_path -hold`` between
-       ``clk`` and ``pclk`` or ``tck`` (2f54c80).
+       ``clk`` and ``pclk`` or ``tck`` (899f3cc).

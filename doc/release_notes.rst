@@ -1,0 +1,91 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at the commit that the README names in its
+section Release, with the hand-off views in ``views/`` and the production
+test files in ``handoff/test/``. It follows the RTL freeze at commit
+0798ea9. The changes since the freeze are listed below with their reasons.
+
+RTL
+~~~
+
+Each RTL change fixes a testbench case that failed once the testbench held
+every case to the rate method's figure with no allowance (Specification,
+section Rates of the testbench cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The layer-start hold ends six cycles after the first segment's
+       answers instead of three (``row_fetch``).
+     - A first window load that reads the segment's last columns completed
+       after the hold, so ``k3_g4``'s slices started two cycles apart, and a
+       1x1 layer reached its first change of output row two cycles short
+       of data (``next_k1`` 744 against 750). Design review D9, D11.
+   * - A slice whose first output row lies in padding holds its start until
+       the segment of the first row that needs a fetch, and at most until
+       its rows are placed (``row_fetch``).
+     - The first fetched row stalled for its read latency (``tall_k1``
+       slice 2 at 993, ``rand_11`` slice 0 at 977). Design review D9.
+   * - In the last block of an output row each kernel row's slot is released
+       after its last tap (``tap_sequence``, ``window_load``,
+       ``slot_tags``, ``row_fetch``, ``im2col_slice``).
+     - A 5x5 or 7x7 output row with more new rows than free slots waited for
+       the whole previous row's release (``k7_g2_h13`` slice 2 at 979,
+       ``k5_s2_g2`` 969 against 983, ``k5_s2_g4`` 893 against 912). Design
+       review D6, D17.
+
+The changes add about 11 flops and 50 gates to each slice. The slice's
+outline, which the floorplan derives from the synthesized netlist, is now
+114.372 x 115.020 um (13,155 um2), inside the goal of 13,000 to 13,260 um2.
+
+Testbench and models
+~~~~~~~~~~~~~~~~~~~~
+
+* Every case with ready engines is held to its figure with no cycle allowed
+  for a change of output row. The rate method counts the wait of a slice's
+  first pass for the first blocks of its later kernel rows. ``k2_s2_g3``
+  and ``rand_10``, whose slices' reads meet in a bank, print their rates
+  and are not held, since the requirement holds only without bank
+  conflicts; ``k2_s2_g3_s0`` holds the 2x2 stride-2 layer's figure with one
+  slice.
+* New cases ``k7_g2_h13`` (D6), ``k5_s2_g2``, ``k5_s2_g4``, ``k2_s2_g3``
+  and ``k2_s2_g3_s0`` (D17); ``k3_g4`` is held to the aligned start (D11).
+* The workload writes the next layer row by row into the banks that the
+  slices read last, so that the peak window holds four bank grants in
+  every cycle; ``make bench`` checks the grants (D10, R11).
+* The line-buffer model of the RTL's last-use release runs to the end
+  (D7).
+
+Layout
+~~~~~~
+
+* The slice's M5 supply straps stand clear of the memories' pin edges. A
+  strap over the east pair's pins put supply vias 39 nm from the pins'
+  wires, 12 M4.S.2 markers at the top (D19).
+* Spare cells in both levels: 22 clusters of 15 in the slice, 18 at the
+  top, with inputs tied, for metal-only ECOs.
+* A timing ECO stage between detailed route and the final stage repairs
+  any end that misses in any mode; at the top it added one hold buffer in
+  shift.
+* The top's tree takes the clock mux's input once, which the spare cells'
+  placement had made a second entry of.
+* A slice chain-end latch clocked more than 40 ps ahead of the registers
+  takes up to two more clock buffers, so that scan_out's port skew stays
+  within 50 ps (one latch was 50.9 ps ahead in the first whole run of these
+  layouts).
+
+Hand-off and test
+~~~~~~~~~~~~~~~~~
+
+* ``views/``: LEF, Liberty at three corners, a flat SDC for each mode, the
+  pin maps and the bump map, held to the built views by sign-off.
+* ``handoff/test/``: the scan chain maps, the March C- procedure as SVF and
+  the fail-bit map (Production test).
+* Planted faults for the project's own checks in the sign-off
+  configurations.
