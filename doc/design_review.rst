@@ -12,7 +12,7 @@ it.
 
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
-the two differ. D1 to D19 were found while the protocol models, the RTL, the
+the two differ. D1 to D20 were found while the protocol models, the RTL, the
 testbench and the layouts were made and checked. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
@@ -584,3 +584,16 @@ Medium means a missed target that a change of plan recovers.
        from both pin edges (runs, M4 spacing at the east memories' pins).
      - The kit's deck on a clip of the routed slice (8 markers before, none
        after), and the DRC of the top's whole sign-off run.
+   * - D20
+     - The slice's whole sign-off run of the layouts of commit 899f3cc
+       failed port skew by 0.9 ps: the chain-end latch of chain 4, clocked
+       from two levels above its leaf to give ``scan_out`` its output
+       budget, came 50.9 ps ahead of the registers against 50 ps. One level
+       lower it came 21 ps after them and ``scan_out[4]`` missed its budget
+       by 3.7 ps.
+     - medium
+     - A chain-end latch that the flow puts more than 40 ps ahead of the
+       registers takes up to two more clock buffers (runs, Whole sign-off
+       runs of the final layouts).
+     - The slice's whole sign-off run at commit 1f6a70c: port skew 23.9 ps,
+       worst ``scan_out`` output slack +16.8 ps.
