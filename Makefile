@@ -33,6 +33,7 @@ im2col_slice_DENSITY = 0.62
 im2col_slice_CHAINS =
 im2col_slice_BLOCK_LAYOUTS =
 im2col_slice_SPARE_CLUSTERS = 22
+im2col_slice_ECO_HOLD_MARGIN = 0
 
 im2col_top_MACROS = fakeram_256x128
 im2col_top_BLOCKS = im2col_slice
@@ -42,6 +43,9 @@ im2col_top_CHAINS = $(SLICE)/scan_chains.txt
 im2col_top_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
 im2col_top_BLOCK_CLOCK = $(SLICE)/9_final.clock
 im2col_top_SPARE_CLUSTERS = 18
+# Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
+# flow, so the top's ECO repairs hold to 4 ps.
+im2col_top_ECO_HOLD_MARGIN = 4
 
 # The top is floorplanned and placed against the views of the routed slice,
 # so that its boundary timing sees the slice's own clock tree and wires.
@@ -122,7 +126,7 @@ build/$(1)/8_route.stamp: FORCE | build/$(1)/7_grt.odb
 	@$$(call stamp,$(1)) build/$(1)/7_grt.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/route.tcl
 
 build/$(1)/8_eco.stamp: FORCE | build/$(1)/8_route.odb
-	@$$(call stamp,$(1) modes $$(ECO_MODES)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
+	@$$(call stamp,$(1) modes $$(ECO_MODES) hold margin $$($(1)_ECO_HOLD_MARGIN)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
 	  $$(COMMON_SCRIPTS) flow/common/eco.tcl
 
 build/$(1)/9_final.stamp: FORCE | build/$(1)/8_eco.odb
@@ -188,7 +192,7 @@ define run_eco
 	rm -f $$dir/8_eco_*.ends $$dir/8_eco_*.changed $$dir/8_eco.spef $$report; \
 	cp $$dir/8_route.odb $$dir/8_eco.odb; cp $$dir/8_route.def $$dir/8_eco.def; \
 	eco() { \
-	  env $(call level_env,$(1)) ECO_STEP=$$1 SIGNOFF_MODE=$$2 CORNERS="$$3" \
+	  env $(call level_env,$(1)) ECO_STEP=$$1 SIGNOFF_MODE=$$2 CORNERS="$$3" ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
 	    $(call layout,flow/common/eco.tcl,$$dir/8_eco_session.log) \
 	    || { tail -20 $$dir/8_eco_session.log; exit 1; }; \
 	  mv $$dir/8_eco_session.log $$dir/8_eco_$$4.log; \

@@ -20,7 +20,7 @@ build = "python3 tests/faults/resistive_via.py build/im2col_slice/9_final.spef -
 command = "make flat-timing"
 says = "FLAT FAIL func: hold"
 release = true
-needs = ["build/im2col_slice/*", "build/im2col_top/*", "build/views/*"]
+needs = ["build/im2col_slice/*", "build/im2col_top/*", "build/views/*", "build/handoff/im2col_top/*"]
 
 [[fault]]
 name = "scan_flop_in_wrong_chain"

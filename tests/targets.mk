@@ -19,12 +19,18 @@ flat_env = LEVEL=im2col_top BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE)/9_final.v $(SLICE)/9_final.spef $(FLAT_VIEWS) \
   $(FLAT_SDC) scripts/flat_timing.tcl
 
-# every mode runs before the verdict, each in a session of its own
-flat-timing: $(FLAT_INPUTS)
+# Every mode runs before the verdict, each in a session of its own, with
+# the hand-off's flat SDC of the mode. The source SDC counts the port
+# budgets from the mean arrival of the session's registers, which in a flat
+# session takes in the slices' registers and moved the reference 36 ps late;
+# the flat SDC holds the reference register of the top's own mean.
+FLAT_MODE_SDC = build/handoff/im2col_top/im2col_top_$$mode.sdc
+
+flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),build/handoff/im2col_top/im2col_top_$(mode).sdc)
 	@mkdir -p $(FLAT_REPORTS); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  rm -f $(FLAT_REPORTS)/flat_$$mode.txt; \
-	  env $(call flat_env,$(FLAT_SDC),$(FLAT_REPORTS),$$mode,$(FLAT_TOP_SPEF)) \
+	  env $(call flat_env,$(FLAT_MODE_SDC),$(FLAT_REPORTS),$$mode,$(FLAT_TOP_SPEF)) \
 	    $(call flat_session,scripts/flat_timing.tcl,$(FLAT_REPORTS)/flat_$$mode.log) || status=1; \
 	  grep -h "^FLAT" $(FLAT_REPORTS)/flat_$$mode.log \
 	    || { echo "FLAT FAIL $$mode: no verdict"; tail -5 $(FLAT_REPORTS)/flat_$$mode.log; status=1; }; \

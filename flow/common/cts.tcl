@@ -529,11 +529,13 @@ if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
     }
     own_clock_buffer $pin $net [$latch getName]
   }
+}
 
-  # A latch clocked more than 40 ps ahead of the registers' mean breaks the
-  # port skew limit of 50 ps at its scan_out, so it takes up to two more
-  # buffers in series. One level down the tree it came 21 ps after the mean,
-  # and scan_out missed its budget by 3.7 ps.
+# A latch clocked more than 40 ps ahead of the registers' mean breaks the
+# port skew limit of 50 ps at its scan_out, so it takes up to two more
+# buffers in series. One level down the tree a slice's latch came 21 ps
+# after the mean, and scan_out missed its budget by 3.7 ps.
+if {[llength $end_latches] > 0} {
   estimate_parasitics -placement
   set mean [mean_register_arrival slow clk]
   foreach latch $end_latches {

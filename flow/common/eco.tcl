@@ -7,11 +7,14 @@ load_stage 8_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# ends that miss: setup at the slow corner, hold at the fast one
+# ends that miss: setup at the slow corner, hold at the fast one, where the
+# level may ask for a margin
+set hold_margin $::env(ECO_HOLD_MARGIN)
 proc missed_ends {corner} {
   set delay [expr {$corner eq "fast" ? "min" : "max"}]
+  set limit [expr {$corner eq "fast" ? $::hold_margin : 0}]
   set ends {}
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
@@ -79,7 +82,7 @@ if {"slow" in $misses} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
 if {"fast" in $misses} {
-  repair_timing -hold -hold_margin 0 {*}[eco_hold_options]
+  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
 }
 
 # new and resized cells are legalised around the others, which stay put
