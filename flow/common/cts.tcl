@@ -532,9 +532,11 @@ if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
 }
 
 # A latch clocked more than 40 ps ahead of the registers' mean breaks the
-# port skew limit of 50 ps at its scan_out, so it takes up to two more
-# buffers in series. One level down the tree a slice's latch came 21 ps
-# after the mean, and scan_out missed its budget by 3.7 ps.
+# port skew limit of 50 ps at its scan_out, so it takes one more buffer in
+# series, about 30 ps. One level down the tree a slice's latch came 21 ps
+# after the mean, and scan_out missed its budget by 3.7 ps; at the top two
+# such buffers put scan_out 28 ps past its budget. The estimate here runs up
+# to 30 ps earlier than sign-off's at the top, so it is not followed further.
 if {[llength $end_latches] > 0} {
   estimate_parasitics -placement
   set mean [mean_register_arrival slow clk]
@@ -542,7 +544,7 @@ if {[llength $end_latches] > 0} {
     set name [$latch getName]
     set pin [$latch findITerm CLK]
     set offset [expr {[pin_middle [get_pins $name/CLK] slow] - $mean}]
-    foreach stage {1 2} {
+    foreach stage {1} {
       if {$offset >= -40} {
         break
       }
