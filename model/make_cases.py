@@ -224,27 +224,11 @@ def kernel_rows(layer, out_y):
     return rows
 
 
-def fetched_columns(layer):
+def fetched_columns(layer, end=None):
     """Columns of one row that are fetched: for each residue of x + pad_left modulo
     the stride that a kernel column reaches, the first to the last column that its
-    taps read inside the output width, clipped to the row."""
-    count = 0
-    for residue in range(layer.stride):
-        taps = [kx for kx in range(layer.kernel) if kx * layer.dilation % layer.stride == residue]
-        if not taps:
-            continue
-        first = max(0, min(kx * layer.dilation for kx in taps) - layer.pad_left)
-        last = min(layer.in_width - 1,
-                   (layer.out_width - 1) * layer.stride - layer.pad_left + max(kx * layer.dilation for kx in taps))
-        count += sum(1 for x in range(first, last + 1) if (x + layer.pad_left) % layer.stride == residue)
-    return count
-
-
-def first_block_words(layer, columns=WINDOW_COLUMNS):
-    """Words of one row that the first block fetches: the fetched columns up to the
-    last that a tap of the block's last output column reads."""
-    end = min(layer.in_width - 1, (min(columns, layer.out_width) - 1) * layer.stride - layer.pad_left
-              + (layer.kernel - 1) * layer.dilation)
+    taps read inside the output width, clipped to the row and to end."""
+    end = layer.in_width - 1 if end is None else min(end, layer.in_width - 1)
     count = 0
     for residue in range(layer.stride):
         taps = [kx for kx in range(layer.kernel) if kx * layer.dilation % layer.stride == residue]
@@ -254,6 +238,13 @@ def first_block_words(layer, columns=WINDOW_COLUMNS):
         last = min(end, (layer.out_width - 1) * layer.stride - layer.pad_left + max(kx * layer.dilation for kx in taps))
         count += sum(1 for x in range(first, last + 1) if (x + layer.pad_left) % layer.stride == residue)
     return count
+
+
+def first_block_words(layer, columns=WINDOW_COLUMNS):
+    """Words of one row that the first block fetches: the fetched columns up to the
+    last that a tap of the block's last output column reads."""
+    return fetched_columns(layer, (min(columns, layer.out_width) - 1) * layer.stride - layer.pad_left
+                           + (layer.kernel - 1) * layer.dilation)
 
 
 def first_pass_wait(layer, out_y, pass_cycles, columns=WINDOW_COLUMNS):
