@@ -593,7 +593,8 @@ Medium means a missed target that a change of plan recovers.
        by 3.7 ps.
      - medium
      - A chain-end latch that the flow puts more than 40 ps ahead of the
-       registers takes up to two more clock buffers (runs, Whole sign-off
-       runs of the final layouts).
+       registers takes one more clock buffer, at both levels; with two, the
+       top's ``scan_out`` missed its output budget by 28 ps in flat timing
+       (runs, Whole sign-off runs of the final layouts).
      - The slice's whole sign-off run at commit 1f6a70c: port skew 23.9 ps,
        worst ``scan_out`` output slack +16.8 ps.

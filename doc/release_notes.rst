@@ -75,10 +75,15 @@ Layout
   shift.
 * The top's tree takes the clock mux's input once, which the spare cells'
   placement had made a second entry of.
-* A slice chain-end latch clocked more than 40 ps ahead of the registers
-  takes up to two more clock buffers, so that scan_out's port skew stays
-  within 50 ps (one latch was 50.9 ps ahead in the first whole run of these
-  layouts).
+* A chain-end latch clocked more than 40 ps ahead of the registers takes
+  one more clock buffer, so that scan_out's port skew stays within 50 ps
+  (a slice latch was 50.9 ps ahead in the first whole run of these
+  layouts, and the top's latches 64.9 ps). With two such buffers the top's
+  scan_out missed its output budget by 28 ps in flat timing, so the flow
+  adds one at most.
+* The top's ECO stage repairs hold to a margin of 4 ps, since the top's
+  whole run at commit 1f6a70c read the repaired shift path at -0.4 ps at
+  FF.
 
 Hand-off and test
 ~~~~~~~~~~~~~~~~~
