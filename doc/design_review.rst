@@ -12,7 +12,7 @@ it.
 
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
-the two differ. D1 to D20 were found while the protocol models, the RTL, the
+the two differ. D1 to D21 were found while the protocol models, the RTL, the
 testbench and the layouts were made and checked. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
@@ -157,9 +157,9 @@ Medium means a missed target that a change of plan recovers.
        shift at FF). At commit 6b5fec2 it missed ``scan_out`` setup by
        3.6 ps at SS in func, capture and mbist (D16), and hold by 3.2 ps at
        FF in shift (``u_regfile.layer_padding[15]`` to
-       ``u_start_control.pad_right[3]``, D18). At commit 2f54c80 it passes
-       every mode (worst setup +2.3 ps at SS, worst hold +1.5 ps in shift
-       at FF). Hold at FF in shift: slack of the
+       ``u_start_control.pad_right[3]``, D18). On the final layouts
+       (commit d870064) it passes every mode (worst setup +7.4 ps at SS,
+       worst hold +4.3 ps at FF). Hold at FF in shift: slack of the
        whole sign-off run of the slice (``runs/signoff.csv``) passes, and
        the top's is the whole sign-off run of the top (``runs/signoff.csv``
        and ``runs/top-routing.rst``).
@@ -486,8 +486,8 @@ Medium means a missed target that a change of plan recovers.
        buffers for the nearer slices, and the top's tree delayed at its
        root until the slices' registers lag the top's by 15 to 30 ps
        (Specification, section Clock trees).
-     - ``make target-check`` (``block_clocks``, at most 40 ps, 30.9 ps
-       measured) and flat timing (R8).
+     - ``make target-check`` (``block_clocks``, at most 40 ps, 30.2 ps
+       measured on the final layouts) and flat timing (R8).
    * - D13
      - Gate-level BIST of the routed netlists. Banks 0 and 1 read unknown
        fail flags, because the tree stage had hung them on the nearest tree
@@ -495,8 +495,9 @@ Medium means a missed target that a change of plan recovers.
      - high
      - Memories hang on core-clock nets only, and the tree stage stops
        otherwise.
-     - ``make bist-gate``: 3480 core cycles, all 24 macros pass, and a
-       faulty macro sets exactly its fail flag.
+     - ``make bist-svf``: the SVF procedure replayed on the final routed
+       netlists in 3,840 core cycles, all 24 macros pass, and a faulty
+       macro sets exactly its fail flag.
    * - D14
      - Reset simulation of the routed netlists from X. ``engN_last`` was
        unknown after every reset, because the formatter's queue entries
@@ -526,8 +527,9 @@ Medium means a missed target that a change of plan recovers.
      - The latches' chain starts at the end of the tree's root delay, so
        its lead is the difference between its own repeaters and the tree's
        depth, without estimated delay buffers.
-     - The whole sign-off run of the top (slack and clocks pass) and flat
-       timing (+2.3 ps at SS, commit 2f54c80).
+     - The whole sign-off run of the top at commit d870064 (``scan_out``
+       output setup +41.3 ps at SS, port skew 36.1 ps) and flat timing
+       (``scan_out[2]`` +33.5 ps at FF, every mode passing).
    * - D17
      - Stride-2 layers of several groups, with every engine ready, run
        below the rate that the rate method computes (vectors per 1000
@@ -570,8 +572,8 @@ Medium means a missed target that a change of plan recovers.
      - medium
      - The mux's ``clk`` input hangs on the core tree net that leads the
        registers' mean by the mux and APB tree's delay (110 ps at SS).
-     - The whole sign-off run of the top, and flat timing in shift (+1.5 ps
-       at FF, commit 2f54c80).
+     - The whole sign-off run of the top at commit d870064 (hold in shift
+       +5.2 ps at FF), and flat timing in shift (+4.3 ps at FF).
    * - D19
      - The top's whole sign-off run at commit 2f54c80 found 12 M4.S.2
        markers (M4 spacing, 40 nm) at slice 2's east line-buffer memory.
@@ -596,5 +598,22 @@ Medium means a missed target that a change of plan recovers.
        registers takes one more clock buffer, at both levels; with two, the
        top's ``scan_out`` missed its output budget by 28 ps in flat timing
        (runs, Whole sign-off runs of the final layouts).
-     - The slice's whole sign-off run at commit 1f6a70c: port skew 23.9 ps,
-       worst ``scan_out`` output slack +16.8 ps.
+     - The slice's whole sign-off runs at commits 1f6a70c and d870064:
+       port skew 23.9 ps, worst ``scan_out`` output slack +16.8 ps. The
+       top's at d870064: port skew 36.1 ps, ``scan_out`` +41.3 ps.
+   * - D21
+     - The whole sign-off runs of a build from empty at commit a920ba0. The
+       committed top chain map and the top's committed Liberty and SDC
+       views had been written from a top layout that the committed files
+       no longer rebuild: the top segments' first and last flops differed
+       (lengths equal), and the registers' mean clock arrival was 334.1 ps
+       at SS against 330.1 in the views. The layouts that an incremental
+       build had kept were not those of the committed flow.
+     - medium
+     - The chain map and the top views are written again from a build from
+       empty, and the release is built from empty in a clean clone. A
+       second build of the top from its synthesis gave the same routed
+       netlist byte for byte.
+     - Sign-off's ``rebuilt`` check at both levels and its planted fault
+       ``swapped_scan_flops``, which runs the chain-map check on a clean
+       copy first; both pass at commit d870064.

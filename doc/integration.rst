@@ -10,10 +10,12 @@ described in the Specification, the ports and registers in the Interface
 document, and the scan chains and the BIST procedure for the tester in the
 Production test document.
 
-Figures below name the commit of the run that gave them. The layout
-figures come from the routed build of commit 899f3cc. Its layouts are
-those of commit 3a8c679, whose views are committed in ``views/``. The
-design is not signed off (section Known limitations).
+The figures below come from the routed build of commit d870064 and from
+the whole sign-off runs of both levels on it. The views of that build are
+the ones committed in ``views/``. Both levels give SIGNOFF PASS in those
+runs, and the project's own checks of the same layouts pass: flat timing,
+the sum of the two levels' IR drops, scan shift, BIST and reset on the
+routed netlists, the floorplan and clock targets, and the chain maps.
 
 Hand-off views
 --------------
@@ -155,8 +157,8 @@ Liberty views give the earliest and latest register from the pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, read here at an input
 transition of 20 ps. The port budgets count from the registers' mean
 arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
-``clk`` figures include the slices' registers, which lag the top's by 15 to
-30 ps (Specification, section Clock trees).
+``clk`` figures include the slices' registers, which lag the top's by about
+18 to 30 ps (Specification, section Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -167,60 +169,60 @@ arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
      - mean at sign-off (ps)
    * - slice ``clk``
      - slow
-     - 118.4 to 208.8
-     - 193.8
+     - 140.9 to 207.6
+     - 192.5
    * -
      - typical
-     - 92.7 to 155.0
-     - 144.0
+     - 108.9 to 153.9
+     - 143.1
    * -
      - fast
-     - 77.8 to 126.4
-     - 116.7
+     - 90.3 to 125.2
+     - 116.0
    * - top ``clk``
      - slow
-     - 235.7 to 374.9
-     - 344.5
+     - 260.1 to 376.9
+     - 335.0
    * -
      - typical
-     - 181.7 to 282.9
-     - 257.9
+     - 198.9 to 281.9
+     - 248.2
    * -
      - fast
-     - 150.4 to 234.1
-     - 209.6
+     - 163.2 to 229.6
+     - 199.5
    * - top ``pclk``
      - slow
-     - 111.6 to 129.5
-     - 125.1
+     - 114.4 to 137.1
+     - 134.2
    * -
      - typical
-     - 83.5 to 96.4
-     - 92.3
+     - 84.8 to 101.6
+     - 98.6
    * -
      - fast
-     - 67.2 to 77.1
-     - 73.9
+     - 67.5 to 81.0
+     - 78.4
    * - top ``tck``
      - slow
-     - 155.7 to 163.1
-     - 175.7
+     - 153.4 to 160.9
+     - 188.6
    * -
      - typical
-     - 120.1 to 125.8
-     - 133.5
+     - 118.8 to 124.9
+     - 142.9
    * -
      - fast
-     - 99.8 to 104.4
-     - 109.1
+     - 98.8 to 103.9
+     - 117.0
 
-The Liberty column comes from the views of commit 899f3cc. The means come
-from the whole sign-off runs, the slice's from the release run at commit
-899f3cc and the top's at commit 2f54c80, in every mode alike. The flow's
-clock report of commit 899f3cc (``make target-check``) gives a mean register
-insertion of 195.2 ps at the slow corner and 117.2 ps at the fast corner for
-the slice's ``clk``, and 332.0 and 201.8 ps for the top's, and puts the
-slices' registers 15.2 to 29.7 ps behind the top's.
+The Liberty column gives the rising clock. The means come from the whole
+sign-off runs and are the same in func, capture and mbist. In shift, where
+``pclk`` is stopped, the top's ``clk`` means are 0.1 ps lower and the others
+are unchanged. The flow's clock report (``make target-check``) gives a mean
+register insertion of 194.0 ps at the slow corner and 116.3 ps at the fast
+corner for the slice's ``clk``, and 334.4 and 198.8 ps for the top's, and
+puts the slices' registers 17.7 to 30.2 ps behind the top's.
 
 Power-up and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -257,8 +259,8 @@ The budgets are given in the Specification, section Port budgets. The
 table gives the worst slack of the paths from each input group and to each
 output group, setup at the slow corner and hold at the fast corner, over
 func, capture and mbist, and over shift for the scan ports. It comes from
-the flat SDC's session of ``make sdc-check`` on the routed build of commit
-899f3cc (``build/handoff_work/LEVEL/check_MODE.ports``), which reads the
+the flat SDC's session of ``make sdc-check`` on the routed build
+(``build/handoff_work/LEVEL/check_MODE.ports``), which reads the
 flow's SPEF. Sign-off extracts the wires again, so its figures differ
 slightly.
 
@@ -273,107 +275,108 @@ slightly.
    * - ``net_wr_valid``, ``net_wr_addr``, ``net_wr_data``
      - top
      - 450 ps input delay
-     - +124.1
-     - +19.5
+     - +155.5
+     - +11.7
    * - ``net_wr_ready``
      - top
      - 450 ps output delay
-     - +153.7
-     - +61.0
+     - +229.0
+     - +60.0
    * - ``eng0_ready`` to ``eng3_ready``
      - top
      - 350 ps input delay
-     - +28.8
-     - +35.4
+     - +8.9
+     - +39.6
    * - ``engN_valid``, ``engN_last``, ``engN_data``
      - top
      - 350 ps output delay
-     - +116.2
-     - +89.5
+     - +216.8
+     - +77.2
    * - ``apb_*`` inputs
      - top
      - 2.5 ns on ``pclk``
-     - +1993.8
-     - +6.1
+     - +1983.6
+     - +5.2
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - top
      - 2.5 ns on ``pclk``
-     - +2257.7
-     - +48.6
+     - +2257.2
+     - +46.2
    * - ``jtag_tms``, ``jtag_tdi``
      - top
      - 8 ns on ``tck``
-     - +11470.5
-     - +108.4
+     - +11534.8
+     - +104.2
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - top
      - 8 ns from the falling edge of ``tck``
-     - +1888.7
-     - +10034.6
+     - +1880.9
+     - +10033.0
    * - ``scan_in``
      - top
      - 4 ns in shift (40% of the period)
-     - +5720.6
-     - +11.6
+     - +5702.0
+     - +24.0
    * - ``scan_out``
      - top
      - 4 ns in shift (40% of the period)
-     - +978.5
-     - +4983.2
+     - +946.8
+     - +4998.5
    * - ``rd_rsp_*``, ``cfg_*``, ``ctl_start``, ``rst_n``
      - slice
      - 300 ps input delay
-     - +50.2
-     - +7.6
+     - +44.3
+     - +11.4
    * - ``rd_req_*``, ``ctl_busy``
      - slice
      - 550 ps output delay
-     - +50.2
-     - +25.7
+     - +44.3
+     - +27.9
    * - ``eng_ready``
      - slice
      - 380 ps input delay
-     - +39.8
-     - +16.1
+     - +21.6
+     - +23.0
    * - ``eng_valid``, ``eng_last``, ``eng_data``
      - slice
      - 380 ps output delay
-     - +107.1
-     - +50.5
+     - +127.8
+     - +50.6
    * - ``mbist_start``
      - slice
      - 500 ps input delay
-     - +333.8
-     - +14.3
+     - +337.6
+     - +11.7
    * - ``mbist_done``, ``mbist_fail``
      - slice
      - 500 ps output delay
-     - +189.5
-     - +67.5
+     - +202.5
+     - +67.1
    * - ``scan_in``
      - slice
      - 4 ns in shift
-     - +5805.8
-     - +3.2
+     - +5805.5
+     - +7.8
    * - ``scan_out``
      - slice
      - 4 ns in shift
-     - +917.7
-     - +4992.0
+     - +917.2
+     - +5003.3
 
-The slice's worst input and output paths are one path: ``rst_n`` gates
-``rd_req_valid`` directly, so it has 300 ps in and 550 ps out of the cycle.
+The slice's worst paths from ``rst_n``, ``rd_rsp_*`` and ``cfg_*`` and to
+``rd_req_*`` are one path: ``rst_n`` gates ``rd_req_valid`` directly, so it
+has 300 ps in and 550 ps out of the cycle.
 The ``eng*`` budget of 350 ps assumes that each engine's input registers lie
 against the top's south edge. The scan ports also hold 40% of the 1 ns
-period in func, capture and mbist, where ``scan_out`` has +78.2 ps at the
-top and +18.1 ps at the slice. The reset inputs are bounded to one period of
-their domain's clock and have no hold check (``rst_n`` +116.2 ps,
-``presetn`` +2376.9 ps, ``trst_n`` +19582.1 ps).
+period in func, capture and mbist, where ``scan_out`` has +51.9 ps at the
+top and +18.0 ps at the slice. The reset inputs are bounded to one period of
+their domain's clock and have no hold check (``rst_n`` +225.6 ps,
+``presetn`` +2380.5 ps, ``trst_n`` +19473.8 ps).
 
 Floorplan and pins
 ------------------
 
-The top is 511.272 x 230.040 µm at commit 899f3cc. Its width follows from
+The top is 511.272 x 230.040 µm in this build. Its width follows from
 the slice outline (Specification, section Floorplan), and the flow computes
 it again from the slice outline of each build. Signals route on M1 to M7.
 M8 and M9 carry power only, and the chip routes no signal over the top on
@@ -405,10 +408,8 @@ Power, IR drop and bumps
 
 Sign-off measures power at the typical corner over the peak window of the
 testbench's workload, in which every slice issues a vector, four bank reads
-are granted and the network writes in every cycle. At commit 899f3cc that
-window runs from 1,243 to 1,498 ns (256 cycles), over which the slice's
-figures below were measured. The top's were measured over the window of its
-run, 2,293 to 2,966 ns (673 cycles).
+are granted and the network writes in every cycle. In the runs of both
+levels that window runs from 1,243 to 1,498 ns (256 cycles).
 Sign-off measures power in func only. Shift, capture and mbist were not
 measured. SRAM power is the estimate of the Specification (3 mW per
 ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure below
@@ -418,31 +419,32 @@ is an estimate.
    :header-rows: 1
 
    * - figure, func at the workload
-     - slice (release run, 899f3cc)
-     - top (2f54c80)
+     - slice
+     - top
    * - total power
      - 35.9 mW
-     - 200.2 mW, 1.7 W/mm² over the die
+     - 222.9 mW, 1.9 W/mm² over the die
    * - clock tree
      - 2.6 mW
-     - 1.6 mW
+     - 2.7 mW
    * - registers
      - 6.6 mW
-     - 1.3 mW
+     - 3.8 mW
    * - other logic
      - 3.0 mW
-     - 5.7 mW
+     - 9.4 mW
    * - macros
      - 23.7 mW (four line-buffer SRAMs)
-     - 191.6 mW (four slices at 32.1 mW each, eight banks)
+     - 207.0 mW (four slices at 35.9 mW each, eight banks)
    * - static IR drop, VDD and VSS
      - 0.24% and 0.22% (1.66 and 1.57 mV), within 0.3%
-     - 1.96% and 1.87% (13.7 and 13.1 mV), within 2.1%
+     - 2.09% and 2.04% (14.6 and 14.3 mV), within 2.1%
 
-The drops of the whole runs at commits 24d9623 (slice, 0.18%) and 2f54c80
-add to 2.14% on VDD at the workload's power (``make ir-sum``), 2.67% at
-1.25 times that power, within the specification's 3%. The top's worst drop in its run lies at the centre of its north edge
-(247.8, 226.3 µm), 43 µm north of the last bump pads.
+The drops of the two levels add to 2.324% on VDD at the workload's power
+(``make ir-sum``: 2.086% at the top and 0.238% in the slice), 2.905% at
+1.25 times that power, within the specification's 3%. On VSS they add to
+2.263%, 2.829% at 1.25 times. The top's worst drop lies at the centre of its
+north edge (250.7, 226.3 µm), 43 µm north of the last bump pads.
 
 The top's grid and its IR-drop analysis assume 40 bumps, 20 VDD and 20 VSS,
 on a 50 µm array that starts 25 µm from the top's southwest corner: 10
@@ -458,7 +460,7 @@ The slice placed four times
 
 ``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 136.296,
 260.604 and 384.912 µm and y = 4.320 µm, for the slice outline of
-114.372 x 115.020 µm (commit 899f3cc). The channels between them are
+114.372 x 115.020 µm. The channels between them are
 9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
 11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
 told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
@@ -517,8 +519,8 @@ The clusters are spread evenly over the core area that is clear of the
 memories and their halos, the slices, the keep-out and the narrow strips
 (the top's channels and engine-port strip), and they are placed after scan
 stitching. The four slice instances share one layout, so a metal change in
-the slice applies to all four, and the top holds 1,590 spare cells in all
-(commit 899f3cc).
+the slice applies to all four, and the top holds 1,590 spare cells in
+all.
 
 A spare is named ``spare_<cluster>_<n>``, with n from 0 to 13 in the order
 above, and the cluster's tie cell is ``spare_<cluster>_tie``, driving the
@@ -539,8 +541,11 @@ clock on a clock net, and that the count and masters are those placed
 spare therefore renames it and updates those two records.
 
 The flow's own ECO stage (``8_eco``) repairs timing misses with new cells
-and leaves the spares alone. At commit 899f3cc it added one hold buffer at
-the top, in shift, and changed nothing in the slice.
+and leaves the spares alone. It repairs hold to a margin of 4 ps at the top
+and of 0 ps in the slice. In this build it added one hold buffer at the top,
+in shift, where one end had 3.9 ps at the fast corner, which left the top's
+worst hold in the flow's own timing at 4.3 ps in every mode, and it changed
+nothing in the slice.
 
 Scan
 ----
@@ -548,8 +553,8 @@ Scan
 The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
-segment, and wherever a chain changes clock branch. At commit 899f3cc top
-chains 0 to 2 hold 5,251 flops, chain 3 holds 5,248 and chains 4 to 7 hold
+segment, and wherever a chain changes clock branch. Top chains 0 to 2
+hold 5,251 flops, chain 3 holds 5,248 and chains 4 to 7 hold
 5,247. Slice chains 0 to 2 hold 1,213 flops and chains 3 to 7 hold 1,212.
 The chain maps for the tester are described in the Production test
 document.
@@ -729,33 +734,26 @@ Known limitations
 
    * - limitation
      - figure and run
-   * - The top's layout of commit 899f3cc has not been through a whole
-       sign-off run. Its figures that only sign-off gives (power, IR drop,
-       sign-off slack and the registers' mean clock arrival) come from the
-       earlier layout named with them. The slice's release run at commit
-       899f3cc fails the port-skew check at one port register.
-     - Top at commit 2f54c80. Slice: ``scan_lockup_4_0`` 50.9 ps from the
-       registers' mean at the slow corner, against at most 50 ps.
    * - Sign-off's DRC runs the deck on a sample of windows in each draw, so
        a marker outside the sample is not seen. Markers on the memories'
        pins count only at the top, where the slice's layout is merged.
-     - The slice's sign-off DRC samples 36 of its 144 windows a draw. The
-       top's default draw (250 of its 1,248 windows) found no marker on the
-       layout with the slice's M5 straps at their new offset (commit
-       d8026cf).
-   * - Hold margins are small in shift at the fast corner.
-     - +1.8 ps in flat timing of both levels and after the flow's ECO stage
-       at the top, and +3.2 ps at the slice's ``scan_in`` against its own
-       budget (899f3cc). At sign-off +0.1 ps at the top (2f54c80) and
-       +3.2 ps in the slice (release run, 899f3cc).
+     - The slice's sign-off DRC samples 36 of its 144 windows a draw, and
+       the top's 250 of its 1,248. Neither level's draw found a marker
+       outside the classes that stock blocks also break.
+   * - Hold margins are small at the fast corner.
+     - At sign-off +3.9 ps at the top in func, capture and mbist
+       (``apb_pwdata[14]`` into ``u_regfile``) and +5.2 ps in shift, and
+       +5.2 ps in the slice. Flat timing of both levels gives +4.3 ps in
+       every mode, as does the flow's ECO stage at the top. Flat timing's
+       worst setup slack is +7.4 ps (``eng3_ready`` into ``u_slice3``).
    * - Timing through the SRAMs rests on their typical-only Liberty with a
        10% derate, so it is an estimate.
      - Every figure of paths through ``fakeram_256x64`` and
        ``fakeram_256x128``.
    * - Power and IR drop rest on the estimated SRAM power, and power was
        measured in func only.
-     - 200.2 mW for the top (2f54c80), 35.9 mW for a slice (release run,
-       899f3cc). Shift, capture and mbist not measured.
+     - 222.9 mW for the top, with 35.9 mW for each slice. Shift, capture
+       and mbist not measured.
    * - The slice has 12 window columns, below the plan's 16.
      - 96 bytes a cycle for the four engines, against 128 at 16 columns.
    * - The rate tables hold only without bank conflicts. Where the reads
@@ -770,13 +768,13 @@ Known limitations
        source and the flat SDC give the same counts.
      - Unconstrained ends in OpenSTA: slice 7,896 in shift and none in the
        other modes, top 3,845 in shift, 7 in capture and 2 in func and
-       mbist (899f3cc).
+       mbist.
    * - The flat SDC's reference pins are chosen by OpenSTA at the three
        corners together, with the memories' clock pins in the mean.
        Sign-off chooses at each corner alone and leaves the memories out.
-     - Means of 195.2, 144.8 and 117.2 ps for the slice's ``clk`` in the
-       flat SDC, against 193.8, 144.0 and 116.7 ps at the slice's sign-off
-       (899f3cc).
+     - Means of 194.0, 143.9 and 116.3 ps for the slice's ``clk`` in the
+       flat SDC, against 192.5, 143.1 and 116.0 ps at the slice's
+       sign-off.
    * - The monitor keep-out is a placement blockage. No routing track or
        pin is reserved for the monitor.
      - 12 x 12 µm at each slice's southeast corner.
@@ -784,4 +782,4 @@ Known limitations
        ``-through``, which are the top's clock crossings. The views are
        stricter than the SDC on those paths.
      - Four ``set_max_delay`` and four ``set_false_path -hold`` between
-       ``clk`` and ``pclk`` or ``tck`` (899f3cc).
+       ``clk`` and ``pclk`` or ``tck``.

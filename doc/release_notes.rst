@@ -94,3 +94,7 @@ Hand-off and test
   the fail-bit map (Production test).
 * Planted faults for the project's own checks in the sign-off
   configurations.
+* The top chain map and the top's views are written from a build from
+  empty of the committed flow. The ones committed before came from a top
+  layout that an incremental build had kept and the committed files no
+  longer rebuild (Design review, D21).
