@@ -161,6 +161,116 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 12 (M4.S.2)
      - 3,395
+   * - top DRC draw after the slice's strap fix
+     - d8026cf
+     - top
+     - sign-off drc only
+     - not run
+     - not run
+     - not run
+     - overflow 0
+     - 0
+     - not recorded
+   * - whole sign-off of the slice, spare cells and RTL fixes
+     - 899f3cc
+     - slice
+     - sign-off
+     - +16.9
+     - 0
+     - +3.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,077
+   * - whole sign-off of the slice, latch buffer, SIGNOFF PASS
+     - 1f6a70c
+     - slice
+     - sign-off
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - whole sign-off of the top, stopped in faults
+     - 1f6a70c
+     - top
+     - sign-off
+     - not recorded
+     - 0
+     - -0.4 (shift, FF)
+     - overflow 0
+     - 0
+     - not recorded
+   * - whole sign-off of the slice, build from empty, faults fail on the stale top chain map
+     - a920ba0
+     - slice
+     - sign-off
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - whole sign-off of the top, build from empty, rebuilt fails on the stale top views
+     - a920ba0
+     - top
+     - sign-off
+     - +16.6
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
+   * - whole sign-off of the slice after the chain map, SIGNOFF PASS
+     - d7ee18f
+     - slice
+     - sign-off
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - whole sign-off of the slice, final layouts, SIGNOFF PASS
+     - d870064
+     - slice
+     - sign-off
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - whole sign-off of the top, final layouts, SIGNOFF PASS
+     - d870064
+     - top
+     - sign-off
+     - +16.6
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
+   * - release run of the slice, SIGNOFF PASS
+     - 1eb92a9
+     - slice
+     - sign-off --release
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - release run of the top, SIGNOFF PASS
+     - 1eb92a9
+     - top
+     - sign-off --release
+     - +16.6
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
 
 Records
 -------
@@ -202,3 +312,12 @@ Records
    * - ``spares-eco.rst``
      - spare cells in both levels, the top tree's mux pin taken once, and
        the ECO stage
+   * - ``mutants.rst``
+     - the surviving mutants' tests and proofs
+   * - ``final-signoff.rst``
+     - the whole sign-off runs of the final layouts, the chain-end latches'
+       extra buffer, the top ECO's hold margin, the chain map and top views
+       from a build from empty, flat timing on the hand-off SDC, and the
+       DRC draws
+   * - ``release-1.0.rst``
+     - the release runs of both levels
