@@ -72,7 +72,7 @@ layout equals the one of the runs at 1f6a70c: the slice's committed views
 equal the rebuilt ones, and every sign-off figure of the slice is the same.
 A second build of the top from its synthesis, in another clone, gave the
 same routed netlist byte for byte. The runs at d7ee18f and d870064 read
-that build.
+a copy of that build.
 
 Verdicts at d870064::
 
@@ -313,9 +313,45 @@ them, so the draws favour some windows and more seeds are unlikely to
 reach the rest soon. The draws ran on idle cores beside the release runs,
 5 to 35 minutes each.
 
-The top's default draw covered, by the same count, 2 of the 12 windows of
-the west channel, 1 to 4 of each channel between or beside the slices, 56
-of the 104 windows of the strip above the slices, where 929 of the
-crossbar's 1,056 cells lie, and 139 of the 520 windows of the bank area.
-No draw of the top with another seed was run, since a top draw takes about
-40 minutes on 14 cores and the cores went to the release runs.
+The top's default draw and three others (seeds 2, 3 and 4, ``signoff run
+signoff/im2col_top.toml --only drc --seed N``) ran after the release, on
+the same GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top draw
+     - windows
+     - new
+     - covered so far
+     - markers outside the stock classes
+   * - default (whole run, d870064)
+     - 250
+     - 250
+     - 250
+     - 0
+   * - seed 2
+     - 250
+     - 144
+     - 394
+     - 0
+   * - seed 3
+     - 249
+     - 106
+     - 500
+     - 0
+   * - seed 4
+     - 250
+     - 81
+     - 581
+     - 0
+
+Together they covered 581 of the top's 1,248 windows, all without a marker
+outside the stock classes. By the same count they reached 29 of the 72
+windows of the channels beside and between the slices (4 of 12 west, 5, 10
+and 6 between the slices, 4 of 12 east), 89 of the 104 windows of the strip
+above the slices, where 929 of the crossbar's 1,056 cells lie, 296 of the
+520 windows of the bank area, and 188 of the 600 windows over the slices,
+whose own layout the slice's draws checked. Seed 3 placed two clips in one
+window by this count. Each top draw took 65 to 105 minutes on 7 or 8 cores,
+three at a time.
