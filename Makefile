@@ -257,6 +257,7 @@ bump-check: $(TOP)/bumps.toml
 	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
 
 include handoff.mk
+include eco/eco.mk
 
 # the whole sign-off: both levels from their sources to GDS, the sign-off
 # command at each level, slice first, then the project's own checks; every

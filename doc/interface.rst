@@ -518,8 +518,8 @@ its access phase. ``apb_prdata`` is 0 during writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x1C2C0100
-     - block identifier and version
+     - 0x1C2C0101
+     - block identifier and version (0x1C2C0100 in release 1.0)
    * - 0x004
      - ``CONTROL``
      - WO
@@ -530,7 +530,8 @@ its access phase. ``apb_prdata`` is 0 during writes.
      - ``STATUS``
      - RO
      - 0
-     - bits 2:0 OUTCOME; bit 4 PENDING; bit 5 CORE_BUSY; bit 6 CORE_RESET
+     - bits 2:0 OUTCOME; bit 4 PENDING; bit 5 CORE_BUSY; bit 6 CORE_RESET;
+       bit 8 BIST_DONE; bit 9 BIST_FAIL (release 1.1)
    * - 0x010
      - ``SHAPE``
      - RW
@@ -556,7 +557,7 @@ its access phase. ``apb_prdata`` is 0 during writes.
 An access phase that waits through an APB reset completes in the first
 cycle after the release and is decoded as if its setup phase had been the
 last cycle of the reset, with every register and PENDING at its reset value.
-A read returns the reset value of the register (ID reads 0x1C2C0100), an
+A read returns the reset value of the register (ID reads 0x1C2C0101), an
 unmapped address or a write to a read-only register completes with
 ``apb_pslverr`` high, and a write takes effect only if it is allowed then.
 
@@ -617,6 +618,13 @@ synchronizers clocked by ``pclk``.
        reset. The flag is high from the core's entry into reset until 32
        core cycles after it leaves reset.
      - By CLEAR, unless the flag rises in the same cycle.
+   * - BIST_DONE
+     - When the core reports the end of an accepted BIST run (below).
+     - By an accepted BIST start, a core reset and an APB reset. CLEAR
+       leaves it unchanged.
+   * - BIST_FAIL
+     - With BIST_DONE, when any of the 24 fail flags of that run is set.
+     - As BIST_DONE.
 
 CORE_BUSY falls only after OUTCOME has taken the answer of an accepted
 start, so OUTCOME always reads 1 before it reads 2. A start refused while a
@@ -627,6 +635,47 @@ only when it reads 1. A core reset that begins while the APB domain is in
 reset, or while the flag of an earlier core reset is still high, does not
 set CORE_RESET, so a power-up with both resets asserted reads STATUS as 0
 once the core's first 64 cycles out of reset have passed.
+
+BIST_DONE and BIST_FAIL give system software the result of the power-on
+memory test without a JTAG master. They were added in release 1.1 by a
+metal-only change. BIST_DONE is the DONE bit of MBIST_STATUS and BIST_FAIL
+is the OR of its 24 fail flags, both as the core holds them, so they follow
+the last accepted run and not the TAP's copies. The core registers the OR of
+the flags one cycle after the run ends and raises the reported done a cycle
+later, and the reported done falls at the edge at which an accepted start or
+a core reset clears the flags, one cycle before the OR falls. Both cross to
+``pclk`` through two-flop synchronizers, and the two crossing paths differ
+by less than half a core cycle. A read in which BIST_DONE is 1 therefore
+returns the BIST_FAIL of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in the core
+     - BIST_DONE and BIST_FAIL
+   * - a run ends (DONE and the flags set at core edge T)
+     - The OR of the flags is registered at edge T+1 and the reported done
+       rises at edge T+2. BIST_DONE reads 1 in every read whose setup phase
+       begins at the third ``pclk`` rising edge after edge T+2 or later, and
+       may read 1 from the second.
+   * - an accepted BIST start or a core reset (DONE and the flags clear at
+       core edge T)
+     - The reported done falls at edge T and the OR at edge T+1. Both bits
+       read 0 in every read whose setup phase begins at the third ``pclk``
+       rising edge after edge T+1 or later.
+   * - an APB reset
+     - Both synchronizers are cleared while the APB domain is in reset. Both
+       bits read 0 during the reset and in reads whose setup phase is one of
+       the first two ``pclk`` cycles after the release. A result that the
+       core still holds reads again from the third cycle.
+
+BIST_FAIL is defined only in reads in which BIST_DONE is 1. In the few
+``pclk`` cycles around a change of the reported done it can read the value
+of the next or the last run while BIST_DONE reads 0.
+
+A core reset or an APB reset alone does not disturb the other domain's
+logic: in a core reset the synchronizers keep sampling, and in an APB reset
+the core keeps its result, which MBIST_STATUS still reads.
 
 Layer start
 -----------
@@ -693,7 +742,8 @@ are shifted least significant bit first.
      - data register
    * - IDCODE
      - 0x1
-     - 32 bits, 0x10C2C001; selected by Test-Logic-Reset
+     - 32 bits, 0x20C2C001 (version 2, release 1.1; 0x10C2C001 in
+       release 1.0); selected by Test-Logic-Reset
    * - MBIST_START
      - 0x8
      - 1 bit; Update-DR with a 1 requests a BIST run

@@ -174,7 +174,7 @@ register.
      - 0x1, selected in Test-Logic-Reset
      - device identification
      - 32
-     - 0x10C2C001
+     - 0x20C2C001 (0x10C2C001 in release 1.0)
    * - MBIST_START
      - 0x8
      - start request, taken at Update-DR when bit 0 is 1
@@ -228,7 +228,8 @@ reached by the shortest path, as SVF players do.
    * - pulse ``trst_n``, then Test-Logic-Reset and Run-Test/Idle
      - ``TRST ON``, ``TRST OFF``, ``STATE RESET``, ``STATE IDLE``
      - 8
-   * - read IDCODE and compare it with 0x10C2C001
+   * - read IDCODE and compare it with 0x20C2C001 (0x10C2C001 in release
+       1.0)
      - ``SDR 32``
      - 37
    * - select MBIST_START

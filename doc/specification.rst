@@ -827,7 +827,8 @@ at the SS and FF corners, with 5% on-chip variation. SLVT cells are at most
 
 The crossings are the layer start (``pclk`` to ``clk``), the layer answer and
 status (``clk`` to ``pclk``), the BIST start and status (``tck`` to ``clk``
-and back), and the three reset inputs. Single bits cross through ``sync_2ff``.
+and back), the BIST result for STATUS (``clk`` to ``pclk``, release 1.1), and
+the three reset inputs. Single bits cross through ``sync_2ff``.
 Multi-bit values (the layer registers, the answer codes, the BIST fail flags)
 are held stable while a synchronized request, acknowledge or DONE bit
 qualifies them. Each crossing path is bounded to one period of the

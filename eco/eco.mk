@@ -1,0 +1,95 @@
+# release 1.1: a metal-only change of the routed 1.0 top. The change of
+# the RTL and the benches is a patch applied to a copy of the sources; the
+# layout's change is a script on the 1.0 database.
+ECO = build/im2col_top_eco
+ECO_SOURCES = $(ECO)/src
+ECO_PATCH = eco/release_1_1.patch
+ECO_RTL = $(ECO_SOURCES)/rtl/im2col_pkg.sv $(filter-out $(ECO_SOURCES)/rtl/im2col_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+ECO_SDC = $(ECO)/eco.sdc
+
+# the 1.0 sources and benches with the patch applied
+$(ECO)/src.stamp: FORCE
+	@$(call stamp,eco sources) $(ECO_PATCH) $(RTL) $(wildcard tb/*.sv) $(wildcard sim/*.sv)
+
+$(ECO)/src.done: $(ECO)/src.stamp
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb sim $(ECO_SOURCES)/
+	@patch -s -p1 -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@touch $@
+
+# the patched RTL synthesized as the 1.0 top was, for the equivalence of
+# the changed netlist
+$(ECO)/1_synth.stamp: FORCE | $(ECO)/src.done
+	@$(call stamp,eco synthesis) $(ECO)/src.stamp tools/synth.tcl $(im2col_top_SDC)
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.stamp
+	@echo "synthesis of the patched top"
+	@rm -rf $(ECO)/1_synth_stages
+	@cp $(im2col_top_SDC) $(ECO)/1_synth.sdc
+	@env TOP=im2col_top OUT_DIR=$(ECO) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  MACROS="$(im2col_top_MACROS)" BLACKBOXES="$(im2col_top_BLOCKS)" RTL_FILES="$(ECO_RTL)" \
+	  SDC_FILE=$(ECO)/1_synth.sdc \
+	  $(call synthesize,im2col_top,$(ECO)) || { tail -20 $(ECO)/1_synth.log; exit 1; }
+
+# constraints of the changed top: those of 1.0 and the new crossing
+$(ECO_SDC): $(im2col_top_SDC) constraints/im2col_top_eco.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# the change on the routed 1.0 database
+$(ECO)/eco.stamp: FORCE | $(TOP)/9_final.odb
+	@$(call stamp,eco layout) $(TOP)/9_final.odb $(TOP)/1_synth.sdc $(TOP)/scan_chains.txt $(COMMON_SCRIPTS) eco/release_1_1.tcl
+
+$(ECO)/9_final.odb $(ECO)/9_final.def $(ECO)/9_final.v $(ECO)/9_final.spef $(ECO)/scan_chains.txt &: $(ECO)/eco.stamp
+	@echo "eco of im2col_top"
+	@start=$$(date +%s); env $(call level_env,im2col_top) BUILD_DIR=$(ECO) ECO_START=$(TOP)/9_final.odb ECO_CHAINS=$(TOP)/scan_chains.txt \
+	  $(call layout,eco/release_1_1.tcl,$(ECO)/eco.log) || { tail -20 $(ECO)/eco.log; exit 1; }; \
+	  echo "eco of im2col_top: $$(( $$(date +%s) - start )) s"
+
+eco-layout: $(ECO)/9_final.odb
+eco-synth: $(ECO)/1_synth.v
+eco-sources: $(ECO)/src.done
+
+.PHONY: eco-layout eco-synth eco-sources
+
+# timing of every mode of the changed top by the flow's ECO check, setup
+# at the slow corner and hold at the fast one, one corner a session; the
+# check reads the database and wires under the ECO stage's names
+ECO_TIMING = $(foreach mode,$(ECO_MODES),$(foreach corner,slow fast,$(ECO)/8_eco_$(mode)_$(corner).ends))
+
+$(ECO)/8_eco.odb: $(ECO)/9_final.odb
+	cp $< $@
+
+$(ECO)/8_eco.spef: $(ECO)/9_final.spef
+	cp $< $@
+
+$(ECO)/8_eco_%.ends: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) flow/common/eco.tcl
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	env $(call level_env,im2col_top) BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) ECO_STEP=check SIGNOFF_MODE=$$mode \
+	  CORNERS=$$corner ECO_HOLD_MARGIN=$(im2col_top_ECO_HOLD_MARGIN) \
+	  $(call layout,flow/common/eco.tcl,$(ECO)/8_eco_check_$*.log) || { tail -20 $(ECO)/8_eco_check_$*.log; exit 1; }
+	@head -1 $@
+
+# ends of the changed cells, as eco/timing.tcl lists them
+$(ECO)/timing_%.rpt: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) eco/timing.tcl
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	env $(call level_env,im2col_top) BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=$$mode CORNERS=$$corner \
+	  REPORT=$@ $(call layout,eco/timing.tcl,$(ECO)/timing_$*.log) || { tail -20 $(ECO)/timing_$*.log; exit 1; }
+
+eco-timing: $(ECO_TIMING) $(foreach mode,$(ECO_MODES),$(foreach corner,slow fast,$(ECO)/timing_$(mode)_$(corner).rpt))
+
+.PHONY: eco-timing
+
+# GDS of the changed top, streamed as the 1.0 top is
+$(ECO)/9_final.gds: $(ECO)/9_final.def flow/common/stream_gds.py $(im2col_top_BLOCK_LAYOUTS) $(filter %.lef,$(im2col_top_VIEWS))
+	@echo "stream of the changed top"
+	@klayout -zz -rd tech=$(KLAYOUT_TECH) -rd layout_def=$< -rd top=im2col_top \
+	  -rd out=$@ -rd allow_empty='fakeram.*' \
+	  -rd lefs="$(STREAM_LEFS) $(im2col_top_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(filter %.lef,$(im2col_top_VIEWS))" \
+	  -rd cells="$(STREAM_CELLS) $(im2col_top_BLOCK_LAYOUTS)" \
+	  -r flow/common/stream_gds.py > $(ECO)/9_final_gds.log 2>&1 || { tail -20 $(ECO)/9_final_gds.log; exit 1; }
+
+eco: $(ECO)/9_final.gds $(ECO)/1_synth.v eco-timing
+
+.PHONY: eco
