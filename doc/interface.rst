@@ -342,7 +342,7 @@ synchronizers are bypassed and the resets act directly.
        Clears the arbiter queues, the network write buffer, every slice and
        the BIST result. MBIST_STATUS then reads 0, except OUTCOME, which
        reads 3 for a run that the reset aborted (section TAP and memory
-       BIST).
+       BIST), and STATUS.BIST_DONE and BIST_FAIL read 0.
        ``net_wr_ready`` and ``engN_valid`` are low while the core is in
        reset, and no start is decided for 64 cycles after it (section Layer
        start).
@@ -351,6 +351,7 @@ synchronizers are bypassed and the resets act directly.
    * - ``presetn``
      - Returns the APB registers to their reset values and drops the start
        request. ``apb_pready`` is low while the APB domain is in reset.
+       BIST_DONE and BIST_FAIL read 0 until the third cycle after it.
      - A running layer finishes, and so does a start that the core has
        already seen. Their outcome is lost to STATUS, whose OUTCOME reads 0
        after the reset while CORE_BUSY still follows the layer.
@@ -620,8 +621,9 @@ synchronizers clocked by ``pclk``.
      - By CLEAR, unless the flag rises in the same cycle.
    * - BIST_DONE
      - When the core reports the end of an accepted BIST run (below).
-     - By an accepted BIST start, a core reset and an APB reset. CLEAR
-       leaves it unchanged.
+     - By an accepted BIST start and a core reset. It reads 0 during an APB
+       reset and in the first two cycles after it, and then again as the
+       core reports it. CLEAR leaves it unchanged.
    * - BIST_FAIL
      - With BIST_DONE, when any of the 24 fail flags of that run is set.
      - As BIST_DONE.
@@ -636,17 +638,21 @@ reset, or while the flag of an earlier core reset is still high, does not
 set CORE_RESET, so a power-up with both resets asserted reads STATUS as 0
 once the core's first 64 cycles out of reset have passed.
 
-BIST_DONE and BIST_FAIL give system software the result of the power-on
-memory test without a JTAG master. They were added in release 1.1 by a
-metal-only change. BIST_DONE is the DONE bit of MBIST_STATUS and BIST_FAIL
-is the OR of its 24 fail flags, both as the core holds them, so they follow
-the last accepted run and not the TAP's copies. The core registers the OR of
+BIST_DONE and BIST_FAIL give system software the result of the last BIST
+run started through the TAP, so that the memory test run by the tester or
+the board at power-on can be read without a JTAG master. They were added in
+release 1.1 by a metal-only change. BIST_DONE follows the core's done and
+BIST_FAIL the OR of the core's 24 fail flags, which MBIST_STATUS reads
+through the TAP's own copies. The core registers the OR of
 the flags one cycle after the run ends and raises the reported done a cycle
 later, and the reported done falls at the edge at which an accepted start or
 a core reset clears the flags, one cycle before the OR falls. Both cross to
-``pclk`` through two-flop synchronizers, and the two crossing paths differ
-by less than half a core cycle. A read in which BIST_DONE is 1 therefore
-returns the BIST_FAIL of the same run.
+``pclk`` through two-flop synchronizers (``sync_2ff_clear``). The two
+crossing paths are each bounded to half a core cycle, and the two report
+flops and the two first stages each share a clock leaf, so the paths differ
+by less than a core cycle less the flops' sampling window. A read in which
+BIST_DONE is 1 therefore returns the BIST_FAIL of the same run.
+Edges below are counted at the synchronizers' flops.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +677,11 @@ returns the BIST_FAIL of the same run.
 
 BIST_FAIL is defined only in reads in which BIST_DONE is 1. In the few
 ``pclk`` cycles around a change of the reported done it can read the value
-of the next or the last run while BIST_DONE reads 0.
+of the next or the last run while BIST_DONE reads 0. A done that the core
+holds for three core cycles only (a run that ends two cycles before a core
+reset) is reported for one cycle, and STATUS may or may not show it, with
+the BIST_FAIL of that run, while MBIST_STATUS never does. A done held for
+two cycles or less is never reported.
 
 A core reset or an APB reset alone does not disturb the other domain's
 logic: in a core reset the synchronizers keep sampling, and in an APB reset

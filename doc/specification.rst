@@ -828,11 +828,14 @@ at the SS and FF corners, with 5% on-chip variation. SLVT cells are at most
 The crossings are the layer start (``pclk`` to ``clk``), the layer answer and
 status (``clk`` to ``pclk``), the BIST start and status (``tck`` to ``clk``
 and back), the BIST result for STATUS (``clk`` to ``pclk``, release 1.1), and
-the three reset inputs. Single bits cross through ``sync_2ff``.
+the three reset inputs. Single bits cross through ``sync_2ff``, and the BIST
+result through ``sync_2ff_clear``, whose stages the APB reset clears.
 Multi-bit values (the layer registers, the answer codes, the BIST fail flags)
 are held stable while a synchronized request, acknowledge or DONE bit
 qualifies them. Each crossing path is bounded to one period of the
-destination clock, with clock latency ignored, and has no hold check.
+destination clock, with clock latency ignored, and has no hold check. The
+BIST result's two paths are bounded to half a core period, because a read
+must see the fail summary settle no later than the done.
 
 Clock trees
 -----------

@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Metal-only change of release 1.1: every cell that the change needs is a
-# spare, which keeps its place and is renamed after what it implements.
-# Inputs that a spare no longer needs stay on its cluster's tie net.
+# spare, which keeps its place and its name, so that no cell is added,
+# removed or moved. The new nets are named after the logic, and
+# eco_changes.tsv gives what each spare became. Inputs that a spare no
+# longer needs stay on its cluster's tie net.
 
 proc net {name} {
   set found [[ord::get_db_block] findNet $name]
@@ -96,6 +98,7 @@ proc take_spare {kinds place} {
     error "no spare of kind $kinds is left"
   }
   dict set used [$best getName] [$best getName]
+  $best setDoNotTouch 0
   return $best
 }
 
@@ -112,20 +115,22 @@ proc wire_input {inst pin_name signal} {
   touch $old $signal
 }
 
-# a spare gate: kind, its renamed instance, input pins and nets; returns
+# a spare gate: the kinds it may be, its role, input pins and nets; returns
 # the new output net
 set gate_count 0
-proc spare_gate {kinds name inputs} {
+proc spare_gate {kinds name inputs {place {}}} {
   global gate_count
-  set inst [take_spare $kinds [centre_of [dict values $inputs]]]
+  if {$place eq {}} {
+    set place [centre_of [dict values $inputs]]
+  }
+  set inst [take_spare $kinds $place]
   set kind [lindex [split [[$inst getMaster] getName] x] 0]
   dict for {pin_name signal} $inputs {
     wire_input $inst $pin_name $signal
   }
   set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
   [$inst findITerm Y] connect $output
-  dict set ::renamed [$inst getName] $name
-  $inst rename $name
+  dict set ::roles [$inst getName] $name
   incr gate_count
   return $output
 }
@@ -156,18 +161,19 @@ proc invert {name signal} {
   spare_gate INV $name [dict create A $signal]
 }
 
-# a spare flop renamed after its register, clocked by the given net, or
+# a spare flop for a register of the patched RTL, clocked by the given net, or
 # left on the core clock
 proc spare_flop {name data place {clock {}}} {
   set inst [take_spare SDFH $place]
-  wire_input $inst D $data
+  if {$data ne {}} {
+    wire_input $inst D $data
+  }
   if {$clock ne {}} {
     wire_input $inst CLK $clock
   }
   set output [odb::dbNet_create [ord::get_db_block] [lindex [split $name $] 0]_n]
   [$inst findITerm QN] connect $output
-  dict set ::renamed [$inst getName] $name
-  $inst rename $name
+  dict set ::roles [$inst getName] $name
   return $inst
 }
 
@@ -211,8 +217,45 @@ set id_read [net _10478_]
 # TAP: Capture-DR with IDCODE selected
 set capture_idcode [net _11052_]
 
-# core side: the OR of the fail flags, registered a cycle before done is
-# reported
+# Spares are taken in order of need: the core flops beside the done flop,
+# the synchronizers beside the read-data registers, the OR of the flags at
+# 1 GHz, and last the read terms, which have most of a pclk period
+set core_place [net_centre $done_q_n]
+set done_delay [spare_flop {u_bist_report.done_delay$_DFF_P_} $done_true $core_place]
+set done_report [spare_flop {u_bist_report.done_report$_SDFF_PP0_} {} $core_place]
+set fail_report [spare_flop {u_bist_report.fail_report$_DFF_P_} {} $core_place]
+touch $done_true
+
+# apb side: two synchronizers, each stage cleared by the apb reset, each
+# with its gates in one cluster beside the read-data register of its bit
+proc flop_place {name} {
+  [[ord::get_db_block] findInst $name] getLocation
+}
+set sync_outputs {}
+set apb_flops {}
+foreach {kind source register} [list done $done_report {u_regfile.apb_prdata[9]$_SDFFE_PP0P_} \
+    fail $fail_report {u_regfile.apb_prdata[8]$_DFFE_PP_}] {
+  set place [flop_place $register]
+  set data [spare_gate NOR2 eco_bist_${kind}_sync_clear1 [dict create A [pin_net [$source getName] QN] B $apb_reset] $place]
+  set stage1 [spare_flop "u_regfile.u_bist_${kind}_sync.stage1\$_SDFF_PP0_" $data $place]
+  set data [spare_gate NOR2 eco_bist_${kind}_sync_clear2 [dict create A [pin_net [$stage1 getName] QN] B $apb_reset] $place]
+  set stage2 [spare_flop "u_regfile.u_bist_${kind}_sync.stage2\$_SDFF_PP0_" $data $place]
+  lappend apb_flops $stage1 $stage2
+  foreach flop [list $stage1 $stage2] {
+    set leaf [apb_leaf [list {*}[$flop getLocation]]]
+    wire_input $flop CLK $leaf
+  }
+  lappend sync_outputs [pin_net [$stage2 getName] QN]
+}
+touch $apb_reset
+
+# the reported done: the delayed done and the done flop's next value
+set done_next_n [invert eco_done_next_inv $done_next]
+set done_report_d [spare_gate NOR2 eco_done_report_and [dict create A [pin_net [$done_delay getName] QN] B $done_next_n]]
+wire_input $done_report D $done_report_d
+touch $done_next
+
+# the OR of the fail flags, registered a cycle before done is reported
 set flags {}
 for {set bit 0} {$bit < 24} {incr bit} {
   lappend flags [pin_net "u_mbist_controller.fail\[$bit\]\$_SDFFE_PP0P_" QN]
@@ -246,30 +289,7 @@ if {$polarity eq "n"} {
   set fail_any [invert eco_fail_or_out $fail_any]
 }
 touch {*}$flags
-
-set core_place [net_centre $done_q_n]
-set done_delay [spare_flop {u_bist_report.done_delay$_DFF_P_} $done_true $core_place]
-set done_next_n [invert eco_done_next_inv $done_next]
-set done_report_d [spare_gate NOR2 eco_done_report_and [dict create A [pin_net [$done_delay getName] QN] B $done_next_n]]
-set done_report [spare_flop {u_bist_report.done_report$_SDFF_PP0_} $done_report_d $core_place]
-set fail_report [spare_flop {u_bist_report.fail_report$_DFF_P_} $fail_any $core_place]
-touch $done_true $done_next
-
-# apb side: two synchronizers, each stage cleared by the apb reset
-set apb_place [net_centre [pin_net {u_regfile.apb_prdata[9]$_SDFFE_PP0P_} D]]
-set sync_outputs {}
-foreach {kind source} [list done $done_report fail $fail_report] {
-  set data [spare_gate NOR2 eco_bist_${kind}_sync_clear1 [dict create A [pin_net [$source getName] QN] B $apb_reset]]
-  set stage1 [spare_flop "u_regfile.u_bist_${kind}_sync.stage1\$_SDFF_PP0_" $data $apb_place]
-  set data [spare_gate NOR2 eco_bist_${kind}_sync_clear2 [dict create A [pin_net [$stage1 getName] QN] B $apb_reset]]
-  set stage2 [spare_flop "u_regfile.u_bist_${kind}_sync.stage2\$_SDFF_PP0_" $data $apb_place]
-  foreach flop [list $stage1 $stage2] {
-    set leaf [apb_leaf [list {*}[$flop getLocation]]]
-    wire_input $flop CLK $leaf
-  }
-  lappend sync_outputs [pin_net [$stage2 getName] QN]
-}
-touch $apb_reset
+wire_input $fail_report D $fail_any
 
 # STATUS bits 8 and 9: the read value is ORed into the read-data register's
 # input, which reads 0 in those bits for STATUS in release 1.0
@@ -330,7 +350,7 @@ proc stitch {flops before after {buffered 0}} {
   set index 0
   foreach flop $flops {
     if {$buffered && $index > 0} {
-      set chain_net [spare_gate BUF eco_scan_hold_[lindex [split [$flop getName] $] 0] [dict create A $chain_net]]
+      set chain_net [spare_gate BUF eco_scan_hold_$index [dict create A $chain_net]]
     }
     wire_input $flop SI $chain_net
     wire_input $flop SE $scan_enable
@@ -341,12 +361,6 @@ proc stitch {flops before after {buffered 0}} {
 }
 # the core flops' links held only 3.6 ps of hold at FF without a buffer
 stitch [list $done_delay $done_report $fail_report] {u_mbist_controller.fail[4]$_SDFFE_PP0P_} {u_mbist_controller.u_engine.fail[5]$_SDFFE_PP0P_} 1
-set apb_flops {}
-foreach kind {done fail} {
-  foreach stage {stage1 stage2} {
-    lappend apb_flops [$block findInst "u_regfile.u_bist_${kind}_sync.$stage\$_SDFF_PP0_"]
-  }
-}
 stitch $apb_flops {u_regfile.layer_shape[17]$_SDFFE_PP0P_} {u_regfile.layer_base[17]$_SDFFE_PP0P_}
 
 # the chains' order with the new flops, in the 1.0 list's form
@@ -379,7 +393,7 @@ close $input
 close $output
 
 # every net of a used spare is routed again
-foreach name [dict values $renamed] {
+foreach name [dict keys $roles] {
   foreach iterm [[$block findInst $name] getITerms] {
     set item [$iterm getNet]
     if {$item ne "NULL" && [$item getSigType] in {SIGNAL CLOCK}} {
@@ -394,19 +408,14 @@ dict for {name item} $touched {
   }
 }
 
-# spare records, as the flow's checks read them
-set spare_count [odb::dbIntProperty_find $block spare_cells]
-$spare_count setValue [expr {[$spare_count getValue] - [dict size $renamed]}]
-[odb::dbStringProperty_find $block spare_masters] setValue [spare_census]
-
 global_route -end_incremental
 detailed_route -output_drc $build/eco.drc -top_routing_layer $top_layer -or_seed $::env(SEED) -verbose 1
 
 # record of the change
 set record [open $build/eco_changes.tsv w]
 puts $record "spare\tbecame\tmaster\tx_um\ty_um"
-dict for {spare name} $renamed {
-  set inst [$block findInst $name]
+dict for {spare name} $roles {
+  set inst [$block findInst $spare]
   lassign [$inst getLocation] x y
   puts $record [format "%s\t%s\t%s\t%.3f\t%.3f" $spare $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
@@ -416,11 +425,10 @@ foreach name [lsort [dict keys $touched]] {
   puts $record $name
 }
 close $record
-puts [format "eco: %d spares used, %d nets routed again" [dict size $renamed] [dict size $touched]]
+puts [format "eco: %d spares used, %d nets routed again" [dict size $roles] [dict size $touched]]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
 write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $build/9_final.v
-check_spares
 write_db $build/9_final.odb
 write_def $build/9_final.def

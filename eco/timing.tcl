@@ -8,12 +8,21 @@ read_spef -corner $corner $build/8_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
-# slack at every input of the changed cells and their neighbours in the
-# chains, in one mode at one corner: setup at the slow one, hold at the fast
+# slack at every input of the used spares, the cells whose inputs changed
+# and the flops after the new ones in the chains, in one mode at one corner: setup at the slow one, hold at the fast
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 set report [open $::env(REPORT) w]
 puts $report [format "%s %s %s worst %.1f ps" $::env(SIGNOFF_MODE) [expr {$corner eq "fast" ? "hold" : "setup"}] $corner [worst_slack -$delay -corner $corner]]
-set changed [get_cells -quiet {u_bist_report.* u_regfile.u_bist_* eco_* u_regfile.apb_prdata[0]* u_regfile.apb_prdata[8]* u_regfile.apb_prdata[9]* u_jtag_tap.data_shift[28]* u_jtag_tap.data_shift[29]* u_mbist_controller.u_engine.fail[5]* u_regfile.layer_base[17]*}]
+set changed {}
+set roles [open $build/eco_changes.tsv]
+gets $roles
+while {[gets $roles line] >= 0} {
+  lappend changed [get_cells [lindex [split $line "\t"] 0]]
+}
+close $roles
+foreach name {u_regfile.apb_prdata[0]* u_regfile.apb_prdata[8]* u_regfile.apb_prdata[9]* u_jtag_tap.data_shift[28]* u_jtag_tap.data_shift[29]* u_mbist_controller.u_engine.fail[5]* u_regfile.layer_base[17]*} {
+  lappend changed [get_cells $name]
+}
 foreach cell $changed {
   foreach end [get_pins -quiet -of_objects $cell -filter "direction == input"] {
     foreach path [find_timing_paths -path_delay $delay -corner $corner -through $end -group_path_count 1] {

@@ -15,11 +15,14 @@ to_ns = "peak_end_ns"
 [frozen]
 start = "build/im2col_top/9_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "the change uses only spare cells, each renamed after the logic it implements, so the spares leave under their old names and come back under new ones in the same places"
+reason = "release 1.1 rewires spare cells and the nets that the change touches, on metal only"
 
 [[goal]]
 figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
@@ -158,7 +161,7 @@ reason = "bist start request level, four-phase handshake into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_report.done_report*", "u_bist_report.fail_report*"]
+from = ["u_bist_report.done_report_n", "u_bist_report.fail_report_n"]
 gated_by = ["u_apb_reset_sync.*"]
 reason = "bist result for STATUS, release 1.1: the fail summary settles a core cycle before the reported done rises and changes a cycle after it falls, and both paths are bounded to half a core cycle; each stage is cleared by the apb reset"
 
