@@ -27,7 +27,7 @@ bench: $(BENCH_BUILD)/V$(BENCH_TOP)
 	for run in $(BENCH_RUNS); do \
 	  args="+test=$$run"; \
 	  if [ $$run = backpressure ]; then args="$$args +seed=$(BENCH_SEED)"; fi; \
-	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high"; fi; \
+	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"; fi; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_BUILD)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  end=$$(date +%s%N); \
@@ -51,7 +51,7 @@ bench-poppy: $(BENCH_BUILD)/poppy.f
 	for run in $(BENCH_RUNS); do \
 	  args="+test=$$run"; \
 	  if [ $$run = backpressure ]; then args="$$args +seed=$(BENCH_SEED)"; fi; \
-	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high"; fi; \
+	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"; fi; \
 	  $(POPPY) sim -f $(BENCH_BUILD)/poppy.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads 2 --build-threads 2 \
 	    $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.poppy.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.poppy.log | tail -n 1); \
