@@ -607,16 +607,24 @@ for the output rows that each slice takes. A pass takes max(V, F, (L + F) / 2)
 cycles, with F and L averaged over the passes of one group of a run. F counts
 once every input row inside the input that the run reads, with the columns
 fetched as under Line buffer. An output row whose new rows inside the input
-outnumber the slots that the previous output row leaves free adds the refill
-estimate of 20 cycles. The first output row of a slice adds the wait of its
-first pass for its later kernel rows: the first vector follows the first
-fetched row's first block, the first blocks of the next fetched rows follow
-at one read a cycle, and kernel row ky is first read 8·K·ky vectors after the
-first vector. The wait is the largest lag of a row's first block behind its
-first read, less the cycles by which reads or loads already make the pass
-longer than V. It is nonzero only where a first block holds more words than
-eight vectors a kernel row cover, as for 2x2 at stride 2 (24 words against
-16 vectors).
+outnumber the slots that the previous output row leaves free adds refill
+cycles. For a 7x7 kernel these are 2 cycles, the design's figure of no cycle
+with a margin of 2. Such a pass starts without a stall (Refill at a group
+change): on the RTL of commit 93b6c96, with no refill cycles counted, every
+7x7 case of ``test=groups`` and ``test=dilation`` held its figure, and
+``k7_g3`` gave 1,176 vectors a slice in 1,176 cycles over two group changes.
+For smaller kernels they are the estimate of 20 cycles, because the 5x5
+layers at stride 2 still lose up to 5 cycles a slice at their group changes
+(``k5_s2_g2`` and ``k5_s2_g4``, measured the same way).
+
+The first output row of a slice adds the wait of its first pass for its
+later kernel rows: the first vector follows the first fetched row's first
+block, the first blocks of the next fetched rows follow at one read a cycle,
+and kernel row ky is first read 8·K·ky vectors after the first vector. The
+wait is the largest lag of a row's first block behind its first read, less
+the cycles by which reads or loads already make the pass longer than V. It is
+nonzero only where a first block holds more words than eight vectors a kernel
+row cover, as for 2x2 at stride 2 (24 words against 16 vectors).
 
 The testbench holds the rate of every slice, and of the four slices
 together, to the figure of this method, with no allowance. A slice's stream
@@ -658,8 +666,8 @@ an open item, listed with its measured rate in ``signoff/pending``.
      - 1.000
    * - ``k7_g2_h13``
      - 7x7, s = 1, d = 1, R = 3, G = 2, 12x13 pixels in, 12x7 out
-     - 0.989
-     - 0.975
+     - 0.998
+     - 0.997
    * - ``k1_s2``
      - 1x1, s = 2, d = 1, R = 1, G = 2, 64x16 pixels in, 33x8 out
      - 0.738
@@ -734,12 +742,12 @@ an open item, listed with its measured rate in ``signoff/pending``.
      - 1.000
    * - ``k7_d2_r3``
      - 7x7, s = 1, d = 2, R = 3, G = 1, 12x20 pixels in, 12x8 out
-     - 0.981
-     - 0.975
+     - 0.998
+     - 0.997
    * - ``k7_d2_r5``
      - 7x7, s = 1, d = 2, R = 5, G = 1, 12x22 pixels in, 12x10 out
-     - 0.989
-     - 0.989
+     - 0.998
+     - 0.998
    * - ``k5_d2_r3``
      - 5x5, s = 1, d = 2, R = 3, G = 1, 10x27 pixels in, 10x19 out
      - 0.954
@@ -782,8 +790,8 @@ an open item, listed with its measured rate in ``signoff/pending``.
      - 0.930
    * - ``k7_g3``
      - 7x7, s = 1, d = 1, R = 1, G = 3, 12x9 pixels in, 12x3 out
-     - 0.967
-     - 0.967
+     - 0.996
+     - 0.996
    * - ``k7_r3``
      - 7x7, s = 1, d = 1, R = 3, G = 1, 12x17 pixels in, 12x11 out
      - 1.000
@@ -1375,7 +1383,11 @@ The testbench has twelve runs, each chosen by a plusarg (``+test=workload``).
      - March C- with slice 1's line-buffer macro 3 failing (``+ram_fault``).
        MBIST_STATUS must show bit 19 as its only fail flag and keep it
        through a TAP reset and a second run, a layer start meanwhile must be
-       refused, and MBIST_STATUS must read 0 after a core reset.
+       refused, and MBIST_STATUS must read 0 after a core reset. A third run
+       follows at 20,000 ns, from which the memory models fail slice 0's
+       line-buffer macro 0 alone (``+ram_fault_next``), in read bit 0 and so
+       in the first 16-bit chunk that the slice's BIST engine compares.
+       MBIST_STATUS must then show bit 12 as its only fail flag.
 
 The workload run with ``WINDOW_COLUMNS`` = 12 gave 4000, with a peak window
 of 673 cycles (``FIGURE peak_start_ns`` 2293, ``FIGURE peak_end_ns`` 2966),

@@ -1722,6 +1722,8 @@ module im2col_tb;
   // the text); the result must name exactly those macros
   task automatic test_bist_fault();
     string pattern = "";
+    string next_pattern = "";
+    longint next_ns = 0;
     logic [23:0] expected = '0;
     logic [27:0] status;
     longint bist_start;
@@ -1799,6 +1801,38 @@ module im2col_tb;
     end
     expect_status(OUTCOME_NONE, 1'b1);
     apb_write(ADDR_CONTROL, 32'h2);
+
+    // a run with the macros that +ram_fault_next names failing alone, which
+    // the memory models take in place of +ram_fault from +ram_fault_next_ns
+    if (!$value$plusargs("ram_fault_next=%s", next_pattern) || next_pattern.len() == 0) begin
+      return;
+    end
+    if (!$value$plusargs("ram_fault_next_ns=%d", next_ns)) begin
+      fail("+ram_fault_next needs +ram_fault_next_ns=T, the time from which the memory models take it");
+      return;
+    end
+    for (int m = 0; m < 24; m++) begin
+      expected[m] = contains(macro_path(m), next_pattern);
+    end
+    if (expected == '0) begin
+      fail($sformatf("+ram_fault_next=%s names no macro of the tile or the line buffers", next_pattern));
+      return;
+    end
+    for (int m = 0; m < 24; m++) begin
+      if (expected[m]) begin
+        $display("+ram_fault_next=%s fails %s from %0d ns", next_pattern, macro_name(m), next_ns);
+      end
+    end
+    if ($realtime > real'(next_ns)) begin
+      fail($sformatf("the runs with +ram_fault ended at %0.1f ns, after +ram_fault_next_ns=%0d", $realtime, next_ns));
+      return;
+    end
+    #(real'(next_ns) - $realtime);
+    tap_reset_by_tms();
+    bist_start = cycle;
+    bist_request();
+    tap_idle(4);
+    bist_finish(bist_start, 1'b1, expected);
   endtask
 
   longint limit_ns = 400000;

@@ -43,13 +43,17 @@ module peak_grants;
 
   // judged once the bench stops measuring, over the window it found
   initial begin
-    string test_name = "";
+    string test_name;
+    int checked;
+    int short_cycles;
+    realtime margin;
+    test_name = "";
     void'($value$plusargs("test=%s", test_name));
     workload = test_name == "workload";
     if (workload) begin
-      int checked = 0;
-      int short_cycles = 0;
-      realtime margin = im2col_tb.period_ns / 4.0;
+      checked = 0;
+      short_cycles = 0;
+      margin = im2col_tb.period_ns / 4.0;
       wait (im2col_tb.measure_peak);
       wait (!im2col_tb.measure_peak);
       foreach (sample_time[n]) begin

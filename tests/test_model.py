@@ -275,11 +275,15 @@ def test_rate_table(kernel, stride, dilation, figure):
 
 
 def test_rate_refill_and_limit():
-    # 7x7 with every row inside: each new group waits for the slots of the last
+    # 7x7 with every row inside: each new group claims the slots of the last
+    # as they are released, within the 2 cycles of a 7x7 refill
     layer = Layer(12, 9, groups=3, kernel=7, run_rows=1, pad_left=3, pad_right=3)
     passes = layer.vectors_per_pass()
-    assert rate_cycles(layer, 0) == 3 * passes + 2 * 20
-    assert floor_cycles(layer, 0) == 3 * passes + 2 * 20
+    assert rate_cycles(layer, 0) == 3 * passes + 2 * 2
+    assert floor_cycles(layer, 0) == 3 * passes + 2 * 2
+    # smaller kernels keep the estimate of 20 cycles a refill
+    layer = Layer(12, 7, groups=4, kernel=5, run_rows=1, pad_left=2, pad_right=2)
+    assert rate_cycles(layer, 0) == 4 * layer.vectors_per_pass() + 3 * 20
 
 
 def test_aligned_cases_are_cases():
