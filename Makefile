@@ -259,24 +259,31 @@ bump-check: $(TOP)/bumps.toml
 include handoff.mk
 include eco/eco.mk
 
-# the whole sign-off: both levels from their sources to GDS, the sign-off
-# command at each level, slice first, then the project's own checks; every
-# step runs, and any failure fails the target
+# the whole sign-off: both levels from their sources to GDS and release
+# 1.1's ECO of the top, the sign-off command at each level, slice first,
+# then the 1.0 top and the ECO top side by side, then the project's own
+# checks on both tops; every step runs, and any failure fails the target
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: route handoff
+signoff: route handoff eco eco-handoff
 	@status=0; failures=""; \
 	check() { \
 	  name=$$1; shift; \
 	  if "$$@" > build/signoff_$$name.log 2>&1; then echo "$$name: pass"; \
 	  else status=1; failures="$$failures $$name"; echo "$$name: FAIL"; tail -8 build/signoff_$$name.log; fi; \
 	}; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1; \
-	  tail -1 build/signoff_$$level.log; \
-	  tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || { status=1; failures="$$failures $$level"; }; \
-	done; \
+	run() { \
+	  signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_FLAGS) > build/signoff_$$1.log 2>&1; \
+	  tail -1 build/signoff_$$1.log; \
+	}; \
+	verdict() { \
+	  tail -1 build/signoff_$$1.log | grep -q "^SIGNOFF PASS" || { status=1; failures="$$failures $$1"; }; \
+	}; \
+	run im2col_slice $(SIGNOFF_CORES); verdict im2col_slice; \
+	half=$$(( ($(SIGNOFF_CORES) + 1) / 2 )); \
+	run im2col_top $$half & run im2col_top_eco $$half & wait; \
+	verdict im2col_top; verdict im2col_top_eco; \
 	check floorplan $(MAKE) --no-print-directory target-check; \
 	check bumps $(MAKE) --no-print-directory bump-check; \
 	check flat_timing $(MAKE) --no-print-directory flat-timing; \
@@ -285,6 +292,7 @@ signoff: route handoff
 	check chain_map $(MAKE) --no-print-directory chain-map-check; \
 	check bist $(MAKE) --no-print-directory bist-svf; \
 	check reset $(MAKE) --no-print-directory reset-gate; \
+	check eco $(MAKE) --no-print-directory eco-checks; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	exit $$status
 
@@ -372,6 +380,8 @@ ci:
 	background top_mutants signoff run signoff/im2col_top.toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_OUT)/mutants_top; \
 	step slice_bench signoff run signoff/im2col_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_slice; \
 	step top_bench signoff run signoff/im2col_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_top; \
+	step eco_sources $(MAKE) eco-sources; \
+	step eco_bench signoff run signoff/im2col_top_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco; \
 	step slice_flow $(MAKE) slice-scan; \
 	step slice_equivalence $(MAKE) equivalence; \
 	step slice_early signoff run signoff/im2col_slice.toml --early $(SLICE)/4_scan.def --out $(CI_OUT)/early_slice; \

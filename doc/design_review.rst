@@ -13,7 +13,10 @@ it.
 R1 to R11 come from the first review of the plan. S1 to S6 come from a
 second review of the corrected plan, and their fixes override the plan where
 the two differ. D1 to D21 were found while the protocol models, the RTL, the
-testbench and the layouts were made and checked. No requirement was changed.
+testbench and the layouts were made and checked. E1 to E7 come from the
+review of release 1.1's change (ID, IDCODE and STATUS BIST_DONE and
+BIST_FAIL, made as a metal-only ECO), by a reviewer who had no part in it
+and had the requirements and the changed plan. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
 12 (Specification, section Levels and sizes), and the rows whose figures
@@ -453,7 +456,9 @@ Medium means a missed target that a change of plan recovers.
        failing (``+ram_fault``). MBIST_STATUS must show bit 19 as its only
        fail flag and keep it through a TAP reset and a second run, a layer
        start meanwhile is refused, and the status reads 0 after a core
-       reset.
+       reset. A third run fails slice 0's line-buffer macro 0 alone
+       (``+ram_fault_next``), whose read bit 0 lies in the first chunk that
+       the slice's engine compares, and must show bit 12 alone.
        ``make bist-gate`` runs the routed netlists with a faulty slice macro
        and with a faulty bank. ``make bench``, ``test=workload``: four
        bank grants in each of the window's 256 cycles (``FIGURE
@@ -617,3 +622,86 @@ Medium means a missed target that a change of plan recovers.
      - Sign-off's ``rebuilt`` check at both levels and its planted fault
        ``swapped_scan_flops``, which runs the chain-map check on a clean
        copy first; both pass at commit d870064.
+   * - E1
+     - A failing BIST run ends while STATUS is polled. With both crossing
+       paths under the 5 ns bound that every clk-to-pclk path had, the fail
+       summary's 1.6 ns and the reported done's 0.3 ns, the summary arrives
+       at core edge T+2.6 and the done at T+2.3, and a pclk edge at T+2.45
+       reads BIST_DONE 1 with BIST_FAIL 0. In a random simulation of the
+       crossing with a skew above about 0.94 ns, 66 of 9,910 reads of a
+       done were wrong.
+     - high
+     - Both paths, from the report flops into the first synchronizer
+       stages, are bounded to half a core period
+       (``constraints/im2col_top_eco.sdc``). The two report flops share a
+       clock leaf, and each pair of first stages a leaf of the APB clock, so
+       the skew of the launch and capture clocks stays within a few
+       picoseconds.
+     - Sign-off timing of the ECO top in every mode at SS and FF (the two
+       paths at +333 ps of their 500 ps at SS in the flow's check,
+       ``runs/eco-1.1.rst``); ``test=bist_status`` checks BIST_FAIL in every
+       read in which BIST_DONE is 1, on the patched RTL and the ECO netlist.
+   * - E2
+     - The table's guarantee that BIST_DONE reads 1 from the third pclk edge
+       assumed the path and the difference in clock insertion to be within
+       a pclk period, which a 5 ns bound with clock latency ignored does not
+       give: at 5.3 ns the first read came at the fourth edge.
+     - medium
+     - As E1, and the Interface document counts the edges at the
+       synchronizers' flops.
+     - As E1.
+   * - E3
+     - The change as reviewed edited the 1.0 RTL in place. A clean build would
+       then have synthesized and placed the top again from the 1.1 RTL, so
+       the 1.0 database would no longer rebuild, and nothing would show that
+       only metal changed.
+     - high
+     - The RTL and bench change is ``eco/release_1_1.patch``, applied to a
+       copy of the sources. The ECO is ``eco/release_1_1.tcl`` on the routed
+       1.0 top, with spare cells only, and has its own sign-off
+       configuration with a ``[frozen]`` table.
+     - Sign-off's frozen (base layers, pins, pin order, outline), goals (no
+       cell added, removed or moved), equiv and rtl checks of the ECO top;
+       sign-off at the 1.0 top from the same checkout.
+   * - E4
+     - The benches, the SVF generator and the production test files expected
+       ID 0x1C2C0100 and IDCODE 0x10C2C001, and no test read STATUS bits 8
+       and 9.
+     - medium
+     - The patch moves the bench's values to 1.1. The release 1.1 SVF
+       (``handoff/test/im2col_top_eco/``) compares IDCODE 0x20C2C001, and
+       the gate-level March C- bench reads STATUS over APB after the run.
+     - ``test=bist_status``, ``test=registers`` and the gate-level benches
+       on the ECO netlist (``make eco-bist-svf``, ``make eco-reset-gate``);
+       the planted fault ``eco_idcode_bit29_open``.
+   * - E5
+     - The plan did not say how the new flops are scanned or which clock the
+       synchronizers take. Spares are on no chain and on the core clock.
+     - medium
+     - Each new flop joins a different chain between two directly linked
+       flops of its own domain, so no lockup latch is needed and the chains
+       stay balanced. The four synchronizer flops move to the nearest leaf
+       of the APB clock.
+     - ``make eco-scan-shift`` (every chain shifts), ``make
+       eco-chain-map-check`` and ``make eco-target-check`` (chains of 400
+       flops, within one of each other).
+   * - E6
+     - The specification text: the field table said that an APB reset
+       clears BIST_DONE, against the reset row; BIST_DONE was called the
+       DONE bit of MBIST_STATUS, although a done held for three core cycles
+       only can read once in STATUS and never in MBIST_STATUS; the purpose
+       named a power-on test that nothing starts; ``sync_2ff_clear`` and the
+       reset table were not updated; the point at which edges are counted
+       was not given.
+     - low
+     - The Interface document's field table, purpose, reset table and
+       timing table are rewritten, and the Specification names
+       ``sync_2ff_clear`` and the half-period bound.
+     - ``test=bist_status``, written from the corrected text.
+   * - E7
+     - In shift the two new paths are clk-to-clk paths through the clock
+       mux, where the 1.0 top had needed a hold buffer.
+     - low
+     - Checked in the flow's ECO check.
+     - Hold +4.1 ps at FF in shift, as in every mode (``runs/eco-1.1.rst``);
+       sign-off hold of the ECO top.

@@ -6,6 +6,8 @@ ECO_SOURCES = $(ECO)/src
 ECO_PATCH = eco/release_1_1.patch
 ECO_RTL = $(ECO_SOURCES)/rtl/im2col_pkg.sv $(filter-out $(ECO_SOURCES)/rtl/im2col_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
 ECO_SDC = $(ECO)/eco.sdc
+# a Python with the klayout module, for the picture
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the 1.0 sources and benches with the patch applied
 $(ECO)/src.stamp: FORCE
@@ -93,3 +95,40 @@ $(ECO)/9_final.gds: $(ECO)/9_final.def flow/common/stream_gds.py $(im2col_top_BL
 eco: $(ECO)/9_final.gds $(ECO)/1_synth.v eco-timing
 
 .PHONY: eco
+
+# the new flops' clock arrival and their worst setup (slow) or hold (fast)
+# path in each mode
+$(ECO)/flops_%.rpt: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) eco/report.tcl
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	env $(call level_env,im2col_top) BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=$$mode CORNERS=$$corner \
+	  REPORT=$@ $(call layout,eco/report.tcl,$(ECO)/flops_$*.log) || { tail -20 $(ECO)/flops_$*.log; exit 1; }
+
+# wire length by layer of the nets routed again
+$(ECO)/nets_by_layer.txt: $(ECO)/9_final.def $(ECO)/9_final.odb eco/nets_by_layer.py
+	$(PYTHON) eco/nets_by_layer.py $< $(ECO)/eco_nets.txt > $@
+
+eco-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO)/flops_$(mode)_$(corner).rpt)) $(ECO)/nets_by_layer.txt
+
+.PHONY: eco-report
+
+# picture of the changed area: cells grey, the spares used red, the wires of
+# the nets routed again coloured by layer (M2 blue, M3 green, M4 orange, M5
+# purple, M6 cyan, M7 olive)
+doc/im2col_top_eco_changes.png: $(ECO)/9_final.def $(ECO)/9_final.odb eco/picture.py $(SLICE)/im2col_slice.lef
+	$(KLAYOUT_PYTHON) eco/picture.py $< --nets $(ECO)/eco_nets.txt --changes $(ECO)/eco_changes.tsv \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(im2col_top_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) $(SLICE)/im2col_slice.lef \
+	  --area 110 90 370 230 --width 1000 --out $@
+
+include eco/checks.mk
+
+# the testbench's runs on the patched RTL, with the RTL-only check of the
+# BIST result's timing at the synchronizers
+ECO_BENCH_RUNS = $(BENCH_RUNS) bist_status
+
+eco-bench: $(ECO)/src.done
+	@$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO)/tb BENCH_DESIGN="$(ECO_RTL)" \
+	  BENCH_SOURCES="$(addprefix $(ECO_SOURCES)/tb/,im2col_tb.sv peak_grants.sv bist_status_timing.sv)" \
+	  BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+.PHONY: eco-bench

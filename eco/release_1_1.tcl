@@ -339,37 +339,41 @@ set new [spare_gate AO22 eco_idcode_bit29_or [dict create A1 $old A2 $old B1 $ca
 [pin $flop D] connect $new
 touch $capture_idcode $tie_net $old
 
-# scan: the three core flops join a core segment and the four apb flops an
-# apb segment, each between two neighbours of one domain, so no lockup
-# latch is needed
-# Flops of one cluster sit side by side on one clock leaf, and their links
-# can take a spare buffer where hold is short.
-proc stitch {flops before after {buffered 0}} {
-  set scan_enable [pin_net $after SE]
-  set chain_net [pin_net $after SI]
-  set index 0
-  foreach flop $flops {
-    if {$buffered && $index > 0} {
-      set chain_net [spare_gate BUF eco_scan_hold_$index [dict create A $chain_net]]
-    }
-    wire_input $flop SI $chain_net
-    wire_input $flop SE $scan_enable
-    set chain_net [pin_net [$flop getName] QN]
-    incr index
+# scan: each new flop joins a different chain between two flops of its own
+# domain that are linked directly, so that no lockup latch is needed and the
+# chains stay within one flop of each other (chain 3 held one flop more than
+# the others in 1.0); the pairs are the nearest such, one chain each
+proc stitch {flop before after} {
+  set link [pin_net $after SI]
+  set driver [lindex [lmap iterm [$link getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
+  if {[string map {\\ {}} $driver] ne $before} {
+    error "$after takes its scan input from $driver, not $before"
   }
-  wire_input [[pin $after SI] getInst] SI $chain_net
+  wire_input $flop SI $link
+  wire_input $flop SE [pin_net $after SE]
+  wire_input [[pin $after SI] getInst] SI [pin_net [$flop getName] QN]
 }
-# the core flops' links held only 3.6 ps of hold at FF without a buffer
-stitch [list $done_delay $done_report $fail_report] {u_mbist_controller.fail[4]$_SDFFE_PP0P_} {u_mbist_controller.u_engine.fail[5]$_SDFFE_PP0P_} 1
-stitch $apb_flops {u_regfile.layer_shape[17]$_SDFFE_PP0P_} {u_regfile.layer_base[17]$_SDFFE_PP0P_}
+lassign $apb_flops done_stage1 done_stage2 fail_stage1 fail_stage2
+set stitches [list \
+  $done_delay {u_mbist_controller.u_engine.chunk_error[15]$_SDFF_PP0_} {u_mbist_controller.u_engine.chunk_error[13]$_SDFF_PP0_} \
+  $done_report {u_mbist_controller.running$_SDFFE_PP0P_} {u_mbist_controller.done$_SDFFE_PP0P_} \
+  $fail_report {u_mbist_controller.fail[6]$_SDFFE_PP0P_} {u_mbist_controller.fail[9]$_SDFFE_PP0P_} \
+  $done_stage1 {u_regfile.layer_shape[17]$_SDFFE_PP0P_} {u_regfile.layer_base[17]$_SDFFE_PP0P_} \
+  $done_stage2 {u_regfile.apb_prdata[14]$_SDFFE_PP0P_} {u_regfile.layer_base[11]$_SDFFE_PP0P_} \
+  $fail_stage1 {u_regfile.apb_prdata[4]$_SDFFE_PP0P_} {u_regfile.apb_prdata[22]$_SDFFE_PP0P_} \
+  $fail_stage2 {u_regfile.apb_prdata[18]$_DFFE_PP_} {u_regfile.apb_prdata[2]$_SDFFE_PP0P_}]
+foreach {flop before after} $stitches {
+  stitch $flop $before $after
+}
 
 # the chains' order with the new flops, in the 1.0 list's form
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
-set inserted [dict create \
-  [escaped {u_mbist_controller.fail[4]$_SDFFE_PP0P_}] [lmap flop [list $done_delay $done_report $fail_report] {escaped [$flop getName]}] \
-  [escaped {u_regfile.layer_shape[17]$_SDFFE_PP0P_}] [lmap flop $apb_flops {escaped [$flop getName]}]]
+set inserted {}
+foreach {flop before after} $stitches {
+  dict set inserted [escaped $before] [escaped [$flop getName]]
+}
 set input [open $::env(ECO_CHAINS)]
 set output [open $build/scan_chains.txt w]
 puts $output [gets $input]
@@ -383,10 +387,8 @@ while {[gets $input line] >= 0} {
   puts $output "$chain $position $name"
   incr position
   if {[dict exists $inserted $name]} {
-    foreach flop [dict get $inserted $name] {
-      puts $output "$chain $position $flop"
-      incr position
-    }
+    puts $output "$chain $position [dict get $inserted $name]"
+    incr position
   }
 }
 close $input

@@ -34,7 +34,7 @@ def scan(kind, bits, tdi, tdo=None, mask=None):
     return text + ";"
 
 
-def sequence(wait_tck, wait_core_cycles):
+def sequence(wait_tck, wait_core_cycles, idcode):
     wait_seconds = wait_core_cycles / CORE_HZ
     return [
         ("TAP alone on the scan path, reset, then Run-Test/Idle", [
@@ -51,7 +51,7 @@ def sequence(wait_tck, wait_core_cycles):
             "STATE IDLE;",
         ]),
         ("IDCODE, selected by Test-Logic-Reset", [
-            scan("SDR", 32, 0, IDCODE),
+            scan("SDR", 32, 0, idcode),
         ]),
         ("MBIST_START: a 1 requests the run at Update-DR", [
             scan("SIR", IR_BITS, IR_MBIST_START, IR_CAPTURE),
@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--wait-tck", type=int, default=WAIT_TCK, help="TCK cycles in Run-Test/Idle for the march")
     parser.add_argument("--wait-core-cycles", type=int, default=WAIT_CORE_CYCLES,
                         help="the same wait in core cycles, written as its least time")
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=IDCODE,
+                        help="the IDCODE that the TAP captures (default: release 1.0's)")
     args = parser.parse_args()
 
     if args.wait_tck < math.ceil(args.wait_core_cycles * TCK_HZ / CORE_HZ):
@@ -83,7 +85,7 @@ def main():
         "! before it: clk at 1.0 GHz, test_mode and scan_en low, rst_n and presetn released",
         "! a failing macro sets its flag in MBIST_STATUS bits 27:4 and fails the last TDO compare",
     ]
-    for comment, statements in sequence(args.wait_tck, args.wait_core_cycles):
+    for comment, statements in sequence(args.wait_tck, args.wait_core_cycles, args.idcode):
         lines.append(f"! {comment}")
         lines.extend(statements)
     with open(args.out, "w") as file:

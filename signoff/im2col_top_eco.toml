@@ -1,4 +1,4 @@
-include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml"]
+include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml", "signoff/im2col_top_eco.views.toml", "signoff/im2col_top_eco.faults.toml"]
 design = "designs/im2col_top_eco.json"
 
 [files]

@@ -6,6 +6,7 @@ GATE_BUILD ?= build/gate
 GATE_TOP_NETLIST ?= $(TOP)/9_final.v
 GATE_SLICE_NETLIST ?= $(SLICE)/9_final.v
 GATE_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+GATE_BENCHES ?= tb
 GATE_THREADS ?= 4
 
 gate_sim = $(PYTHON) $(GATE_SIM) --netlist $(1) $(GATE_SLICE_NETLIST) \
@@ -19,11 +20,12 @@ gate_sim = $(PYTHON) $(GATE_SIM) --netlist $(1) $(GATE_SLICE_NETLIST) \
 BIST_SVF ?= handoff/test/mbist_march_c.svf
 BIST_SVF_SHORT ?= tests/cases/bist_svf/mbist_short_wait.svf
 BIST_SVF_HAND ?= tests/cases/bist_svf/mbist_hand_written.svf
+BIST_SVF_FLAGS ?=
 GATE_FAULT_SLICE ?= u_slice2.u_line.u_pair_b_low
 GATE_FAULT_SLICE_MASK ?= 040000
 GATE_FAULT_BANK ?= u_bank5
 GATE_FAULT_BANK_MASK ?= 000020
-bist_bench = $(call gate_sim,$(GATE_TOP_NETLIST)) --bench tb/bist_gate_tb.sv --out $(GATE_BUILD)/bist \
+bist_bench = $(call gate_sim,$(GATE_TOP_NETLIST)) --bench $(GATE_BENCHES)/bist_gate_tb.sv --out $(GATE_BUILD)/bist \
   --pass-line "BIST GATE PASS"
 
 bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
@@ -43,7 +45,7 @@ bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
 # the committed SVF is the generator's, then its runs
 bist-svf: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	@mkdir -p $(GATE_BUILD)
-	@$(PYTHON) scripts/bist_svf.py --out $(GATE_BUILD)/mbist_march_c.svf
+	@$(PYTHON) scripts/bist_svf.py $(BIST_SVF_FLAGS) --out $(GATE_BUILD)/mbist_march_c.svf
 	@cmp -s $(GATE_BUILD)/mbist_march_c.svf $(BIST_SVF) \
 	  || { echo "$(BIST_SVF) differs from what scripts/bist_svf.py writes: make test-handoff"; exit 1; }
 	@echo "$(BIST_SVF) is the generator's"
@@ -79,7 +81,7 @@ bist-fail-map-fault: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
 # in which one flop behind net_wr_ready keeps no reset
 GATE_RESET_CUT ?= u_net_write_port.count[0]
 GATE_RESET_CUT_OUTPUT ?= net_wr_ready
-reset_bench = --bench tb/reset_gate_tb.sv --out $(GATE_BUILD)/reset --pass-line "RESET GATE PASS"
+reset_bench = --bench $(GATE_BENCHES)/reset_gate_tb.sv --out $(GATE_BUILD)/reset --pass-line "RESET GATE PASS"
 
 reset-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	@mkdir -p $(GATE_BUILD)/reset

@@ -24,9 +24,10 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE)/9_final.v $(SLICE)/9
 # budgets from the mean arrival of the session's registers, which in a flat
 # session takes in the slices' registers and moved the reference 36 ps late;
 # the flat SDC holds the reference register of the top's own mean.
-FLAT_MODE_SDC = build/handoff/im2col_top/im2col_top_$$mode.sdc
+FLAT_SDC_DIR = build/handoff/im2col_top
+FLAT_MODE_SDC = $(FLAT_SDC_DIR)/im2col_top_$$mode.sdc
 
-flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),build/handoff/im2col_top/im2col_top_$(mode).sdc)
+flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/im2col_top_$(mode).sdc)
 	@mkdir -p $(FLAT_REPORTS); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  rm -f $(FLAT_REPORTS)/flat_$$mode.txt; \
@@ -75,14 +76,16 @@ ir-sum-faults:
 
 # targets that sign-off does not measure, on both final layouts: the
 # floorplan and scan items, then the Vt mix and the clock trees
-TARGET_INPUTS = $(SLICE)/9_final.def $(TOP)/9_final.def
+TARGET_TOP_DEF = $(TOP)/9_final.def
+TARGET_TOP_CLOCK = $(TOP)/9_final.clock
+TARGET_INPUTS = $(SLICE)/9_final.def $(TARGET_TOP_DEF)
 
 target-check: $(TARGET_INPUTS)
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py $(SLICE)/9_final.def || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(TOP)/9_final.def --lef $(SLICE)/im2col_slice.lef || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(TARGET_TOP_DEF) --lef $(SLICE)/im2col_slice.lef || status=1; \
 	$(PYTHON) scripts/check_targets.py $(SLICE)/9_final.def --clock $(SLICE)/9_final.clock || status=1; \
-	$(PYTHON) scripts/check_targets.py $(TOP)/9_final.def --clock $(TOP)/9_final.clock \
+	$(PYTHON) scripts/check_targets.py $(TARGET_TOP_DEF) --clock $(TARGET_TOP_CLOCK) \
 	  --block-clock $(SLICE)/9_final.clock || status=1; \
 	exit $$status
 
