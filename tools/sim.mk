@@ -7,11 +7,12 @@ BENCH_PERIOD_NS ?= 1.0
 BENCH_DESIGN ?= rtl/im2col_pkg.sv $(filter-out rtl/im2col_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH_SOURCES := tb/im2col_tb.sv tb/peak_grants.sv
-BENCH_RUNS ?= workload groups stride dilation backpressure limits random core_reset other_resets arbitration registers bist_fault
+BENCH_RUNS ?= workload groups stride dilation backpressure limits random core_reset other_resets arbitration registers bist_fault \
+  scan_shift_power capture_power
 BENCH_SEED ?= 1
 BENCH_FLAGS ?=
 
-$(BENCH_BUILD)/V$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_BUILD)/V$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) tb/scan_power.svh
 	mkdir -p $(BENCH_BUILD)
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD) -o V$(BENCH_TOP) \
