@@ -12,7 +12,11 @@ Production test document.
 
 The figures below come from the routed build of commit d870064 and from
 the whole sign-off runs of both levels on it. The views of that build are
-the ones committed in ``views/``. Both levels give SIGNOFF PASS in those
+the ones committed in ``views/``. Release 1.1 changes the top by a
+metal-only ECO (``runs/eco-1.1.rst``): its views are in
+``views/im2col_top_eco/`` under the same file names, and sections Memory
+BIST through the TAP, Spare cells and Scan give what changed. The slice is
+the same in both releases. Both levels give SIGNOFF PASS in those
 runs, and the project's own checks of the same layouts pass: flat timing,
 the sum of the two levels' IR drops, scan shift, BIST and reset on the
 routed netlists, the floorplan and clock targets, and the chain maps.
@@ -410,8 +414,8 @@ Sign-off measures power at the typical corner over the peak window of the
 testbench's workload, in which every slice issues a vector, four bank reads
 are granted and the network writes in every cycle. In the runs of both
 levels that window runs from 1,243 to 1,498 ns (256 cycles).
-Sign-off measures power in func only. Shift, capture and mbist were not
-measured. SRAM power is the estimate of the Specification (3 mW per
+The table gives func, and shift and capture follow in their own section
+below. SRAM power is the estimate of the Specification (3 mW per
 ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure below
 is an estimate.
 
@@ -454,6 +458,109 @@ pattern. The bump map gives each bump. M8 (horizontal) and M9 (vertical)
 carry 2 µm VDD and VSS straps 1 µm apart, a pair every 12.5 µm from 10 µm,
 so that each pad covers an M9 strap of its own supply. The slice takes its
 supply from the top's M7 straps through its M6 pins.
+
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tester's supply also carries scan shift and capture. Sign-off's power
+and ir checks measured both at each level on the release build, with two
+testbench runs on the routed netlists. Both hold ``test_mode`` high and
+``pclk`` stopped low, and shift a random pattern of 5,251 bits, the length
+of the longest chain, into every chain at 100 MHz. ``+test=scan_shift_power``
+is measured over the whole shift, 52.5 µs. ``+test=capture_power`` then
+lowers ``scan_en``, gives two ``clk`` pulses 1 ns apart (launch and
+capture) and shifts the result out, and is measured over the two pulses.
+Each run prints its window in ``FIGURE`` lines. The sign-off
+configurations take the mode, the run and the window from their variables,
+whose defaults give the func figures above, and at the top each slice
+counts with its own run of the same mode. These commands, run from the
+project's root with LEVEL ``im2col_slice`` and then ``im2col_top``, each
+with its own ``--out`` folder, made the figures::
+
+   signoff run signoff/LEVEL.toml --only power,ir -D power_mode=shift \
+     -D power_workload=+test=scan_shift_power \
+     -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+   signoff run signoff/LEVEL.toml --only power,ir -D power_mode=capture \
+     -D "power_workload=+test=capture_power +shift_ns=1" \
+     -D power_from=capture_start_ns -D power_to=capture_end_ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - power
+     - static drop, VDD
+     - static drop, VSS
+     - made by
+   * - slice
+     - func
+     - 35.9 mW
+     - 0.238% (1.66 mV)
+     - 0.225% (1.57 mV)
+     - whole sign-off run
+   * - slice
+     - shift
+     - 17.6 mW
+     - 0.122% (0.852 mV)
+     - 0.122% (0.851 mV)
+     - shift command
+   * - slice
+     - capture
+     - 35.0 mW
+     - 0.218% (1.52 mV)
+     - 0.213% (1.49 mV)
+     - capture command
+   * - top
+     - func
+     - 222.9 mW
+     - 2.086% (14.6 mV)
+     - 2.039% (14.3 mV)
+     - whole sign-off run
+   * - top
+     - shift
+     - 114.6 mW
+     - 1.001% (7.01 mV)
+     - 1.000% (7.00 mV)
+     - shift command
+   * - top
+     - capture
+     - 212.1 mW
+     - 1.953% (13.7 mV)
+     - 1.907% (13.4 mV)
+     - capture command
+
+The top's figures include its four slices (17.6 mW each in shift, 35.0 mW
+in capture). The two levels' drops add to 1.123% on VDD in shift and
+2.171% in capture (``make ir-sum`` on each pair of runs), against 2.324%
+in func, so neither test mode exceeds the func limits. The worst VDD drop
+in both lies over ``u_slice3`` (435.2, 74.6 µm), not at the north edge as
+in func.
+
+Sign-off takes the period of ``clk`` over the whole run, and a capture
+pattern spends nearly every cycle shifting at 10 ns. It therefore refuses
+the pattern as the tester runs it ("the workload's window, 52606 to 52608
+ns, holds no whole cycle"), and the item stands in ``signoff/pending``.
+The capture figures come from the same pattern shifting at 1 GHz
+(``+shift_ns=1``). Without cell delays the state that the two pulses start
+from does not depend on the shift rate, and a simulation of both routed
+netlists unloaded the same captured bits at both rates.
+
+Three points qualify these figures:
+
+* The SRAM estimates count at their 1 GHz value in every mode. In shift
+  they are 52 mW of the top's 114.6 mW at a tenth of the clock rate, so
+  the shift figures are upper bounds. Without them a slice draws 5.6 mW
+  and the top 26.6 mW.
+* At the top, sign-off simulates the slices as their RTL, which has no
+  chains, so the top's own chain segments, which follow the slices, hold
+  a fixed pattern. With the slice's activity, the top's own logic would
+  draw 1.39 mW instead of 1.02 mW in shift and 14.3 mW instead of
+  9.0 mW in capture. The top would then draw 115.0 mW and 217.4 mW, and
+  its capture drop would be about 2.00%, still within 2.1%.
+* ``pclk`` stays stopped, so the APB register flops do not capture.
+  Memory BIST was not measured.
 
 The slice placed four times
 ---------------------------
@@ -537,8 +644,12 @@ routes only the nets that it touched. Before each stage of the flow saves
 its database, it checks that every cell named ``spare_*`` is still there
 at its own size, with its inputs on its tie net, its output open and its
 clock on a clock net, and that the count and masters are those placed
-(``spare_cells`` and ``spare_masters`` in the database). An ECO that uses a
-spare therefore renames it and updates those two records.
+(``spare_cells`` and ``spare_masters`` in the database). That check belongs
+to the stages of the flow. The ECO of release 1.1 runs on the final
+database, after them, and keeps each spare's name, so that no cell is added
+or removed; ``build/im2col_top_eco/eco_changes.tsv`` gives what each spare
+became, and its new nets are named after the logic. It used 48 of the top's
+270 spares, and 222 remain, with every cluster's tie (``runs/eco-1.1.rst``).
 
 The flow's own ECO stage (``8_eco``) repairs timing misses with new cells
 and leaves the spares alone. It repairs hold to a margin of 4 ps at the top
@@ -558,6 +669,12 @@ hold 5,251 flops, chain 3 holds 5,248 and chains 4 to 7 hold
 5,247. Slice chains 0 to 2 hold 1,213 flops and chains 3 to 7 hold 1,212.
 The chain maps for the tester are described in the Production test
 document.
+
+In release 1.1 each top chain but chain 3 holds one more flop, a flop of
+the ECO, so that chains 0 to 2 hold 5,252 flops and chains 3 to 7 hold
+5,248, and every top chain's ``scan_out`` carries true data (seven chains
+inverted it in 1.0). The 1.1 chain map is
+``handoff/test/im2col_top_eco/im2col_top_chains.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +776,15 @@ STATUS.CORE_BUSY does not show a BIST run. The run
 leaves every tested macro holding zeros, so the tile must be written again
 before the next layer.
 
+From release 1.1 the result can also be read over APB: STATUS.BIST_DONE
+(bit 8) and BIST_FAIL (bit 9) follow the core's done and the OR of its 24
+fail flags, so software polls STATUS until BIST_DONE is 1 and then reads
+BIST_FAIL for the whole run. Which macro failed is still read through the
+TAP. An APB reset shows both bits as 0 for two ``pclk`` cycles, and a core
+reset clears them with the result (Interface, section APB registers). ID
+reads 0x1C2C0101 and IDCODE 0x20C2C001, which is what tells a 1.1 part from
+a 1.0 part.
+
 Starting a layer
 ----------------
 
@@ -750,10 +876,11 @@ Known limitations
        10% derate, so it is an estimate.
      - Every figure of paths through ``fakeram_256x64`` and
        ``fakeram_256x128``.
-   * - Power and IR drop rest on the estimated SRAM power, and power was
-       measured in func only.
-     - 222.9 mW for the top, with 35.9 mW for each slice. Shift, capture
-       and mbist not measured.
+   * - Power and IR drop rest on the estimated SRAM power. Capture is
+       measured on its pattern shifting at 1 GHz, and mbist was not
+       measured.
+     - The top 222.9 mW in func, 212.1 mW in capture and 114.6 mW in
+       shift, with 35.9, 35.0 and 17.6 mW for each slice.
    * - The slice has 12 window columns, below the plan's 16.
      - 96 bytes a cycle for the four engines, against 128 at 16 columns.
    * - The rate tables hold only without bank conflicts. Where the reads

@@ -1,5 +1,16 @@
 include = ["signoff/im2col_slice.limits.toml", "signoff/im2col_slice.views.toml", "signoff/im2col_slice.faults.toml"]
 design = "designs/im2col_slice.json"
+name = "im2col_slice$power_run"
+
+# power workload, the peak window of func unless -D sets another; a run
+# of another workload takes a name of its own (-D power_run=-capture), to
+# which its pending rows are narrowed
+[vars]
+power_run = ""
+power_mode = "func"
+power_workload = "test=workload"
+power_from = "peak_start_ns"
+power_to = "peak_end_ns"
 
 [files]
 synth = "build/im2col_slice/1_synth.v"
@@ -7,9 +18,10 @@ def = "build/im2col_slice/9_final.def"
 gds = "build/im2col_slice/9_final.gds"
 
 [power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+mode = "$power_mode"
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"

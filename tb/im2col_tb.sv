@@ -1032,6 +1032,8 @@ module im2col_tb;
     repeat (count) @(posedge clk);
   endtask
 
+`include "tb/scan_power.svh"
+
   // runs
 
   task automatic test_workload();
@@ -1887,6 +1889,8 @@ module im2col_tb;
       "arbitration": test_arbitration();
       "registers": test_registers();
       "bist_fault": test_bist_fault();
+      "scan_shift_power": test_scan_shift_power();
+      "capture_power": test_capture_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -102,6 +102,17 @@ scan-shift-final-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	  SCAN_SHIFT_BLOCK_NETLIST=$(GATE_SLICE_NETLIST) SCAN_SHIFT_TOP_CHAINS=$(GATE_TOP_CHAINS) \
 	  SCAN_SHIFT_TOP_OUT=$(GATE_BUILD)/scan_shift_top
 
+# the testbench's scan power runs on the routed netlists of both levels, in
+# which scan_out must be known once every chain has flushed
+scan-power-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+	@mkdir -p $(GATE_BUILD)/scan_power
+	@status=0; \
+	for run in scan_shift_power capture_power; do \
+	  $(call gate_sim,rtl/im2col_pkg.sv $(GATE_TOP_NETLIST)) --bench tb/im2col_tb.sv --out $(GATE_BUILD)/scan_power \
+	    --name $$run --plusargs test=$$run period_ns=1.0 --pass-line "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
 # scan chain maps: the committed maps against the routed netlists, and two
 # faulty maps, which the check must refuse
 CHAIN_MAP = scripts/chain_map.py
@@ -136,4 +147,4 @@ test-handoff: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_DEF) $(GATE_S
 	$(PYTHON) scripts/bist_svf.py --out $(HANDOFF_TEST)/mbist_march_c.svf
 
 .PHONY: bist-gate bist-svf bist-fail-map bist-fail-map-fault reset-gate scan-shift-final scan-shift-final-top \
-  chain-map-check test-handoff
+  scan-power-gate chain-map-check test-handoff
