@@ -245,77 +245,129 @@ window grid and counts what the draws covered together:
      - new
      - covered so far
      - markers outside the stock classes
+     - markers in the stock classes (not judged)
    * - default (whole run, d870064)
      - 36
      - 36
      - 36
      - 0
+     - 24,421
    * - seed 2
      - 36
      - 25
      - 61
      - 0
+     - 25,007
    * - seed 3
      - 36
      - 12
      - 73
      - 0
+     - 23,875
    * - seed 4
      - 36
      - 12
      - 85
      - 0
+     - 25,083
    * - seed 5
      - 36
      - 10
      - 95
      - 0
+     - 24,778
    * - seed 6
      - 36
      - 7
      - 102
      - 0
+     - 24,568
    * - seed 7
      - 36
      - 5
      - 107
      - 0
+     - 24,070
    * - seed 8
      - 36
      - 2
      - 109
      - 0
+     - 23,993
    * - seed 9
      - 36
      - 0
      - 109
      - 0
+     - 24,901
    * - seed 10
      - 36
      - 1
      - 110
      - 0
+     - 24,562
    * - seed 11
      - 36
      - 1
      - 111
      - 0
+     - 24,925
+   * - seed 12
+     - 36
+     - 1
+     - 112
+     - 0
+     - 24,609
+   * - seed 13
+     - 36
+     - 1
+     - 113
+     - 0
+     - 23,513
+   * - seed 14
+     - 36
+     - 1
+     - 114
+     - 0
+     - 24,364
+   * - seed 15
+     - 36
+     - 1
+     - 115
+     - 0
+     - 24,633
 
-The slice's default draw and ten others (seeds 2 to 11) covered 111 of
-its 144 windows, all without a marker outside the stock classes. Of the 33
-windows that no draw reached, 30 lie over the four line-buffer memories
-(columns 0, 1, 10 and 11 of rows 1 to 9, counted from the southwest
-corner), which the deck takes as black boxes with their LEF pins, and 2 at
-the southeast corner over the keep-out. One lies in the logic area (column
-9, row 2, at x 85.8 to 95.3 um and y 19.2 to 28.8 um) and has not been
-checked by the deck. The last four draws found four new windows between
-them, so the draws favour some windows and more seeds are unlikely to
-reach the rest soon. The draws ran on idle cores beside the release runs,
-5 to 35 minutes each.
+Seeds 2 to 11 read the GDS of the whole run at d870064. Seeds 12 to 15
+read the release build at 1eb92a9, whose slice GDS is the hand-off's
+``im2col_slice.gds`` and differs from the earlier one only in the date
+stamps of its library and cells. The four ran side by side on one core
+each and took 50 minutes each. Seed 12 drew the one logic window that no
+earlier draw had reached (column 9, row 2, at x 85.8 to 95.3 um and y 19.2
+to 28.8 um, counted from the southwest corner), and no seed was started
+after it. Seeds 13, 14 and 15 each added one window over the memories
+(column 10 row 2, column 1 row 3 and column 1 row 7). Seed 12's report
+reads::
+
+   PASS  drc          3 of 3 items passed, 3017 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+           note: the deck ran on 36 of the die's 144 windows; --seed draws others
+           note: 24609 markers lie in 11 rules that stock blocks break too, and are not judged
+
+The default draw and the fourteen seeded draws covered 115 of the slice's
+144 windows, all without a marker outside the stock classes
+(``scripts/drc_windows.py`` on the fifteen output folders). The 29
+windows that no draw reached lie over the four line-buffer memories (27,
+in columns 0, 1, 10 and 11 of rows 1 to 9), which the deck takes as black
+boxes with their LEF pins, and at the southeast corner over the keep-out
+(2). By this count every window of the logic area has now been drawn at
+least once. The draws favour some windows. The eight draws from seed 8 on
+added only eight windows between them, and further seeds are unlikely
+to reach the memory windows soon. Seeds 2 to 11 ran on idle cores beside
+the release runs, 5 to 35 minutes each.
 
 The top's default draw and three others (seeds 2, 3 and 4, ``signoff run
 signoff/im2col_top.toml --only drc --seed N``) ran after the release, on
-the same GDS:
+the GDS of the whole run at d870064:
 
 .. list-table::
    :header-rows: 1

@@ -43,13 +43,15 @@ the 5,251 cycles (``make scan-power-gate``).
 The configurations take the mode, the run and the window from ``[vars]``,
 whose defaults are the release's (func, ``test=workload``, the peak
 window). At the top, ``signoff/im2col_top.MODE.toml`` gives each slice the
-power of the slice's own run of the same mode.
+power of the slice's own run of the same mode. ``-D power_run=-capture``
+names the run of the capture pattern as the tester runs it
+``LEVEL-capture``, the name under which its pending rows stand.
 
 Commands, each with ``-j 4`` and its own ``--out`` folder (below)::
 
    signoff run signoff/im2col_slice.toml --only power,ir -D power_mode=shift \
      -D power_workload=+test=scan_shift_power -D power_from=shift_start_ns -D power_to=shift_end_ns
-   signoff run signoff/im2col_slice.toml --only power,ir -D power_mode=capture \
+   signoff run signoff/im2col_slice.toml --only power,ir -D power_run=-capture -D power_mode=capture \
      -D power_workload=+test=capture_power -D power_from=capture_start_ns -D power_to=capture_end_ns
    signoff run signoff/im2col_slice.toml --only power,ir -D power_mode=capture \
      -D "power_workload=+test=capture_power +shift_ns=1" -D power_from=capture_start_ns -D power_to=capture_end_ns
@@ -61,7 +63,7 @@ on each pair of output folders.
 Runs
 ----
 
-Each run has its folder under ``/var/cache/nyanza/power-out``.
+Each run wrote its reports to an ``--out`` folder of its own, named below.
 
 .. list-table::
    :header-rows: 1
