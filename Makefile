@@ -261,8 +261,9 @@ include eco/eco.mk
 
 # the whole sign-off: both levels from their sources to GDS and release
 # 1.1's ECO of the top, the sign-off command at each level, slice first,
-# then the 1.0 top and the ECO top side by side, then the project's own
-# checks on both tops; every step runs, and any failure fails the target
+# then the 1.0 top and the ECO top side by side while the project's own
+# checks run on both tops, and last the IR sums, which read the runs'
+# reports; every step runs, and any failure fails the target
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -282,17 +283,23 @@ signoff: route handoff eco eco-handoff
 	}; \
 	run im2col_slice $(SIGNOFF_CORES); verdict im2col_slice; \
 	half=$$(( ($(SIGNOFF_CORES) + 1) / 2 )); \
-	run im2col_top $$half & run im2col_top_eco $$half & wait; \
-	verdict im2col_top; verdict im2col_top_eco; \
+	run im2col_top $$half & top=$$!; run im2col_top_eco $$half & eco=$$!; \
 	check floorplan $(MAKE) --no-print-directory target-check; \
 	check bumps $(MAKE) --no-print-directory bump-check; \
 	check flat_timing $(MAKE) --no-print-directory flat-timing; \
-	check ir_sum $(MAKE) --no-print-directory ir-sum; \
 	check scan_shift $(MAKE) --no-print-directory scan-shift-final scan-shift-final-top; \
 	check chain_map $(MAKE) --no-print-directory chain-map-check; \
 	check bist $(MAKE) --no-print-directory bist-svf; \
 	check reset $(MAKE) --no-print-directory reset-gate; \
-	check eco $(MAKE) --no-print-directory eco-checks; \
+	check eco_floorplan $(MAKE) --no-print-directory eco-target-check; \
+	check eco_flat_timing $(MAKE) --no-print-directory eco-flat-timing; \
+	check eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift; \
+	check eco_chain_map $(MAKE) --no-print-directory eco-chain-map-check; \
+	check eco_bist $(MAKE) --no-print-directory eco-bist-svf; \
+	check eco_reset $(MAKE) --no-print-directory eco-reset-gate; \
+	wait $$top; wait $$eco; verdict im2col_top; verdict im2col_top_eco; \
+	check ir_sum $(MAKE) --no-print-directory ir-sum; \
+	check eco_ir_sum $(MAKE) --no-print-directory eco-ir-sum; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	exit $$status
 

@@ -73,13 +73,7 @@ $(ECO)/8_eco_%.ends: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) flow/common/e
 	  $(call layout,flow/common/eco.tcl,$(ECO)/8_eco_check_$*.log) || { tail -20 $(ECO)/8_eco_check_$*.log; exit 1; }
 	@head -1 $@
 
-# ends of the changed cells, as eco/timing.tcl lists them
-$(ECO)/timing_%.rpt: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) eco/timing.tcl
-	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	env $(call level_env,im2col_top) BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=$$mode CORNERS=$$corner \
-	  REPORT=$@ $(call layout,eco/timing.tcl,$(ECO)/timing_$*.log) || { tail -20 $(ECO)/timing_$*.log; exit 1; }
-
-eco-timing: $(ECO_TIMING) $(foreach mode,$(ECO_MODES),$(foreach corner,slow fast,$(ECO)/timing_$(mode)_$(corner).rpt))
+eco-timing: $(ECO_TIMING)
 
 .PHONY: eco-timing
 
@@ -96,18 +90,19 @@ eco: $(ECO)/9_final.gds $(ECO)/1_synth.v eco-timing
 
 .PHONY: eco
 
-# the new flops' clock arrival and their worst setup (slow) or hold (fast)
-# path in each mode
-$(ECO)/flops_%.rpt: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) eco/report.tcl
+# slack at the inputs of the used spares and of the cells they feed, and
+# the new flops' clock arrival and worst paths, in one mode at one corner
+$(ECO)/ends_%.rpt $(ECO)/flops_%.rpt: $(ECO)/8_eco.odb $(ECO)/8_eco.spef $(ECO_SDC) eco/report.tcl
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	env $(call level_env,im2col_top) BUILD_DIR=$(ECO) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=$$mode CORNERS=$$corner \
-	  REPORT=$@ $(call layout,eco/report.tcl,$(ECO)/flops_$*.log) || { tail -20 $(ECO)/flops_$*.log; exit 1; }
+	  ENDS_REPORT=$(ECO)/ends_$*.rpt FLOPS_REPORT=$(ECO)/flops_$*.rpt \
+	  $(call layout,eco/report.tcl,$(ECO)/report_$*.log) || { tail -20 $(ECO)/report_$*.log; exit 1; }
 
 # wire length by layer of the nets routed again
 $(ECO)/nets_by_layer.txt: $(ECO)/9_final.def $(ECO)/9_final.odb eco/nets_by_layer.py
 	$(PYTHON) eco/nets_by_layer.py $< $(ECO)/eco_nets.txt > $@
 
-eco-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO)/flops_$(mode)_$(corner).rpt)) $(ECO)/nets_by_layer.txt
+eco-report: $(foreach mode,$(ECO_MODES),$(foreach corner,slow fast,$(ECO)/flops_$(mode)_$(corner).rpt)) $(ECO)/nets_by_layer.txt
 
 .PHONY: eco-report
 

@@ -461,7 +461,7 @@ index 0000000..1d1c8c7
 +
 +bind im2col_tb bist_status_timing u_bist_status_timing ();
 diff --git a/tb/im2col_tb.sv b/tb/im2col_tb.sv
-index 637cbe2..1c2ff9e 100644
+index 8c57f67..6f04ab5 100644
 --- a/tb/im2col_tb.sv
 +++ b/tb/im2col_tb.sv
 @@ -17,8 +17,14 @@ module im2col_tb;
@@ -678,9 +678,9 @@ index 637cbe2..1c2ff9e 100644
      end
    endtask
  
-@@ -1032,6 +1167,277 @@ module im2col_tb;
-     repeat (count) @(posedge clk);
-   endtask
+@@ -1034,6 +1169,277 @@ module im2col_tb;
+ 
+ `include "tb/scan_power.svh"
  
 +  // STATUS read back to back through a BIST run whose Update-DR came in core
 +  // cycle start_update. From 200 cycles after it, when the start has been
@@ -956,7 +956,7 @@ index 637cbe2..1c2ff9e 100644
    // runs
  
    task automatic test_workload();
-@@ -1323,6 +1729,7 @@ module im2col_tb;
+@@ -1325,6 +1731,7 @@ module im2col_tb;
      bist_request();
      watch_bist_window();
      bist_finish(bist_start, 1'b1);
@@ -964,7 +964,7 @@ index 637cbe2..1c2ff9e 100644
      wait (cycle > window_high);
      judge_bist_window();
    endtask
-@@ -1396,6 +1803,7 @@ module im2col_tb;
+@@ -1398,6 +1805,7 @@ module im2col_tb;
      tap_check_idcode();
      tap_idle(2);
      bist_finish(bist_start, 1'b0);
@@ -972,7 +972,7 @@ index 637cbe2..1c2ff9e 100644
      wait (cycle > window_high);
      judge_bist_window();
      wait_writes(3000);
-@@ -1414,6 +1822,13 @@ module im2col_tb;
+@@ -1416,6 +1824,13 @@ module im2col_tb;
      if (rdata !== ID_VALUE || error !== 1'b0) begin
        fail($sformatf("ID read across an APB reset gave 0x%08h pslverr %b", rdata, error));
      end
@@ -986,7 +986,7 @@ index 637cbe2..1c2ff9e 100644
      apb_access_across_reset(1'b1, ADDR_BASE, 32'h0003_0201, 5, rdata, error);
      if (rdata !== 32'h0 || error !== 1'b0) begin
        fail($sformatf("BASE write across an APB reset gave prdata 0x%08h pslverr %b, expected 0 and 0", rdata, error));
-@@ -1428,7 +1843,7 @@ module im2col_tb;
+@@ -1430,7 +1845,7 @@ module im2col_tb;
      if (rdata !== 32'h0 || error !== 1'b1) begin
        fail($sformatf("unmapped read across an APB reset gave 0x%08h pslverr %b, expected 0 and 1", rdata, error));
      end
@@ -995,7 +995,7 @@ index 637cbe2..1c2ff9e 100644
    endtask
  
    task automatic test_arbitration();
-@@ -1709,6 +2124,7 @@ module im2col_tb;
+@@ -1711,6 +2126,7 @@ module im2col_tb;
      queue_writes(0, 64);
      tap_idle(4);
      bist_finish(bist_start, 1'b1);
@@ -1003,7 +1003,7 @@ index 637cbe2..1c2ff9e 100644
      wait (cycle > window_high);
      judge_bist_window();
      wait_writes(4000);
-@@ -1755,6 +2171,7 @@ module im2col_tb;
+@@ -1757,6 +2173,7 @@ module im2col_tb;
      queue_writes(0, 64);
      tap_idle(4);
      bist_finish(bist_start, 1'b1, expected);
@@ -1011,7 +1011,7 @@ index 637cbe2..1c2ff9e 100644
      wait (cycle > window_high);
      judge_bist_window();
      wait_writes(4000);
-@@ -1770,6 +2187,7 @@ module im2col_tb;
+@@ -1772,6 +2189,7 @@ module im2col_tb;
      if (status !== {expected, 2'b01, 2'b01}) begin
        fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset, expected 0x%07h", status, {expected, 2'b01, 2'b01}));
      end
@@ -1019,7 +1019,7 @@ index 637cbe2..1c2ff9e 100644
  
      // a layer start during a second run is refused, and the second run
      // clears the flags until it ends with the same result
-@@ -1790,6 +2208,7 @@ module im2col_tb;
+@@ -1792,6 +2210,7 @@ module im2col_tb;
      end
      bist_finish(bist_start, 1'b0, expected);
      apb_write(ADDR_CONTROL, 32'h2);
@@ -1027,7 +1027,7 @@ index 637cbe2..1c2ff9e 100644
  
      // a core reset clears the result, and the outcome reads 0 for a run that ended
      core_reset_pulse(12);
-@@ -1802,6 +2221,9 @@ module im2col_tb;
+@@ -1804,6 +2223,9 @@ module im2col_tb;
      expect_status(OUTCOME_NONE, 1'b1);
      apb_write(ADDR_CONTROL, 32'h2);
  
@@ -1037,7 +1037,7 @@ index 637cbe2..1c2ff9e 100644
      // a run with the macros that +ram_fault_next names failing alone, which
      // the memory models take in place of +ram_fault from +ram_fault_next_ns
      if (!$value$plusargs("ram_fault_next=%s", next_pattern) || next_pattern.len() == 0) begin
-@@ -1837,6 +2259,8 @@ module im2col_tb;
+@@ -1839,6 +2261,8 @@ module im2col_tb;
  
    longint limit_ns = 400000;
    int seed = 1;
@@ -1046,7 +1046,7 @@ index 637cbe2..1c2ff9e 100644
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1854,6 +2278,12 @@ module im2col_tb;
+@@ -1856,6 +2280,12 @@ module im2col_tb;
      join_none
  
      $readmemh("tests/cases/tile.hex", tile);
@@ -1059,10 +1059,10 @@ index 637cbe2..1c2ff9e 100644
      for (int k = 0; k < SLICES; k++) begin
        armed[k] = 1'b0;
        case_count[k] = 0;
-@@ -1887,10 +2317,13 @@ module im2col_tb;
-       "arbitration": test_arbitration();
-       "registers": test_registers();
+@@ -1891,10 +2321,13 @@ module im2col_tb;
        "bist_fault": test_bist_fault();
+       "scan_shift_power": test_scan_shift_power();
+       "capture_power": test_capture_power();
 +      "bist_status": check_bist_status();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
