@@ -218,13 +218,43 @@ set id_read [net _10478_]
 set capture_idcode [net _11052_]
 
 # Spares are taken in order of need: the core flops beside the done flop,
-# the synchronizers beside the read-data registers, the OR of the flags at
-# 1 GHz, and last the read terms, which have most of a pclk period
+# the IDCODE gate beside the TAP, whose capture term is a long net with
+# seven loads already, the synchronizers beside the read-data registers,
+# the OR of the flags at 1 GHz, and last the read terms, which have most of
+# a pclk period. With the IDCODE gate taken last, 140 um away, that term's
+# slew reached 0.342 ns at SS against 0.32; the read terms' longest wire now
+# gives 0.284 ns in the flow's timer, which read 0.326 ns for that term.
 set core_place [net_centre $done_q_n]
 set done_delay [spare_flop {u_bist_report.done_delay$_DFF_P_} $done_true $core_place]
 set done_report [spare_flop {u_bist_report.done_report$_SDFF_PP0_} {} $core_place]
 set fail_report [spare_flop {u_bist_report.fail_report$_DFF_P_} {} $core_place]
 touch $done_true
+
+# IDCODE version 2: Capture-DR with IDCODE loads 0 into bit 28 and 1 into
+# bit 29; bit 28's capture term goes to a spare tie, bit 29's input takes it
+set capture_pin [pin _19072_ C]
+set tie_net NULL
+set best_distance {}
+lassign [net_centre $capture_idcode] x y
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie [$inst getName]]} {
+    lassign [$inst getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set tie_net [[$inst findITerm L] getNet]
+      set best_distance $distance
+    }
+  }
+}
+$tie_net setDoNotTouch 0
+$capture_pin disconnect
+$capture_pin connect $tie_net
+set flop {u_jtag_tap.data_shift[29]$_DFFE_PN0P_}
+set old [pin_net $flop D]
+set new [spare_gate AO22 eco_idcode_bit29_or [dict create A1 $old A2 $old B1 $capture_idcode B2 $capture_idcode]]
+[pin $flop D] disconnect
+[pin $flop D] connect $new
+touch $capture_idcode $tie_net $old
 
 # apb side: two synchronizers, each stage cleared by the apb reset, each
 # with its gates in one cluster beside the read-data register of its bit
@@ -312,32 +342,6 @@ set new [spare_gate AO22 eco_id_bit0_or [dict create A1 $id_enable A2 $id_read B
 [pin $flop D] disconnect
 [pin $flop D] connect $new
 touch $old $id_enable $id_read
-
-# IDCODE version 2: Capture-DR with IDCODE loads 0 into bit 28 and 1 into
-# bit 29; bit 28's capture term goes to a spare tie, bit 29's input takes it
-set capture_pin [pin _19072_ C]
-set tie_net NULL
-set best_distance {}
-lassign [net_centre $capture_idcode] x y
-foreach inst [$block getInsts] {
-  if {[string match spare_*_tie [$inst getName]]} {
-    lassign [$inst getLocation] tx ty
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set tie_net [[$inst findITerm L] getNet]
-      set best_distance $distance
-    }
-  }
-}
-$tie_net setDoNotTouch 0
-$capture_pin disconnect
-$capture_pin connect $tie_net
-set flop {u_jtag_tap.data_shift[29]$_DFFE_PN0P_}
-set old [pin_net $flop D]
-set new [spare_gate AO22 eco_idcode_bit29_or [dict create A1 $old A2 $old B1 $capture_idcode B2 $capture_idcode]]
-[pin $flop D] disconnect
-[pin $flop D] connect $new
-touch $capture_idcode $tie_net $old
 
 # scan: each new flop joins a different chain between two flops of its own
 # domain that are linked directly, so that no lockup latch is needed and the

@@ -44,7 +44,7 @@ set_load 5 [get_ports eng*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # network write port
-# the registers' mean arrival of clk, ps: slow 334.8, typical 247.8, fast 198.9
+# the registers' mean arrival of clk, ps: slow 335.1, typical 247.9, fast 199.0
 set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].crossbar_data[123]$_DFF_P_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].crossbar_data[123]$_DFF_P_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].crossbar_data[123]$_DFF_P_/CLK}] -max 450 [get_ports net_wr_ready]
@@ -58,13 +58,13 @@ set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[
 
 # apb
 # the registers' mean arrival of pclk, ps: slow 134.3, typical 98.6, fast 78.3
-set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.busy_sync_last$_SDFF_PP0_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.u_core_reset_sync.stage2$_DFF_P_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 # In shift the apb flops take clk through the clock mux, later than the
 # core's mean, and the flow repairs hold in func alone. The other modes
 # therefore keep 20 ps more hold on the apb inputs than pclk needs.
-set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.busy_sync_last$_SDFF_PP0_/CLK}] -min -20 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.busy_sync_last$_SDFF_PP0_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.busy_sync_last$_SDFF_PP0_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.u_core_reset_sync.stage2$_DFF_P_/CLK}] -min -20 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.u_core_reset_sync.stage2$_DFF_P_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.u_core_reset_sync.stage2$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # jtag; tdo and its enable change on the falling edge of tck and are sampled
 # on the next rising edge

@@ -39,7 +39,7 @@ set_load 5 [get_ports eng*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # network write port
-# the registers' mean arrival of clk, ps: slow 331.6, typical 245.0, fast 196.4
+# the registers' mean arrival of clk, ps: slow 331.8, typical 245.2, fast 196.5
 set_input_delay -clock clk -reference_pin [get_pins {u_mbist_controller.u_engine.chunk_error[17]$_SDFF_PP0_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_input_delay -clock clk -reference_pin [get_pins {u_mbist_controller.u_engine.chunk_error[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_output_delay -clock clk -reference_pin [get_pins {u_mbist_controller.u_engine.chunk_error[17]$_SDFF_PP0_/CLK}] -max 450 [get_ports net_wr_ready]
