@@ -638,8 +638,8 @@ Medium means a missed target that a change of plan recovers.
        the skew of the launch and capture clocks stays within a few
        picoseconds.
      - Sign-off timing of the ECO top in every mode at SS and FF (the two
-       paths at +333 ps of their 500 ps at SS in the flow's check,
-       ``runs/eco-1.1.rst``); ``test=bist_status`` checks BIST_FAIL in every
+       paths at +301.9 and +329.1 ps of their 500 ps at SS in the flow's
+       check, ``runs/eco-1.1.rst``); ``test=bist_status`` checks BIST_FAIL in every
        read in which BIST_DONE is 1, on the patched RTL and the ECO netlist.
    * - E2
      - The table's guarantee that BIST_DONE reads 1 from the third pclk edge

@@ -31,6 +31,14 @@ from the routed netlists and DEFs (the ``GATE_*`` variables of
 The files in the repository were written from the routed netlists and DEFs
 of commit 2f54c80, the build whose figures the README gives.
 
+Release 1.1 parts take the files in ``handoff/test/im2col_top_eco``, written
+by ``make eco-test-handoff`` from the ECO's netlist and chains: the top's
+chain map, in which chains 0 to 2 hold 5,252 flops, chains 3 to 7 hold
+5,248 and every ``scan_out`` carries true data, and the SVF, which compares
+IDCODE 0x20C2C001. The slice's chain map and the fail-bit map are the same
+in both releases. After the SVF's run, STATUS.BIST_DONE and BIST_FAIL can
+also be read over APB where the tester drives it.
+
 Scan
 ----
 

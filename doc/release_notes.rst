@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top by a metal-only ECO of the routed 1.0 database,
+so that system software can read the memory test's result without a JTAG
+master. The slice is unchanged. The 1.0
+RTL, scripts and databases are unchanged and keep their sign-off; the RTL
+and bench change is ``eco/release_1_1.patch``, applied to a copy of the
+sources, and the layout change is ``eco/release_1_1.tcl`` on the 1.0 top
+(``runs/eco-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``ID`` reads 0x1C2C0101, the TAP's IDCODE 0x20C2C001 (version 2).
+     - Software and the tester tell a 1.1 part from a 1.0 part.
+   * - ``STATUS`` bit 8 BIST_DONE and bit 9 BIST_FAIL: the core's done and
+       the OR of its 24 fail flags, through two-flop ``pclk``
+       synchronizers (``sync_2ff_clear``) that the APB reset clears.
+     - The memory test's result is read over APB. The OR is registered a
+       core cycle before the done is reported, and the reported done falls
+       at the edge at which the flags clear, so a read with BIST_DONE 1
+       returns the BIST_FAIL of that run (Interface, section APB registers;
+       Design review E1 to E7).
+   * - A new crossing, bounded to half a core period on both paths
+       (``constraints/im2col_top_eco.sdc``).
+     - The order of the two bits at the synchronizers rests on it (E1).
+   * - 48 spares used: 7 flops, of which four moved to the APB clock, and
+       41 gates; 111 nets routed again; no cell added, removed or moved.
+     - A metal-only change, with every layer below the metals as in 1.0.
+   * - Each of seven top chains takes one new flop; chains of 400 top flops,
+       every ``scan_out`` true.
+     - The new flops are scanned without lockup latches, and the chains
+       stay balanced.
+   * - Views, chain map and SVF of 1.1 in ``views/im2col_top_eco/`` and
+       ``handoff/test/im2col_top_eco/``.
+     - The 1.0 files stay as they were released.
+
+Besides the ECO, the testbench gained a third BIST run with a fault in
+slice 0's line-buffer macro 0, and the rate method's allowance at a 7x7
+refill is now the design's figure plus 2 cycles, which catch three of the
+mutants that 1.0 left (``runs/mutants.rst``). Both are bench changes and
+leave the 1.0 RTL as it was.
+
 Release 1.0
 -----------
 

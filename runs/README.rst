@@ -271,6 +271,57 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (250 windows)
      - 3,327
+   * - DRC draws of the release 1.1 ECO top, seeds 1 and 2 (an earlier ECO
+       layout)
+     - 277dcfc
+     - top ECO
+     - sign-off drc only
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 0 (393 windows)
+     - 3,327
+   * - release 1.1 ECO, spares renamed after their logic
+     - 13fe72a
+     - top ECO
+     - sign-off frozen and goals
+     - not timed
+     - not timed
+     - not timed
+     - routed again
+     - 0 (router)
+     - 3,327
+   * - release 1.1 ECO, spares kept by name, new flops in chains 0 and 3
+     - 277dcfc
+     - top ECO
+     - ECO check, target check
+     - +7.8
+     - 0
+     - +4.0
+     - routed again
+     - 0 (router)
+     - 3,327
+   * - release 1.1 ECO, read terms before the flags' OR
+     - working tree after 277dcfc
+     - top ECO
+     - ECO check
+     - -54.0
+     - -54.0
+     - +4.1
+     - routed again
+     - 0 (router)
+     - 3,327
+   * - release 1.1 ECO, one new flop in each of seven chains
+     - 7c6bea7
+     - top ECO
+     - ECO check, own checks
+     - +9.0
+     - 0
+     - +4.1
+     - routed again
+     - 0 (router)
+     - 3,327
 
 Records
 -------
@@ -321,3 +372,13 @@ Records
        DRC draws
    * - ``release-1.0.rst``
      - the release runs of both levels
+   * - ``test-mode-power.rst``
+     - power and IR drop in shift and capture, the capture pattern that
+       sign-off takes, and the slices' power in the top's test-mode runs
+   * - ``eco-1.1.rst``
+     - release 1.1's metal-only ECO of the top: the spares, the chains, the
+       routing and timing before and after, and its sign-off
+   * - ``eco-drc.rst``
+     - the DRC draws of the ECO top's GDS
+   * - ``release-1.1.rst``
+     - the release runs of release 1.1
