@@ -18,7 +18,7 @@ needs = ["build/im2col_slice/*", "build/im2col_top/*", "build/im2col_top_eco/*",
 name = "eco_stale_chain_map"
 build = "cp handoff/test/im2col_top_chains.csv handoff/test/im2col_top_eco/im2col_top_chains.csv"
 command = "make eco-chain-map-check"
-says = "flops 16 in the map, 20 in the netlist"
+says = "flops 5247 in the map, 5248 in the netlist"
 needs = ["build/im2col_slice/*", "build/im2col_top/*", "build/im2col_top_eco/*", "build/views/*"]
 
 [[fault]]
