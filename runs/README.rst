@@ -322,6 +322,68 @@ placer's estimate of the fullest tile instead.
      - routed again
      - 0 (router)
      - 3,327
+   * - whole sign-off of the ECO top, stopped by the memory limit
+     - 7c6bea7
+     - top ECO
+     - sign-off, to gatesim
+     - not reached
+     - not reached
+     - not reached
+     - overflow 0
+     - not reached
+     - 3,327
+   * - whole sign-off of the ECO top, SIGNOFF FAIL (electrical: slew 0.342 ns
+       on IDCODE's capture term)
+     - 7c6bea7
+     - top ECO
+     - sign-off, to corners
+     - passed
+     - passed
+     - passed
+     - overflow 0
+     - not reached
+     - 3,327
+   * - whole sign-off of the slice with --record, SIGNOFF PASS
+     - 7c6bea7
+     - slice
+     - sign-off
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - whole sign-off of the ECO top with --record, SIGNOFF FAIL (faults: the
+       disk filled), 31 checks passed
+     - 6b330c1
+     - top ECO
+     - sign-off
+     - +17.4
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
+   * - faults of the ECO top alone, 6 of 6 passed
+     - 9741474
+     - top ECO
+     - sign-off faults
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - 3,327
+   * - release run of the slice, SIGNOFF PASS
+     - fef34d8
+     - slice
+     - sign-off --release
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
 
 Records
 -------
