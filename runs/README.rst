@@ -384,6 +384,16 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (36 windows)
      - 6,075
+   * - release run of the 1.0 top, SIGNOFF PASS
+     - fef34d8
+     - top
+     - sign-off --release
+     - +16.6
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
 
 Records
 -------

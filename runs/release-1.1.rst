@@ -28,11 +28,19 @@ Verdicts
    SIGNOFF PASS im2col_slice: 31 passed; not applicable: frozen, antenna, levels
 
 The slice's release run passed every release bar, the record check holding
-its 218 main figures within 2% of ``runs/signoff.csv``. The 1.0 top's release run at fef34d8 had passed every check up to
-``routing`` (lock, rebuilt, design, bench, coverage, gatesim, mutants,
-equiv, rtl, structure, crossings, frozen, placement, macros, grid, lvs,
-power, ir, parasitics, electrical, slack, corners, clocks, constrained,
-exceptions, sdc, routing) and had not ended when this record was written.
+its 218 main figures within 2% of ``runs/signoff.csv``. ::
+
+   SIGNOFF PASS im2col_top: 32 passed; not applicable: frozen, antenna
+
+The 1.0 top's release run at fef34d8 also passed every release bar (2
+hours 12 minutes at ``-j 5`` beside the ECO's whole run), its record check
+holding 219 main figures within 2%::
+
+   PASS  slack        84 of 84 items passed, 2756 s
+   PASS  drc          3 of 3 items passed, 6901 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 730 s
+   PASS  record       219 of 219 items passed, 0 s
 
 Own checks
 ----------
