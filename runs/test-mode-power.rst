@@ -218,6 +218,14 @@ each level and check, and a later run of the same pattern is OPEN. In a
 func run nothing fails under these rows, which sign-off reports as a note
 (as it did for a trial row on the design check), not as a failure.
 
+The slice's run was made again at commit 62c2d87 with the same command
+(``--out build/so_slice_capture_retry``, ``-j 3``, in the clone of the
+release runs at fef34d8 brought to 62c2d87, whose slice layout is
+unchanged): the power and ir checks both gave the same refusal,
+"the workload's window, 52606 to 52608 ns, holds no whole cycle", and the
+run ended ``SIGNOFF PARTIAL`` with both checks OPEN under their rows. The
+rows stay.
+
 The same pattern with the load and unload at 1 ns stands in. Without cell
 delays the state that the two pulses start from does not depend on the
 shift rate, because every scan flop takes its chain neighbour on every
