@@ -282,6 +282,15 @@ after about six minutes of building the miter. A difference from ``top_110``
 lies hundreds of cycles into a layer (below), deeper than reachability came
 in that time.
 
+At commit 62c2d87 the ``slice_107`` proof ran again with nine times the
+time (``make mutant-proofs MUTANT_PROOFS=slice_107 MUTANT_SECONDS=5400``,
+one core beside sign-off runs): no answer in 5,405 s, the same miter of 216
+inputs, 6,957 flops and 85,834 gates. A bounded search on the same miter
+after signal correspondence (ABC's ``bmc3 -T 5400``) found no difference
+in 18 frames, the depth it reached in 5,400 s. The bound covers only the
+first 18 cycles after reset and does not decide the mutant. Mutant 107
+stays open.
+
 Open
 ----
 
