@@ -394,6 +394,56 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (250 windows)
      - 3,327
+   * - release 1.1: make signoff --release from a clean clone, slice, SIGNOFF PASS
+     - 62c2d87
+     - slice
+     - sign-off --release
+     - +16.8
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (36 windows)
+     - 6,075
+   * - release 1.1: the same command, 1.0 top, SIGNOFF PASS
+     - 62c2d87
+     - top
+     - sign-off --release
+     - +16.6
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
+   * - release 1.1: the same command, ECO top, SIGNOFF PASS (33 passed, record 219 of 219)
+     - 62c2d87
+     - top ECO
+     - sign-off --release
+     - +17.4
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
+   * - whole sign-off of the ECO top with --record beside the release run, killed by the out-of-memory killer after 56 minutes (18 checks passed)
+     - 62c2d87
+     - top ECO
+     - sign-off, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - 3,327
+   * - whole sign-off of the ECO top with --record, SIGNOFF PASS (record equal to the committed one)
+     - 62c2d87
+     - top ECO
+     - sign-off
+     - +17.4
+     - 0
+     - +3.9
+     - overflow 0
+     - 0 (250 windows)
+     - 3,327
 
 Records
 -------
