@@ -332,8 +332,13 @@ signoff/im2col_top_eco.toml --only faults``) passed with two faults brought
 to the final ECO (the chain map check's message and the constraint patch's
 context had followed an earlier version)::
 
-   PASS  faults       6 of 6 items passed, 764 s The
-run is therefore not a SIGNOFF PASS, and the ECO's release run was not made
+   PASS  faults       6 of 6 items passed, 764 s
+
+That run is therefore not a SIGNOFF PASS. At the release commit, 62c2d87,
+with the ECO's netlist, parasitics and GDS unchanged, a further whole run
+with ``--record`` gave ``SIGNOFF PASS im2col_top_eco: 32 passed`` and
+wrote the same record, and the release run from a clean clone gave
+``SIGNOFF PASS im2col_top_eco: 33 passed`` with the same figures
 (``release-1.1.rst``).
 
 .. list-table::
