@@ -444,6 +444,17 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (250 windows)
      - 3,327
+   * - DRC draw of the final ECO GDS, seed 3, PASS (394 windows with the
+       default draw: 16 of 72 channel, 79 of 104 strip)
+     - 62c2d87
+     - top ECO
+     - sign-off drc
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 (250 windows)
+     - 3,327
 
 Records
 -------

@@ -260,3 +260,69 @@ The default draw checked the same 250 windows on both GDS files:
 
 The other 13 stock rules have the same count on both, so the 104 added
 markers all fall in three stock rules of M4 to M6.
+
+Draws on the final ECO GDS
+--------------------------
+
+The release commit's ECO GDS (commit 62c2d87; ``build/im2col_top_eco/9_final.gds``
+with sha256 ``45982e4dcf44a9bfc841ada9be11a6b2e31727869e100fb096bfc6c08098f89a``
+in the clone of the whole runs, equal but for the stream's dates to the
+release clone's) was checked by the default draw of the whole run and of
+the release run, which cut the same 250 windows, and by seed 3 in the same
+clone::
+
+   signoff run signoff/im2col_top_eco.toml --only drc --seed 3 -j 3 --out build/so_eco_drc_s3
+
+Seed 3 ran at nice 10 beside the release run and the whole run and took
+2 hours 34 minutes::
+
+   PASS  drc          3 of 3 items passed, 9242 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 250 of the die's 1248 windows; --seed draws others
+           note: 167580 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Seeds 2, 4 and 5 were started beside it and stopped after 14 to 15 of
+their 250 windows, since four draws slowed the whole run, which had to end
+first; they left no report and are not counted. The count of the two
+counted draws (``scripts/drc_windows.py`` with the boxes above, on the
+release run's folder and seed 3's)::
+
+   covered 394 of 1248 windows (52 x 24)
+   region channel_west: 2 of 12 windows checked
+   region channel_0_1: 2 of 12 windows checked
+   region channel_1_2: 6 of 24 windows checked
+   region channel_2_3: 4 of 12 windows checked
+   region channel_east: 2 of 12 windows checked
+   region strip_above_slices: 79 of 104 windows checked
+   region bank_area: 208 of 520 windows checked
+   region slices: 103 of 600 windows checked
+
+The final ECO GDS therefore has 16 of the 72 channel windows and 79 of
+the 104 strip windows checked, all without a marker outside the stock
+classes. The aim is not met. Windows not checked on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - windows not checked
+   * - channel west of slice 0
+     - column 0, rows 0 to 6, 8, 9 and 11
+   * - channel between slices 0 and 1
+     - column 13, rows 0, 2 to 9 and 11
+   * - channel between slices 1 and 2
+     - column 25, rows 0 to 4 and 6 to 9; column 26, rows 0 to 5, 7, 9
+       and 11
+   * - channel between slices 2 and 3
+     - column 38, rows 0 to 2, 4, 5, 7, 8 and 10
+   * - channel east of slice 3
+     - column 51, rows 0 to 5, 7 and 9 to 11
+   * - strip above the slices
+     - row 12, columns 1, 2, 18, 28, 43, 45 and 48 to 50; row 13, columns
+       0 to 3, 6, 9, 12, 13, 16, 36, 38, 45 and 48 to 51
+
+The stopped draws had cut all their clips, and the same count with each
+one's clips added (windows placed, not checked) shows what a full draw of
+it would add: seed 2 to 22 channel and 84 strip windows, seed 4 to 25
+and 87, seed 5 to 24 and 84. At about two and a half hours a draw on
+three cores, the channels need many more draws than these.
