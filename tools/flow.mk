@@ -21,6 +21,11 @@ LAYOUT_ALLOW = STA-1556,STA-3793,STA-9764,DRT-9890
 layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
   --no-guess --allow $(LAYOUT_ALLOW)$(3) --run-record $(2:.log=.record.json) -log $(2) $(1) > /dev/null
 
+# The floorplan also passes STA-3294. The scan swap makes every flop anew,
+# which drops an exception that names one (the 16-column top's crossing of
+# the BIST result), and the swap then reads the constraints again.
+SCAN_SWAP_ALLOW = ,STA-3294
+
 # Timing views also pass LPN-0006: a view leaves out the exceptions with
 # -through or -to (the top's crossings), which only makes it stricter.
 VIEW_ALLOW = ,LPN-0006
