@@ -6,11 +6,30 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-RTL = rtl/im2col_pkg.sv $(filter-out rtl/im2col_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LEVELS = im2col_slice im2col_top
-SLICE = build/im2col_slice
-TOP = build/im2col_top
-SLICE_VIEWS = $(SLICE)/im2col_slice.lef $(foreach corner,slow typical fast,$(SLICE)/im2col_slice_$(corner).lib)
+# product: the slice's window columns, 12 for release 1.x and 16 for the
+# derivative of release 2.0, whose levels and folders carry the suffix _16
+COLUMNS ?= 12
+BASE_RTL = rtl/im2col_pkg.sv $(filter-out rtl/im2col_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include derivative/derivative.mk
+
+ifeq ($(COLUMNS),12)
+SUFFIX =
+RTL = $(BASE_RTL)
+RTL_SOURCES =
+else ifeq ($(COLUMNS),16)
+SUFFIX = _16
+RTL = $(RTL_16)
+RTL_SOURCES = $(SOURCES_16_DONE) $(SDC_16)
+else
+$(error COLUMNS is 12 or 16, not $(COLUMNS))
+endif
+
+SLICE_NAME = im2col_slice$(SUFFIX)
+TOP_NAME = im2col_top$(SUFFIX)
+LEVELS = $(SLICE_NAME) $(TOP_NAME)
+SLICE = build/$(SLICE_NAME)
+TOP = build/$(TOP_NAME)
+SLICE_VIEWS = $(SLICE)/$(SLICE_NAME).lef $(foreach corner,slow typical fast,$(SLICE)/$(SLICE_NAME)_$(corner).lib)
 
 include tools/flow.mk
 -include tools/equivalence.mk
@@ -25,31 +44,33 @@ include tools/flow.mk
 all: place
 
 # settings by level
-im2col_slice_MACROS = fakeram_256x64
-im2col_slice_BLOCKS =
-im2col_slice_SDC = constraints/im2col_slice.sdc
-im2col_slice_VIEWS =
-im2col_slice_DENSITY = 0.62
-im2col_slice_CHAINS =
-im2col_slice_BLOCK_LAYOUTS =
-im2col_slice_SPARE_CLUSTERS = 22
-im2col_slice_ECO_HOLD_MARGIN = 0
+$(SLICE_NAME)_MACROS = fakeram_256x64
+$(SLICE_NAME)_FLOW = flow/im2col_slice
+$(SLICE_NAME)_BLOCKS =
+$(SLICE_NAME)_SDC = constraints/im2col_slice.sdc
+$(SLICE_NAME)_VIEWS =
+$(SLICE_NAME)_DENSITY = 0.62
+$(SLICE_NAME)_CHAINS =
+$(SLICE_NAME)_BLOCK_LAYOUTS =
+$(SLICE_NAME)_SPARE_CLUSTERS = 22
+$(SLICE_NAME)_ECO_HOLD_MARGIN = 0
 
-im2col_top_MACROS = fakeram_256x128
-im2col_top_BLOCKS = im2col_slice
-im2col_top_SDC = constraints/im2col_top.sdc
-im2col_top_DENSITY = 0.45
-im2col_top_CHAINS = $(SLICE)/scan_chains.txt
-im2col_top_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
-im2col_top_BLOCK_CLOCK = $(SLICE)/9_final.clock
-im2col_top_SPARE_CLUSTERS = 18
+$(TOP_NAME)_MACROS = fakeram_256x128
+$(TOP_NAME)_FLOW = flow/im2col_top
+$(TOP_NAME)_BLOCKS = $(SLICE_NAME)
+$(TOP_NAME)_SDC = $(if $(SUFFIX),$(SDC_16),constraints/im2col_top.sdc)
+$(TOP_NAME)_DENSITY = 0.45
+$(TOP_NAME)_CHAINS = $(SLICE)/scan_chains.txt
+$(TOP_NAME)_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
+$(TOP_NAME)_BLOCK_CLOCK = $(SLICE)/9_final.clock
+$(TOP_NAME)_SPARE_CLUSTERS = 18
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
-im2col_top_ECO_HOLD_MARGIN = 4
+$(TOP_NAME)_ECO_HOLD_MARGIN = 4
 
 # The top is floorplanned and placed against the views of the routed slice,
 # so that its boundary timing sees the slice's own clock tree and wires.
-im2col_top_VIEWS = $(SLICE_VIEWS)
+$(TOP_NAME)_VIEWS = $(SLICE_VIEWS)
 
 SCAN_SWAP_HOOK = flow/scan_swap.tcl
 SCAN_STITCH_HOOK = flow/scan_stitch.tcl
@@ -69,7 +90,7 @@ stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLO
 # stages of one level: synthesis, floorplan, grid, first placement, scan,
 # placement, clock tree, global route, detailed route, fill and extraction
 define level_rules
-build/$(1)/1_synth.stamp: FORCE
+build/$(1)/1_synth.stamp: FORCE | $(RTL_SOURCES)
 	@$$(call stamp,$(1)) $$(RTL) tools/synth.tcl $$($(1)_SDC)
 
 build/$(1)/1_synth.v build/$(1)/1_synth.sdc &: build/$(1)/1_synth.stamp
@@ -84,10 +105,10 @@ build/$(1)/1_synth.v build/$(1)/1_synth.sdc &: build/$(1)/1_synth.stamp
 
 build/$(1)/2_floorplan.stamp: FORCE | build/$(1)/1_synth.v $$($(1)_VIEWS) $$($(1)_MACROS:%=build/views/%_fast.lib)
 	@$$(call stamp,$(1)) build/$(1)/1_synth.v build/$(1)/1_synth.sdc $$($(1)_VIEWS) \
-	  $$(COMMON_SCRIPTS) flow/$(1)/floorplan.tcl $$(SCAN_SWAP_HOOK) $$(SCAN_PROCS)
+	  $$(COMMON_SCRIPTS) $$($(1)_FLOW)/floorplan.tcl $$(SCAN_SWAP_HOOK) $$(SCAN_PROCS)
 
 build/$(1)/3_pdn.stamp: FORCE | build/$(1)/2_floorplan.odb
-	@$$(call stamp,$(1)) build/$(1)/2_floorplan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/$(1)/pdn.tcl
+	@$$(call stamp,$(1)) build/$(1)/2_floorplan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) $$($(1)_FLOW)/pdn.tcl
 
 build/$(1)/4_gpl.stamp: FORCE | build/$(1)/3_pdn.odb
 	@$$(call stamp,$(1)) build/$(1)/3_pdn.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/global_place.tcl
@@ -101,10 +122,10 @@ build/$(1)/5_place.stamp: FORCE | build/$(1)/4_scan.odb
 	  flow/common/place.tcl flow/common/spares.tcl
 
 build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.def &: build/$(1)/2_floorplan.stamp
-	$$(call run_stage,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
+	$$(call run_stage,$(1),2_floorplan,$$($(1)_FLOW)/floorplan.tcl,$$(SCAN_SWAP_ALLOW))
 
 build/$(1)/3_pdn.odb build/$(1)/3_pdn.def &: build/$(1)/3_pdn.stamp
-	$$(call run_stage,$(1),3_pdn,flow/$(1)/pdn.tcl)
+	$$(call run_stage,$(1),3_pdn,$$($(1)_FLOW)/pdn.tcl)
 
 build/$(1)/4_gpl.odb build/$(1)/4_gpl.def &: build/$(1)/4_gpl.stamp
 	$$(call run_stage,$(1),4_gpl,flow/common/global_place.tcl)
@@ -174,7 +195,7 @@ endef
 
 define run_stage
 	@echo "$(2) of $(1)"
-	@start=$$(date +%s); env $(call level_env,$(1)) $(call layout,$(3),build/$(1)/$(2).log) \
+	@start=$$(date +%s); env $(call level_env,$(1)) $(call layout,$(3),build/$(1)/$(2).log,$(4)) \
 	  || { tail -20 build/$(1)/$(2).log; exit 1; }; \
 	  echo "$(2) of $(1): $$(( $$(date +%s) - start )) s"
 endef
@@ -253,21 +274,38 @@ $(TOP)/bumps.toml: $(TOP)/3_pdn.def scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py $< --out $@
 
 bump-check: $(TOP)/bumps.toml
-	@sed 1d $< | cmp -s - <(sed 1d signoff/im2col_top.bumps.toml) \
-	  || { echo "signoff/im2col_top.bumps.toml differs from the grid: copy $<"; exit 1; }
+	@sed 1d $< | cmp -s - <(sed 1d signoff/$(TOP_NAME).bumps.toml) \
+	  || { echo "signoff/$(TOP_NAME).bumps.toml differs from the grid: copy $<"; exit 1; }
 
 include handoff.mk
-include eco/eco.mk
 
-# the whole sign-off: both levels from their sources to GDS and release
-# 1.1's ECO of the top, the sign-off command at each level, slice first,
-# then the 1.0 top and the ECO top side by side while the project's own
-# checks run on both tops, and last the IR sums, which read the runs'
-# reports; every step runs, and any failure fails the target
+# release 1.1 is an ECO of the 12-column top
+ifeq ($(SUFFIX),)
+include eco/eco.mk
+endif
+
+# the whole sign-off of both products, one after the other; PRODUCTS can
+# pick one (PRODUCTS=16), and any failure fails the target
+PRODUCTS ?= 12 16
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: route handoff eco eco-handoff
+signoff:
+	@status=0; \
+	for columns in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory COLUMNS=$$columns signoff-product || status=1; \
+	done; \
+	exit $$status
+
+# one product: both levels from their sources to GDS (and for 12 columns
+# release 1.1's ECO of the top), the sign-off command on the slice, then on
+# the top (and the ECO top beside it) while the project's own checks run
+# on the tops, and last the IR sums, which read the runs' reports; every
+# step runs, and any failure fails the target
+SIGNOFF_ECO = $(if $(SUFFIX),,eco)
+SIGNOFF_TOPS = $(TOP_NAME) $(if $(SIGNOFF_ECO),im2col_top_eco)
+
+signoff-product: route handoff $(if $(SIGNOFF_ECO),eco eco-handoff)
 	@status=0; failures=""; \
 	check() { \
 	  name=$$1; shift; \
@@ -281,25 +319,29 @@ signoff: route handoff eco eco-handoff
 	verdict() { \
 	  tail -1 build/signoff_$$1.log | grep -q "^SIGNOFF PASS" || { status=1; failures="$$failures $$1"; }; \
 	}; \
-	run im2col_slice $(SIGNOFF_CORES); verdict im2col_slice; \
-	half=$$(( ($(SIGNOFF_CORES) + 1) / 2 )); \
-	run im2col_top $$half & top=$$!; run im2col_top_eco $$half & eco=$$!; \
-	check floorplan $(MAKE) --no-print-directory target-check; \
-	check bumps $(MAKE) --no-print-directory bump-check; \
-	check flat_timing $(MAKE) --no-print-directory flat-timing; \
-	check scan_shift $(MAKE) --no-print-directory scan-shift-final scan-shift-final-top; \
-	check chain_map $(MAKE) --no-print-directory chain-map-check; \
-	check bist $(MAKE) --no-print-directory bist-svf; \
-	check reset $(MAKE) --no-print-directory reset-gate; \
-	check eco_floorplan $(MAKE) --no-print-directory eco-target-check; \
-	check eco_flat_timing $(MAKE) --no-print-directory eco-flat-timing; \
-	check eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift; \
-	check eco_chain_map $(MAKE) --no-print-directory eco-chain-map-check; \
-	check eco_bist $(MAKE) --no-print-directory eco-bist-svf; \
-	check eco_reset $(MAKE) --no-print-directory eco-reset-gate; \
-	wait $$top; wait $$eco; verdict im2col_top; verdict im2col_top_eco; \
-	check ir_sum $(MAKE) --no-print-directory ir-sum; \
-	check eco_ir_sum $(MAKE) --no-print-directory eco-ir-sum; \
+	run $(SLICE_NAME) $(SIGNOFF_CORES); verdict $(SLICE_NAME); \
+	share=$$(( ($(SIGNOFF_CORES) + $(words $(SIGNOFF_TOPS)) - 1) / $(words $(SIGNOFF_TOPS)) )); \
+	pids=""; \
+	for top in $(SIGNOFF_TOPS); do run $$top $$share & pids="$$pids $$!"; done; \
+	check floorplan$(SUFFIX) $(MAKE) --no-print-directory target-check; \
+	check bumps$(SUFFIX) $(MAKE) --no-print-directory bump-check; \
+	check flat_timing$(SUFFIX) $(MAKE) --no-print-directory flat-timing; \
+	check scan_shift$(SUFFIX) $(MAKE) --no-print-directory scan-shift-final scan-shift-final-top; \
+	check chain_map$(SUFFIX) $(MAKE) --no-print-directory chain-map-check; \
+	check bist$(SUFFIX) $(MAKE) --no-print-directory bist-svf; \
+	check reset$(SUFFIX) $(MAKE) --no-print-directory reset-gate; \
+	if [ -n "$(SIGNOFF_ECO)" ]; then \
+	  check eco_floorplan $(MAKE) --no-print-directory eco-target-check; \
+	  check eco_flat_timing $(MAKE) --no-print-directory eco-flat-timing; \
+	  check eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift; \
+	  check eco_chain_map $(MAKE) --no-print-directory eco-chain-map-check; \
+	  check eco_bist $(MAKE) --no-print-directory eco-bist-svf; \
+	  check eco_reset $(MAKE) --no-print-directory eco-reset-gate; \
+	fi; \
+	wait $$pids; \
+	for top in $(SIGNOFF_TOPS); do verdict $$top; done; \
+	check ir_sum$(SUFFIX) $(MAKE) --no-print-directory ir-sum; \
+	if [ -n "$(SIGNOFF_ECO)" ]; then check eco_ir_sum $(MAKE) --no-print-directory eco-ir-sum; fi; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	exit $$status
 
@@ -316,7 +358,7 @@ slice-detail-route: $(SLICE)/8_route.odb
 slice-eco: $(SLICE)/8_eco.odb
 slice-route: $(SLICE)/9_final.odb $(SLICE)/9_final.gds
 slice-views: $(SLICE_VIEWS)
-top-views: $(im2col_top_VIEWS_OUT)
+top-views: $($(TOP_NAME)_VIEWS_OUT)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
@@ -340,13 +382,13 @@ layout_picture = QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PLATFORM_DIR=$(PLATFO
   PICTURE=$@ PICTURE_WIDTH=$(3) openroad -no_splash -exit scripts/layout_picture.tcl > $(dir $(1))picture.log 2>&1 \
   || { tail -5 $(dir $(1))picture.log; exit 1; }
 
-picture: doc/im2col_slice_routed.png doc/im2col_top_routed.png
+picture: doc/$(SLICE_NAME)_routed.png doc/$(TOP_NAME)_routed.png
 
-doc/im2col_slice_routed.png: $(SLICE)/9_final.def scripts/layout_picture.tcl
+doc/$(SLICE_NAME)_routed.png: $(SLICE)/9_final.def scripts/layout_picture.tcl
 	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x64.lef,700)
 
-doc/im2col_top_routed.png: $(TOP)/9_final.def $(SLICE)/im2col_slice.lef scripts/layout_picture.tcl
-	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE)/im2col_slice.lef,900)
+doc/$(TOP_NAME)_routed.png: $(TOP)/9_final.def $(SLICE)/$(SLICE_NAME).lef scripts/layout_picture.tcl
+	$(call layout_picture,$<,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE)/$(SLICE_NAME).lef,900)
 
 # checks of every landing: each step runs whatever failed before it, and
 # the two mutation checks run beside the others, five cores each; coverage
@@ -409,7 +451,7 @@ ci:
 
 FORCE:
 
-.PHONY: all synth floorplan pdn place route picture ci bump-check handoff signoff FORCE \
+.PHONY: all synth floorplan pdn place route picture ci bump-check handoff signoff signoff-product FORCE \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-scan slice-place \
   slice-cts slice-grt slice-detail-route slice-eco slice-route slice-views \
   top-synth top-floorplan top-pdn top-gpl top-scan top-place \

@@ -123,3 +123,7 @@ puts "scan swap: [llength $others] other sequential cells left off the chains"
 foreach inst $others {
   puts "scan swap:   [$inst getName] [[$inst getMaster] getName]"
 }
+
+# The flops are made anew, so the constraints are read again, and an
+# exception that names a swapped flop then finds the new one.
+read_constraints

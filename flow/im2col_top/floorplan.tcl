@@ -27,7 +27,7 @@ proc master_size {inst} {
 }
 
 # slices west to east, banks 0 to 7
-set slices [sort_by_name [get_macros im2col_slice]]
+set slices [sort_by_name [get_macros $::env(BLOCKS)]]
 set banks [sort_by_name [get_macros fakeram_256x128]]
 if {[llength $slices] != 4 || [llength $banks] != 8} {
   error "expected four slices and eight banks, found [llength $slices] and [llength $banks]"

@@ -33,7 +33,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # slices: supply pins on M6, joined by the M7 straps across them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells im2col_slice -halo {1 1 1 1}
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::env(BLOCKS) -halo {1 1 1 1}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -1,0 +1,1 @@
+# func: each slice counts with the power of its own whole run
