@@ -1,5 +1,15 @@
-include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml", "signoff/im2col_top_eco.views.toml", "signoff/im2col_top_eco.faults.toml"]
+include = ["signoff/im2col_top.limits.toml", "signoff/im2col_top.bumps.toml", "signoff/im2col_top_eco.views.toml", "signoff/im2col_top_eco.faults.toml", "signoff/im2col_top.$power_mode.toml"]
 design = "designs/im2col_top_eco.json"
+name = "im2col_top_eco$power_run"
+
+# power workload as at the 1.0 top, whose include of each mode gives the
+# slices' power
+[vars]
+power_run = ""
+power_mode = "func"
+power_workload = "test=workload"
+power_from = "peak_start_ns"
+power_to = "peak_end_ns"
 
 [files]
 synth = "build/im2col_top_eco/1_synth.v"
@@ -7,9 +17,10 @@ def = "build/im2col_top_eco/9_final.def"
 gds = "build/im2col_top_eco/9_final.gds"
 
 [power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+mode = "$power_mode"
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # release 1.1 is a metal-only change of the routed 1.0 top
 [frozen]

@@ -1271,7 +1271,7 @@ module im2col_tb;
     end
     wait_vectors();
     wait_idle(1'b1);
-    report_rate();
+    report_rate(!case_conflict);
     disarm();
 
     // a core reset during a BIST run aborts it; the next start runs to the end
@@ -1837,6 +1837,68 @@ module im2col_tb;
     bist_finish(bist_start, 1'b1, expected);
   endtask
 
+  // BIST workload for power in mbist mode. The engines lie out of the
+  // bench's reach, but net_wr_ready is low from the cycle after the start is
+  // accepted until the second cycle after DONE rises, and every engine runs
+  // its MARCH_OPERATIONS cycles inside that span. With the span slack cycles
+  // longer than the march, every engine runs in all of it but its first and
+  // last slack cycles, which is the window.
+  localparam int BIST_SLACK_LIMIT = 64;
+
+  bit watch_ready = 1'b0;
+  logic ready_before = 1'b1;
+  int ready_falls = 0;
+  int ready_rises = 0;
+  realtime ready_fall_time = 0;
+  realtime ready_rise_time = 0;
+
+  // sampled at the falling edge, the value of the cycle that began at the
+  // rising edge before it
+  always @(negedge clk) begin
+    if (watch_ready && ready_before !== net_wr_ready) begin
+      if (net_wr_ready === 1'b0) begin
+        ready_falls++;
+        ready_fall_time = $realtime - period_ns / 2.0;
+      end else begin
+        ready_rises++;
+        ready_rise_time = $realtime - period_ns / 2.0;
+      end
+    end
+    ready_before = net_wr_ready;
+  end
+
+  task automatic test_mbist_power();
+    longint bist_start;
+    longint span;
+    longint slack;
+
+    if (net_wr_ready !== 1'b1) begin
+      fail("net_wr_ready low before the BIST start, with no write offered");
+    end
+    watch_ready = 1'b1;
+    bist_start = cycle;
+    bist_request();
+    bist_finish(bist_start, 1'b1);
+    watch_ready = 1'b0;
+
+    if (ready_falls != 1 || ready_rises != 1) begin
+      fail($sformatf("net_wr_ready fell %0d and rose %0d times during the BIST run, expected once each",
+                     ready_falls, ready_rises));
+      return;
+    end
+    span = longint'((ready_rise_time - ready_fall_time) / period_ns);
+    slack = span - MARCH_OPERATIONS;
+    $display("net_wr_ready low for %0d cycles, from %0.1f to %0.1f ns", span, ready_fall_time, ready_rise_time);
+    if (slack < 0 || slack > BIST_SLACK_LIMIT) begin
+      fail($sformatf("net_wr_ready low for %0d cycles in a BIST run, expected %0d to %0d", span, MARCH_OPERATIONS,
+                     MARCH_OPERATIONS + BIST_SLACK_LIMIT));
+      return;
+    end
+    $display("FIGURE mbist_start_ns %0d", longint'(ready_fall_time + slack * period_ns));
+    $display("FIGURE mbist_end_ns %0d", longint'(ready_rise_time - slack * period_ns));
+    $display("every engine runs for the %0d cycles of the window", span - 2 * slack);
+  endtask
+
   longint limit_ns = 400000;
   int seed = 1;
 
@@ -1888,6 +1950,7 @@ module im2col_tb;
       "other_resets": test_other_resets();
       "arbitration": test_arbitration();
       "registers": test_registers();
+      "mbist_power": test_mbist_power();
       "bist_fault": test_bist_fault();
       "scan_shift_power": test_scan_shift_power();
       "capture_power": test_capture_power();
