@@ -9,8 +9,8 @@ $(SLICE)/4_scan.v $(TOP)/4_scan.v: %/4_scan.v: %/4_scan.odb
 	  || { tail -5 $*/4_scan_netlist.log; exit 1; }
 
 equivalence: $(SLICE)/4_scan.v $(SLICE)/1_synth.v
-	$(PYTHON) tools/eqcheck_job.py --top im2col_slice --netlist $(SLICE)/4_scan.v \
+	$(PYTHON) tools/eqcheck_job.py --top $(SLICE_NAME) --netlist $(SLICE)/4_scan.v \
 	  --stages $(SLICE)/1_synth_stages --out $(SLICE)/eqcheck --platform-dir $(PLATFORM_DIR) \
-	  --macros $(im2col_slice_MACROS) --budget $(EQCHECK_BUDGET) --threads $(THREADS) $(RTL)
+	  --macros $($(SLICE_NAME)_MACROS) --budget $(EQCHECK_BUDGET) --threads $(THREADS) $(RTL)
 
 .PHONY: equivalence

@@ -10,6 +10,10 @@ BENCH_SOURCES := tb/im2col_tb.sv tb/peak_grants.sv
 BENCH_RUNS ?= workload groups stride dilation backpressure limits random core_reset other_resets arbitration registers bist_fault \
   scan_shift_power capture_power
 BENCH_SEED ?= 1
+# The second fault of bist_fault starts after the first runs. Release 1.1's
+# bench, and with it the derivative's, reads STATUS after each run and needs
+# 100000 ns.
+BENCH_FAULT_NEXT_NS ?= 20000
 BENCH_FLAGS ?=
 
 $(BENCH_BUILD)/V$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) tb/scan_power.svh
@@ -28,7 +32,7 @@ bench: $(BENCH_BUILD)/V$(BENCH_TOP)
 	for run in $(BENCH_RUNS); do \
 	  args="+test=$$run"; \
 	  if [ $$run = backpressure ]; then args="$$args +seed=$(BENCH_SEED)"; fi; \
-	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"; fi; \
+	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=$(BENCH_FAULT_NEXT_NS)"; fi; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_BUILD)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  end=$$(date +%s%N); \
@@ -52,7 +56,7 @@ bench-poppy: $(BENCH_BUILD)/poppy.f
 	for run in $(BENCH_RUNS); do \
 	  args="+test=$$run"; \
 	  if [ $$run = backpressure ]; then args="$$args +seed=$(BENCH_SEED)"; fi; \
-	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"; fi; \
+	  if [ $$run = bist_fault ]; then args="$$args +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=$(BENCH_FAULT_NEXT_NS)"; fi; \
 	  $(POPPY) sim -f $(BENCH_BUILD)/poppy.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads 2 --build-threads 2 \
 	    $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.poppy.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.poppy.log | tail -n 1); \
