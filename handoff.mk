@@ -84,17 +84,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-$(HANDOFF)/im2col_top/im2col_top_bumps.csv: $(TOP)/9_final.def scripts/bump_map.py scripts/bump_sources.py
+$(HANDOFF)/$(TOP_NAME)/$(TOP_NAME)_bumps.csv: $(TOP)/9_final.def scripts/bump_map.py scripts/bump_sources.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/bump_map.py $< --out $@
 
-HANDOFF_FILES = $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/im2col_top/im2col_top_bumps.csv
+HANDOFF_FILES = $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME)_bumps.csv
 HANDOFF_BIG = $(foreach level,$(LEVELS),$(foreach kind,gds v spef,$(level)/$(level).$(kind)))
+HANDOFF_CHECKSUMS = CHECKSUMS$(SUFFIX)
 
 handoff: $(HANDOFF_FILES) $(foreach level,$(LEVELS),$($(level)_SDC_CHECKS))
 	@commit=$$(git describe --always --dirty); cd $(HANDOFF) && \
-	  { echo "# sha256 of the hand-off's layouts, netlists and wires, commit $$commit"; sha256sum $(HANDOFF_BIG); } > CHECKSUMS
-	@cat $(HANDOFF)/CHECKSUMS
+	  { echo "# sha256 of the hand-off's layouts, netlists and wires, commit $$commit"; sha256sum $(HANDOFF_BIG); } > $(HANDOFF_CHECKSUMS)
+	@cat $(HANDOFF)/$(HANDOFF_CHECKSUMS)
 	@ls -l $(HANDOFF)/*
 
 sdc-check: $(foreach level,$(LEVELS),$($(level)_SDC_CHECKS))
@@ -113,8 +114,8 @@ views: handoff
 
 # The check must refuse a flat SDC that lost its memory BIST case analysis,
 # one whose engine budget was changed, and one that still sources a file.
-SDC_FAULTS = $(HANDOFF_WORK)/faults
-SDC_FAULT_LEVEL = im2col_slice
+SDC_FAULTS = $(HANDOFF_WORK)/faults$(SUFFIX)
+SDC_FAULT_LEVEL = $(SLICE_NAME)
 SDC_FAULT_SOURCE = $(HANDOFF)/$(SDC_FAULT_LEVEL)/$(SDC_FAULT_LEVEL)_mbist.sdc
 
 sdc-check-faults: $(SDC_FAULT_SOURCE) $(HANDOFF_WORK)/$(SDC_FAULT_LEVEL)/source_mbist.sdc $(call sdc_inputs,$(SDC_FAULT_LEVEL))

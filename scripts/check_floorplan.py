@@ -35,12 +35,22 @@ TARGETS = {
     },
 }
 
+# A level's name is its kind, with the product's suffix for any but release
+# 1.x (im2col_top_16 is the top of the 16-column product).
+LEVEL_NAME = re.compile(r"(%s)(_\d+)?" % "|".join(TARGETS))
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LOCKUP = re.compile(r"^DLLx")
 SCAN_FLOP = re.compile(r"^SDFHx")
 SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB|INV)")
 ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+def split_level(name):
+    match = LEVEL_NAME.fullmatch(name)
+    if not match:
+        raise ValueError(f"unknown level {name}")
+    return match.group(1), match.group(2) or ""
 
 
 class Report:
@@ -275,10 +285,10 @@ def check_slice_macros(report, design, sizes, targets):
                 "; ".join(faults) if faults else "pair A MY on the west edge, pair B R0 on the east edge above the keep-out")
 
 
-def check_top_blocks(report, design, sizes, targets):
+def check_top_blocks(report, design, sizes, targets, block):
     core = core_box(design, sizes)
     blocks = sorted(((c["at"][0], name, c) for name, c in design["components"].items()
-                     if c["master"] == "im2col_slice" and c["at"] is not None))
+                     if c["master"] == block and c["at"] is not None))
     faults = []
     if len(blocks) != 4:
         faults.append(f"{len(blocks)} placed slices, expected 4")
@@ -326,7 +336,7 @@ def reaches(design, connected, source, target):
     return False
 
 
-def check_chains(report, design, chain_path, targets):
+def check_chains(report, design, chain_path, targets, block):
     if not os.path.exists(chain_path):
         report.item("chains", False, f"no chain file {chain_path}")
         return
@@ -351,11 +361,11 @@ def check_chains(report, design, chain_path, targets):
 
         # the blocks' chains come first, and the level's own part ends in a
         # lockup latch, which drives the scan output
-        own = [(name, master) for name, master in zip(entries, masters) if master != "im2col_slice"]
+        own = [(name, master) for name, master in zip(entries, masters) if master != block]
         if not own or not LOCKUP.match(masters[-1]):
             faults.append(f"chain {k} ends in {entries[-1] if entries else 'nothing'}, not a lockup latch")
-        first_own = next((index for index, master in enumerate(masters) if master != "im2col_slice"), len(masters))
-        if any(master == "im2col_slice" for master in masters[first_own:]):
+        first_own = next((index for index, master in enumerate(masters) if master != block), len(masters))
+        if any(master == block for master in masters[first_own:]):
             faults.append(f"chain {k} enters a block after its own segment")
 
         # every link of the chain is a net in the layout
@@ -363,7 +373,7 @@ def check_chains(report, design, chain_path, targets):
         for name, master in list(zip(entries, masters)) + [("PIN", "")]:
             if name == "PIN":
                 pins = (("PIN", f"scan_out[{k}]"),)
-            elif master == "im2col_slice":
+            elif master == block:
                 pins = ((name, f"scan_in[{k}]"), (name, f"scan_out[{k}]"))
             elif LOCKUP.match(master):
                 pins = ((name, "D"), (name, "Q"))
@@ -425,20 +435,20 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage (default: 2_floorplan.def beside the placed DEF)")
     parser.add_argument("--chains", help="chain file (default: scan_chains.txt beside the placed DEF)")
     parser.add_argument("--settings", nargs="*", help="flow settings to search for routing layers (default: flow/LEVEL/*.tcl)")
-    parser.add_argument("--level", choices=sorted(TARGETS), help="default: the DEF's design name")
+    parser.add_argument("--level", help="default: the DEF's design name")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files beyond the kit's")
     args = parser.parse_args()
 
     try:
         design = read_def(args.def_file)
         level = args.level or design["name"]
-        if level not in TARGETS:
-            raise ValueError(f"unknown level {level}")
-        targets = TARGETS[level]
+        kind, suffix = split_level(level)
+        targets = TARGETS[kind]
+        block = "im2col_slice" + suffix
         folder = os.path.dirname(args.def_file)
         lefs = sorted(glob.glob(os.path.join(PLATFORM_LEF, "*.lef"))) + args.lef
-        if level == "im2col_top":
-            lefs += glob.glob(os.path.join(folder, "..", "im2col_slice", "im2col_slice.lef"))
+        if kind == "im2col_top":
+            lefs += glob.glob(os.path.join(folder, "..", block, f"{block}.lef"))
         sizes = read_lef_sizes(lefs)
         unknown = sorted({c["master"] for c in design["components"].values()} - set(sizes))
         if unknown:
@@ -451,7 +461,7 @@ def main():
 
     settings = args.settings
     if settings is None:
-        settings = sorted(glob.glob(os.path.join("flow", level, "*.tcl")))
+        settings = sorted(glob.glob(os.path.join("flow", kind, "*.tcl")))
 
     print(f"checking {args.def_file} as {level}")
     report = Report()
@@ -462,11 +472,11 @@ def main():
     if "keepout_um" in targets:
         check_keepout(report, design, sizes, targets)
     check_pins(report, design, targets)
-    if level == "im2col_slice":
+    if kind == "im2col_slice":
         check_slice_macros(report, design, sizes, targets)
     else:
-        check_top_blocks(report, design, sizes, targets)
-    check_chains(report, design, args.chains or os.path.join(folder, "scan_chains.txt"), targets)
+        check_top_blocks(report, design, sizes, targets, block)
+    check_chains(report, design, args.chains or os.path.join(folder, "scan_chains.txt"), targets, block)
     check_layers(report, design, settings, targets)
     print(f"{report.failed} of the floorplan and scan items failed" if report.failed else "all floorplan and scan items pass")
     return 1 if report.failed else 0

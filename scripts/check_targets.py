@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PHYSICAL_ONLY, Report, read_def  # noqa: E402
+from check_floorplan import PHYSICAL_ONLY, Report, read_def, split_level  # noqa: E402
 
 CORNERS = ("slow", "fast")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -132,18 +132,17 @@ def main():
     parser.add_argument("def_file", help="final DEF of the level")
     parser.add_argument("--clock", help="clock report of the level (default: the DEF's name with .clock)")
     parser.add_argument("--block-clock", help="the slice's clock report, for the top")
-    parser.add_argument("--level", choices=sorted(TARGETS), help="default: the DEF's design name")
+    parser.add_argument("--level", help="default: the DEF's design name")
     args = parser.parse_args()
 
     clock_path = args.clock or os.path.splitext(args.def_file)[0] + ".clock"
     try:
         design = read_def(args.def_file)
         level = args.level or design["name"]
-        if level not in TARGETS:
-            raise ValueError(f"unknown level {level}")
+        targets = TARGETS[split_level(level)[0]]
         corners = read_clock_report(clock_path)
         block_corners = None
-        if "block_offset_ps" in TARGETS[level]:
+        if "block_offset_ps" in targets:
             if not args.block_clock:
                 raise ValueError("the top needs the slice's clock report (--block-clock)")
             block_corners = read_clock_report(args.block_clock)
@@ -151,7 +150,6 @@ def main():
         print(f"FAIL input: {error}")
         return 2
 
-    targets = TARGETS[level]
     print(f"checking {args.def_file} and {clock_path} as {level}")
     report = Report()
     check_slvt(report, design, targets)

@@ -10,6 +10,12 @@ foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF TOP_SDC} {
     exit 1
   }
 }
+foreach name {LEVEL SLICE_LEVEL} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FLAT FAIL $mode: the level names are not given ($name)"
+    exit 1
+  }
+}
 
 # libraries at the slow and fast corners, the memories' typical view at both
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -18,11 +24,11 @@ read_cell_libraries
 # both levels' netlists, the slice resolved from its own netlist
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-if {![link_design -hier -no_black_boxes im2col_top]} {
+if {![link_design -hier -no_black_boxes $::env(LEVEL)]} {
   puts "FLAT FAIL $mode: the netlists leave cells without a model"
   exit 1
 }
-set slices [get_cells -quiet -filter "ref_name == im2col_slice" *]
+set slices [get_cells -quiet -filter "ref_name == $::env(SLICE_LEVEL)" *]
 if {[llength $slices] != $slice_count} {
   puts "FLAT FAIL $mode: [llength $slices] slices in the top netlist, expected $slice_count"
   exit 1

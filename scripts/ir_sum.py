@@ -56,11 +56,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="the top's sign-off output folder")
     parser.add_argument("--slice", required=True, help="the slice's sign-off output folder")
+    parser.add_argument("--levels", nargs=2, default=LEVELS, metavar=("TOP", "SLICE"),
+                        help="the levels' names that the reports must carry")
     args = parser.parse_args()
 
     try:
-        top, top_status = read_drops(args.top, LEVELS[0])
-        block, block_status = read_drops(args.slice, LEVELS[1])
+        top, top_status = read_drops(args.top, args.levels[0])
+        block, block_status = read_drops(args.slice, args.levels[1])
     except Refused as error:
         print(f"FAIL ir_sum: {error}")
         return 1

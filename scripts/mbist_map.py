@@ -20,11 +20,14 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED)\s*\(\s*(
 
 def read_def(path):
     units = 1000
+    design = None
     die = None
     components = {}
     inside = False
     for line in open(path):
-        if line.startswith("UNITS DISTANCE MICRONS"):
+        if line.startswith("DESIGN "):
+            design = line.split()[1]
+        elif line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             numbers = [int(value) for value in re.findall(r"-?\d+", line)]
@@ -40,7 +43,7 @@ def read_def(path):
                 components[name.replace("\\", "")] = (master, int(x), int(y), orientation)
     if die is None:
         sys.exit(f"{path}: no DIEAREA")
-    return {"units": units, "die": (die[0] / units, die[1] / units), "components": components}
+    return {"name": design, "units": units, "die": (die[0] / units, die[1] / units), "components": components}
 
 
 # box of a cell placed at (x, y) in orientation, in the coordinates of its parent
@@ -144,8 +147,8 @@ def main():
     parser.add_argument("--block-def", required=True, help="routed DEF of the slice")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
-    parser.add_argument("--top", default="im2col_top")
-    parser.add_argument("--block", default="im2col_slice")
+    parser.add_argument("--top", help="the top's name (default: its DEF's design name)")
+    parser.add_argument("--block", help="the slice's name (default: its DEF's design name)")
     parser.add_argument("--lef", nargs="*", help="macro views (default: the platform's)")
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                                "platforms", "asap7"))
@@ -155,7 +158,11 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"mbist map: {path} is missing")
     _, sizes = read_lef_pins(args.lef if args.lef else platform_lefs(args.platform_dir))
-    rows, faults = macro_rows(read_def(args.top_def), read_def(args.block_def), sizes, args.top, args.block)
+    top, block = read_def(args.top_def), read_def(args.block_def)
+    top_name, block_name = args.top or top["name"], args.block or block["name"]
+    if not top_name or not block_name:
+        sys.exit("mbist map: a DEF has no design name; give --top and --block")
+    rows, faults = macro_rows(top, block, sizes, top_name, block_name)
     for fault in faults:
         print(f"FAULT {fault}")
     if faults:

@@ -18,6 +18,13 @@ def write(path, note, rows):
         writer.writerows(rows)
 
 
+# the faulty copy of LEVEL_chains.csv is LEVEL_CASE.csv
+def faulty_name(path, case):
+    if not path.name.endswith("_chains.csv"):
+        raise SystemExit(f"{path}: a chain map is named LEVEL_chains.csv")
+    return path.name[:-len("_chains.csv")] + f"_{case}.csv"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice-map", type=pathlib.Path, required=True)
@@ -31,7 +38,7 @@ def main():
     for row in rows:
         if row["chain"] == "5" and row["element"] in ("segment", "scan_out"):
             row["flops"] = str(int(row["flops"]) - 1)
-    write(args.out / "im2col_slice_length.csv", "the slice map with chain 5 one flop short", rows)
+    write(args.out / faulty_name(args.slice_map, "length"), "the slice map with chain 5 one flop short", rows)
 
     # slices 1 and 2 swapped in top chain 3, each with its lockup latch
     _, rows = read(args.top_map)
@@ -43,7 +50,7 @@ def main():
     swapped = list(rows)
     for a, b in zip(first, second):
         swapped[a], swapped[b] = dict(rows[b], position=rows[a]["position"]), dict(rows[a], position=rows[b]["position"])
-    write(args.out / "im2col_top_swapped.csv", "the top map with slices 1 and 2 swapped in chain 3", swapped)
+    write(args.out / faulty_name(args.top_map, "swapped"), "the top map with slices 1 and 2 swapped in chain 3", swapped)
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ floorplan-faults:
 	$(PYTHON) tests/floorplan_faults.py --excerpt
 
 floorplan-faults-layout: $(SLICE)/4_scan.def
-	$(PYTHON) tests/floorplan_faults.py $(SLICE)/4_scan.def --out build/floorplan_faults
+	$(PYTHON) tests/floorplan_faults.py $(SLICE)/4_scan.def --out build/floorplan_faults$(SUFFIX)
 
 .PHONY: floorplan-check floorplan-check-top floorplan-faults floorplan-faults-layout
 
@@ -30,12 +30,12 @@ SCAN_SHIFT_TOP_OUT ?= $(TOP)/scan_shift
 SCAN_SHIFT_THREADS ?= 4
 
 scan-shift: $(SCAN_SHIFT_NETLIST)
-	$(PYTHON) $(SCAN_SHIFT) --top im2col_slice --netlist $(SCAN_SHIFT_NETLIST) \
+	$(PYTHON) $(SCAN_SHIFT) --top $(SLICE_NAME) --netlist $(SCAN_SHIFT_NETLIST) \
 	  --chains $(SCAN_SHIFT_CHAINS) --models sim/fakeram_256x64.sv --out $(SCAN_SHIFT_OUT) \
 	  --platform-dir $(PLATFORM_DIR) --threads $(SCAN_SHIFT_THREADS)
 
 scan-shift-top: $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_BLOCK_NETLIST)
-	$(PYTHON) $(SCAN_SHIFT) --top im2col_top --netlist $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_BLOCK_NETLIST) \
+	$(PYTHON) $(SCAN_SHIFT) --top $(TOP_NAME) --netlist $(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_BLOCK_NETLIST) \
 	  --chains $(SCAN_SHIFT_TOP_CHAINS) --block $(foreach slice,0 1 2 3,u_slice$(slice)=$(SCAN_SHIFT_CHAINS)) \
 	  --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv --out $(SCAN_SHIFT_TOP_OUT) \
 	  --platform-dir $(PLATFORM_DIR) --threads $(SCAN_SHIFT_THREADS)

@@ -12,9 +12,8 @@ CASES = os.path.join(ROOT, "tests", "cases", "floorplan")
 ITEMS = ["utilization", "aspect_ratio", "keepout", "pin_sides", "macros", "chains", "routing_layers"]
 
 
-def run_check(def_file, floorplan, chains, settings, level="im2col_slice", lefs=()):
-    command = [sys.executable, CHECK, def_file, "--level", level, "--floorplan", floorplan,
-               "--chains", chains, "--settings", *settings]
+def run_check(def_file, floorplan, chains, settings, lefs=()):
+    command = [sys.executable, CHECK, def_file, "--floorplan", floorplan, "--chains", chains, "--settings", *settings]
     if lefs:
         command += ["--lef", *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -104,9 +103,9 @@ def unbalanced_chains(chains, out):
     return path
 
 
-def from_good(good_def, floorplan, chains, settings, out, faults=None, level="im2col_slice", lefs=()):
+def from_good(good_def, floorplan, chains, settings, out, faults=None, lefs=()):
     os.makedirs(out, exist_ok=True)
-    code, good, output = run_check(good_def, floorplan, chains, settings, level, lefs)
+    code, good, output = run_check(good_def, floorplan, chains, settings, lefs)
     print(output, end="")
     failures = 0
     if faults is None:
@@ -123,7 +122,7 @@ def from_good(good_def, floorplan, chains, settings, out, faults=None, level="im
         faulty = os.path.join(out, f"fault_{name.replace('/', '_')}.def")
         with open(faulty, "w") as file:
             file.write(text)
-        _, verdicts, fault_output = run_check(faulty, floorplan, chain_file, setting_files, level, lefs)
+        _, verdicts, fault_output = run_check(faulty, floorplan, chain_file, setting_files, lefs)
         line = next((l for l in fault_output.splitlines() if l.startswith(f"FAIL {item}:")), "")
         if verdicts.get(item) == "FAIL" and all(words in line for words in expected):
             print(f"refused as expected ({what}): {line}")
@@ -139,9 +138,9 @@ def mutate_top(good_def, chains, settings, out):
     faults = {}
 
     # slice 1 moved 10 um east, which widens the channel west of it to about 20 um
-    match = re.search(r"^    - u_slice1 im2col_slice \+ (\w+) \( (-?\d+) (-?\d+) \) (\w+) ;$", text, re.M)
-    moved = text[:match.start()] + (f"    - u_slice1 im2col_slice + {match.group(1)} "
-                                    f"( {int(match.group(2)) + 10000} {match.group(3)} ) {match.group(4)} ;") + text[match.end():]
+    match = re.search(r"^    - u_slice1 (\S+) \+ (\w+) \( (-?\d+) (-?\d+) \) (\w+) ;$", text, re.M)
+    moved = text[:match.start()] + (f"    - u_slice1 {match.group(1)} + {match.group(2)} "
+                                    f"( {int(match.group(3)) + 10000} {match.group(4)} ) {match.group(5)} ;") + text[match.end():]
     faults["macros"] = (moved, chains, settings, "u_slice1 moved 10 um east", "channel west of u_slice1")
 
     # a network write pin on the south edge
@@ -158,8 +157,7 @@ def top_from_good(good_def, settings, lefs, out):
     folder = os.path.dirname(good_def)
     chains = os.path.join(folder, "scan_chains.txt")
     os.makedirs(out, exist_ok=True)
-    return from_good(good_def, good_def, chains, settings, out, mutate_top(good_def, chains, settings, out),
-                     "im2col_top", lefs)
+    return from_good(good_def, good_def, chains, settings, out, mutate_top(good_def, chains, settings, out), lefs=lefs)
 
 
 def main():

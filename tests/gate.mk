@@ -2,12 +2,19 @@
 # four places, from X
 GATE_SIM ?= tools/gate_sim.py
 RESET_CUT ?= tests/reset_cut.py
-GATE_BUILD ?= build/gate
+GATE_BUILD ?= build/gate$(SUFFIX)
 GATE_TOP_NETLIST ?= $(TOP)/9_final.v
 GATE_SLICE_NETLIST ?= $(SLICE)/9_final.v
 GATE_TOP_CHAINS ?= $(TOP)/scan_chains.txt
-GATE_BENCHES ?= tb
 GATE_THREADS ?= 4
+
+# The derivative's benches are those of its patched sources, which name its
+# top and expect its ID and IDCODE.
+GATE_BENCHES ?= $(if $(SUFFIX),$(SOURCES_16)/tb,tb)
+GATE_PACKAGE ?= $(filter %/im2col_pkg.sv,$(RTL))
+
+# the hand-off's test files, those of the derivative in a folder of its own
+HANDOFF_TEST = handoff/test$(if $(SUFFIX),/$(TOP_NAME))
 
 gate_sim = $(PYTHON) $(GATE_SIM) --netlist $(1) $(GATE_SLICE_NETLIST) \
   --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv --platform-dir $(PLATFORM_DIR) --threads $(GATE_THREADS)
@@ -17,10 +24,11 @@ gate_sim = $(PYTHON) $(GATE_SIM) --netlist $(1) $(GATE_SLICE_NETLIST) \
 # from a file laid out otherwise and from a file whose wait is too short.
 # With a fault, the file's compare must fail on that macro's flag alone. The
 # masks hold the 24 fail flags of MBIST_STATUS, bank 0 in bit 0.
-BIST_SVF ?= handoff/test/mbist_march_c.svf
-BIST_SVF_SHORT ?= tests/cases/bist_svf/mbist_short_wait.svf
-BIST_SVF_HAND ?= tests/cases/bist_svf/mbist_hand_written.svf
-BIST_SVF_FLAGS ?=
+BIST_SVF ?= $(HANDOFF_TEST)/mbist_march_c.svf
+BIST_SVF_CASES = tests/cases/bist_svf$(if $(SUFFIX),/$(TOP_NAME))
+BIST_SVF_SHORT ?= $(BIST_SVF_CASES)/mbist_short_wait.svf
+BIST_SVF_HAND ?= $(BIST_SVF_CASES)/mbist_hand_written.svf
+BIST_SVF_FLAGS ?= $(if $(SUFFIX),--idcode 0x30C2C001 --top $(TOP_NAME))
 GATE_FAULT_SLICE ?= u_slice2.u_line.u_pair_b_low
 GATE_FAULT_SLICE_MASK ?= 040000
 GATE_FAULT_BANK ?= u_bank5
@@ -28,7 +36,7 @@ GATE_FAULT_BANK_MASK ?= 000020
 bist_bench = $(call gate_sim,$(GATE_TOP_NETLIST)) --bench $(GATE_BENCHES)/bist_gate_tb.sv --out $(GATE_BUILD)/bist \
   --pass-line "BIST GATE PASS"
 
-bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
+bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF) | $(RTL_SOURCES)
 	@status=0; \
 	$(bist_bench) --name clean --plusargs svf=$(BIST_SVF) || status=1; \
 	$(bist_bench) --name slice_fault --plusargs svf=$(BIST_SVF) ram_fault=$(GATE_FAULT_SLICE) \
@@ -43,7 +51,7 @@ bist-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
 	exit $$status
 
 # the committed SVF is the generator's, then its runs
-bist-svf: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+bist-svf: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) | $(RTL_SOURCES)
 	@mkdir -p $(GATE_BUILD)
 	@$(PYTHON) scripts/bist_svf.py $(BIST_SVF_FLAGS) --out $(GATE_BUILD)/mbist_march_c.svf
 	@cmp -s $(GATE_BUILD)/mbist_march_c.svf $(BIST_SVF) \
@@ -53,7 +61,7 @@ bist-svf: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 
 # every row of the fail-bit map: a fault in that macro alone sets its flag
 # alone; a map with two macros swapped must fail both of its rows
-MBIST_FAIL_MAP ?= handoff/test/mbist_fail_map.csv
+MBIST_FAIL_MAP ?= $(HANDOFF_TEST)/mbist_fail_map.csv
 MBIST_FAIL_MAP_SWAPPED = tests/cases/bist_svf/mbist_fail_map_swapped.csv
 
 # rows of map $(1), runs named $(2), options $(3), rows expected $(4)
@@ -71,10 +79,10 @@ define fail_map_runs
 	exit $$status
 endef
 
-bist-fail-map: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(MBIST_FAIL_MAP) $(BIST_SVF)
+bist-fail-map: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(MBIST_FAIL_MAP) $(BIST_SVF) | $(RTL_SOURCES)
 	$(call fail_map_runs,$(MBIST_FAIL_MAP),flag,,24)
 
-bist-fail-map-fault: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF)
+bist-fail-map-fault: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(BIST_SVF) | $(RTL_SOURCES)
 	$(call fail_map_runs,$(MBIST_FAIL_MAP_SWAPPED),swapped,--expect-fail "fault injected. but TDO met",2)
 
 # no control output unknown after each reset, on the netlist and on a copy
@@ -83,7 +91,7 @@ GATE_RESET_CUT ?= u_net_write_port.count[0]
 GATE_RESET_CUT_OUTPUT ?= net_wr_ready
 reset_bench = --bench $(GATE_BENCHES)/reset_gate_tb.sv --out $(GATE_BUILD)/reset --pass-line "RESET GATE PASS"
 
-reset-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+reset-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) | $(RTL_SOURCES)
 	@mkdir -p $(GATE_BUILD)/reset
 	@status=0; \
 	$(call gate_sim,$(GATE_TOP_NETLIST)) $(reset_bench) --name netlist || status=1; \
@@ -103,13 +111,18 @@ scan-shift-final-top: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	  SCAN_SHIFT_TOP_OUT=$(GATE_BUILD)/scan_shift_top
 
 # the testbench's scan power runs on the routed netlists of both levels, in
-# which scan_out must be known once every chain has flushed
-scan-power-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
+# which scan_out must be known once every chain has flushed. The bench
+# shifts for release 1.x's longest top chain, so the derivative's runs take
+# the longest chain of its committed map.
+SCAN_POWER_MAP = $(if $(SUFFIX),$(HANDOFF_TEST)/$(TOP_NAME)_chains.csv)
+SCAN_POWER_FLAGS = $(if $(SUFFIX),scan_cycles=$$(awk -F, '$$3 == "scan_out" { print $$7 }' $(SCAN_POWER_MAP) | sort -n | tail -1))
+
+scan-power-gate: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(SCAN_POWER_MAP) | $(RTL_SOURCES)
 	@mkdir -p $(GATE_BUILD)/scan_power
 	@status=0; \
 	for run in scan_shift_power capture_power; do \
-	  $(call gate_sim,rtl/im2col_pkg.sv $(GATE_TOP_NETLIST)) --bench tb/im2col_tb.sv --out $(GATE_BUILD)/scan_power \
-	    --name $$run --plusargs test=$$run period_ns=1.0 --pass-line "BENCH PASS" || status=1; \
+	  $(call gate_sim,$(GATE_PACKAGE) $(GATE_TOP_NETLIST)) --bench $(GATE_BENCHES)/im2col_tb.sv --out $(GATE_BUILD)/scan_power \
+	    --name $$run --plusargs test=$$run period_ns=1.0 $(SCAN_POWER_FLAGS) --pass-line "BENCH PASS" || status=1; \
 	done; \
 	exit $$status
 
@@ -119,19 +132,18 @@ CHAIN_MAP = scripts/chain_map.py
 GATE_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
 GATE_TOP_DEF ?= $(TOP)/9_final.def
 GATE_SLICE_DEF ?= $(SLICE)/9_final.def
-HANDOFF_TEST = handoff/test
 
 chain-map-check: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	@status=0; \
-	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/im2col_slice_chains.csv $(GATE_SLICE_NETLIST) \
+	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/$(SLICE_NAME)_chains.csv $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) || status=1; \
-	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/im2col_top_chains.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
+	$(PYTHON) $(CHAIN_MAP) --check $(HANDOFF_TEST)/$(TOP_NAME)_chains.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) || status=1; \
-	$(PYTHON) tests/faulty_chain_maps.py --slice-map $(HANDOFF_TEST)/im2col_slice_chains.csv \
-	  --top-map $(HANDOFF_TEST)/im2col_top_chains.csv --out $(GATE_BUILD)/chain_map || status=1; \
-	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/im2col_slice_length.csv $(GATE_SLICE_NETLIST) \
+	$(PYTHON) tests/faulty_chain_maps.py --slice-map $(HANDOFF_TEST)/$(SLICE_NAME)_chains.csv \
+	  --top-map $(HANDOFF_TEST)/$(TOP_NAME)_chains.csv --out $(GATE_BUILD)/chain_map || status=1; \
+	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/$(SLICE_NAME)_length.csv $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 5, position 1 .*flops [0-9]+ in the map, [0-9]+ in the netlist" || status=1; \
-	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/im2col_top_swapped.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
+	$(PYTHON) $(CHAIN_MAP) --check $(GATE_BUILD)/chain_map/$(TOP_NAME)_swapped.csv $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) --expect-fail "chain 3, position 3 .*partition u_slice2 in the map, u_slice1 in the netlist" || status=1; \
 	exit $$status
 
@@ -139,12 +151,12 @@ chain-map-check: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 test-handoff: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_DEF) $(GATE_SLICE_DEF)
 	@mkdir -p $(HANDOFF_TEST)
 	$(PYTHON) $(CHAIN_MAP) $(GATE_SLICE_NETLIST) --chains $(GATE_SLICE_CHAINS) --platform-dir $(PLATFORM_DIR) \
-	  --csv $(HANDOFF_TEST)/im2col_slice_chains.csv --rst $(HANDOFF_TEST)/im2col_slice_chains.rst
+	  --csv $(HANDOFF_TEST)/$(SLICE_NAME)_chains.csv --rst $(HANDOFF_TEST)/$(SLICE_NAME)_chains.rst
 	$(PYTHON) $(CHAIN_MAP) $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) --chains $(GATE_TOP_CHAINS) \
-	  --platform-dir $(PLATFORM_DIR) --csv $(HANDOFF_TEST)/im2col_top_chains.csv --rst $(HANDOFF_TEST)/im2col_top_chains.rst
+	  --platform-dir $(PLATFORM_DIR) --csv $(HANDOFF_TEST)/$(TOP_NAME)_chains.csv --rst $(HANDOFF_TEST)/$(TOP_NAME)_chains.rst
 	$(PYTHON) scripts/mbist_map.py --top-def $(GATE_TOP_DEF) --block-def $(GATE_SLICE_DEF) --platform-dir $(PLATFORM_DIR) \
 	  --csv $(HANDOFF_TEST)/mbist_fail_map.csv --rst $(HANDOFF_TEST)/mbist_fail_map.rst
-	$(PYTHON) scripts/bist_svf.py --out $(HANDOFF_TEST)/mbist_march_c.svf
+	$(PYTHON) scripts/bist_svf.py $(BIST_SVF_FLAGS) --out $(HANDOFF_TEST)/mbist_march_c.svf
 
 .PHONY: bist-gate bist-svf bist-fail-map bist-fail-map-fault reset-gate scan-shift-final scan-shift-final-top \
   scan-power-gate chain-map-check test-handoff

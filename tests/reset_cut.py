@@ -86,9 +86,17 @@ def main():
             for pin, net in instance["pins"].items():
                 if pin in OUTPUT_PINS:
                     driver[net] = instance
+        # Buffers and inverters that the layout put into the cone count as
+        # wire, so a reset gate behind a repair buffer is found at its depth.
+        def through_buffers(gate):
+            while (is_buffer(gate["cell"]) or is_inverter(gate["cell"])) and gate["pins"].get("A") in driver \
+                    and gate["pins"]["A"] not in level:
+                gate = driver[gate["pins"]["A"]]
+            return gate
+
         frontier = [flop["pins"]["D"]]
         for _ in range(args.depth):
-            gates = [driver[net] for net in frontier if net in driver]
+            gates = [through_buffers(driver[net]) for net in frontier if net in driver]
             gates = [g for g in gates if "CLK" not in g["pins"]]
             for gate in gates:
                 for pin, net in gate["pins"].items():

@@ -79,6 +79,15 @@ def target_cases(cases, out):
     cases.fault("corner missing", [CHECK_TARGETS, slice_def, "--clock", write(os.path.join(out, "slow.clock"), one_corner)],
                 1, r"^FAIL clock_skew: no corner fast")
 
+    # the derivative's slice takes the same targets, and a level of no known
+    # kind is refused
+    renamed = text.replace("DESIGN im2col_slice ;", "DESIGN im2col_slice_16 ;")
+    cases.good("16-column slice targets", [CHECK_TARGETS, write(os.path.join(out, "slice_16.def"), renamed),
+                                          "--clock", slice_clock])
+    unknown = text.replace("DESIGN im2col_slice ;", "DESIGN im2col_window ;")
+    cases.fault("unknown level", [CHECK_TARGETS, write(os.path.join(out, "unknown.def"), unknown), "--clock", slice_clock],
+                2, r"^FAIL input: unknown level im2col_window")
+
     cases.fault("clock report missing", [CHECK_TARGETS, slice_def, "--clock", os.path.join(out, "none.clock")],
                 2, r"^FAIL input: .*none.clock")
 
@@ -150,6 +159,10 @@ def ir_cases(cases, out):
     cases.fault("figure missing", command("no_value", no_value, block), 1, r"^FAIL ir_sum: im2col_top: no drop was measured on VSS")
 
     cases.fault("levels swapped", command("swapped", block, top), 1, r"^FAIL ir_sum: im2col_top: .* is the report of im2col_slice")
+
+    # release 1.x's reports taken for the 16-column product's
+    cases.fault("other product", command("product", top, block) + ["--levels", "im2col_top_16", "im2col_slice_16"], 1,
+                r"^FAIL ir_sum: im2col_top_16: .* is the report of im2col_top$")
 
 
 def main():

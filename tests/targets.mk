@@ -1,8 +1,8 @@
 # Flat timing of the top, with the routed slice's netlist and wires in each
 # of its four places, every mode at the slow and fast corners
-FLAT_OUT ?= build/sta
+FLAT_OUT ?= build/sta$(SUFFIX)
 FLAT_MODES = func shift capture mbist
-FLAT_SDC = constraints/im2col_top.sdc
+FLAT_SDC = $(if $(SUFFIX),$(SDC_16),constraints/im2col_top.sdc)
 FLAT_MACROS = fakeram_256x128 fakeram_256x64
 FLAT_VIEWS = $(FLAT_MACROS:%=build/views/%_fast.lib)
 FLAT_TOP_NETLIST = $(TOP)/9_final.v
@@ -11,7 +11,7 @@ FLAT_REPORTS = $(FLAT_OUT)
 flat_session = $(call layout,$(1),$(2))
 
 # a flat session: constraints $(1), report folder $(2), mode $(3), top wires $(4)
-flat_env = LEVEL=im2col_top BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+flat_env = LEVEL=$(TOP_NAME) SLICE_LEVEL=$(SLICE_NAME) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
   MACROS="$(FLAT_MACROS)" BLOCKS= CORNERS="slow fast" VIEW_DIR=build/views \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(4) TOP_SDC=$(1) REPORT_DIR=$(2) FLAT_MODE=$(3) \
   SLICE_NETLIST=$(SLICE)/9_final.v SLICE_SPEF=$(SLICE)/9_final.spef
@@ -24,10 +24,10 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE)/9_final.v $(SLICE)/9
 # budgets from the mean arrival of the session's registers, which in a flat
 # session takes in the slices' registers and moved the reference 36 ps late;
 # the flat SDC holds the reference register of the top's own mean.
-FLAT_SDC_DIR = build/handoff/im2col_top
-FLAT_MODE_SDC = $(FLAT_SDC_DIR)/im2col_top_$$mode.sdc
+FLAT_SDC_DIR = build/handoff/$(TOP_NAME)
+FLAT_MODE_SDC = $(FLAT_SDC_DIR)/$(TOP_NAME)_$$mode.sdc
 
-flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/im2col_top_$(mode).sdc)
+flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(TOP_NAME)_$(mode).sdc)
 	@mkdir -p $(FLAT_REPORTS); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  rm -f $(FLAT_REPORTS)/flat_$$mode.txt; \
@@ -65,11 +65,11 @@ flat-timing-faults: $(FLAT_INPUTS)
 	exit $$status
 
 # static drop of both levels added up per rail, from their sign-off reports
-IR_TOP_OUT ?= build/signoff/im2col_top
-IR_SLICE_OUT ?= build/signoff/im2col_slice
+IR_TOP_OUT ?= build/signoff/$(TOP_NAME)
+IR_SLICE_OUT ?= build/signoff/$(SLICE_NAME)
 
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --top $(IR_TOP_OUT) --slice $(IR_SLICE_OUT)
+	$(PYTHON) scripts/ir_sum.py --top $(IR_TOP_OUT) --slice $(IR_SLICE_OUT) --levels $(TOP_NAME) $(SLICE_NAME)
 
 ir-sum-faults:
 	$(PYTHON) tests/target_faults.py ir --out $(FLAT_OUT)/faults
@@ -83,7 +83,7 @@ TARGET_INPUTS = $(SLICE)/9_final.def $(TARGET_TOP_DEF)
 target-check: $(TARGET_INPUTS)
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py $(SLICE)/9_final.def || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(TARGET_TOP_DEF) --lef $(SLICE)/im2col_slice.lef || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(TARGET_TOP_DEF) --lef $(SLICE)/$(SLICE_NAME).lef || status=1; \
 	$(PYTHON) scripts/check_targets.py $(SLICE)/9_final.def --clock $(SLICE)/9_final.clock || status=1; \
 	$(PYTHON) scripts/check_targets.py $(TARGET_TOP_DEF) --clock $(TARGET_TOP_CLOCK) \
 	  --block-clock $(SLICE)/9_final.clock || status=1; \
@@ -91,12 +91,12 @@ target-check: $(TARGET_INPUTS)
 
 # each target item must refuse a faulty input: the Vt mix and clock cases,
 # and the top's floorplan and chain cases on its placed layout
-TARGET_FAULT_INPUTS = $(TOP)/4_scan.def $(SLICE)/im2col_slice.lef
+TARGET_FAULT_INPUTS = $(TOP)/4_scan.def $(SLICE)/$(SLICE_NAME).lef
 
 target-check-faults: $(TARGET_FAULT_INPUTS)
 	@status=0; \
 	$(PYTHON) tests/target_faults.py targets --out $(FLAT_OUT)/faults || status=1; \
-	$(PYTHON) tests/floorplan_faults.py --top $(TOP)/4_scan.def --lef $(SLICE)/im2col_slice.lef \
+	$(PYTHON) tests/floorplan_faults.py --top $(TOP)/4_scan.def --lef $(SLICE)/$(SLICE_NAME).lef \
 	  --out $(FLAT_OUT)/faults/floorplan_top || status=1; \
 	exit $$status
 
