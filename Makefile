@@ -64,6 +64,12 @@ $(TOP_NAME)_CHAINS = $(SLICE)/scan_chains.txt
 $(TOP_NAME)_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
 $(TOP_NAME)_BLOCK_CLOCK = $(SLICE)/9_final.clock
 $(TOP_NAME)_SPARE_CLUSTERS = 18
+# The 16-column top dropped 2.21% on VDD with M8 and M9 pairs every 12.5 um,
+# over its 2.1% share, with the drop spread over the slices and banks; pairs
+# every 10 um carry a quarter more of the current from the bumps.
+$(TOP_NAME)_SUPPLY_PITCH = $(if $(SUFFIX),10.0,12.5)
+# chain-end latches of the 16-column top clocked one root delay earlier
+$(TOP_NAME)_LATCH_CLOCK_LEAD = $(if $(SUFFIX),1,0)
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
 $(TOP_NAME)_ECO_HOLD_MARGIN = 4
@@ -83,7 +89,8 @@ level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DI
   MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" BLOCK_DIR=$(SLICE) \
   SDC_FILE=build/$(1)/1_synth.sdc CORNERS="slow fast" SEED=$(SEED) THREADS=$(THREADS) \
   PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
-  SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS)
+  SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS) \
+  SUPPLY_STRAP_PITCH=$($(1)_SUPPLY_PITCH) LATCH_CLOCK_LEAD=$(or $($(1)_LATCH_CLOCK_LEAD),0)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
 
@@ -108,7 +115,7 @@ build/$(1)/2_floorplan.stamp: FORCE | build/$(1)/1_synth.v $$($(1)_VIEWS) $$($(1
 	  $$(COMMON_SCRIPTS) $$($(1)_FLOW)/floorplan.tcl $$(SCAN_SWAP_HOOK) $$(SCAN_PROCS)
 
 build/$(1)/3_pdn.stamp: FORCE | build/$(1)/2_floorplan.odb
-	@$$(call stamp,$(1)) build/$(1)/2_floorplan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) $$($(1)_FLOW)/pdn.tcl
+	@$$(call stamp,$(1) supply pitch $$($(1)_SUPPLY_PITCH)) build/$(1)/2_floorplan.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) $$($(1)_FLOW)/pdn.tcl
 
 build/$(1)/4_gpl.stamp: FORCE | build/$(1)/3_pdn.odb
 	@$$(call stamp,$(1)) build/$(1)/3_pdn.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/global_place.tcl
@@ -137,7 +144,7 @@ build/$(1)/5_place.odb build/$(1)/5_place.def &: build/$(1)/5_place.stamp
 	$$(call run_stage,$(1),5_place,flow/common/place.tcl)
 
 build/$(1)/6_cts.stamp: FORCE | build/$(1)/5_place.odb
-	@$$(call stamp,$(1)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl \
+	@$$(call stamp,$(1) latch lead $$($(1)_LATCH_CLOCK_LEAD)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl \
 	  $$($(1)_BLOCK_CLOCK)
 
 build/$(1)/7_grt.stamp: FORCE | build/$(1)/6_cts.odb

@@ -16,7 +16,7 @@ $(SOURCES_16_DONE): build/im2col_16/src.stamp
 	@rm -rf $(SOURCES_16)
 	@mkdir -p $(SOURCES_16)
 	@cp -r rtl tb sim model $(SOURCES_16)/
-	@for patch in $(PATCHES_16); do patch -s -p1 -d $(SOURCES_16) < $$patch || exit 1; done
+	@for patch in $(PATCHES_16); do patch -s --no-backup-if-mismatch -p1 -d $(SOURCES_16) < $$patch || exit 1; done
 	@touch $@
 
 # the top's constraints with those of release 1.1's crossing, whose flops
@@ -47,6 +47,7 @@ BENCH_16_RUNS = workload groups stride dilation backpressure limits random core_
 
 bench-16: $(SOURCES_16_DONE)
 	@$(MAKE) --no-print-directory bench BENCH_BUILD=build/im2col_16/tb BENCH_DESIGN="$(RTL_16)" \
-	  BENCH_SOURCES="$(addprefix $(SOURCES_16)/tb/,im2col_tb.sv peak_grants.sv)" BENCH_RUNS="$(BENCH_16_RUNS)"
+	  BENCH_SOURCES="$(addprefix $(SOURCES_16)/tb/,im2col_tb.sv peak_grants.sv)" BENCH_RUNS="$(BENCH_16_RUNS)" \
+	  BENCH_FAULT_NEXT_NS=100000
 
 .PHONY: sources-16 cases-16 cases-16-check bench-16

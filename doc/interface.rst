@@ -10,6 +10,46 @@ Times are in core clock cycles unless a clock is named. A transfer on a
 valid/ready port takes place at a rising clock edge at which both are high.
 Bit 0 is the least significant bit of every field.
 
+Products
+--------
+
+The subsystem is built as two products from one set of sources. They
+differ only in the slice's window column count ``WINDOW_COLUMNS``, which
+sets the width of the systolic ports, and in their identifiers. Every
+other rule in this document holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - ``WINDOW_COLUMNS``
+     - top cell
+     - slice cell
+     - ``engN_data``, ``eng_data``
+     - ``ID``
+     - IDCODE
+   * - release 1.1
+     - 12
+     - ``im2col_top``
+     - ``im2col_slice``
+     - 192 bits, 24 bytes a cycle a slice
+     - 0x1C2C0101
+     - 0x20C2C001
+   * - release 2.0, the 16-column derivative
+     - 16
+     - ``im2col_top_16``
+     - ``im2col_slice_16``
+     - 256 bits, 32 bytes a cycle a slice
+     - 0x1C2C0200
+     - 0x30C2C001
+
+Software tells the products apart by ``ID`` (bits 15:8 give the product,
+0x01 for 12 columns and 0x02 for 16) and the tester by IDCODE (version 2
+and 3). The integrator tells their views apart by the cell names, which
+are also the names of the hand-off files and of their folders
+(``views/im2col_slice_16/``, ``views/im2col_top_16/``,
+``handoff/test/im2col_top_16/``).
+
 Top-level ports
 ---------------
 
@@ -112,7 +152,7 @@ Top-level ports
      - core
      - patch vector of slice N (N = 0 to 3) and last vector of a pass
    * - ``engN_data``
-     - 192
+     - 192 (256)
      - out
      - core
      - patch vector, 16 bits a window column
@@ -142,8 +182,8 @@ Top-level ports
      - core
      - scan chain outputs
 
-``engN_data`` is 16 x ``WINDOW_COLUMNS`` bits wide, 192 bits at the
-implemented setting of 12 columns.
+``engN_data`` is 16 x ``WINDOW_COLUMNS`` bits wide: 192 bits in release
+1.1 and 256 bits in the 16-column derivative.
 
 Slice ports
 -----------
@@ -265,7 +305,7 @@ to ``u_slice3``. Its ports are timed to the budgets in the specification.
      - south
      - patch vector and last vector of a pass
    * - ``eng_data``
-     - 192
+     - 192 (256)
      - out
      - south
      - patch vector
@@ -520,7 +560,8 @@ its access phase. ``apb_prdata`` is 0 during writes.
      - ``ID``
      - RO
      - 0x1C2C0101
-     - block identifier and version (0x1C2C0100 in release 1.0)
+     - block identifier and version (0x1C2C0100 in release 1.0,
+       0x1C2C0200 in the 16-column derivative)
    * - 0x004
      - ``CONTROL``
      - WO
@@ -558,7 +599,7 @@ its access phase. ``apb_prdata`` is 0 during writes.
 An access phase that waits through an APB reset completes in the first
 cycle after the release and is decoded as if its setup phase had been the
 last cycle of the reset, with every register and PENDING at its reset value.
-A read returns the reset value of the register (ID reads 0x1C2C0101), an
+A read returns the reset value of the register (ID reads 0x1C2C0101, or 0x1C2C0200 in the 16-column derivative), an
 unmapped address or a write to a read-only register completes with
 ``apb_pslverr`` high, and a write takes effect only if it is allowed then.
 
@@ -753,7 +794,8 @@ are shifted least significant bit first.
    * - IDCODE
      - 0x1
      - 32 bits, 0x20C2C001 (version 2, release 1.1; 0x10C2C001 in
-       release 1.0); selected by Test-Logic-Reset
+       release 1.0, 0x30C2C001 in the 16-column derivative); selected by
+       Test-Logic-Reset
    * - MBIST_START
      - 0x8
      - 1 bit; Update-DR with a 1 requests a BIST run

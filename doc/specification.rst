@@ -83,6 +83,37 @@ stays about 4,300 cells above its estimate. The top's own
 logic measured 11,018 cells at its first synthesis, against the estimate of
 14,000.
 
+The 16-column derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds a second product, the subsystem at the planned width of 16
+window columns, beside release 1.1. Its levels are ``im2col_slice_16`` and
+``im2col_top_16``. Their function is release 1.1's, with ``WINDOW_COLUMNS``
+= 16 and the identifiers of the Interface document (section Products). A
+vector is 256 bits wide, 32 bytes a slice and 128 bytes a cycle for the
+four slices, so the workload's full rate is still 4000 vectors in 1000
+cycles. Every target of this specification holds for both products.
+
+The derivative has no sources of its own. ``make COLUMNS=16`` copies
+``rtl/``, ``tb/``, ``sim/`` and ``model/`` into ``build/im2col_16/src``,
+applies release 1.1's patch (``eco/release_1_1.patch``) and then
+``derivative/columns_16.patch``, which sets the column count, renames the
+two hardened modules and sets the identifiers, and points the testbench at
+its own cases in ``tests/cases_16``. The model reads the column count from
+the patched package. The top's constraints are ``constraints/im2col_top.sdc``
+with ``constraints/im2col_top_16.sdc``, which bounds release 1.1's crossing
+of the BIST result as ``constraints/im2col_top_eco.sdc`` does for the ECO,
+but finds the synthesized flops by name.
+
+The slice's outline follows from the 16-column netlist by the rule of
+section Floorplan: 5,886.0 µm² of standard cells with every flop at its
+scan flop's size, at 52% of the free core, with 2,809.0 µm² of macros and
+the 144 µm² keep-out, give a core of 14,272 µm². Made square on whole rows
+and sites, with a row of margin at the north and south edges, the slice is
+119.340 x 120.150 µm (14,339 µm², aspect ratio 1.007). The top's
+floorplan script places the four wider slices with the same channels, so
+the top is 531.144 x 230.040 µm.
+
 Data format and tile addressing
 -------------------------------
 
@@ -504,21 +535,29 @@ on a pass:
 * The formatter issues one vector a cycle, and a pass has V = 8K² vectors.
 * The slice reads one word a cycle, and a pass fetches F words.
 * Each pair serves one access a cycle, so the line buffer takes (L + F) / 2
-  cycles for L window column loads and F fills.
+  cycles for L window column loads and F fills, and at least
+  (L − M + F) / 2 + M_p cycles when the M moved loads of L fall unevenly,
+  M_p of them on the busier pair.
 
-The rate is V / max(V, F, (L + F) / 2). With W_b window columns of the block
-inside the output row (12 except in a last, partial block):
+The rate is V / max(V, F, (L + F) / 2, (L − M + F) / 2 + M_p). With W_b
+window columns of the block inside the output row (12 except in a last,
+partial block):
 
-  L = K·W_b + K·(K − 1)·d / s   when s divides d
+  L = K·W_b + M,  M = K·(K − 1)·d / s   when s divides d
 
-  L = K²·W_b                    otherwise
+  L = K²·W_b,  M = 0                    otherwise
 
 F is the number of words that one group of a run fetches, divided by its
-R·B passes, where B = ceil(out_width / W). L is averaged over the same B
-passes. The figures in the table are for 64-pixel input rows, padding of
-d·(K − 1) split evenly, which keeps the output width at ceil(64 / s), and
-R = 5 unless a case names another R. A 64-pixel output row then has six
-blocks, the last of 4 columns.
+R·B passes, where B = ceil(out_width / W). L and M_p are averaged over the
+same B passes. M_p counts the moved columns that the loads read (see Window
+loads) on the pair that takes more of them. The moved columns lie at the same
+window positions in every block. Where the window moves by a multiple of
+eight input columns from block to block, as W·s does at W = 16 for every
+stride, each kernel column's moved loads fall on one pair in every block. At
+W = 12 the term changes no figure of this section. The figures in the table
+are for 64-pixel input rows, padding of d·(K − 1) split evenly, which keeps
+the output width at ceil(64 / s), and R = 5 unless a case names another R. A
+64-pixel output row then has six blocks, the last of 4 columns.
 
 .. list-table::
    :header-rows: 1
@@ -603,12 +642,12 @@ Rates of the testbench cases
 
 The testbench cases differ from the layers above in width, height, padding
 and run length, so each case has its own figure, computed by the same method
-for the output rows that each slice takes. A pass takes max(V, F, (L + F) / 2)
-cycles, with F and L averaged over the passes of one group of a run. F counts
-once every input row inside the input that the run reads, with the columns
-fetched as under Line buffer. An output row whose new rows inside the input
-outnumber the slots that the previous output row leaves free adds refill
-cycles. For a 7x7 kernel these are 2 cycles, the design's figure of no cycle
+for the output rows that each slice takes. A pass takes
+max(V, F, (L + F) / 2, (L − M + F) / 2 + M_p) cycles, with F, L and M_p
+averaged over the passes of one group of a run. F counts once every input row
+inside the input that the run reads, with the columns fetched as under Line
+buffer. An output row whose new rows inside the input outnumber the slots
+that the previous output row leaves free adds refill cycles. For a 7x7 kernel these are 2 cycles, the design's figure of no cycle
 with a margin of 2. Such a pass starts without a stall (Refill at a group
 change): on the RTL of commit 93b6c96, with no refill cycles counted, every
 7x7 case of ``test=groups`` and ``test=dilation`` held its figure, and

@@ -17,7 +17,7 @@ $(ECO)/src.done: $(ECO)/src.stamp
 	@rm -rf $(ECO_SOURCES)
 	@mkdir -p $(ECO_SOURCES)
 	@cp -r rtl tb sim $(ECO_SOURCES)/
-	@patch -s -p1 -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@patch -s --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $(ECO_PATCH)
 	@touch $@
 
 # the patched RTL synthesized as the 1.0 top was, for the equivalence of
@@ -124,6 +124,6 @@ ECO_BENCH_RUNS = $(BENCH_RUNS) bist_status
 eco-bench: $(ECO)/src.done
 	@$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO)/tb BENCH_DESIGN="$(ECO_RTL)" \
 	  BENCH_SOURCES="$(addprefix $(ECO_SOURCES)/tb/,im2col_tb.sv peak_grants.sv bist_status_timing.sv)" \
-	  BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	  BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_FAULT_NEXT_NS=100000
 
 .PHONY: eco-bench

@@ -151,6 +151,12 @@ ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "
 # their rates are printed and not held
 BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
 
+# At 16 columns ctl_k3 takes about two thirds of a read a vector, against 0.44
+# at 12. Slice 0's first output row has a padded kernel row, so the slices
+# fall out of step and three of them queue for different words of bank 1.
+if WINDOW_COLUMNS == 16:
+    BANK_CONFLICT |= {"ctl_k3"}
+
 
 RANDOM_SEED = 7
 RANDOM_CASES = 12
@@ -273,16 +279,43 @@ def block_loads(layer, block, columns=WINDOW_COLUMNS):
     return k * k * inside
 
 
+def moved_loads(layer):
+    """Moved loads of one block, as block_loads counts them."""
+    k, s, d = layer.kernel, layer.stride, layer.dilation
+    return k * (k - 1) * d // s if d % s == 0 else 0
+
+
+def moved_pair_loads(layer, block, columns=WINDOW_COLUMNS):
+    """Moved loads of one block on each line-buffer pair: the last d / s window
+    columns of every tap after a kernel row's first, inside the row and the
+    column limit, on pair (x bit 1) xor (x bit 2)."""
+    k, s, d = layer.kernel, layer.stride, layer.dilation
+    loads = [0, 0]
+    if d % s:
+        return loads
+    limit = min((layer.out_width - 1) * s + (k - 1) * d - layer.pad_left, layer.in_width - 1)
+    for kx in range(1, k):
+        for position in range(columns - d // s, columns):
+            x = (block * columns + position) * s - layer.pad_left + kx * d
+            if 0 <= x <= limit:
+                loads[(x >> 1 ^ x >> 2) & 1] += k
+    return loads
+
+
 def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
     """The specification's cycles for one slice's stream, section Rates.
 
-    A pass takes max(V, F, (L + F) / 2) cycles, with F and L averaged over the
+    A pass takes max(V, F, (L + F) / 2, (L - M + F) / 2 + M_p) cycles, with F,
+    L, the moved loads M and those of the busier pair M_p averaged over the
     passes of one group of a run, and an output row whose new rows exceed the
     slots that the previous output row leaves free adds the refill cycles.
     """
     blocks = layer.blocks(columns)
     vectors = layer.vectors_per_pass()
     loads = sum(block_loads(layer, b, columns) for b in range(blocks)) / blocks
+    moved = moved_loads(layer)
+    pairs = [moved_pair_loads(layer, b, columns) for b in range(blocks)]
+    busier = max(sum(p[0] for p in pairs), sum(p[1] for p in pairs)) / blocks
     row_words = fetched_columns(layer)
     cycles = 0.0
     previous = None
@@ -290,7 +323,8 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
     for run in layer.run_of_slice(slice_id):
         rows = layer.run_rows_in_order(run)
         fills = len({iy for y in rows for iy in kernel_rows(layer, y)}) * row_words / (len(rows) * blocks)
-        pass_cycles = max(vectors, fills, (loads + fills) / 2)
+        line = max((loads + fills) / 2, (loads - moved + fills) / 2 + busier)
+        pass_cycles = max(vectors, fills, line)
         for group in range(layer.groups):
             for out_y in rows:
                 live = kernel_rows(layer, out_y)

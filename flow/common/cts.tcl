@@ -504,9 +504,18 @@ if {[llength $block_clock_pins] > 0} {
 # tree, a chain from the end of the tree's root delay reaches them, and each
 # takes a buffer of its own on its last net. The chain is shorter than the
 # tree's way to its registers, which clocks the latches 15 to 45 ps ahead.
+# A level can start the chain ahead of some of the root's delay buffers
+# (LATCH_CLOCK_LEAD). The 16-column top's registers' mean came 10 ps
+# earlier than the 12-column top's, its latches 52 ps ahead of it against
+# 69, and flat timing missed scan_out by 9.7 ps.
 if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
   set first [[lindex $end_latches 0] findITerm CLK]
-  clock_repeater_chain $tree_net $port_x $port_y $first scan_lockups 80
+  set latch_source $tree_net
+  for {set lead 1} {$lead <= $::env(LATCH_CLOCK_LEAD) && $lead <= $delays} {incr lead} {
+    set root_delay [$block findInst clock_root_delay_[expr {$delays - $lead}]]
+    set latch_source [[$root_delay findITerm A] getNet]
+  }
+  clock_repeater_chain $latch_source $port_x $port_y $first scan_lockups 80
   set latch_net [$first getNet]
   $first disconnect
   foreach latch $end_latches {

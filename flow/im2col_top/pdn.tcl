@@ -15,11 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0 -extend_to_boundary
-# M8 and M9 pairs every 12.5 um at the layers' widest strap (2 um), one
-# pair centred under each row and column of the 50 um bump array (from
-# 25 um), so that every bump pad covers a strap of its own supply
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 10.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 10.0 -extend_to_boundary
+# M8 and M9 pairs at the layers' widest strap (2 um), one pair centred
+# under each row and column of the 50 um bump array (from 25 um), so that
+# every bump pad covers a strap of its own supply; the level sets the pitch,
+# a whole fraction of the bump pitch
+set supply_pitch $::env(SUPPLY_STRAP_PITCH)
+set supply_offset [expr {fmod(25.0 - 2.5, $supply_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $supply_pitch -offset $supply_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $supply_pitch -offset $supply_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
