@@ -438,6 +438,9 @@ ci:
 	step top_bench signoff run signoff/im2col_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_top; \
 	step eco_sources $(MAKE) eco-sources; \
 	step eco_bench signoff run signoff/im2col_top_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco; \
+	step derivative_cases $(MAKE) COLUMNS=16 cases-16-check; \
+	step derivative_slice_bench signoff run signoff/im2col_slice_16.toml --only lock,design,bench --out $(CI_OUT)/signoff_slice_16; \
+	step derivative_top_design signoff run signoff/im2col_top_16.toml --only lock,design --out $(CI_OUT)/signoff_top_16; \
 	step slice_flow $(MAKE) slice-scan; \
 	step slice_equivalence $(MAKE) equivalence; \
 	step slice_early signoff run signoff/im2col_slice.toml --early $(SLICE)/4_scan.def --out $(CI_OUT)/early_slice; \
