@@ -16,7 +16,11 @@ the two differ. D1 to D21 were found while the protocol models, the RTL, the
 testbench and the layouts were made and checked. E1 to E7 come from the
 review of release 1.1's change (ID, IDCODE and STATUS BIST_DONE and
 BIST_FAIL, made as a metal-only ECO), by a reviewer who had no part in it
-and had the requirements and the changed plan. No requirement was changed.
+and had the requirements and the changed plan. X1 to X6 come from the
+review of the 16-column derivative of release 2.0 (Specification, section
+The 16-column derivative), by a reviewer who had no part in it, with the
+requirements, the plan read at 16 columns and the first layouts of the
+derivative. No requirement was changed.
 
 R1 to S6 were worked at the plan's 16 window columns. The slice is built with
 12 (Specification, section Levels and sizes), and the rows whose figures
@@ -705,3 +709,77 @@ Medium means a missed target that a change of plan recovers.
      - Checked in the flow's ECO check.
      - Hold +4.1 ps at FF in shift, as in every mode (``runs/eco-1.1.rst``);
        sign-off hold of the ECO top.
+   * - X1
+     - Static IR drop of the 16-column top with the 1.x grid: 2.207% on VDD
+       at 229 mW (whole run of ``im2col_top_16`` at commit f6b421b), over
+       the top's 2.1% share, and 3.04% at 1.25 times with the slice's
+       0.225%. The die is 531.1 um wide but still holds ten bump columns,
+       slice 3 reaches 519.2 um, and the drop was spread over the slices
+       and banks (up to 2.17% in the bank band), not one spot.
+     - high
+     - The M8 and M9 pairs of the 16-column top stand every 10 um in place
+       of 12.5 um, a quarter more metal from the bumps; the straps are
+       already at the layers' widest. A sheet model predicted 1.80% to
+       1.92% before the run.
+     - Sign-off ir of ``im2col_top_16`` on the new grid and ``make
+       COLUMNS=16 ir-sum`` (``runs/derivative-16.rst``).
+   * - X2
+     - Layer classes slow down at 16 columns by the Specification's own
+       rate method, because the short last block that raised the
+       12-column averages is gone: a 1x1 kernel at strides 1 and 2 from
+       0.75 to 0.50 vectors a cycle, 3x3 at stride 2 from 1.0 to 0.69 and
+       at stride 4 to 0.52. Several classes give fewer bytes a cycle than
+       release 1.x.
+     - medium
+     - None in the design: the read-bound classes need a second read path.
+       The integration notes give the derivative's classes below one
+       vector a cycle. The statement's one vector a cycle holds for 3x3
+       and larger kernels at stride 1, and for the workload (4000 vectors
+       in 1000 cycles).
+     - ``test=stride``, ``test=dilation`` and ``test=workload`` at 16
+       columns, held to the figures of ``tests/cases_16``.
+   * - X3
+     - Three cases missed their rate figures at 16 columns. ``k2_d2``
+       took 138 cycles against 136: a full window load of 16 columns reads
+       eight columns of each line-buffer pair, and the two columns that a
+       dilated tap moves in always fall on pair A, which the method's
+       (L + F) / 2 did not see. ``ctl_k3`` took 610 and 640 cycles against
+       576 on slices 1 and 2: it reads 0.67 words a vector, and the slices,
+       out of step after slice 0's padded first row, queue for different
+       words of bank 1. ``k1_s2`` took 135 cycles against 130: the row
+       requester spent a cycle at column 0 of every row although no tap
+       reads its residue.
+     - medium
+     - The rate method adds the moved loads on the busier pair (Rates).
+       ``ctl_k3`` is a bank-conflict case at 16 columns, whose rate is
+       printed and not held. The derivative's patch starts each row at its
+       first used column, which takes ``k1_s2`` to 131 cycles; the last
+       cycle is the stream's last full load holding both pairs, which the
+       method does not model, so ``k1_s2`` stays a listed miss.
+     - ``test=dilation``, ``test=core_reset`` and ``test=stride`` at 16
+       columns; the pending rows of ``im2col_slice_16`` and
+       ``im2col_top_16``.
+   * - X4
+     - The gate-level benches kept 192-bit engine ports, so bits 192 to 255
+       were left open in the reset and BIST simulations of the 16-column
+       netlists.
+     - low
+     - The derivative's patch sets the benches' vector width to 256.
+     - ``make COLUMNS=16 reset-gate bist-svf``.
+   * - X5
+     - The scan power runs shift 5,251 cycles, the longest 1.x top chain;
+       the 16-column top chains hold 5,828 to 5,832 flops.
+     - low
+     - The shift count is a plusarg (``+scan_cycles``), given as 5,832 for
+       a shift power run of the derivative. No such run is part of its
+       sign-off.
+     - Not run at 16 columns.
+   * - X6
+     - Figures of the plan are the 12-column build's: vector width, pin
+       table, outline, top width, bands and the workload's vector count
+       (1,152 a slice in four blocks a row at 16 columns).
+     - low
+     - The Specification's section The 16-column derivative and the
+       Interface document's section Products give the derivative's figures.
+     - ``make COLUMNS=16 target-check`` and sign-off's ``rebuilt`` check of
+       the derivative's views.

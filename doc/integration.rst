@@ -560,7 +560,24 @@ Three points qualify these figures:
   9.0 mW in capture. The top would then draw 115.0 mW and 217.4 mW, and
   its capture drop would be about 2.00%, still within 2.1%.
 * ``pclk`` stays stopped, so the APB register flops do not capture.
-  Memory BIST was not measured.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST was measured the same way with ``+test=mbist_power``, which
+runs March C- on all 24 macros through the TAP with ``clk`` at 1 ns and
+checks that every macro passes. Its window, 420 to 2,973 ns (2,553
+cycles), is the part of the run in which every engine accesses its macros,
+taken from the span in which ``net_wr_ready`` is low. Release 1.1's slice
+draws 29.9 mW and its top 185.1 mW, each slice counting with its own run,
+and the static drops are 0.212% and 0.208% (VDD and VSS) in the slice and
+1.679% and 1.623% at the top. Together they are 1.891% on VDD, 2.364% at
+1.25 times, so memory BIST draws less than the func workload and stays
+within every share of the specification's limit, which is stated for that
+workload (``runs/mbist-power.rst``). The command is the shift one above
+with ``-D power_run=-mbist -D power_mode=mbist -D
+power_workload=+test=mbist_power -D power_from=mbist_start_ns -D
+power_to=mbist_end_ns``.
 
 The slice placed four times
 ---------------------------
