@@ -68,8 +68,10 @@ $(TOP_NAME)_SPARE_CLUSTERS = 18
 # over its 2.1% share, with the drop spread over the slices and banks; pairs
 # every 10 um carry a quarter more of the current from the bumps.
 $(TOP_NAME)_SUPPLY_PITCH = $(if $(SUFFIX),10.0,12.5)
-# chain-end latches of the 16-column top clocked one root delay earlier
+# chain-end latches of the 16-column top clocked one root delay earlier,
+# then trimmed by a small buffer
 $(TOP_NAME)_LATCH_CLOCK_LEAD = $(if $(SUFFIX),1,0)
+$(TOP_NAME)_LATCH_CLOCK_TRIM = $(if $(SUFFIX),BUFx2_ASAP7_75t_L)
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
 $(TOP_NAME)_ECO_HOLD_MARGIN = 4
@@ -90,7 +92,8 @@ level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DI
   SDC_FILE=build/$(1)/1_synth.sdc CORNERS="slow fast" SEED=$(SEED) THREADS=$(THREADS) \
   PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
   SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS) \
-  SUPPLY_STRAP_PITCH=$($(1)_SUPPLY_PITCH) LATCH_CLOCK_LEAD=$(or $($(1)_LATCH_CLOCK_LEAD),0)
+  SUPPLY_STRAP_PITCH=$($(1)_SUPPLY_PITCH) LATCH_CLOCK_LEAD=$(or $($(1)_LATCH_CLOCK_LEAD),0) \
+  LATCH_CLOCK_TRIM=$($(1)_LATCH_CLOCK_TRIM)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
 
@@ -144,7 +147,7 @@ build/$(1)/5_place.odb build/$(1)/5_place.def &: build/$(1)/5_place.stamp
 	$$(call run_stage,$(1),5_place,flow/common/place.tcl)
 
 build/$(1)/6_cts.stamp: FORCE | build/$(1)/5_place.odb
-	@$$(call stamp,$(1) latch lead $$($(1)_LATCH_CLOCK_LEAD)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl \
+	@$$(call stamp,$(1) latch lead $$($(1)_LATCH_CLOCK_LEAD) $$($(1)_LATCH_CLOCK_TRIM)) build/$(1)/5_place.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/cts.tcl \
 	  $$($(1)_BLOCK_CLOCK)
 
 build/$(1)/7_grt.stamp: FORCE | build/$(1)/6_cts.odb

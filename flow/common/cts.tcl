@@ -24,9 +24,9 @@ proc pin_center {iterm} {
 }
 
 # a clock buffer of its own beside a sink, fed from a net of the tree
-proc own_clock_buffer {pin net name} {
+proc own_clock_buffer {pin net name {master BUFx4_ASAP7_75t_L}} {
   global block
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
   set out [odb::dbNet_create $block ${name}_clock]
   $out setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -507,7 +507,9 @@ if {[llength $block_clock_pins] > 0} {
 # A level can start the chain ahead of some of the root's delay buffers
 # (LATCH_CLOCK_LEAD). The 16-column top's registers' mean came 10 ps
 # earlier than the 12-column top's, its latches 52 ps ahead of it against
-# 69, and flat timing missed scan_out by 9.7 ps.
+# 69, and flat timing missed scan_out by 9.7 ps. One root delay ahead, the
+# latches came 59 ps ahead at sign-off, over the port skew limit of 50 ps,
+# so they also take a small trim buffer.
 if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
   set first [[lindex $end_latches 0] findITerm CLK]
   set latch_source $tree_net
@@ -558,6 +560,12 @@ if {[llength $end_latches] > 0} {
         break
       }
       own_clock_buffer $pin [$pin getNet] ${name}_delay_$stage
+      estimate_parasitics -placement
+      set offset [expr {[pin_middle [get_pins $name/CLK] slow] - $mean}]
+    }
+    # a level may trim its latches later by a small buffer (LATCH_CLOCK_TRIM)
+    if {$::env(LATCH_CLOCK_TRIM) ne ""} {
+      own_clock_buffer $pin [$pin getNet] ${name}_trim $::env(LATCH_CLOCK_TRIM)
       estimate_parasitics -placement
       set offset [expr {[pin_middle [get_pins $name/CLK] slow] - $mean}]
     }
