@@ -869,6 +869,63 @@ indices of a bank together, which limits each to 1,024 words when the tile is
 split in halves. In the example above the layer uses indices 0 to 127, and
 the next one can be written at base 128 while it runs.
 
+The 16-column derivative
+------------------------
+
+The derivative of release 2.0 is integrated as ``im2col_top_16``, with
+four ``im2col_slice_16`` inside, in place of ``im2col_top``. Its views are
+in ``views/im2col_top_16/`` and ``views/im2col_slice_16/`` and its test
+files in ``handoff/test/im2col_top_16/``, all named after the cells, and
+``make COLUMNS=16 handoff`` builds its GDS, netlists and SPEF. Every rule
+of these notes holds for it, with the figures below in place of release
+1.1's. The figures come from its whole sign-off runs (``runs/derivative-16.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - 16-column derivative
+   * - outline of the top
+     - 511.272 x 230.040 um
+     - 531.522 x 230.040 um, slices of 119.394 x 120.150 um at a pitch of
+       129.384 um
+   * - engine ports ``engN_data``
+     - 192 bits, straight below each slice's pins on the south edge
+     - 256 bits, placed the same way; 1,036 south pins in all
+       (``views/im2col_top_16/im2col_top_16_pins.csv``)
+   * - bumps
+     - 20 VDD and 20 VSS on the 50 um array from 25 um
+     - the same array and pattern; M8 and M9 pairs every 10 um
+       (``im2col_top_16_bumps.csv``)
+   * - power at the workload, typical corner
+     - 222.9 mW (slices 35.9 mW each)
+     - 227.7 mW (slices 36.8 mW each)
+   * - static IR drop, VDD, at the workload
+     - top 2.09%, slice 0.24%, 2.91% together at 1.25 times
+     - top 2.00% (at the centre of the north edge), slice 0.30%,
+       2.87% together at 1.25 times
+   * - power and IR drop in mbist
+     - top 185.1 mW and 1.679%, slice 29.9 mW and 0.212%
+     - slice 30.1 mW and 0.208%; the top in ``runs/derivative-16.rst``
+   * - clock insertion at the top's ``clk`` pin, slow corner
+     - 334.4 ps mean register insertion
+     - 318.7 ps, slice registers at most 33.4 ps from the top's mean
+   * - worst slack at the engine ports, slow corner (flat)
+     - as in section Port budgets
+     - ``eng3_ready`` into ``u_slice3`` +99.3 ps; ``eng*_data`` out of
+       the slices' output registers with at least +85 ps of hold
+   * - worst setup and hold, flat, every mode
+     - +7.4 ps and +4.3 ps
+     - +3.1 ps (``scan_out[4]``, func) and +4.0 ps
+   * - scan chains
+     - 5,247 to 5,251 flops a top chain
+     - 5,828 to 5,832 flops a top chain, 58.3 us a load at 100 MHz
+   * - rates
+     - every class of the Specification's table
+     - the Specification's method at 16 columns; 1x1 kernels and strides
+       of 2 and more run slower than at 12 columns (Design review X2)
+
 Known limitations
 -----------------
 
@@ -894,8 +951,7 @@ Known limitations
      - Every figure of paths through ``fakeram_256x64`` and
        ``fakeram_256x128``.
    * - Power and IR drop rest on the estimated SRAM power. Capture is
-       measured on its pattern shifting at 1 GHz, and mbist was not
-       measured.
+       measured on its pattern shifting at 1 GHz.
      - The top 222.9 mW in func, 212.1 mW in capture and 114.6 mW in
        shift, with 35.9, 35.0 and 17.6 mW for each slice.
    * - The slice has 12 window columns, below the plan's 16.

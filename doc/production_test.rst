@@ -39,6 +39,15 @@ IDCODE 0x20C2C001. The slice's chain map and the fail-bit map are the same
 in both releases. After the SVF's run, STATUS.BIST_DONE and BIST_FAIL can
 also be read over APB where the tester drives it.
 
+Parts of the 16-column derivative (release 2.0, ``im2col_top_16``) take
+the files in ``handoff/test/im2col_top_16``, written by ``make COLUMNS=16
+test-handoff`` from its routed netlists and DEFs: both levels' chain maps
+under the cells' names, the fail-bit map and the SVF, which compares IDCODE
+0x30C2C001. Its top chains hold 5,828 to 5,832 flops (1,357 or 1,358 in
+each slice chain and 400 in each top segment), so a load takes 5,832 shift
+cycles, 58.3 us at 100 MHz. The BIST procedure and its cycle count are the
+same as for release 1.1.
+
 Scan
 ----
 

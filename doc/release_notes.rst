@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 adds a second product, the subsystem at the planned width of
+16 window columns, beside release 1.1, which is unchanged and keeps its
+sign-off. The derivative's levels are ``im2col_slice_16`` and
+``im2col_top_16``. They have release 1.1's function with 256-bit engine
+ports, 32 bytes a cycle a slice and 128 bytes a cycle in all. ``make
+COLUMNS=16`` builds them from release 1.1's sources with
+``derivative/columns_16.patch`` applied to a copy (Specification, section
+The 16-column derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``WINDOW_COLUMNS`` = 16; ``ID`` reads 0x1C2C0200 and the IDCODE
+       0x30C2C001 (version 3); the hardened modules are named
+       ``im2col_slice_16`` and ``im2col_top_16``.
+     - The planned width as a product of its own, which software, the
+       tester and the integrator tell apart from release 1.1 (Interface,
+       section Products).
+   * - The row requester starts each row at its first used column.
+     - At stride 2 and more it spent a cycle at column 0 of every row,
+       which no tap reads (Design review X3).
+   * - The top's M8 and M9 pairs every 10 um in place of 12.5 um.
+     - The wider top dropped 2.21% on VDD against its 2.1% share (X1).
+   * - The top's chain-end latches are clocked one root delay earlier,
+       with a small trim buffer.
+     - Flat timing missed ``scan_out`` in the 1 GHz modes by 9.7 ps.
+   * - The rate method counts the moved loads on the busier line-buffer
+       pair, and ``ctl_k3`` is a bank-conflict case at 16 columns.
+     - Found by tracing the bench's misses cycle by cycle; every
+       12-column case is unchanged (X3).
+   * - Power and IR drop in mbist mode are measured, for release 1.1 and
+       the derivative (``runs/mbist-power.rst``).
+     - No figure for the fourth mode had been taken.
+
+``k1_s2`` (1x1 kernel, stride 2) issues 96 vectors a slice in 131 cycles
+against the rate method's 130, so the derivative's ``test=stride`` run, and
+with it its coverage, mutation and gate-level checks, stand in
+``signoff/pending`` and the derivative is not signed off.
+
 Release 1.1
 -----------
 
@@ -31,7 +75,8 @@ sources, and the layout change is ``eco/release_1_1.tcl`` on the 1.0 top
        (``constraints/im2col_top_eco.sdc``).
      - The order of the two bits at the synchronizers rests on it (E1).
    * - 48 spares used: 7 flops, of which four moved to the APB clock, and
-       41 gates; 111 nets routed again; no cell added, removed or moved.
+       41 gates; 110 nets routed again by the script (sign-off counts 120
+       nets whose wires differ from 1.0); no cell added, removed or moved.
      - A metal-only change, with every layer below the metals as in 1.0.
    * - Each of seven top chains takes one new flop; chains of 400 top flops,
        every ``scan_out`` true.

@@ -106,13 +106,25 @@ of the BIST result as ``constraints/im2col_top_eco.sdc`` does for the ECO,
 but finds the synthesized flops by name.
 
 The slice's outline follows from the 16-column netlist by the rule of
-section Floorplan: 5,886.0 µm² of standard cells with every flop at its
+section Floorplan: 5,890.1 µm² of standard cells with every flop at its
 scan flop's size, at 52% of the free core, with 2,809.0 µm² of macros and
-the 144 µm² keep-out, give a core of 14,272 µm². Made square on whole rows
+the 144 µm² keep-out, give a core of 14,281 µm². Made square on whole rows
 and sites, with a row of margin at the north and south edges, the slice is
-119.340 x 120.150 µm (14,339 µm², aspect ratio 1.007). The top's
+119.394 x 120.150 µm (14,345 µm², aspect ratio 1.006). The top's
 floorplan script places the four wider slices with the same channels, so
-the top is 531.144 x 230.040 µm.
+the top is 531.522 x 230.040 µm.
+
+Three things differ from release 1.1 beyond the column count. The row
+requester of the derivative starts each row at its first used column, so
+that at strides of 2 and more it spends no cycle on column 0 when no tap
+reads its residue (Design review X3). The top's M8 and M9 pairs stand every
+10 µm in place of 12.5 µm, because the wider top with the same 40 bumps
+dropped 2.21% on VDD with the 1.x grid (X1). The top's chain-end latches
+are fed one root delay earlier, through a small trim buffer, so that
+``scan_out`` meets its budget in flat timing and the latches stay within
+the port skew limit. The rates of the layer classes at 16 columns follow
+from the method of section Rates with W = 16; the classes that a read a
+cycle or full window loads bound run slower than at 12 columns (X2).
 
 Data format and tile addressing
 -------------------------------

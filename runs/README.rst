@@ -455,6 +455,37 @@ placer's estimate of the fullest tile instead.
      - not recorded
      - 0 (250 windows)
      - 3,327
+   * - 16 columns, first whole runs (12.5 um top grid, latches at the
+       root delay's end)
+     - working tree after f6b421b
+     - slice and top
+     - sign-off
+     - slice +20.0, top passed
+     - 0
+     - slice +3.5
+     - overflow 0
+     - 0 (default draws)
+     - 6,570 (slice)
+   * - 16 columns, top grid of 10 um pairs, latches one root delay earlier
+     - working tree after 2d521f1
+     - top
+     - sign-off (stopped at clocks)
+     - passed
+     - 0
+     - not read
+     - overflow 0
+     - not reached
+     - not read
+   * - 16 columns, whole run with --record, requester fix
+     - working tree after df2eaec
+     - slice
+     - sign-off
+     - +37.7
+     - 0
+     - +4.3
+     - overflow 0
+     - 0 (36 windows)
+     - 6,554
 
 Records
 -------
@@ -508,6 +539,12 @@ Records
    * - ``test-mode-power.rst``
      - power and IR drop in shift and capture, the capture pattern that
        sign-off takes, and the slices' power in the top's test-mode runs
+   * - ``mbist-power.rst``
+     - power and IR drop in mbist, from a bench run whose window holds every
+       BIST engine's run
+   * - ``derivative-16.rst``
+     - the 16-column derivative: the top's grid and chain-end latches, the
+       rate cases at 16 columns, and its whole runs
    * - ``eco-1.1.rst``
      - release 1.1's metal-only ECO of the top: the spares, the chains, the
        routing and timing before and after, and its sign-off

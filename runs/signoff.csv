@@ -592,6 +592,167 @@ im2col_top,setup_slack_ns,0.016576
 im2col_top,synth_cells,11413
 im2col_top,timed_endpoints,37843
 im2col_top,wire_length_um,451095
+im2col_top_16,bench_cycles,2884
+im2col_top_16,bench_longest_write_refusal,8
+im2col_top_16,bench_mbist_cycles,3990
+im2col_top_16,bench_net_writes_per_kcycle,998
+im2col_top_16,bench_peak_end_ns,1502
+im2col_top_16,bench_peak_start_ns,1247
+im2col_top_16,bench_rate_bank0_k4,1000
+im2col_top_16,bench_rate_bank0_k4_s0,1000
+im2col_top_16,bench_rate_bank0_k4_s1,1000
+im2col_top_16,bench_rate_bank0_k4_s2,1000
+im2col_top_16,bench_rate_bank0_k4_s3,1000
+im2col_top_16,bench_rate_bank0_next,1000
+im2col_top_16,bench_rate_bank0_next_s0,1000
+im2col_top_16,bench_rate_bank0_next_s1,1000
+im2col_top_16,bench_rate_bank0_next_s2,1000
+im2col_top_16,bench_rate_bank0_next_s3,1000
+im2col_top_16,bench_rate_bp_k2_s2_d3,420
+im2col_top_16,bench_rate_bp_k2_s2_d3_s0,501
+im2col_top_16,bench_rate_bp_k2_s2_d3_s1,678
+im2col_top_16,bench_rate_bp_k2_s2_d3_s2,464
+im2col_top_16,bench_rate_bp_k2_s2_d3_s3,257
+im2col_top_16,bench_rate_bp_k3,471
+im2col_top_16,bench_rate_bp_k3_s0,499
+im2col_top_16,bench_rate_bp_k3_s1,869
+im2col_top_16,bench_rate_bp_k3_s2,415
+im2col_top_16,bench_rate_bp_k3_s3,249
+im2col_top_16,bench_rate_bp_k4_s2,412
+im2col_top_16,bench_rate_bp_k4_s2_s0,507
+im2col_top_16,bench_rate_bp_k4_s2_s1,705
+im2col_top_16,bench_rate_bp_k4_s2_s2,448
+im2col_top_16,bench_rate_bp_k4_s2_s3,220
+im2col_top_16,bench_rate_ctl_k3,959
+im2col_top_16,bench_rate_ctl_k3_s0,1000
+im2col_top_16,bench_rate_ctl_k3_s1,944
+im2col_top_16,bench_rate_ctl_k3_s2,900
+im2col_top_16,bench_rate_ctl_k3_s3,1000
+im2col_top_16,bench_rate_g16_k1,1000
+im2col_top_16,bench_rate_g16_k1_s0,1000
+im2col_top_16,bench_rate_g16_k1_s1,1000
+im2col_top_16,bench_rate_k1_h70,1000
+im2col_top_16,bench_rate_k1_h70_s0,1000
+im2col_top_16,bench_rate_k1_h70_s1,1000
+im2col_top_16,bench_rate_k1_h70_s2,1000
+im2col_top_16,bench_rate_k1_h70_s3,1000
+im2col_top_16,bench_rate_k2_d2,928
+im2col_top_16,bench_rate_k2_d2_s0,928
+im2col_top_16,bench_rate_k2_s3_d2,874
+im2col_top_16,bench_rate_k2_s3_d2_s0,874
+im2col_top_16,bench_rate_k3_d4,1000
+im2col_top_16,bench_rate_k3_d4_s0,1000
+im2col_top_16,bench_rate_k3_d4_s1,1000
+im2col_top_16,bench_rate_k3_g4,1000
+im2col_top_16,bench_rate_k3_g4_s0,1000
+im2col_top_16,bench_rate_k3_g4_s1,1000
+im2col_top_16,bench_rate_k3_g4_s2,1000
+im2col_top_16,bench_rate_k3_s2_d3,990
+im2col_top_16,bench_rate_k3_s2_d3_s0,990
+im2col_top_16,bench_rate_k4_s3_d4,885
+im2col_top_16,bench_rate_k4_s3_d4_s0,885
+im2col_top_16,bench_rate_k5_d2,1000
+im2col_top_16,bench_rate_k5_d2_r3,1000
+im2col_top_16,bench_rate_k5_d2_r3_s0,1000
+im2col_top_16,bench_rate_k5_d2_r3_s1,1000
+im2col_top_16,bench_rate_k5_d2_r3_s2,1000
+im2col_top_16,bench_rate_k5_d2_r3_s3,1000
+im2col_top_16,bench_rate_k5_d2_r5,1000
+im2col_top_16,bench_rate_k5_d2_r5_s0,1000
+im2col_top_16,bench_rate_k5_d2_r5_s1,1000
+im2col_top_16,bench_rate_k5_d2_s0,1000
+im2col_top_16,bench_rate_k5_d2_s1,1000
+im2col_top_16,bench_rate_k5_d2_s2,1000
+im2col_top_16,bench_rate_k5_d3,1000
+im2col_top_16,bench_rate_k5_d3_s0,1000
+im2col_top_16,bench_rate_k5_d3_s1,1000
+im2col_top_16,bench_rate_k5_g4,1000
+im2col_top_16,bench_rate_k5_g4_s0,1000
+im2col_top_16,bench_rate_k5_g4_s1,1000
+im2col_top_16,bench_rate_k5_g4_s2,1000
+im2col_top_16,bench_rate_k7_d2_r3,1000
+im2col_top_16,bench_rate_k7_d2_r3_s0,1000
+im2col_top_16,bench_rate_k7_d2_r3_s1,1000
+im2col_top_16,bench_rate_k7_d2_r3_s2,1000
+im2col_top_16,bench_rate_k7_d2_r5,1000
+im2col_top_16,bench_rate_k7_d2_r5_s0,1000
+im2col_top_16,bench_rate_k7_d2_r5_s1,1000
+im2col_top_16,bench_rate_k7_g2,1000
+im2col_top_16,bench_rate_k7_g2_h13,1000
+im2col_top_16,bench_rate_k7_g2_h13_s0,1000
+im2col_top_16,bench_rate_k7_g2_h13_s1,1000
+im2col_top_16,bench_rate_k7_g2_h13_s2,1000
+im2col_top_16,bench_rate_k7_g2_s0,1000
+im2col_top_16,bench_rate_k7_g2_s1,1000
+im2col_top_16,bench_rate_k7_g3,1000
+im2col_top_16,bench_rate_k7_g3_s0,1000
+im2col_top_16,bench_rate_k7_g3_s1,1000
+im2col_top_16,bench_rate_k7_g3_s2,1000
+im2col_top_16,bench_rate_k7_r3,1000
+im2col_top_16,bench_rate_k7_r3_s0,1000
+im2col_top_16,bench_rate_k7_r3_s1,1000
+im2col_top_16,bench_rate_k7_r3_s2,1000
+im2col_top_16,bench_rate_k7_r3_s3,1000
+im2col_top_16,bench_rate_next_k1,518
+im2col_top_16,bench_rate_next_k1_s0,518
+im2col_top_16,bench_rate_next_k1_s1,518
+im2col_top_16,bench_rate_next_k1_s2,518
+im2col_top_16,bench_rate_next_k1_s3,518
+im2col_top_16,bench_rate_rand_00,672
+im2col_top_16,bench_rate_rand_00_s0,658
+im2col_top_16,bench_rate_rand_00_s1,702
+im2col_top_16,bench_rate_rand_00_s2,663
+im2col_top_16,bench_rate_rand_00_s3,663
+im2col_top_16,bench_rate_rand_01,1000
+im2col_top_16,bench_rate_rand_01_s0,1000
+im2col_top_16,bench_rate_rand_01_s1,1000
+im2col_top_16,bench_rate_rand_02,1000
+im2col_top_16,bench_rate_rand_02_s0,1000
+im2col_top_16,bench_rate_rand_03,1000
+im2col_top_16,bench_rate_rand_03_s0,1000
+im2col_top_16,bench_rate_rand_03_s1,1000
+im2col_top_16,bench_rate_rand_04,1000
+im2col_top_16,bench_rate_rand_04_s0,1000
+im2col_top_16,bench_rate_rand_05,1000
+im2col_top_16,bench_rate_rand_05_s0,1000
+im2col_top_16,bench_rate_rand_06,1000
+im2col_top_16,bench_rate_rand_06_s0,1000
+im2col_top_16,bench_rate_rand_07,1000
+im2col_top_16,bench_rate_rand_07_s0,1000
+im2col_top_16,bench_rate_rand_08,1000
+im2col_top_16,bench_rate_rand_08_s0,1000
+im2col_top_16,bench_rate_rand_09,1000
+im2col_top_16,bench_rate_rand_09_s0,1000
+im2col_top_16,bench_rate_rand_10,996
+im2col_top_16,bench_rate_rand_10_s0,988
+im2col_top_16,bench_rate_rand_10_s1,1000
+im2col_top_16,bench_rate_rand_10_s2,1000
+im2col_top_16,bench_rate_rand_11,840
+im2col_top_16,bench_rate_rand_11_s0,840
+im2col_top_16,bench_rate_tall_k1,1000
+im2col_top_16,bench_rate_tall_k1_s0,1000
+im2col_top_16,bench_rate_tall_k1_s1,1000
+im2col_top_16,bench_rate_tall_k1_s2,1000
+im2col_top_16,bench_rate_tall_k1_s3,1000
+im2col_top_16,bench_rate_workload,1000
+im2col_top_16,bench_rate_workload_s0,1000
+im2col_top_16,bench_rate_workload_s1,1000
+im2col_top_16,bench_rate_workload_s2,1000
+im2col_top_16,bench_rate_workload_s3,1000
+im2col_top_16,bench_vectors_per_kcycle,4000
+im2col_top_16,cell_area_um2,3471.09
+im2col_top_16,core_area_um2,121984
+im2col_top_16,die_area_um2,122271
+im2col_top_16,excepted_endpoints,3328
+im2col_top_16,exceptions,26
+im2col_top_16,hold_slack_ns,0.003053
+im2col_top_16,max_delays_ns,36.5
+im2col_top_16,period_ns,1
+im2col_top_16,power_mw,227.663
+im2col_top_16,setup_slack_ns,0.035737
+im2col_top_16,synth_cells,11454
+im2col_top_16,timed_endpoints,38923
+im2col_top_16,wire_length_um,471751
 im2col_top_eco,bench_cycles,3459
 im2col_top_eco,bench_longest_write_refusal,8
 im2col_top_eco,bench_mbist_cycles,3990
