@@ -721,8 +721,9 @@ Medium means a missed target that a change of plan recovers.
        of 12.5 um, a quarter more metal from the bumps; the straps are
        already at the layers' widest. A sheet model predicted 1.80% to
        1.92% before the run.
-     - Sign-off ir of ``im2col_top_16`` on the new grid and ``make
-       COLUMNS=16 ir-sum`` (``runs/derivative-16.rst``).
+     - Sign-off ir of ``im2col_top_16`` on the new grid, 1.996% at
+       227.7 mW, and ``make COLUMNS=16 ir-sum``, 2.869% at 1.25 times
+       (``runs/derivative-16.rst``).
    * - X2
      - Layer classes slow down at 16 columns by the Specification's own
        rate method, because the short last block that raised the

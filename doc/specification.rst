@@ -614,6 +614,31 @@ of a full block alone is slower where the line buffer or the reads limit it,
 for example about 0.67 for 1x1, 0.93 for 3x3 at stride 2 and 0.81 for 3x3 at
 stride 4.
 
+At 16 columns these widths fill whole blocks (four of 16 pixels for a
+64-pixel row), so the short last block is gone, and a full window load
+reads eight columns of each line-buffer pair, which takes all eight cycles
+of a tap. The same method gives the derivative's figures below (Design
+review X2). The classes not listed keep their 12-column figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer class, 16 columns
+     - vectors a cycle
+     - limited by
+   * - K ≥ 2, stride 1
+     - 1.0, but 2x2 at d = 3 and 4: 0.95 and 0.86
+     - issue; line-buffer pair A for the 2x2 kernels
+   * - 1x1
+     - 0.50 at strides 1, 2 and 4, 0.73 at stride 3
+     - reads and line buffer
+   * - stride 2, d = 1 or 3
+     - 0.50 (2x2), 0.69 (3x3), 0.85 (5x5), 0.91 (7x7), 0.67 (3x3, d = 3)
+     - line buffer
+   * - stride 3 or 4, s not dividing d
+     - by the formula (0.52 for 3x3 at s = 4)
+     - reads or line buffer
+
 The 3x3 stride-1 layer of the workload, with R = 1 and 64-pixel rows, has
 F = 32 and L = 42 in a full block (38 on average) for a pass of V = 72
 vectors, so it runs at one vector a cycle. In a full block a 1x1 kernel

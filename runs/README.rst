@@ -477,7 +477,7 @@ placer's estimate of the fullest tile instead.
      - not reached
      - not read
    * - 16 columns, whole run with --record, requester fix
-     - working tree after df2eaec
+     - build inputs of 774eaba
      - slice
      - sign-off
      - +37.7
@@ -486,6 +486,17 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (36 windows)
      - 6,554
+   * - 16 columns, whole run with --record, 10 um grid, latches one root
+       delay earlier with a trim buffer
+     - build inputs of 774eaba
+     - top
+     - sign-off
+     - +35.7
+     - 0
+     - +3.1
+     - overflow 0
+     - 0 (default draw)
+     - 3,471
 
 Records
 -------
