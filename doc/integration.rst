@@ -907,7 +907,8 @@ of these notes holds for it, with the figures below in place of release
        2.87% together at 1.25 times
    * - power and IR drop in mbist
      - top 185.1 mW and 1.679%, slice 29.9 mW and 0.212%
-     - slice 30.1 mW and 0.208%; the top in ``runs/derivative-16.rst``
+     - top 185.5 mW and 1.507%, slice 30.1 mW and 0.208%
+       (``runs/mbist-power.rst``)
    * - clock insertion at the top's ``clk`` pin, slow corner
      - 334.4 ps mean register insertion
      - 318.7 ps, slice registers at most 33.4 ps from the top's mean

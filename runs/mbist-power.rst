@@ -221,6 +221,36 @@ Known gaps
   counts with the power of the slice's own run.
 * The window holds the first MBIST_STATUS poll, so ``tck`` and the TAP
   switch in part of it, as on the tester. Glitch power is not counted.
-* Not run: the new run on the 16-column derivative, mbist power at other
-  corners than TT, and a whole sign-off run of any level with the new
-  variables.
+* Not run: mbist power at other corners than TT, and a whole sign-off run
+  of any level with the new variables.
+
+The 16-column derivative
+------------------------
+
+The same run and commands on the derivative's routed levels (the build of
+commit 774eaba), with ``signoff/im2col_slice_16.toml`` and
+``signoff/im2col_top_16.toml`` and the top's ``signoff/im2col_top_16.mbist.toml``
+giving each slice the power of the slice's own mbist run. The window is the
+same, 420 to 2,973 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD drop
+     - VSS drop
+     - limit
+   * - ``im2col_slice_16``
+     - 30.07 mW
+     - 0.208%
+     - 0.21%
+     - 0.3%
+   * - ``im2col_top_16``
+     - 185.5 mW
+     - 1.507%, over ``u_slice3`` (453.6, 80.6 um)
+     - 1.163%
+     - 2.1%
+
+Together (``make COLUMNS=16 ir-sum`` on the two runs) the drops are 1.715%
+on VDD, 2.144% at 1.25 times, against 2.4% and 3%.
