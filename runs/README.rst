@@ -553,6 +553,9 @@ Records
    * - ``mbist-power.rst``
      - power and IR drop in mbist, from a bench run whose window holds every
        BIST engine's run
+   * - ``release-2.0.rst``
+     - release 1.1's levels from a clean checkout at release 2.0, and the
+       derivative's release runs
    * - ``derivative-16.rst``
      - the 16-column derivative: the top's grid and chain-end latches, the
        rate cases at 16 columns, and its whole runs
