@@ -170,7 +170,11 @@ Whole runs with --record
      - 3,960 to 4,280
      - 3,990
 
-The slice's recorded run was made on the build inputs of commit 774eaba (an earlier one with
-the same figures was stopped by the kernel's out-of-memory killer in its
-routing check, beside two release runs); the top's on the build inputs of commit 774eaba. DRC ran the default draw only (36 of the slice's 156
-windows), with no marker outside the classes that stock blocks break too.
+Both recorded runs were made on the build inputs of commit 774eaba. An
+earlier run of the slice with the same figures was stopped by the kernel's
+out-of-memory killer in its routing check, beside two release runs. DRC ran
+the default draws only (36 of the slice's 156 windows and 260 of the
+top's 1,296), with no marker outside the classes that stock blocks break too.
+
+Not run: further DRC seeds at either level, shift and capture power of the
+derivative, and coverage and mutants, which need ``test=stride`` to pass.
