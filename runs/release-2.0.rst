@@ -59,7 +59,14 @@ open, so the items that stand in ``signoff/pending`` fail::
 The failed items are those of the whole run: ``test=stride`` holds
 ``k1_s2`` to 130 cycles and each slice takes 131, and the coverage, mutation
 and gate-level checks need that run to pass. Every other check passed,
-``record`` among them. The top's release run had not ended when this record was written.
+``record`` among them. The top's release run failed on the same items and
+on ``levels``, because the slice's release report says FAIL::
+
+   SIGNOFF FAIL im2col_top_16 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna
+
+Every own check of the derivative passed in the same run: target,
+bumps, flat timing, scan shift, chain map, BIST SVF, reset and the IR sum.
+The run took 60 minutes.
 
 The derivative is therefore not signed off, and no commit is named as its
 release.
