@@ -6,14 +6,13 @@ BENCH_TOP := im2col_tb
 BENCH_PERIOD_NS ?= 1.0
 BENCH_DESIGN ?= rtl/im2col_pkg.sv $(filter-out rtl/im2col_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard sim/*.sv))
-BENCH_SOURCES := tb/im2col_tb.sv tb/peak_grants.sv
+BENCH_SOURCES ?= tb/im2col_tb.sv tb/peak_grants.sv tb/bist_status_timing.sv
 BENCH_RUNS ?= workload groups stride dilation backpressure limits random core_reset other_resets arbitration registers bist_fault \
-  scan_shift_power capture_power
+  bist_status scan_shift_power capture_power
 BENCH_SEED ?= 1
-# The second fault of bist_fault starts after the first runs. Release 1.1's
-# bench, and with it the derivative's, reads STATUS after each run and needs
-# 100000 ns.
-BENCH_FAULT_NEXT_NS ?= 20000
+# The second fault of bist_fault starts after the first run and its STATUS
+# read.
+BENCH_FAULT_NEXT_NS ?= 100000
 BENCH_FLAGS ?=
 
 $(BENCH_BUILD)/V$(BENCH_TOP): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) tb/scan_power.svh
