@@ -19,7 +19,7 @@ RTL_SOURCES =
 else ifeq ($(COLUMNS),16)
 SUFFIX = _16
 RTL = $(RTL_16)
-RTL_SOURCES = $(SOURCES_16_DONE) $(SDC_16)
+RTL_SOURCES = $(SOURCES_16_DONE)
 else
 $(error COLUMNS is 12 or 16, not $(COLUMNS))
 endif
@@ -58,7 +58,7 @@ $(SLICE_NAME)_ECO_HOLD_MARGIN = 0
 $(TOP_NAME)_MACROS = fakeram_256x128
 $(TOP_NAME)_FLOW = flow/im2col_top
 $(TOP_NAME)_BLOCKS = $(SLICE_NAME)
-$(TOP_NAME)_SDC = $(if $(SUFFIX),$(SDC_16),constraints/im2col_top.sdc)
+$(TOP_NAME)_SDC = constraints/im2col_top.sdc
 $(TOP_NAME)_DENSITY = 0.45
 $(TOP_NAME)_CHAINS = $(SLICE)/scan_chains.txt
 $(TOP_NAME)_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
@@ -289,11 +289,6 @@ bump-check: $(TOP)/bumps.toml
 
 include handoff.mk
 
-# release 1.1 is an ECO of the 12-column top
-ifeq ($(SUFFIX),)
-include eco/eco.mk
-endif
-
 # the whole sign-off of both products, one after the other; PRODUCTS can
 # pick one (PRODUCTS=16), and any failure fails the target
 PRODUCTS ?= 12 16
@@ -307,15 +302,11 @@ signoff:
 	done; \
 	exit $$status
 
-# one product: both levels from their sources to GDS (and for 12 columns
-# release 1.1's ECO of the top), the sign-off command on the slice, then on
-# the top (and the ECO top beside it) while the project's own checks run
-# on the tops, and last the IR sums, which read the runs' reports; every
-# step runs, and any failure fails the target
-SIGNOFF_ECO = $(if $(SUFFIX),,eco)
-SIGNOFF_TOPS = $(TOP_NAME) $(if $(SIGNOFF_ECO),im2col_top_eco)
-
-signoff-product: route handoff $(if $(SIGNOFF_ECO),eco eco-handoff)
+# one product: both levels from their sources to GDS, the sign-off command
+# on the slice, then on the top while the project's own checks run, and last
+# the IR sum, which reads the runs' reports; every step runs, and any
+# failure fails the target
+signoff-product: route handoff
 	@status=0; failures=""; \
 	check() { \
 	  name=$$1; shift; \
@@ -330,9 +321,7 @@ signoff-product: route handoff $(if $(SIGNOFF_ECO),eco eco-handoff)
 	  tail -1 build/signoff_$$1.log | grep -q "^SIGNOFF PASS" || { status=1; failures="$$failures $$1"; }; \
 	}; \
 	run $(SLICE_NAME) $(SIGNOFF_CORES); verdict $(SLICE_NAME); \
-	share=$$(( ($(SIGNOFF_CORES) + $(words $(SIGNOFF_TOPS)) - 1) / $(words $(SIGNOFF_TOPS)) )); \
-	pids=""; \
-	for top in $(SIGNOFF_TOPS); do run $$top $$share & pids="$$pids $$!"; done; \
+	run $(TOP_NAME) $(SIGNOFF_CORES) & top=$$!; \
 	check floorplan$(SUFFIX) $(MAKE) --no-print-directory target-check; \
 	check bumps$(SUFFIX) $(MAKE) --no-print-directory bump-check; \
 	check flat_timing$(SUFFIX) $(MAKE) --no-print-directory flat-timing; \
@@ -340,18 +329,9 @@ signoff-product: route handoff $(if $(SIGNOFF_ECO),eco eco-handoff)
 	check chain_map$(SUFFIX) $(MAKE) --no-print-directory chain-map-check; \
 	check bist$(SUFFIX) $(MAKE) --no-print-directory bist-svf; \
 	check reset$(SUFFIX) $(MAKE) --no-print-directory reset-gate; \
-	if [ -n "$(SIGNOFF_ECO)" ]; then \
-	  check eco_floorplan $(MAKE) --no-print-directory eco-target-check; \
-	  check eco_flat_timing $(MAKE) --no-print-directory eco-flat-timing; \
-	  check eco_scan_shift $(MAKE) --no-print-directory eco-scan-shift; \
-	  check eco_chain_map $(MAKE) --no-print-directory eco-chain-map-check; \
-	  check eco_bist $(MAKE) --no-print-directory eco-bist-svf; \
-	  check eco_reset $(MAKE) --no-print-directory eco-reset-gate; \
-	fi; \
-	wait $$pids; \
-	for top in $(SIGNOFF_TOPS); do verdict $$top; done; \
+	wait $$top; \
+	verdict $(TOP_NAME); \
 	check ir_sum$(SUFFIX) $(MAKE) --no-print-directory ir-sum; \
-	if [ -n "$(SIGNOFF_ECO)" ]; then check eco_ir_sum $(MAKE) --no-print-directory eco-ir-sum; fi; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	exit $$status
 
@@ -439,8 +419,6 @@ ci:
 	background top_mutants signoff run signoff/im2col_top.toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_OUT)/mutants_top; \
 	step slice_bench signoff run signoff/im2col_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_slice; \
 	step top_bench signoff run signoff/im2col_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/signoff_top; \
-	step eco_sources $(MAKE) eco-sources; \
-	step eco_bench signoff run signoff/im2col_top_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco; \
 	step derivative_cases $(MAKE) COLUMNS=16 cases-16-check; \
 	step derivative_slice_bench signoff run signoff/im2col_slice_16.toml --only lock,design,bench --out $(CI_OUT)/signoff_slice_16; \
 	step derivative_top_design signoff run signoff/im2col_top_16.toml --only lock,design --out $(CI_OUT)/signoff_top_16; \

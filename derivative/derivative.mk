@@ -1,12 +1,11 @@
-# the 16-column derivative: the sources of release 1.1, with the
-# derivative's patch, in a copy that the levels of COLUMNS=16 build from
+# the 16-column derivative: the sources with the derivative's patch, in a
+# copy that the levels of COLUMNS=16 build from
 SOURCES_16 = build/im2col_16/src
 SOURCES_16_DONE = build/im2col_16/src.done
-PATCHES_16 = eco/release_1_1.patch derivative/columns_16.patch
+PATCHES_16 = derivative/columns_16.patch
 RTL_16_ADDED = $(shell sed -n 's|^+++ b/\(rtl/[a-z0-9_]*\.sv\)$$|\1|p' $(PATCHES_16))
 RTL_16 = $(SOURCES_16)/rtl/im2col_pkg.sv \
   $(addprefix $(SOURCES_16)/,$(sort $(filter-out rtl/im2col_pkg.sv,$(wildcard rtl/*.sv) $(RTL_16_ADDED))))
-SDC_16 = build/im2col_16/im2col_top_16.sdc
 
 build/im2col_16/src.stamp: FORCE
 	@$(call stamp,sources 16) $(PATCHES_16) $(BASE_RTL) $(wildcard tb/*.sv) $(wildcard sim/*.sv) \
@@ -18,12 +17,6 @@ $(SOURCES_16_DONE): build/im2col_16/src.stamp
 	@cp -r rtl tb sim model $(SOURCES_16)/
 	@for patch in $(PATCHES_16); do patch -s --no-backup-if-mismatch -p1 -d $(SOURCES_16) < $$patch || exit 1; done
 	@touch $@
-
-# the top's constraints with those of release 1.1's crossing, whose flops
-# synthesis names here
-$(SDC_16): constraints/im2col_top.sdc constraints/im2col_top_16.sdc
-	@mkdir -p $(@D)
-	cat $^ > $@
 
 sources-16: $(SOURCES_16_DONE)
 
@@ -43,11 +36,11 @@ cases-16-check: $(SOURCES_16_DONE)
 
 # the testbench's runs on the derivative's RTL
 BENCH_16_RUNS = workload groups stride dilation backpressure limits random core_reset other_resets arbitration \
-  registers bist_fault
+  registers bist_fault bist_status
 
 bench-16: $(SOURCES_16_DONE)
 	@$(MAKE) --no-print-directory bench BENCH_BUILD=build/im2col_16/tb BENCH_DESIGN="$(RTL_16)" \
-	  BENCH_SOURCES="$(addprefix $(SOURCES_16)/tb/,im2col_tb.sv peak_grants.sv)" BENCH_RUNS="$(BENCH_16_RUNS)" \
-	  BENCH_FAULT_NEXT_NS=100000
+	  BENCH_SOURCES="$(addprefix $(SOURCES_16)/tb/,im2col_tb.sv peak_grants.sv bist_status_timing.sv)" \
+	  BENCH_RUNS="$(BENCH_16_RUNS)"
 
 .PHONY: sources-16 cases-16 cases-16-check bench-16

@@ -65,7 +65,7 @@
       "+test=other_resets",
       "+test=arbitration",
       "+test=registers",
-      "+test=bist_fault +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"
+      "+test=bist_fault +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=100000"
     ]
   },
   "spec": "doc/interface.rst",

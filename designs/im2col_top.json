@@ -4,6 +4,7 @@
     "rtl/im2col_pkg.sv",
     "rtl/apb_regfile.sv",
     "rtl/bank_arbiter.sv",
+    "rtl/bist_report.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/fill_buffer.sv",
@@ -25,6 +26,7 @@
     "rtl/sram_256x64.sv",
     "rtl/start_control.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clear.sv",
     "rtl/tap_select.sv",
     "rtl/tap_sequence.sv",
     "rtl/tile_bank.sv",
@@ -86,7 +88,7 @@
       "+test=other_resets",
       "+test=arbitration",
       "+test=registers",
-      "+test=bist_fault +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=20000"
+      "+test=bist_fault +ram_fault=u_slice1.*u_pair_b_high +ram_fault_next=u_slice0.*u_pair_a_low +ram_fault_next_ns=100000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -102,8 +102,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/im2col_top.sdc",
-      "constraints/im2col_top_16.sdc"
+      "constraints/im2col_top.sdc"
     ]
   },
   "goal": {

@@ -20,10 +20,12 @@ module apb_regfile (
   input  logic        layer_ack,
   input  logic [2:0]  layer_code,
   input  logic        layer_busy,
-  input  logic        core_reset_flag
+  input  logic        core_reset_flag,
+  input  logic        bist_done,
+  input  logic        bist_fail
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h1C2C_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h1C2C_0101;
 
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CONTROL = 10'h001;
@@ -66,6 +68,24 @@ module apb_regfile (
     .q   (core_reset_sync)
   );
 
+  // bist result synchronizers, cleared by the apb reset
+  logic bist_done_sync;
+  logic bist_fail_sync;
+
+  sync_2ff_clear u_bist_done_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (bist_done),
+    .q     (bist_done_sync)
+  );
+
+  sync_2ff_clear u_bist_fail_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (bist_fail),
+    .q     (bist_fail_sync)
+  );
+
   // address decode
   logic [9:0] word;
   logic       setup;
@@ -90,7 +110,7 @@ module apb_regfile (
   always_comb begin
     case (word)
       WORD_ID:      read_value = BLOCK_ID;
-      WORD_STATUS:  read_value = {25'd0, core_reset_seen, busy_sync, pending, 1'b0, outcome};
+      WORD_STATUS:  read_value = {22'd0, bist_fail_sync, bist_done_sync, 1'b0, core_reset_seen, busy_sync, pending, 1'b0, outcome};
       WORD_SHAPE:   read_value = {11'd0, layer_shape};
       WORD_KERNEL:  read_value = {17'd0, layer_kernel};
       WORD_PADDING: read_value = {16'd0, layer_padding};

@@ -112,7 +112,9 @@ module im2col_top
     .layer_ack       (layer_ack),
     .layer_code      (layer_code),
     .layer_busy      (layer_busy),
-    .core_reset_flag (core_reset_flag)
+    .core_reset_flag (core_reset_flag),
+    .bist_done       (bist_done_report),
+    .bist_fail       (bist_fail_report)
   );
 
   // start control and slice configuration
@@ -140,6 +142,9 @@ module im2col_top
   logic              bist_finished;
   logic              bist_running;
   logic              bist_done;
+  logic              bist_done_next;
+  logic              bist_done_report;
+  logic              bist_fail_report;
   logic [MACROS-1:0] bist_fail;
   logic              write_hold;
 
@@ -381,6 +386,7 @@ module im2col_top
     .finished         (bist_finished),
     .running          (bist_running),
     .done             (bist_done),
+    .done_next        (bist_done_next),
     .fail             (bist_fail),
     .bank_bist_select (bank_bist_select),
     .bank_bist_ce     (bank_bist_ce),
@@ -391,6 +397,15 @@ module im2col_top
     .slice_start      (slice_mbist_start),
     .slice_done       (slice_mbist_done),
     .slice_fail       (slice_mbist_fail)
+  );
+
+  bist_report u_bist_report (
+    .clk         (clk),
+    .done        (bist_done),
+    .done_next   (bist_done_next),
+    .fail        (bist_fail),
+    .done_report (bist_done_report),
+    .fail_report (bist_fail_report)
   );
 
   jtag_tap u_jtag_tap (

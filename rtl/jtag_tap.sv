@@ -17,7 +17,7 @@ module jtag_tap
   input  logic              core_reset_flag
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h10C2_C001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20C2_C001;
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_START = 4'h8;

@@ -9,6 +9,7 @@ module mbist_controller
   output logic                           finished,
   output logic                           running,
   output logic                           done,
+  output logic                           done_next,
   output logic [MACROS-1:0]              fail,
 
   output logic                           bank_bist_select,
@@ -56,6 +57,22 @@ module mbist_controller
   // for the whole run, so a slice done left over from the last run is masked
   assign all_done = engine_done && (&slice_done) && !slice_start;
 
+  // done and its next value
+  always_comb begin
+    done_next = done;
+    if (!rst_n) begin
+      done_next = 1'b0;
+    end else if ((state == BIST_IDLE) && accept) begin
+      done_next = 1'b0;
+    end else if ((state != BIST_IDLE) && (state != BIST_DRAIN) && all_done) begin
+      done_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done <= done_next;
+  end
+
   // run sequence: drain the tile, start every engine, gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +80,6 @@ module mbist_controller
       slice_start <= 1'b0;
       finished <= 1'b0;
       running <= 1'b0;
-      done <= 1'b0;
       fail <= '0;
     end else begin
       slice_start <= 1'b0;
@@ -73,7 +89,6 @@ module mbist_controller
           if (accept) begin
             state <= BIST_DRAIN;
             running <= 1'b1;
-            done <= 1'b0;
             fail <= '0;
           end
         end
@@ -88,7 +103,6 @@ module mbist_controller
             state <= BIST_IDLE;
             finished <= 1'b1;
             running <= 1'b0;
-            done <= 1'b1;
             fail <= {slice_fail[3], slice_fail[2], slice_fail[1], slice_fail[0], engine_fail};
           end
         end

@@ -3,7 +3,7 @@
 import argparse
 import math
 
-IDCODE = 0x10C2C001
+IDCODE = 0x20C2C001
 IR_BITS = 4
 IR_CAPTURE = 0b0001
 IR_MBIST_START = 0x8

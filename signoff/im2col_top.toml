@@ -181,6 +181,12 @@ module = "bank_arbiter"
 text = ["end else if (!write_urgent) begin"]
 reason = "write_grant is write_valid && (write_urgent || !write_bank_wanted), so a write that waits ungranted never has write_urgent set, and the age counter's hold arm cannot be reached"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_report.done_report*", "u_bist_report.fail_report*"]
+gated_by = ["u_apb_reset_sync.*"]
+reason = "bist result for STATUS: the fail summary settles a core cycle before the reported done rises and changes a cycle after it falls, and both paths are bounded to half a core cycle; each stage is cleared by the apb reset"
+
 [[coverage.exclude]]
 module = "jtag_tap"
 text = ["if (answer && core_reset_sync && (bist_outcome == BIST_ACCEPTED)) begin"]

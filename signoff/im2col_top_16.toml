@@ -25,19 +25,19 @@ to_ns = "$power_to"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/im2col_top.sdc", "constraints/im2col_top_16.sdc"]
+sdc = ["constraints/im2col_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/im2col_top.sdc", "constraints/im2col_top_16.sdc"]
+sdc = ["constraints/im2col_top.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/im2col_top.sdc", "constraints/im2col_top_16.sdc"]
+sdc = ["constraints/im2col_top.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/im2col_top.sdc", "constraints/im2col_top_16.sdc"]
+sdc = ["constraints/im2col_top.sdc"]
 
 [[timing.clock]]
 name = "pclk"
@@ -154,7 +154,7 @@ reason = "bist start request level, four-phase handshake into clk"
 scheme = "synchroniser"
 from = ["u_bist_report.done_report*", "u_bist_report.fail_report*"]
 gated_by = ["u_apb_reset_sync.*"]
-reason = "bist result for STATUS, release 1.1: the fail summary settles a core cycle before the reported done rises and changes a cycle after it falls, and both paths are bounded to half a core cycle; each stage is cleared by the apb reset"
+reason = "bist result for STATUS: the fail summary settles a core cycle before the reported done rises and changes a cycle after it falls, and both paths are bounded to half a core cycle; each stage is cleared by the apb reset"
 
 [[crossing]]
 scheme = "synchroniser"

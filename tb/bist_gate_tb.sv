@@ -11,6 +11,7 @@ module bist_gate_tb;
 
   localparam logic [3:0] IR_MBIST_START = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam int MAX_BITS = 256;
   localparam real TCK_PERIOD_NS = 20.0;
 
@@ -533,7 +534,26 @@ module bist_gate_tb;
     $fclose(svf_file);
   endtask
 
+  // apb read; inputs change on the falling edge of pclk
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("APB read of 0x%03h with apb_pready %b, apb_pslverr %b", address, apb_pready, apb_pslverr));
+    end
+    data = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   string svf_path;
+  logic [31:0] apb_status;
 
   initial begin
     expect_fail = '0;
@@ -563,6 +583,17 @@ module bist_gate_tb;
     $display("FIGURE bist_cycles %0d", end_cycle - start_cycle);
     if (end_cycle - start_cycle > LIMIT_CYCLES) begin
       fail($sformatf("%0d core cycles from start to read-back, limit %0d", end_cycle - start_cycle, LIMIT_CYCLES));
+    end
+
+    // STATUS over APB after the read-back with DONE: BIST_DONE, and
+    // BIST_FAIL as the OR of the fail flags that the TAP read
+    apb_read(ADDR_STATUS, apb_status);
+    $display("status over APB %h", apb_status);
+    if (status[0] !== 1'b1) begin
+      fail("the last MBIST_STATUS read has no DONE, so STATUS was not judged");
+    end else if (apb_status !== {22'h0, |status[STATUS_BITS-1:4], 1'b1, 8'h0}) begin
+      fail($sformatf("STATUS reads %h over APB, expected BIST_DONE 1 and BIST_FAIL %b alone", apb_status,
+                     |status[STATUS_BITS-1:4]));
     end
 
     // per macro, from the last status read

@@ -17,8 +17,14 @@ module im2col_tb;
   localparam logic [11:0] ADDR_PADDING = 12'h018;
   localparam logic [11:0] ADDR_BASE = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h1C2C0100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10C2C001;
+  localparam logic [31:0] ID_VALUE = 32'h1C2C0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20C2C001;
+
+  localparam logic [31:0] STATUS_CORE_BUSY = 32'h0000_0020;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h0000_0040;
+  localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0100;
+  localparam logic [31:0] STATUS_BIST_FAIL = 32'h0000_0200;
+  localparam logic [31:0] STATUS_FIELDS = 32'h0000_0377;
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_START = 4'h8;
@@ -176,11 +182,19 @@ module im2col_tb;
     end
   end
 
+  // a stretch lengthens one low phase of tck, which moves every later TAP
+  // access, and with it the BIST runs, against clk and pclk
+  real tck_stretch_ns = 0.0;
+
   initial begin
     #0.61;
     forever begin
       #(tck_ns / 2.0) tck = 1'b1;
       #(tck_ns / 2.0) tck = 1'b0;
+      if (tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -536,6 +550,118 @@ module im2col_tb;
     core_reset = status[6];
   endtask
 
+  // STATUS reads of every run, at the ports; the result of every BIST run in
+  // one simulation is the same, so BIST_FAIL is known from +ram_fault
+  logic [23:0] fault_macros = '0;
+  bit fault_expected = 1'b0;
+
+  int apb_cycles_out = 0;
+  bit tap_saw_done = 1'b0;
+  realtime core_reset_time = -1.0;
+  int setup_cycles_out = 0;
+  bit setup_after_done = 1'b0;
+  bit edge_after_done = 1'b0;
+  int status_checked = 0;
+  int status_misses = 0;
+  bit [3:0] status_reported = '0;
+
+  function automatic logic [31:0] result_status();
+    return STATUS_BIST_DONE | (fault_expected ? STATUS_BIST_FAIL : 32'h0);
+  endfunction
+
+  task automatic status_miss(input int rule, input string message);
+    if (!status_reported[rule]) begin
+      status_reported[rule] = 1'b1;
+      fail(message);
+    end else begin
+      status_misses++;
+    end
+  endtask
+
+  // pclk edges since the APB domain left reset, 0 at the release edge and
+  // at every edge that the domain spends in reset
+  always @(posedge pclk) begin
+    apb_cycles_out <= apb_sync1 && apb_sync2 ? apb_cycles_out + 1 : 0;
+  end
+
+  always @(negedge rst_n) begin
+    tap_saw_done = 1'b0;
+    core_reset_time = $realtime;
+  end
+
+  // A read is judged by the cycle in which its setup phase began. Once the
+  // TAP has read DONE, the core's result is at least two TAP synchronizer
+  // stages old, so every later read must show it, up to a core reset or a
+  // scan that may start a run.
+  always @(posedge pclk) begin
+    if (live && apb_psel && apb_penable && apb_pready && !apb_pwrite && apb_paddr[11:2] == ADDR_STATUS[11:2]) begin
+      status_checked++;
+      if ((apb_prdata & ~STATUS_FIELDS) !== 32'h0) begin
+        status_miss(0, $sformatf("STATUS read 0x%08h with reserved bits set", apb_prdata));
+      end
+      if (apb_prdata[8] === 1'b1 && apb_prdata[9] !== fault_expected) begin
+        status_miss(1, $sformatf("STATUS read 0x%08h: BIST_FAIL %b with BIST_DONE, expected %b", apb_prdata,
+                                 apb_prdata[9], fault_expected));
+      end
+      if (setup_cycles_out < 2 && apb_prdata[9:8] !== 2'b00) begin
+        status_miss(2, $sformatf("STATUS read 0x%08h with its setup phase in cycle %0d after an APB reset, BIST bits must read 0",
+                                 apb_prdata, setup_cycles_out + 1));
+      end else if (setup_cycles_out >= 2 && setup_after_done && apb_prdata[8] !== 1'b1) begin
+        status_miss(3, $sformatf("STATUS read 0x%08h: BIST_DONE 0 after the TAP read MBIST_STATUS.DONE", apb_prdata));
+      end
+    end
+    if (apb_psel && !apb_penable) begin
+      setup_cycles_out = apb_cycles_out;
+      setup_after_done = edge_after_done;
+    end
+    edge_after_done = tap_saw_done;
+  end
+
+  task automatic report_status_misses();
+    $display("STATUS reads checked: %0d", status_checked);
+    if (status_misses > 0) begin
+      fail($sformatf("%0d further STATUS reads broke the rules reported above", status_misses));
+    end
+  endtask
+
+  // back-to-back STATUS reads: the first setup phase begins at the pclk edge
+  // before the next falling edge, and each access phase is followed at once
+  // by the next setup phase
+  longint stream_setup_cycle = 0;
+
+  task automatic stream_begin();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_STATUS;
+    apb_pwdata = '0;
+    stream_setup_cycle = cycle;
+  endtask
+
+  task automatic stream_read(output logic [31:0] value, output longint setup_cycle);
+    setup_cycle = stream_setup_cycle;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("STATUS read with apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
+    end
+    value = apb_prdata;
+  endtask
+
+  task automatic stream_next();
+    @(negedge pclk);
+    apb_penable = 1'b0;
+    stream_setup_cycle = cycle;
+  endtask
+
+  task automatic stream_end();
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   task automatic wait_answer(output int outcome);
     bit pending = 1'b1;
     bit busy;
@@ -604,6 +730,9 @@ module im2col_tb;
   endtask
 
   task automatic tap_dr(input logic [63:0] data_in, input int bits, output logic [63:0] data_out);
+    if (data_in[0]) begin
+      tap_saw_done = 1'b0;
+    end
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
@@ -662,6 +791,9 @@ module im2col_tb;
                                output logic [63:0] data_out);
     logic [63:0] first;
     logic [63:0] second;
+    if (data_in[0]) begin
+      tap_saw_done = 1'b0;
+    end
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
@@ -701,9 +833,14 @@ module im2col_tb;
   task automatic bist_status(output logic [27:0] status);
     logic [3:0] captured;
     logic [63:0] out;
+    realtime scan_start;
     tap_ir(IR_MBIST_STATUS, captured);
+    scan_start = $realtime;
     tap_dr(64'h0, 28, out);
     status = out[27:0];
+    if (status[0] === 1'b1 && core_reset_time < scan_start) begin
+      tap_saw_done = 1'b1;
+    end
   endtask
 
   task automatic bist_request();
@@ -1014,15 +1151,13 @@ module im2col_tb;
     end
   endtask
 
-  task automatic expect_status(input int outcome, input bit core_reset);
-    int got_outcome;
-    bit pending;
-    bit busy;
-    bit got_reset;
-    read_status(got_outcome, pending, busy, got_reset);
-    if (got_outcome != outcome || got_reset != core_reset || pending) begin
-      fail($sformatf("STATUS OUTCOME %0d PENDING %b CORE_RESET %b, expected OUTCOME %0d PENDING 0 CORE_RESET %b",
-                     got_outcome, pending, got_reset, outcome, core_reset));
+  // bist holds BIST_FAIL and BIST_DONE
+  task automatic expect_status(input int outcome, input bit core_reset, input logic [1:0] bist = 2'b00);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    if (int'(status[2:0]) != outcome || status[6] !== core_reset || status[4] !== 1'b0 || status[9:8] !== bist) begin
+      fail($sformatf("STATUS OUTCOME %0d PENDING %b CORE_RESET %b BIST_DONE %b BIST_FAIL %b, expected OUTCOME %0d PENDING 0 CORE_RESET %b BIST_DONE %b BIST_FAIL %b",
+                     status[2:0], status[4], status[6], status[8], status[9], outcome, core_reset, bist[0], bist[1]));
     end
   endtask
 
@@ -1033,6 +1168,277 @@ module im2col_tb;
   endtask
 
 `include "tb/scan_power.svh"
+
+  // STATUS read back to back through a BIST run whose Update-DR came in core
+  // cycle start_update. From 200 cycles after it, when the start has been
+  // taken and an earlier result cleared, until the march can have ended,
+  // both BIST bits read 0. BIST_DONE must then rise and stay, and the other
+  // fields must keep the value others. done_cycle is the core cycle in which
+  // the setup phase of the first read with BIST_DONE began.
+  task automatic poll_bist_run(input longint start_update, input logic [31:0] others, input int reads_after_done,
+                               output longint done_cycle);
+    logic [31:0] value;
+    longint setup_cycle;
+    longint deadline;
+    int reads_after;
+    bit done_seen;
+    bit [2:0] reported;
+    deadline = start_update + 8000;
+    reads_after = 0;
+    done_seen = 1'b0;
+    reported = '0;
+    done_cycle = -1;
+    stream_begin();
+    forever begin
+      stream_read(value, setup_cycle);
+      if ((value & ~(STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== others && !reported[0]) begin
+        reported[0] = 1'b1;
+        fail($sformatf("STATUS 0x%08h during a BIST run: fields besides BIST_DONE and BIST_FAIL differ from 0x%08h",
+                       value, others));
+      end
+      if (setup_cycle >= start_update + 200) begin
+        if (setup_cycle + 10 < start_update + MARCH_OPERATIONS && value[9:8] !== 2'b00 && !reported[1]) begin
+          reported[1] = 1'b1;
+          fail($sformatf("STATUS 0x%08h %0d cycles after Update-DR of a BIST start, before the march can have ended",
+                         value, setup_cycle - start_update));
+        end
+        if (value[8] === 1'b1 && !done_seen) begin
+          done_seen = 1'b1;
+          done_cycle = setup_cycle;
+        end else if (value[8] !== 1'b1 && done_seen && !reported[2]) begin
+          reported[2] = 1'b1;
+          fail($sformatf("STATUS 0x%08h: BIST_DONE fell %0d cycles after it first read 1, with no reset or start",
+                         value, setup_cycle - done_cycle));
+        end
+      end
+      if (done_seen) begin
+        reads_after++;
+      end
+      if (reads_after >= reads_after_done || cycle > deadline) begin
+        break;
+      end
+      stream_next();
+    end
+    stream_end();
+    if (!done_seen) begin
+      fail($sformatf("BIST_DONE did not read 1 within %0d cycles of Update-DR of a BIST start", deadline - start_update));
+    end
+  endtask
+
+  // STATUS read back to back for a number of core cycles, both BIST bits 0
+  task automatic poll_bist_clear(input longint cycles, input string when);
+    logic [31:0] value;
+    longint setup_cycle;
+    longint stop_cycle;
+    bit reported;
+    stop_cycle = cycle + cycles;
+    reported = 1'b0;
+    stream_begin();
+    forever begin
+      stream_read(value, setup_cycle);
+      if (value[9:8] !== 2'b00 && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("STATUS 0x%08h %s: BIST_DONE and BIST_FAIL must read 0", value, when));
+      end
+      if (cycle >= stop_cycle) begin
+        break;
+      end
+      stream_next();
+    end
+    stream_end();
+  endtask
+
+  // trst_n low for two tck cycles with tms low, released between edges
+  task automatic tap_reset_pulse();
+    @(negedge tck);
+    trst_n = 1'b0;
+    jtag_tms = 1'b0;
+    repeat (2) @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+  endtask
+
+  // returns at the edge at which the APB domain leaves reset
+  task automatic apb_reset_pulse(input int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+    wait (apb_sync2 === 1'b1);
+  endtask
+
+  // an APB read and an IDCODE scan, each in the first cycle of its clock
+  // after trst_n rises
+  task automatic expect_after_tap_reset(input logic [31:0] expected);
+    fork
+      begin
+        @(posedge pclk);
+        apb_expect(ADDR_STATUS, expected);
+      end
+      begin
+        @(posedge tck);
+        tap_check_idcode();
+      end
+    join
+  endtask
+
+  // BIST_DONE and BIST_FAIL through BIST runs and each reset alone; every
+  // run gives the result that +ram_fault sets
+  task automatic check_bist_status();
+    logic [31:0] held;
+    logic [27:0] kept;
+    logic [27:0] status;
+    logic [31:0] rdata;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic error;
+    longint setup_cycle;
+    longint bist_start;
+    longint start_update;
+    longint done_cycle;
+    longint run_cycles;
+
+    held = result_status();
+    kept = {fault_macros, 2'b01, 2'b01};
+    run_cycles = 2600;
+    $display("STATUS with a BIST result held: 0x%08h", held);
+
+    // nothing held before the first run, once the power-up's busy time is over
+    quiet_cycles(100);
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    // ten runs polled back to back, each with tck a core cycle later and
+    // every second one with its reads a pclk cycle later, so that the runs'
+    // ends fall on each of the five core edges of a pclk cycle in both
+    // phases of a read
+    tap_reset_by_tms();
+    for (int run = 0; run < 10; run++) begin
+      if (run > 0) begin
+        tck_stretch_ns = period_ns;
+        wait (tck_stretch_ns == 0.0);
+      end
+      bist_start = cycle;
+      bist_request();
+      start_update = update_cycle;
+      repeat (run % 2) @(negedge pclk);
+      poll_bist_run(start_update, 32'h0, 16, done_cycle);
+      bist_finish(bist_start, 1'b0, fault_macros);
+      apb_expect(ADDR_STATUS, held);
+      if (done_cycle < 0) begin
+        break;
+      end
+      run_cycles = done_cycle - start_update;
+      $display("BIST run %0d: BIST_DONE first read in a setup phase %0d cycles after Update-DR", run, run_cycles);
+    end
+
+    // TAP reset with the result held: nothing changes
+    tap_reset_pulse();
+    expect_after_tap_reset(held);
+    bist_status(status);
+    if (status !== kept) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset, expected 0x%07h", status, kept));
+    end
+
+    // APB reset with the result held: the bits read 0 in reads whose setup
+    // phase is one of the first two cycles after the release, and the result
+    // from the third
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_reset_pulse(4);
+      repeat (offset) @(posedge pclk);
+      apb_read(ADDR_STATUS, rdata);
+      if (rdata !== (offset < 2 ? 32'h0 : held)) begin
+        fail($sformatf("STATUS read with its setup phase in cycle %0d after an APB reset gave 0x%08h, expected 0x%08h",
+                       offset + 1, rdata, offset < 2 ? 32'h0 : held));
+      end
+    end
+    apb_access_across_reset(1'b0, ADDR_STATUS, 32'h0, 3, rdata, error);
+    if (rdata !== 32'h0 || error !== 1'b0) begin
+      fail($sformatf("STATUS read across an APB reset gave 0x%08h pslverr %b, expected 0 and 0", rdata, error));
+    end
+    apb_expect(ADDR_STATUS, held);
+    bist_status(status);
+    if (status !== kept) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after APB resets, expected 0x%07h", status, kept));
+    end
+
+    // core reset with the result held: both bits read 0 in the reset, in the
+    // first cycle after it and for a run's length after that
+    fork
+      core_reset_pulse(60);
+      begin
+        wait (core_sync2 === 1'b0);
+        repeat (40) @(posedge clk);
+        apb_expect(ADDR_STATUS, STATUS_CORE_BUSY | STATUS_CORE_RESET);
+      end
+    join
+    wait (core_sync2 === 1'b1);
+    @(posedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_CORE_BUSY | STATUS_CORE_RESET);
+    poll_bist_clear(run_cycles + 1000, "after a core reset");
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a core reset, expected 0", status));
+    end
+    apb_write(ADDR_CONTROL, 32'h2);
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    // core reset in mid-run: the run is aborted and both bits stay 0
+    bist_request();
+    start_update = update_cycle;
+    wait (cycle >= start_update + 1000);
+    apb_expect(ADDR_STATUS, 32'h0);
+    core_reset_pulse(30);
+    wait (core_sync2 === 1'b1);
+    @(posedge pclk);
+    apb_expect(ADDR_STATUS, STATUS_CORE_BUSY | STATUS_CORE_RESET);
+    poll_bist_clear(run_cycles + 1000, "after a core reset in mid-run");
+    bist_status(status);
+    if (status !== 28'h000_000C) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a core reset in mid-run, expected OUTCOME 3 alone", status));
+    end
+    apb_write(ADDR_CONTROL, 32'h2);
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    // TAP reset in mid-run: the run ends with its result
+    bist_start = cycle;
+    bist_request();
+    start_update = update_cycle;
+    wait (cycle >= start_update + 1000);
+    tap_reset_pulse();
+    expect_after_tap_reset(32'h0);
+    poll_bist_run(start_update, 32'h0, 16, done_cycle);
+    bist_finish(bist_start, 1'b0, fault_macros);
+    apb_expect(ADDR_STATUS, held);
+
+    // APB reset in mid-run, then one held across the run's end, timed from
+    // the first runs: the run goes on, its result reads from the third cycle
+    // after the release, and MBIST_STATUS keeps it
+    bist_start = cycle;
+    bist_request();
+    start_update = update_cycle;
+    wait (cycle >= start_update + 1000);
+    apb_reset_pulse(6);
+    apb_expect(ADDR_STATUS, 32'h0);
+    wait (cycle >= start_update + run_cycles - 300);
+    apb_expect(ADDR_STATUS, 32'h0);
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait (cycle >= start_update + run_cycles + 300);
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait (apb_sync2 === 1'b1);
+    stream_begin();
+    stream_read(first, setup_cycle);
+    stream_next();
+    stream_read(second, setup_cycle);
+    stream_end();
+    if (first !== 32'h0 || second !== held) begin
+      fail($sformatf("STATUS reads in the first and third cycles after an APB reset across a run's end gave 0x%08h and 0x%08h, expected 0 and 0x%08h",
+                     first, second, held));
+    end
+    bist_finish(bist_start, 1'b0, fault_macros);
+    apb_expect(ADDR_STATUS, held);
+  endtask
 
   // runs
 
@@ -1325,6 +1731,7 @@ module im2col_tb;
     bist_request();
     watch_bist_window();
     bist_finish(bist_start, 1'b1);
+    apb_expect(ADDR_STATUS, result_status());
     wait (cycle > window_high);
     judge_bist_window();
   endtask
@@ -1398,6 +1805,7 @@ module im2col_tb;
     tap_check_idcode();
     tap_idle(2);
     bist_finish(bist_start, 1'b0);
+    apb_expect(ADDR_STATUS, result_status());
     wait (cycle > window_high);
     judge_bist_window();
     wait_writes(3000);
@@ -1416,6 +1824,13 @@ module im2col_tb;
     if (rdata !== ID_VALUE || error !== 1'b0) begin
       fail($sformatf("ID read across an APB reset gave 0x%08h pslverr %b", rdata, error));
     end
+
+    // the core still holds the BIST result, which STATUS shows again after the reset
+    apb_access_across_reset(1'b0, ADDR_STATUS, 32'h0, 3, rdata, error);
+    if (rdata !== 32'h0 || error !== 1'b0) begin
+      fail($sformatf("STATUS read across an APB reset gave 0x%08h pslverr %b, expected 0 and 0", rdata, error));
+    end
+    apb_expect(ADDR_STATUS, result_status());
     apb_access_across_reset(1'b1, ADDR_BASE, 32'h0003_0201, 5, rdata, error);
     if (rdata !== 32'h0 || error !== 1'b0) begin
       fail($sformatf("BASE write across an APB reset gave prdata 0x%08h pslverr %b, expected 0 and 0", rdata, error));
@@ -1430,7 +1845,7 @@ module im2col_tb;
     if (rdata !== 32'h0 || error !== 1'b1) begin
       fail($sformatf("unmapped read across an APB reset gave 0x%08h pslverr %b, expected 0 and 1", rdata, error));
     end
-    expect_status(OUTCOME_NONE, 1'b0);
+    expect_status(OUTCOME_NONE, 1'b0, 2'b01);
   endtask
 
   task automatic test_arbitration();
@@ -1711,6 +2126,7 @@ module im2col_tb;
     queue_writes(0, 64);
     tap_idle(4);
     bist_finish(bist_start, 1'b1);
+    apb_expect(ADDR_STATUS, result_status());
     wait (cycle > window_high);
     judge_bist_window();
     wait_writes(4000);
@@ -1757,6 +2173,7 @@ module im2col_tb;
     queue_writes(0, 64);
     tap_idle(4);
     bist_finish(bist_start, 1'b1, expected);
+    apb_expect(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL);
     wait (cycle > window_high);
     judge_bist_window();
     wait_writes(4000);
@@ -1772,6 +2189,7 @@ module im2col_tb;
     if (status !== {expected, 2'b01, 2'b01}) begin
       fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset, expected 0x%07h", status, {expected, 2'b01, 2'b01}));
     end
+    apb_expect(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL);
 
     // a layer start during a second run is refused, and the second run
     // clears the flags until it ends with the same result
@@ -1792,6 +2210,7 @@ module im2col_tb;
     end
     bist_finish(bist_start, 1'b0, expected);
     apb_write(ADDR_CONTROL, 32'h2);
+    apb_expect(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL);
 
     // a core reset clears the result, and the outcome reads 0 for a run that ended
     core_reset_pulse(12);
@@ -1803,6 +2222,9 @@ module im2col_tb;
     end
     expect_status(OUTCOME_NONE, 1'b1);
     apb_write(ADDR_CONTROL, 32'h2);
+
+    // the STATUS bits through polled runs and each reset alone, with the fault
+    check_bist_status();
 
     // a run with the macros that +ram_fault_next names failing alone, which
     // the memory models take in place of +ram_fault from +ram_fault_next_ns
@@ -1901,6 +2323,8 @@ module im2col_tb;
 
   longint limit_ns = 400000;
   int seed = 1;
+  string fault_pattern = "";
+  bit test_finished = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1918,6 +2342,12 @@ module im2col_tb;
     join_none
 
     $readmemh("tests/cases/tile.hex", tile);
+    if ($value$plusargs("ram_fault=%s", fault_pattern) && fault_pattern.len() > 0) begin
+      for (int m = 0; m < 24; m++) begin
+        fault_macros[m] = contains(macro_path(m), fault_pattern);
+      end
+    end
+    fault_expected = fault_macros != '0;
     for (int k = 0; k < SLICES; k++) begin
       armed[k] = 1'b0;
       case_count[k] = 0;
@@ -1954,10 +2384,13 @@ module im2col_tb;
       "bist_fault": test_bist_fault();
       "scan_shift_power": test_scan_shift_power();
       "capture_power": test_capture_power();
+      "bist_status": check_bist_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    test_finished = 1'b1;
 
     quiet_cycles(50);
+    report_status_misses();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -6,8 +6,8 @@ module reset_gate_tb;
   localparam int VECTOR_BITS = 192;
   localparam int REPORTS = 20;
 
-  localparam logic [31:0] ID_VALUE = 32'h1C2C0100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10C2C001;
+  localparam logic [31:0] ID_VALUE = 32'h1C2C0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20C2C001;
 
   // clocks: core 1.0 GHz, apb 200 MHz, tck 50 MHz, with unrelated phases
   logic clk = 1'b0;
@@ -253,6 +253,12 @@ module reset_gate_tb;
         apb_read(12'h000, data);
         if (data !== ID_VALUE) begin
           fail($sformatf("ID reads %h", data));
+        end
+
+        // no BIST run here, so BIST_DONE and BIST_FAIL read 0 after every reset
+        apb_read(12'h008, data);
+        if (data[9:8] !== 2'b00) begin
+          fail($sformatf("STATUS reads %h, BIST_DONE and BIST_FAIL must read 0", data));
         end
       end
       begin

@@ -2,7 +2,7 @@
 # of its four places, every mode at the slow and fast corners
 FLAT_OUT ?= build/sta$(SUFFIX)
 FLAT_MODES = func shift capture mbist
-FLAT_SDC = $(if $(SUFFIX),$(SDC_16),constraints/im2col_top.sdc)
+FLAT_SDC = constraints/im2col_top.sdc
 FLAT_MACROS = fakeram_256x128 fakeram_256x64
 FLAT_VIEWS = $(FLAT_MACROS:%=build/views/%_fast.lib)
 FLAT_TOP_NETLIST = $(TOP)/9_final.v

@@ -4,7 +4,7 @@ frequency 5E7 HZ;
 TRST ON; TRST OFF;
 STATE RESET IDLE;
 SDR 32 TDI(00000000)
-   TDO (10C2
+   TDO (20C2
         C001) // split value
    MASK (FFFFFFFF);
 SIR 4 TDI (8) TDO (1) MASK (F); SDR 1 TDI (1);

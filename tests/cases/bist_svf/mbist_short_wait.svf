@@ -12,7 +12,7 @@ TRST OFF;
 STATE RESET;
 STATE IDLE;
 ! IDCODE, selected by Test-Logic-Reset
-SDR 32 TDI (00000000) TDO (10C2C001) MASK (FFFFFFFF);
+SDR 32 TDI (00000000) TDO (20C2C001) MASK (FFFFFFFF);
 ! MBIST_START: a 1 requests the run at Update-DR
 SIR 4 TDI (8) TDO (1) MASK (F);
 SDR 1 TDI (1) TDO (0) MASK (1);
