@@ -27,6 +27,7 @@
     "rtl/start_control.sv",
     "rtl/sync_2ff.sv",
     "rtl/sync_2ff_clear.sv",
+    "rtl/sync_async_clear.sv",
     "rtl/tap_select.sv",
     "rtl/tap_sequence.sv",
     "rtl/tile_bank.sv",

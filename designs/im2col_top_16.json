@@ -27,6 +27,7 @@
     "build/im2col_16/src/rtl/start_control.sv",
     "build/im2col_16/src/rtl/sync_2ff.sv",
     "build/im2col_16/src/rtl/sync_2ff_clear.sv",
+    "build/im2col_16/src/rtl/sync_async_clear.sv",
     "build/im2col_16/src/rtl/tap_select.sv",
     "build/im2col_16/src/rtl/tap_sequence.sv",
     "build/im2col_16/src/rtl/tile_bank.sv",

@@ -182,6 +182,7 @@ module im2col_slice #(
   logic [2:0]  claim_slot;
   logic        request_valid;
   logic        vector_valid;
+  logic        vector_last;
   logic        meta_push;
   logic [2:0]  meta_slot;
   logic [5:0]  meta_column;
@@ -521,6 +522,7 @@ module im2col_slice #(
 
   assign rd_req_valid = request_valid && rst_n;
   assign eng_valid = vector_valid && rst_n;
+  assign eng_last = vector_last && rst_n;
 
   // zero padding and the engine port
   pad_formatter #(
@@ -537,7 +539,7 @@ module im2col_slice #(
     .queue_room_one (queue_room_one),
     .queue_room_two (queue_room_two),
     .eng_valid      (vector_valid),
-    .eng_last       (eng_last),
+    .eng_last       (vector_last),
     .eng_data       (eng_data),
     .eng_ready      (eng_ready),
     .final_sent     (final_sent)

@@ -137,6 +137,7 @@ module im2col_top
 
   logic              bist_request;
   logic              bist_ack;
+  logic              bist_answer;
   logic [1:0]        bist_outcome;
   logic              bist_accept;
   logic              bist_finished;
@@ -163,6 +164,7 @@ module im2col_top
     .core_reset_flag (core_reset_flag),
     .bist_request    (bist_request),
     .bist_ack        (bist_ack),
+    .bist_answer     (bist_answer),
     .bist_outcome    (bist_outcome),
     .bist_accept     (bist_accept),
     .bist_finished   (bist_finished),
@@ -417,6 +419,7 @@ module im2col_top
     .jtag_tdo_en  (jtag_tdo_en),
     .bist_request (bist_request),
     .bist_ack     (bist_ack),
+    .bist_answer  (bist_answer),
     .bist_outcome (bist_outcome),
     .bist_running (bist_running),
     .bist_done    (bist_done),

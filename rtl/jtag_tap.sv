@@ -10,6 +10,7 @@ module jtag_tap
 
   output logic              bist_request,
   input  logic              bist_ack,
+  input  logic              bist_answer,
   input  logic [1:0]        bist_outcome,
   input  logic              bist_running,
   input  logic              bist_done,
@@ -24,7 +25,6 @@ module jtag_tap
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
 
   localparam logic [1:0] BIST_NONE = 2'd0;
-  localparam logic [1:0] BIST_ACCEPTED = 2'd1;
   localparam logic [1:0] BIST_ABORTED = 2'd3;
 
   localparam int STATUS_BITS = 4 + MACROS;
@@ -104,13 +104,17 @@ module jtag_tap
   // Only single levels cross through synchronizers. The fail flags and the
   // answer code are copied into tck flops under a synchronized qualifier,
   // while the core holds them stable, and the copies are what is captured.
+  // The answer toggle passes one stage more than the reset flag, so that the
+  // toggle's return to 0 at a core reset is never seen before the flag. A TAP
+  // reset clears these synchronizers, whose power-up values would otherwise
+  // be read as the core's.
   logic       ack_sync;
   logic       done_sync;
   logic       running_sync;
   logic       core_reset_sync;
+  logic       answer_sync;
+  logic       answer_seen;
   logic       answer;
-
-  assign answer = bist_request && ack_sync;
 
   sync_2ff u_ack_sync (
     .clk (tck),
@@ -124,17 +128,39 @@ module jtag_tap
     .q   (done_sync)
   );
 
-  sync_2ff u_running_sync (
-    .clk (tck),
-    .d   (bist_running),
-    .q   (running_sync)
+  sync_async_clear u_running_sync (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       (bist_running),
+    .q       (running_sync)
   );
 
-  sync_2ff u_core_reset_sync (
-    .clk (tck),
-    .d   (core_reset_flag),
-    .q   (core_reset_sync)
+  sync_async_clear u_core_reset_sync (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       (core_reset_flag),
+    .q       (core_reset_sync)
   );
+
+  sync_async_clear #(
+    .STAGES (3)
+  ) u_answer_sync (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       (bist_answer),
+    .q       (answer_sync)
+  );
+
+  // while the core's reset flag is seen, the toggle is followed and no code taken
+  assign answer = (answer_sync != answer_seen) && !core_reset_sync;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      answer_seen <= 1'b0;
+    end else begin
+      answer_seen <= answer_sync;
+    end
+  end
 
   // fail flags
   // The flags are copied when the synchronized done rises. DONE reads 1 only
@@ -158,13 +184,13 @@ module jtag_tap
   end
 
   // outcome
-  // The code is taken with the acknowledge. The core reset is taken from the
-  // core's reset flag: a run accepted and not ended reads as aborted, any
-  // other answer as none. An acknowledge cut short by the reset can still be
-  // taken while the flag is seen, and is then treated the same way.
+  // An open run is one whose running flag has been seen, so a run accepted
+  // before a TAP reset still counts. At the rise of the core's reset flag
+  // OUTCOME reads aborted for an open run and none otherwise.
   logic       core_reset_last;
   logic       core_reset_rise;
-  logic       run_ended;
+  logic       running_last;
+  logic       run_open;
   logic [1:0] outcome;
   logic [1:0] outcome_next;
 
@@ -172,14 +198,11 @@ module jtag_tap
 
   always_comb begin
     outcome_next = outcome;
-    if (answer && !core_reset_sync) begin
+    if (answer) begin
       outcome_next = bist_outcome;
     end
     if (core_reset_rise) begin
-      outcome_next = run_ended ? BIST_NONE : BIST_ABORTED;
-    end
-    if (answer && core_reset_sync && (bist_outcome == BIST_ACCEPTED)) begin
-      outcome_next = BIST_ABORTED;
+      outcome_next = run_open ? BIST_ABORTED : BIST_NONE;
     end
   end
 
@@ -190,17 +213,15 @@ module jtag_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       core_reset_last <= 1'b0;
-      run_ended <= 1'b1;
+      running_last <= 1'b0;
+      run_open <= 1'b0;
     end else begin
       core_reset_last <= core_reset_sync;
-      if (core_reset_rise) begin
-        run_ended <= 1'b1;
-      end else if (answer && !core_reset_sync && (bist_outcome == BIST_ACCEPTED)) begin
-        run_ended <= 1'b0;
-      end else if (done_rise) begin
-        run_ended <= 1'b1;
-      end else if (running_sync && !core_reset_sync) begin
-        run_ended <= 1'b0;
+      running_last <= running_sync;
+      if (core_reset_sync || done_rise) begin
+        run_open <= 1'b0;
+      end else if (running_sync && !running_last) begin
+        run_open <= 1'b1;
       end
     end
   end

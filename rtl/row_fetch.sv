@@ -479,6 +479,11 @@ module row_fetch #(
   logic [6:0] hold_answered;
   logic [2:0] hold_wait;
   logic       walk_over;
+  logic       slot_wait;
+
+  // A layer whose first rows read no column can fill every slot without a
+  // read, and only the window frees a slot, so the hold ends there too.
+  assign slot_wait = alloc_busy && !proceed;
 
   localparam logic [2:0] HOLD_FIRST = 3'd0;
   localparam logic [2:0] HOLD_SEGMENT = 3'd1;
@@ -510,7 +515,7 @@ module row_fetch #(
           if (issue) begin
             hold_issued <= 7'd1;
             hold_state <= segment_done ? HOLD_WRITES : HOLD_SEGMENT;
-          end else if (!lead_ok || (walk_over && (queue_count == 2'd0) && !fetch_busy)) begin
+          end else if (!lead_ok || ((walk_over || slot_wait) && (queue_count == 2'd0) && !fetch_busy)) begin
             hold_state <= HOLD_DONE;
           end
         end

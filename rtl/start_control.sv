@@ -19,6 +19,7 @@ module start_control
   // bist start from the tap
   input  logic              bist_request,
   output logic              bist_ack,
+  output logic              bist_answer,
   output logic [1:0]        bist_outcome,
   output logic              bist_accept,
   input  logic              bist_finished,
@@ -212,6 +213,17 @@ module start_control
       bist_ack <= 1'b1;
     end else if (bist_ack && !bist_request_sync) begin
       bist_ack <= 1'b0;
+    end
+  end
+
+  // Toggles with every decision and stays, so that the tap takes the answer
+  // even after a tap reset has dropped the request and the short
+  // acknowledge is gone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_answer <= 1'b0;
+    end else if (bist_new) begin
+      bist_answer <= !bist_answer;
     end
   end
 

@@ -158,13 +158,13 @@ reason = "bist result for STATUS: the fail summary settles a core cycle before t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_start_control.bist_ack*", "u_mbist_controller.done*", "u_mbist_controller.running*"]
-reason = "bist acknowledge, done and running, each a single level into tck"
+from = ["u_start_control.bist_ack*", "u_start_control.bist_answer*", "u_mbist_controller.done*", "u_mbist_controller.running*"]
+reason = "bist acknowledge, answer toggle, done and running, each a single level into tck"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_start_control.bist_outcome*", "u_mbist_controller.fail*"]
-reason = "the outcome is held from the acknowledge until the next request, also through a core reset, and the fail flags while done is high; the TAP loads them only on the synchronized acknowledge and the synchronized rise of done"
+reason = "the outcome is held from the answer until the next request, also through a core reset, and the fail flags while done is high; the TAP loads them only on a change of the synchronized answer toggle and on the synchronized rise of done"
 
 [[allow]]
 what = "latch"
@@ -186,8 +186,3 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 module = "bank_arbiter"
 text = ["end else if (!write_urgent) begin"]
 reason = "write_grant is write_valid && (write_urgent || !write_bank_wanted), so a write that waits ungranted never has write_urgent set, and the age counter's hold arm cannot be reached"
-
-[[coverage.exclude]]
-module = "jtag_tap"
-text = ["if (answer && core_reset_sync && (bist_outcome == BIST_ACCEPTED)) begin"]
-reason = "the core clears bist_ack at the edge that raises core_reset_flag and raises it again only after the flag has been low for 32 cycles, and both reach tck through equal two-flop synchronizers, so answer and core_reset_sync meet only when one synchronizer resolves a changing input a cycle later than the other, which simulation does not model"
