@@ -104,17 +104,12 @@ module jtag_tap
   // Only single levels cross through synchronizers. The fail flags and the
   // answer code are copied into tck flops under a synchronized qualifier,
   // while the core holds them stable, and the copies are what is captured.
-  // The answer toggle passes one stage more than the reset flag, so that the
-  // toggle's return to 0 at a core reset is never seen before the flag. A TAP
-  // reset clears these synchronizers, whose power-up values would otherwise
-  // be read as the core's.
+  // A TAP reset clears the synchronizers of running and of the reset flag,
+  // whose power-up values would otherwise be read as the core's.
   logic       ack_sync;
   logic       done_sync;
   logic       running_sync;
   logic       core_reset_sync;
-  logic       answer_sync;
-  logic       answer_seen;
-  logic       answer;
 
   sync_2ff u_ack_sync (
     .clk (tck),
@@ -142,25 +137,28 @@ module jtag_tap
     .q       (core_reset_sync)
   );
 
-  sync_async_clear #(
-    .STAGES (3)
-  ) u_answer_sync (
-    .clk     (tck),
-    .clear_n (trst_n),
-    .d       (bist_answer),
-    .q       (answer_sync)
-  );
+  // answer toggle
+  // The toggle returns to 0 at a core reset in the cycle in which the reset
+  // flag rises. It passes one stage more than the flag, and no code is taken
+  // while the flag is seen and for two cycles after, which covers the one
+  // cycle that either synchronizer may take longer to resolve. The toggle
+  // and its copy keep no reset, so an answer that reached the core before a
+  // TAP reset is still taken after it.
+  logic [2:0] answer_stages;
+  logic       answer_sync;
+  logic       answer_seen;
+  logic [1:0] core_reset_history;
+  logic       core_reset_near;
+  logic       answer;
 
-  // while the core's reset flag is seen, the toggle is followed and no code taken
-  assign answer = (answer_sync != answer_seen) && !core_reset_sync;
-
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      answer_seen <= 1'b0;
-    end else begin
-      answer_seen <= answer_sync;
-    end
+  always_ff @(posedge tck) begin
+    answer_stages <= {answer_stages[1:0], bist_answer};
+    answer_seen <= answer_sync;
   end
+
+  assign answer_sync = answer_stages[2];
+  assign core_reset_near = core_reset_sync || (|core_reset_history);
+  assign answer = (answer_sync != answer_seen) && !core_reset_near;
 
   // fail flags
   // The flags are copied when the synchronized done rises. DONE reads 1 only
@@ -187,14 +185,13 @@ module jtag_tap
   // An open run is one whose running flag has been seen, so a run accepted
   // before a TAP reset still counts. At the rise of the core's reset flag
   // OUTCOME reads aborted for an open run and none otherwise.
-  logic       core_reset_last;
   logic       core_reset_rise;
   logic       running_last;
   logic       run_open;
   logic [1:0] outcome;
   logic [1:0] outcome_next;
 
-  assign core_reset_rise = core_reset_sync && !core_reset_last;
+  assign core_reset_rise = core_reset_sync && !core_reset_history[0];
 
   always_comb begin
     outcome_next = outcome;
@@ -212,11 +209,11 @@ module jtag_tap
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      core_reset_last <= 1'b0;
+      core_reset_history <= '0;
       running_last <= 1'b0;
       run_open <= 1'b0;
     end else begin
-      core_reset_last <= core_reset_sync;
+      core_reset_history <= {core_reset_history[0], core_reset_sync};
       running_last <= running_sync;
       if (core_reset_sync || done_rise) begin
         run_open <= 1'b0;
