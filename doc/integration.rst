@@ -235,6 +235,12 @@ At power-up ``rst_n``, ``presetn`` and ``trst_n`` are held low while
 ``clk`` and ``pclk`` run, with ``test_mode`` and ``scan_en`` at 0. The resets
 may then be released in any order. STATUS reads 0 once the core's first 64
 cycles out of reset have passed, and a layer can be started from then on.
+MBIST_STATUS reads 0 once the TAP has seen the core's reset flag rise, which
+it does when ``tck`` runs and ``trst_n`` is released no later than
+``rst_n``. If ``tck`` does not run while the flag is high, or ``trst_n`` is
+released after the flag has fallen, OUTCOME has no defined value until the
+first BIST start is answered or the TAP sees a core reset (Interface,
+section TAP and memory BIST).
 
 ``rst_n`` and ``presetn`` are synchronized inside the top for assertion and
 release. A domain enters reset on the second rising edge of its clock after
@@ -242,7 +248,7 @@ the pin falls, and leaves it on the second rising edge after the pin rises.
 Its ports are held off for exactly that time, so transfers may still
 complete in up to two cycles after the pin falls. The resets may be asserted
 and released in any order, and each may be used alone. What each does alone
-is given in the Interface document, section Clocks and resets. Three
+is given in the Interface document, section Clocks and resets. These
 consequences matter to the system:
 
 * A network write accepted shortly before the core enters reset may be
@@ -255,6 +261,10 @@ consequences matter to the system:
   and starts nothing, and software writes START again.
 * A core reset clears the BIST result. MBIST_STATUS then reads 0, except
   OUTCOME, which reads 3 for a run that the reset aborted.
+* A TAP reset leaves a BIST run and its result in place, and drops only a
+  start that has not yet been requested. An answer that the core has
+  already decided is still read after the TAP reset (Interface, section
+  TAP and memory BIST).
 
 Port budgets
 ------------

@@ -385,7 +385,9 @@ synchronizers are bypassed and the resets act directly.
        BIST), and STATUS.BIST_DONE and BIST_FAIL read 0.
        ``net_wr_ready`` and ``engN_valid`` are low while the core is in
        reset, and no start is decided for 64 cycles after it (section Layer
-       start).
+       start). The tile keeps the words written to its banks, but a network
+       write that has not yet been written to its bank may be lost. A BIST
+       run that the reset aborts leaves the words of every bank undefined.
      - The APB registers keep their values, and STATUS shows the reset
        (section APB registers). The TAP keeps its state and instruction.
    * - ``presetn``
@@ -396,10 +398,13 @@ synchronizers are bypassed and the resets act directly.
        already seen. Their outcome is lost to STATUS, whose OUTCOME reads 0
        after the reset while CORE_BUSY still follows the layer.
    * - ``trst_n``
-     - Returns the TAP to Test-Logic-Reset with IDCODE selected and drops
-       the BIST start request.
+     - Returns the TAP to Test-Logic-Reset with IDCODE selected. Drops a
+       BIST start that has been recorded but not yet requested, and clears
+       the request level. Clears the TAP's synchronizers of the running
+       flag and the core's reset flag, and its record of an open run.
      - A BIST run continues, and so does a start that the core has already
-       seen. The result stays readable through the TAP.
+       seen. OUTCOME, DONE and the fail flags have no reset and stay
+       readable through the TAP.
 
 An access in the first cycle after a domain leaves reset is served normally:
 a network write offered in the first core cycle after release is accepted,
@@ -407,6 +412,28 @@ an APB access in the first ``pclk`` cycle after release completes, and the
 TAP leaves Test-Logic-Reset on the first ``tck`` rising edge with
 ``jtag_tms`` low. An APB transfer that waits through an APB reset completes
 in the first cycle after the release, as section APB registers describes.
+
+The APB domain and the TAP see a core reset only through the core's reset
+flag, which each passes through synchronizers of its own. The flag rises at
+the third rising edge of ``clk`` after ``rst_n`` falls, at which the
+synchronous resets first act, and falls 32 core cycles after the core leaves
+reset. It is therefore high for n + 31 core cycles when ``rst_n`` is held
+low across n rising edges of ``clk``. Every rule of this document holds for
+the following clocks:
+
+* ``pclk`` at up to 200 MHz, with a period of at most 32 core cycles. A
+  slower ``pclk`` can miss the flag, or take the code of an acknowledge
+  that a core reset cut short after the core's next decision has already
+  changed the code.
+* ``tck`` at up to 50 MHz, with a period shorter than the flag's high time,
+  so that the TAP sees every core reset (at 50 MHz any core reset). A
+  ``tck`` that misses the flag can take the answer toggle's return to 0 as
+  an answer (section TAP and memory BIST), and OUTCOME then reads the code
+  of the last answer before the reset instead of 3 or 0.
+
+The upper limits are the frequencies at which the top is timed, so a
+``tck`` above 50 MHz for the BIST procedure (Production test document,
+section Procedure) is outside the timed range.
 
 Tile and data format
 --------------------
@@ -599,14 +626,18 @@ its access phase. ``apb_prdata`` is 0 during writes.
 An access phase that waits through an APB reset completes in the first
 cycle after the release and is decoded as if its setup phase had been the
 last cycle of the reset, with every register and PENDING at its reset value.
-A read returns the reset value of the register (ID reads 0x1C2C0101, or 0x1C2C0200 in the 16-column derivative), an
-unmapped address or a write to a read-only register completes with
-``apb_pslverr`` high, and a write takes effect only if it is allowed then.
+A read returns the reset value of the register (ID reads 0x1C2C0101, or
+0x1C2C0200 in the 16-column derivative). STATUS then shows CORE_BUSY as the
+core's synchronized busy flag, which the APB reset does not clear, and every
+other field as 0. An unmapped address or a write to a read-only register
+completes with ``apb_pslverr`` high, and a write takes effect only if it is
+allowed then.
 
 Reserved bits read 0 and ignore writes. CONTROL reads 0 without an error.
-A write of START while PENDING is set is refused with ``apb_pslverr``. A
-write of CLEAR is allowed while PENDING is set. A write of START and CLEAR
-together clears first and then requests the start.
+A write of START while PENDING is set is refused with ``apb_pslverr`` and
+changes nothing, even with CLEAR set in the same write. A write of CLEAR
+alone is allowed while PENDING is set. A write of START and CLEAR together
+while PENDING is clear clears first and then requests the start.
 
 STATUS.OUTCOME:
 
@@ -629,9 +660,10 @@ STATUS.OUTCOME:
      - aborted: a core reset while OUTCOME read 1, or a start request held
        across a core reset
 
-The STATUS fields change as follows. The core's answer code, acknowledge,
-busy flag and reset flag reach the APB domain through two-flop
-synchronizers clocked by ``pclk``.
+The STATUS fields change as follows. The core's acknowledge, busy flag and
+reset flag reach the APB domain through two-flop synchronizers clocked by
+``pclk``, and the answer code is taken while the synchronized acknowledge is
+high.
 
 .. list-table::
    :header-rows: 1
@@ -656,9 +688,8 @@ synchronizers clocked by ``pclk``.
        fallen.
      - Otherwise. A BIST run never sets it.
    * - CORE_RESET
-     - When the core's reset flag rises while the APB domain is out of
-       reset. The flag is high from the core's entry into reset until 32
-       core cycles after it leaves reset.
+     - When the synchronized reset flag of the core (section Clocks and
+       resets) rises while the APB domain is out of reset.
      - By CLEAR, unless the flag rises in the same cycle.
    * - BIST_DONE
      - When the core reports the end of an accepted BIST run (below).
@@ -674,10 +705,35 @@ start, so OUTCOME always reads 1 before it reads 2. A start refused while a
 layer runs replaces OUTCOME 1 with 3, and the end of that layer leaves 3 in
 place. Its end is then seen as CORE_BUSY falling. A CLEAR while a layer runs
 leaves OUTCOME at 0 when the layer ends, and a core reset changes OUTCOME
-only when it reads 1. A core reset that begins while the APB domain is in
-reset, or while the flag of an earlier core reset is still high, does not
-set CORE_RESET, so a power-up with both resets asserted reads STATUS as 0
-once the core's first 64 cycles out of reset have passed.
+only when it reads 1. A core reset whose flag rises while the flag of an
+earlier core reset is still high, or more than two ``pclk`` cycles before
+the APB domain leaves reset, does not set CORE_RESET, so a power-up with
+both resets asserted reads STATUS as 0 once the core's first 64 cycles out
+of reset have passed. Because the flag is judged after its synchronizer, a
+flag that rises in the last ``pclk`` cycle before the APB domain leaves
+reset sets CORE_RESET, and one that rises in the cycle before that may set
+it.
+
+Counted from the core edge at which the core changes a signal, STATUS
+shows the change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in the core (at core edge T)
+     - STATUS
+   * - the busy flag rises or falls
+     - CORE_BUSY shows it in every read whose setup phase begins at the
+       third ``pclk`` rising edge after edge T or later, and may show it
+       from the second.
+   * - the acknowledge rises with a layer answer
+     - OUTCOME reads the code and PENDING reads 0 from the fourth edge, and
+       may from the third.
+   * - the busy flag falls while OUTCOME reads 1
+     - OUTCOME reads 2 from the fourth edge, and may from the third.
+   * - the reset flag rises
+     - CORE_RESET reads 1, and OUTCOME 5 where it read 1, from the fourth
+       edge, and may from the third.
 
 BIST_DONE and BIST_FAIL give system software the result of the last BIST
 run started through the TAP, so that the memory test run by the tester or
@@ -745,29 +801,44 @@ the code into OUTCOME when the synchronized acknowledge arrives.
    * - state of the core when it decides
      - answer
      - acknowledge
-   * - idle, configuration valid
+   * - layer start, idle, configuration valid
      - accepted: shadow registers loaded, every slice started, code 1
      - in the 14th cycle after the decision, in which ``ctl_start``
        pulses
-   * - idle, configuration invalid
+   * - layer start, idle, configuration invalid
      - code 4, nothing started
      - in the 14th cycle after the decision
-   * - a layer or a BIST run is running
+   * - layer start, a layer or a BIST run is running
      - code 3, and the running work is not disturbed
      - in the cycle after the decision
-   * - the request has been high in every cycle since the core left reset
+   * - layer start whose request has been high in every cycle since the
+       core left reset
      - code 5, and no layer is started
      - in the cycle after the decision, which is the 64th cycle after the
        core left reset
+   * - BIST start, idle
+     - accepted: network writes held off and the run begun, code 1
+     - in the cycle after the decision
+   * - BIST start, a layer is checked or runs, or a BIST run is in
+       progress
+     - code 2, and the running work is not disturbed
+     - in the cycle after the decision
+   * - BIST start whose request has been high in every cycle since the
+       core left reset
+     - code 3, and no run is started
+     - in the cycle after the decision, which is the 64th cycle after the
+       core left reset
    * - a layer start and a BIST start seen in the same cycle
-     - the layer start is decided first, and the BIST start is refused as
-       busy unless the layer start is answered with code 5
+     - the layer start is decided first, and the BIST start is refused
+       with code 2 unless the layer start is answered with code 5 or the
+       BIST start is itself answered with code 3
      - as above
 
 An accepted layer start is decided in one cycle but answered only after the
 13 cycles of the configuration check, and the core counts as busy from the
 decision. A BIST start that the core sees during the check is refused as
-busy.
+busy. With the acknowledge of every BIST answer the core also changes its
+answer toggle (section TAP and memory BIST).
 
 No start is decided in the first 63 cycles after the core leaves reset, so
 the earliest decision is at the 64th rising edge of ``clk`` after the
@@ -819,10 +890,9 @@ MBIST_STATUS:
      - RUNNING: from the acceptance of a start, through the drain of the
        tile and the march, until DONE rises
    * - 3:2
-     - OUTCOME, the answer to the last BIST start since the core left
-       reset: 0 none, 1 accepted, 2 refused busy, 3 aborted by a core
-       reset (the run was in progress, or the request was held across the
-       reset)
+     - OUTCOME, the answer to the last BIST start or the last core reset:
+       0 none, 1 accepted, 2 refused busy, 3 aborted by a core reset (a run
+       was open, or the request was held across the reset)
    * - 11:4
      - fail flag of banks 0 to 7
    * - 15:12
@@ -833,7 +903,10 @@ MBIST_STATUS:
 Line-buffer macro 0 and 1 are pair A (low and high 64 bits), 2 and 3 are
 pair B. The order of the fail flags is checked with one failing macro,
 line-buffer macro 3 of slice 1, which must set bit 19 alone.
-A BIST start is requested in the ``tck`` cycle after Update-DR and
+
+Update-DR of MBIST_START with a 1 records a start. The TAP raises its
+request at the end of the following ``tck`` cycle, or later once the
+synchronized acknowledge of the previous request has fallen, and the request
 crosses to the core by the same four-phase handshake as a layer start. The
 core refuses it while a layer is checked or runs and while a BIST run is in
 progress. Otherwise it accepts it, waits for the accepted network writes to
@@ -841,26 +914,82 @@ be written, then runs March C- on all 24 macros in parallel. A run takes
 about 2,600 core cycles, and the TAP accesses around it take 20 core cycles
 a ``tck`` cycle.
 
+At each decision the core changes its answer toggle, which then stays, and
+sets the answer code, which it holds until its next decision (section Layer
+start). A core reset returns the toggle to 0 and keeps the code. The TAP
+passes the toggle through three ``tck`` flops, one more than the two of the
+core's reset flag, so that the toggle's return to 0 at a core reset is never
+seen before the flag. In a ``tck`` cycle in which its copy of the toggle
+differs from the one it saw in the cycle before, the TAP takes the code into
+OUTCOME and drops its request, unless it sees the reset flag or saw it in
+one of the two cycles before. In those cycles it follows the toggle without
+taking a code, which covers the cycle that either synchronizer may take
+longer to resolve, so a request whose answer a core reset hides stays high
+and is answered with code 3 after the reset.
+
+An Update-DR with a 1 while a recorded start waits for its answer is merged
+with it, and the two get one answer. An Update-DR with a 1 in or after the
+``tck`` cycle in which the TAP takes the answer is a new request, and the
+core refuses it with code 2 while the run of the previous start is in
+progress.
+
 The result lives in the core domain, and MBIST_STATUS is captured from
 ``tck`` flops only. DONE and RUNNING reach the TAP through two-flop
 synchronizers clocked by ``tck``. The TAP copies the fail flags when the
-synchronized done rises, and DONE reads 1 from the third ``tck`` cycle after
-that, provided done is still high. A done that the core drops sooner, because
-a new start was accepted or the core was reset, never reads as DONE. The
-fail flags read 0 while DONE reads 0. OUTCOME changes only when the
-acknowledge of a start reaches the TAP, and then takes the code sent with it.
+synchronized done rises, and it reads DONE as 1 only once it has seen done
+high at the three following edges as well. A done that the core drops
+sooner, because a new start was accepted or the core was reset, never reads
+as DONE. The fail flags read 0 while DONE reads 0. Edges below are counted
+at the synchronizers' flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in the core (at core edge T)
+     - MBIST_STATUS
+   * - a start is accepted (running rises)
+     - RUNNING reads 1 in every capture whose Capture-DR state begins at
+       the third ``tck`` rising edge after edge T or later, and may read 1
+       from the second.
+   * - a run ends (DONE and the fail flags are set and running falls)
+     - RUNNING reads 0 from the third edge, and may from the second. DONE
+       reads 1, and the fail flags show the run's flags, from the sixth
+       edge, and may from the fifth, while the core still holds DONE.
+   * - an accepted start or a core reset (DONE and the fail flags clear)
+     - DONE and the fail flags read 0 from the third edge, and may from the
+       second. A core reset clears RUNNING in the same way.
+   * - an answer (the toggle changes)
+     - OUTCOME reads the code from the fifth edge, and may from the fourth,
+       unless the TAP sees the reset flag then or saw it in the two cycles
+       before.
+   * - a core reset (the reset flag rises)
+     - OUTCOME reads 3 or 0 from the fourth edge, and may from the third.
 
 An accepted start clears DONE and the fail flags. A refused start changes
 only OUTCOME, so the result of the last accepted run stays readable. A core
-reset clears DONE, RUNNING and the fail flags. The TAP sees the core reset
-through the core's reset flag (section APB registers) and its own
-synchronizer, and OUTCOME then reads 3 if a start had been accepted and its
-run had not ended, and 0 otherwise. An acknowledge that the reset cuts short
-and that reaches the TAP after the flag also leaves OUTCOME at 3 for an
-accepted start, and unchanged for a refused one. The TAP needs ``tck``
-running while the flag is high to see the reset. A TAP reset changes none of
-these fields. A TAP reset in the same ``tck`` cycles as the core's reset flag
-can leave OUTCOME at 0 where it would read 3.
+reset clears DONE, RUNNING and the fail flags, and the TAP sees it through
+the core's reset flag (section Clocks and resets). A run is open from the
+``tck`` cycle in which the TAP sees its synchronized running flag rise until
+the TAP sees the synchronized done rise or sees the reset flag. At the rise
+of the synchronized reset flag OUTCOME becomes 3 for an open run and 0
+otherwise. A core reset that clears DONE before the second ``tck`` rising
+edge after DONE rose can therefore leave OUTCOME at 3 or 0, because the TAP
+may not yet have seen DONE when it sees the flag. A core reset that clears
+DONE later leaves OUTCOME at 0.
+
+A run accepted before a TAP reset is open again once the TAP sees its
+running flag rise after the reset. The toggle's synchronizer and the TAP's
+copy of it have no reset, so an answer that the core decided before or
+during a TAP reset is taken after it without its acknowledge, and OUTCOME
+reads it (1 for an accepted start). A TAP reset while the core's reset flag is high makes
+the TAP see the flag rise again after the reset, with no open run, so
+OUTCOME can read 0 where it read 3.
+
+After power-up DONE, RUNNING and the fail flags read 0 until the first run.
+OUTCOME reads 0 once the TAP has seen the core's reset flag rise, which it
+does when ``tck`` runs and ``trst_n`` is released before the flag rises or
+at least one ``tck`` cycle before it falls. Otherwise OUTCOME is undefined
+until the TAP takes its first answer or sees a core reset.
 
 March C- is, for each macro and every address: write 0 ascending; read 0,
 write 1 ascending; read 1, write 0 ascending; read 0, write 1 descending;

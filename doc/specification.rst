@@ -273,12 +273,13 @@ A core reset loads a six-bit counter with 63, which counts down after the
 reset, and no start is decided until it reaches 0. An acknowledge cut short
 by the reset can still be sampled by the ``pclk`` and ``tck`` domains during
 that time, so the layer answer code is kept out of reset and does not change.
-The counter's top bit is the core reset flag that the APB domain
-synchronizes. The core busy flag is held high through the reset and the
+The counter's top bit is the core reset flag that the APB domain and the TAP
+synchronize. The core busy flag is held high through the reset and the
 count, so that the APB domain sees the reset flag rise before busy falls. A
 request that is high in every cycle of the count is marked stale and
-answered as aborted. The BIST answer code, DONE and the fail flags are reset
-with the core.
+answered as aborted. The BIST answer code is kept through the reset in the
+same way, and the BIST answer toggle, DONE and the fail flags are reset with
+the core.
 
 Slice units
 -----------
@@ -538,11 +539,22 @@ its first change of output row. A slice that is given no output row lowers
 Rates
 -----
 
-The rates below are for one slice without bank conflicts. They assume that
-every read is granted when requested, that the engine is always ready, and
-that free slots and the fill buffer let fetches run ahead of use, so that the
-averages over a pass apply. They are upper bounds, derived from three limits
-on a pass:
+The rates below are for one slice. Each is the rate that every slice meets
+on every layer without bank conflicts while its engine is ready, averaged
+over a pass, because free slots and the fill buffer let fetches run ahead of
+use. A layer runs without bank conflicts when every read is granted in its
+first cycle at the head of its queue, so that no read waits for another
+slice's read of another word in its bank or for a network write that has
+waited eight cycles. The configuration gives this, provided that the network
+writes none of the banks that the layer reads while it runs, for a layer of
+one run (``out_height`` at most R), which only slice 0 reads, for a layer
+whose slices read input rows in disjoint sets of banks (row iy lies in bank
+iy mod 8), and for a layer at strides 1 to 3 with odd R whose slices all
+have the same figure by this method. The slices of such a layer start their
+runs in four different banks (section Loop order), the layer-start hold
+starts them together, and at equal rates they stay in step. Slices whose
+figures differ drift apart and can meet in a bank, as the reads of
+``k2_s2_g3`` do. The rates are derived from three limits on a pass:
 
 * The formatter issues one vector a cycle, and a pass has V = 8K² vectors.
 * The slice reads one word a cycle, and a pass fetches F words.
@@ -770,8 +782,8 @@ an open item, listed with its measured rate in ``signoff/pending``.
      - 0.879
    * - ``k2_s2_g3``
      - 2x2, s = 2, d = 1, R = 3, G = 3, 29x15 pixels in, 14x7 out
-     - 1.000
-     - 1.000
+     - 0.982
+     - 0.960
    * - ``k5_d2``
      - 5x5, s = 1, d = 2, R = 3, G = 1, 16x8 pixels in, 16x8 out
      - 1.000
@@ -798,8 +810,8 @@ an open item, listed with its measured rate in ``signoff/pending``.
      - 1.000
    * - ``bp_k2_s2_d3``
      - 2x2, s = 2, d = 3, R = 1, G = 3, 25x15 pixels in, 13x8 out
-     - 1.000
-     - 1.000
+     - 0.984
+     - 0.979
    * - ``ctl_k3``
      - 3x3, s = 1, d = 1, R = 1, G = 2, 32x8 pixels in, 32x8 out
      - 1.000
@@ -912,11 +924,13 @@ at the SS and FF corners, with 5% on-chip variation. SLVT cells are at most
 The crossings are the layer start (``pclk`` to ``clk``), the layer answer and
 status (``clk`` to ``pclk``), the BIST start and status (``tck`` to ``clk``
 and back), the BIST result for STATUS (``clk`` to ``pclk``, release 1.1), and
-the three reset inputs. Single bits cross through ``sync_2ff``, and the BIST
-result through ``sync_2ff_clear``, whose stages the APB reset clears.
+the three reset inputs. Single bits cross through ``sync_2ff``, the BIST
+result through ``sync_2ff_clear``, whose stages the APB reset clears, and
+the TAP's copies of the BIST running flag, the core reset flag and the BIST
+answer toggle through ``sync_async_clear``, whose stages ``trst_n`` clears.
 Multi-bit values (the layer registers, the answer codes, the BIST fail flags)
-are held stable while a synchronized request, acknowledge or DONE bit
-qualifies them. Each crossing path is bounded to one period of the
+are held stable while a synchronized request, acknowledge, answer toggle or
+DONE bit qualifies them. Each crossing path is bounded to one period of the
 destination clock, with clock latency ignored, and has no hold check. The
 BIST result's two paths are bounded to half a core period, because a read
 must see the fail summary settle no later than the done.
@@ -966,8 +980,9 @@ Each domain has a reset of its own: ``rst_n`` for the core, ``presetn`` for
 APB and ``trst_n`` for the TAP. ``rst_n`` and ``presetn`` pass through
 ``reset_sync``, a two-flop synchronizer (``sync_2ff``) for assertion as well
 as for release. ``test_mode`` bypasses it so that the tester controls the
-resets directly. ``trst_n`` resets the TAP at once, and the TAP flops have
-an asynchronous reset.
+resets directly. ``trst_n`` resets the TAP at once through asynchronous
+resets, which the TAP's result flops (OUTCOME, DONE and the fail flags) do
+not have.
 
 The domain is therefore in reset from the second rising edge of its clock
 after the pin falls until the second rising edge after the pin rises. The
