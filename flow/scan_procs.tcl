@@ -45,6 +45,24 @@ proc scan_source {net} {
   return {none {}}
 }
 
+# the ports and sequential or block outputs that reach a net through at most
+# depth levels of logic, buffers and inverters not counted
+proc scan_cone_sources {net depth} {
+  lassign [scan_source $net] kind source
+  if {$kind ne "pin"} {
+    return [list [list $kind $source]]
+  }
+  set inst [$source getInst]
+  if {[scan_is_sequential $inst] || [[$inst getMaster] isBlock] || $depth == 0} {
+    return [list [list pin $source]]
+  }
+  set sources {}
+  foreach pin [scan_signal_pins $inst in] {
+    lappend sources {*}[scan_cone_sources [$pin getNet] [expr {$depth - 1}]]
+  }
+  return $sources
+}
+
 # input pins that a net reaches, looking through buffers and inverters; with
 # even set, only those behind an even number of inverters
 proc scan_sinks {net {even 0}} {

@@ -54,14 +54,19 @@ foreach domain [lsort [array names domain_flops]] {
 }
 
 # flops fed from another clock domain, among them the first stages of
-# synchronizers, which must never feed a lockup latch
+# synchronizers, which must never feed a lockup latch. A synchronizer with a
+# clear has a gate ahead of its first stage, so two levels of logic are
+# searched.
 array set first_stage {}
 foreach domain $domains {
   foreach inst $domain_flops($domain) {
-    lassign [scan_source [[$inst findITerm D] getNet]] kind source
-    if {$kind eq "pin" && [scan_is_sequential [$source getInst]]
-        && $domain_of([[$source getInst] getName]) ne $domain} {
-      set first_stage([$inst getName]) 1
+    foreach entry [scan_cone_sources [[$inst findITerm D] getNet] 2] {
+      lassign $entry kind source
+      if {$kind eq "pin" && [scan_is_sequential [$source getInst]]
+          && [info exists domain_of([[$source getInst] getName])]
+          && $domain_of([[$source getInst] getName]) ne $domain} {
+        set first_stage([$inst getName]) 1
+      }
     }
   }
 }
