@@ -429,6 +429,7 @@ ci:
 	step top_early signoff run signoff/im2col_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/early_top; \
 	step floorplan_check $(MAKE) floorplan-check; \
 	step floorplan_faults $(MAKE) floorplan-faults floorplan-faults-layout; \
+	step constrained_faults $(MAKE) constrained-faults; \
 	step target_faults $(PYTHON) tests/target_faults.py targets --out $(CI_OUT)/target_faults; \
 	step ir_sum_faults $(PYTHON) tests/target_faults.py ir --out $(CI_OUT)/target_faults; \
 	step scan_shift $(MAKE) scan-shift; \

@@ -976,7 +976,9 @@ Known limitations
        at 1 untimed, so in shift it finds unconstrained ends that sign-off
        times. It also counts an end that only a ``set_max_delay`` bounds,
        such as a reset synchronizer's first stage, as unconstrained. The
-       source and the flat SDC give the same counts.
+       source and the flat SDC give the same counts. The layout tool times
+       those registers in every mode, and flat timing fails if one of them
+       ends no timed path.
      - Unconstrained ends in OpenSTA: slice 7,896 in shift and none in the
        other modes, top 3,845 in shift, 7 in capture and 2 in func and
        mbist.

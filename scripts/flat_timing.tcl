@@ -129,6 +129,43 @@ foreach corner $::env(CORNERS) {
   }
 }
 close $paths
+
+# ends timed in this mode, and the registers behind the clock gates, each of
+# which must end a timed path
+set registers {}
+foreach inst [all_registers] {
+  dict set registers [get_full_name $inst] 1
+}
+set gated {}
+set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "direction == output"]
+foreach inst [get_fanout -from $gate_outputs -only_cells -endpoints_only -trace_arcs all] {
+  if {[dict exists $registers [get_full_name $inst]]} {
+    dict set gated [get_full_name $inst] 0
+  }
+}
+foreach side {max min} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    dict set ends [get_full_name $pin] 1
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst] == 1 && [dict exists $gated [get_full_name $inst]]} {
+      dict set gated [get_full_name $inst] 1
+    }
+  }
+  dict set timed $side [dict size $ends]
+}
+set untimed {}
+dict for {name found} $gated {
+  if {!$found} {
+    lappend untimed $name
+  }
+}
+puts $table [format "ends timed: %d setup, %d hold; registers behind clock gates: %d, %d without a timed end" \
+  [dict get $timed max] [dict get $timed min] [dict size $gated] [llength $untimed]]
+if {[llength $untimed] > 0} {
+  lappend failures "[llength $untimed] registers behind clock gates end no timed path, first [lrange $untimed 0 4]"
+}
 close $table
 
 # nothing left unconstrained, as in every stage of the flow

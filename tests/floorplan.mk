@@ -13,7 +13,30 @@ floorplan-faults:
 floorplan-faults-layout: $(SLICE)/4_scan.def
 	$(PYTHON) tests/floorplan_faults.py $(SLICE)/4_scan.def --out build/floorplan_faults$(SUFFIX)
 
-.PHONY: floorplan-check floorplan-check-top floorplan-faults floorplan-faults-layout
+# The check for unconstrained endpoints must pass the placed slice, and
+# refuse it under a copy of its constraints that disables the clock-to-output
+# arcs of one window column's front registers, so that the registers they
+# feed end no timed path. The stage's own checks pass that copy.
+CONSTRAINED_FAULTS = build/constrained_faults$(SUFFIX)
+CONSTRAINED_CUT = set_disable_timing -from CLK -to QN [get_cells {u_window.g_column[5].front_word*}]
+
+constrained-faults: $(SLICE)/4_scan.odb
+	@mkdir -p $(CONSTRAINED_FAULTS); status=0; \
+	cp $(SLICE)/1_synth.sdc $(CONSTRAINED_FAULTS)/source.sdc; \
+	{ cat $(SLICE)/1_synth.sdc; echo '$(CONSTRAINED_CUT)'; } > $(CONSTRAINED_FAULTS)/launch_cut.sdc; \
+	for case in source launch_cut; do \
+	  env $(call level_env,$(SLICE_NAME)) SDC_FILE=$(CONSTRAINED_FAULTS)/$$case.sdc CHECK_STAGE=4_scan \
+	    $(call layout,tests/constrained_check.tcl,$(CONSTRAINED_FAULTS)/$$case.log); \
+	done; \
+	if line=$$(grep -h "^CONSTRAINED PASS" $(CONSTRAINED_FAULTS)/source.log); then \
+	  echo "passed as expected (source): $$line"; \
+	else echo "BAD CASE source: the check did not pass"; tail -5 $(CONSTRAINED_FAULTS)/source.log; status=1; fi; \
+	if line=$$(grep -h "^CONSTRAINED FAIL: [0-9]* unconstrained endpoints" $(CONSTRAINED_FAULTS)/launch_cut.log); then \
+	  echo "refused as expected (launch cut): $$line"; \
+	else echo "BAD CASE launch cut: the check passed"; tail -5 $(CONSTRAINED_FAULTS)/launch_cut.log; status=1; fi; \
+	exit $$status
+
+.PHONY: floorplan-check floorplan-check-top floorplan-faults floorplan-faults-layout constrained-faults
 
 # shift through every chain of the stitched slice, and of the stitched top
 # with the stitched slice in each of its four places. The netlists, chain

@@ -40,10 +40,13 @@ flat-timing: $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(TOP_N
 	cat $(foreach mode,$(FLAT_MODES),$(FLAT_REPORTS)/flat_$(mode).txt) > $(FLAT_REPORTS)/flat_timing.txt 2>/dev/null; \
 	exit $$status
 
-# The flat run must refuse a missing top SPEF, and a copy of the top's
+# The flat run must refuse a missing top SPEF, a copy of the top's
 # constraints with the core clock at twice the rate, whose setup at the slow
-# corner must then miss by more than 300 ps.
+# corner must then miss by more than 300 ps, and a copy whose false path in
+# shift takes in the registers behind one of slice 0's clock gates, which the
+# check for unconstrained endpoints does not see.
 FLAT_FAULTS = $(FLAT_REPORTS)/faults
+FLAT_GATED_FALSE = set_false_path -to [get_cells {u_slice0/u_window.g_column[5].front_word*}]
 
 flat-timing-faults: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_FAULTS); rm -f $(FLAT_FAULTS)/missing.spef; status=0; \
@@ -62,6 +65,13 @@ flat-timing-faults: $(FLAT_INPUTS)
 	if [ -n "$$slack" ] && awk "BEGIN { exit !($$slack < -300) }"; then \
 	  echo "refused as expected (half period): setup at slow $$slack ps"; \
 	else echo "BAD CASE half period: setup at slow '$$slack' ps, expected below -300"; status=1; fi; \
+	{ cat $(FLAT_SDC); echo '$(FLAT_GATED_FALSE)'; } > $(FLAT_FAULTS)/gated_false.sdc; \
+	env $(call flat_env,$(FLAT_FAULTS)/gated_false.sdc,$(FLAT_FAULTS),shift,$(FLAT_TOP_SPEF)) \
+	  $(call flat_session,scripts/flat_timing.tcl,$(FLAT_FAULTS)/gated_false.log) \
+	  && { echo "BAD CASE gated false path: the run passed"; status=1; }; \
+	if line=$$(grep -ho "[0-9]* registers behind clock gates end no timed path" $(FLAT_FAULTS)/gated_false.log); then \
+	  echo "refused as expected (gated false path): $$line"; \
+	else echo "BAD CASE gated false path: no register behind a gate was found untimed"; status=1; fi; \
 	exit $$status
 
 # static drop of both levels added up per rail, from their sign-off reports

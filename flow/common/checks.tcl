@@ -30,12 +30,13 @@ proc check_constrained {} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 0} {
       set pins [get_ports -quiet $name]
-    }
-    # An input port with a reference pin on its delay is listed once the
-    # tree is built, and an unread one has no path to find. Neither ends a
-    # path.
-    if {[llength $pins] == 1 && [get_property $pins direction] eq "input"} {
-      continue
+
+      # An input port with a reference pin on its delay is listed once the
+      # tree is built, and an unread one has no path to find. Neither ends a
+      # path. A register's data pin is an input too, so only ports pass here.
+      if {[llength $pins] == 1 && [get_property $pins direction] eq "input"} {
+        continue
+      }
     }
     if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
       lappend endpoints $name

@@ -48,6 +48,7 @@ if {$step eq "check"} {
     puts $file [format "%s %.1f" $end $slack]
   }
   close $file
+  check_constrained
   stage_checks 8_eco_check
   exit
 }
