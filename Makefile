@@ -68,10 +68,10 @@ $(TOP_NAME)_SPARE_CLUSTERS = 18
 # over its 2.1% share, with the drop spread over the slices and banks; pairs
 # every 10 um carry a quarter more of the current from the bumps.
 $(TOP_NAME)_SUPPLY_PITCH = $(if $(SUFFIX),10.0,12.5)
-# chain-end latches of the 16-column top clocked one root delay earlier,
-# then trimmed by a small buffer
-$(TOP_NAME)_LATCH_CLOCK_LEAD = $(if $(SUFFIX),1,0)
-$(TOP_NAME)_LATCH_CLOCK_TRIM = $(if $(SUFFIX),BUFx2_ASAP7_75t_L)
+# chain-end latches of the top clocked one root delay earlier, then trimmed
+# by a small buffer
+$(TOP_NAME)_LATCH_CLOCK_LEAD = 1
+$(TOP_NAME)_LATCH_CLOCK_TRIM = BUFx2_ASAP7_75t_L
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
 $(TOP_NAME)_ECO_HOLD_MARGIN = 4

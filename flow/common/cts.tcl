@@ -505,11 +505,10 @@ if {[llength $block_clock_pins] > 0} {
 # takes a buffer of its own on its last net. The chain is shorter than the
 # tree's way to its registers, which clocks the latches 15 to 45 ps ahead.
 # A level can start the chain ahead of some of the root's delay buffers
-# (LATCH_CLOCK_LEAD). The 16-column top's registers' mean came 10 ps
-# earlier than the 12-column top's, its latches 52 ps ahead of it against
-# 69, and flat timing missed scan_out by 9.7 ps. One root delay ahead, the
-# latches came 59 ps ahead at sign-off, over the port skew limit of 50 ps,
-# so they also take a small trim buffer.
+# (LATCH_CLOCK_LEAD). From the end of the root delay, flat timing missed
+# scan_out by 9.7 ps at 16 columns and 8.2 ps at 12. One root delay ahead,
+# the latches came 59 ps ahead at sign-off, over the port skew limit of
+# 50 ps, so they also take a small trim buffer.
 if {[llength $block_clock_pins] > 0 && [llength $end_latches] > 0} {
   set first [[lindex $end_latches 0] findITerm CLK]
   set latch_source $tree_net
