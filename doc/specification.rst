@@ -497,8 +497,13 @@ engine.
 
 A load reads a column once the fill position of the column's slot and pair
 has passed it, as registered in the previous cycle, and takes its pair ahead
-of the fill buffer. A column lands in the back bank two cycles after it is
-read. A full load may therefore start up to two cycles before the swap that
+of the fill buffer. A column that waits at the head of its pair's queue in
+the fill buffer is taken from there as it is written: the fill and the load
+share one access of the pair, and the word reaches the back bank through a
+register in place of the macro's read data. Without this a load held its
+pair while its own columns waited to be filled, and at 1x1 and strided
+layers the pair that carries more of a row's columns ran out of cycles. A
+column lands in the back bank two cycles after it is read. A full load may therefore start up to two cycles before the swap that
 empties the back bank, when the front bank has at most two channel pairs
 left and the output queue has room for both. A moved load starts after the
 swap.
@@ -515,9 +520,10 @@ The slice registers ``ctl_start``, and ``layer_setup`` derives the layer's
 constants in four further stages, so the row walk, the allocator and the tap
 sequencer start six cycles after ``ctl_start``. The first swap into the
 front bank, and with it the first vector, then waits for the layer-start
-hold in ``row_fetch``. The hold ends six cycles after every answer to the
-first fetched segment has arrived (the columns of the first block in the
-first kernel row that needs a fetch, in the first output row that has one).
+hold in ``row_fetch``. The hold ends K·n + 6 cycles after every answer to
+the first fetched segment of n columns has arrived (the columns of the
+first block in the first kernel row that needs a fetch, in the first output
+row that has one).
 Every slice thus waits for one segment of the same length, whether or not
 its first kernel rows or output rows lie in padding, and the four slices
 issue their first vectors in the same cycle when their reads are granted
@@ -525,15 +531,28 @@ alike. A slice whose first output rows lie wholly in padding would otherwise
 reach the first row that needs a fetch with its vectors already flowing, and
 stall for that row's read latency. The hold ends without a segment only when
 the walk has placed all of the slice's output rows, or eight, the most that
-are allocated ahead of the window, and none of them needed a fetch.
+are allocated ahead of the window, and none of them needed a fetch, or when
+the allocator waits for a free slot while nothing is queued or being
+fetched. That happens only when the slice's first rows read no column (all
+of their taps lie in the left or right padding), and then only the window's
+progress can free a slot.
+
+A padded kernel row takes a turn of the requester as long as its fetch would
+take, stepping through the same columns without a read, so that a slice
+whose first output row has a padded kernel row fetches in step with the
+others and the four keep to different banks (section Loop order). Its
+columns count as answered seven cycles after their turn, the read path's
+length, in the hold above. A padded row that the previous output row of the
+same run and group also reads would have hit its tag, and takes no turn; nor
+does any padded row of a layer of one run, which only slice 0 reads.
 
 The six cycles cover a first window load that reads the last columns of the
-segment. Such a load takes their pair ahead of the fill buffer, so the fills
-of the last columns can wait behind the load's own reads, and the tap is
-complete up to three cycles later than a load that meets no fill. The hold
-also gives the reads that follow the segment that much more lead, which a
-layer whose reads run at one a cycle from the start (a 1x1 kernel) needs at
-its first change of output row. A slice that is given no output row lowers
+segment, and give the reads that follow the segment that much more lead,
+which a layer whose reads run at one a cycle from the start (a 1x1 kernel)
+needs at its first change of output row. The K·n cycles let the reads run
+K segments ahead: full window loads of a full block leave the line buffer
+too few cycles to fill the first pass's later kernel rows as they are read.
+The hold is not counted in the rates (section Refill at a group change). A slice that is given no output row lowers
 ``ctl_busy`` in the cycle after raising it.
 
 Rates

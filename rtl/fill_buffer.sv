@@ -166,9 +166,33 @@ module fill_buffer (
     assign entry_b[e] = word_b;
   end
 
+  // slot and column of each head, registered for the window loader's compare
+  logic [DEPTH_BITS-1:0] after_a;
+  logic [DEPTH_BITS-1:0] after_b;
+  logic [8:0]            head_a;
+  logic [8:0]            head_b;
+
+  assign after_a = (read_a == DEPTH_BITS'(DEPTH - 1)) ? '0 : read_a + 1'b1;
+  assign after_b = (read_b == DEPTH_BITS'(DEPTH - 1)) ? '0 : read_b + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (count_a == (DEPTH_BITS+1)'(a_accept)) begin
+      head_a <= order_head;
+    end else if (a_accept) begin
+      head_a <= entry_a[after_a][136:128];
+    end
+    if (count_b == (DEPTH_BITS+1)'(b_accept)) begin
+      head_b <= order_head;
+    end else if (b_accept) begin
+      head_b <= entry_b[after_b][136:128];
+    end
+  end
+
   assign a_valid = count_a != '0;
-  assign {a_slot, a_column, a_data} = entry_a[read_a];
+  assign {a_slot, a_column} = head_a;
+  assign a_data = entry_a[read_a][127:0];
   assign b_valid = count_b != '0;
-  assign {b_slot, b_column, b_data} = entry_b[read_b];
+  assign {b_slot, b_column} = head_b;
+  assign b_data = entry_b[read_b][127:0];
 
 endmodule

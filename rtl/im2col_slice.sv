@@ -271,9 +271,11 @@ module im2col_slice #(
   logic         load_a;
   logic [2:0]   load_a_slot;
   logic [5:0]   load_a_column;
+  logic         load_a_direct;
   logic         load_b;
   logic [2:0]   load_b_slot;
   logic [5:0]   load_b_column;
+  logic         load_b_direct;
   logic [55:0]  filled_a;
   logic [55:0]  filled_b;
   logic [127:0] read_a;
@@ -317,9 +319,11 @@ module im2col_slice #(
     .load_a        (load_a),
     .load_a_slot   (load_a_slot),
     .load_a_column (load_a_column),
+    .load_a_direct (load_a_direct),
     .load_b        (load_b),
     .load_b_slot   (load_b_slot),
     .load_b_column (load_b_column),
+    .load_b_direct (load_b_direct),
     .fill_a_valid  (fill_a_valid),
     .fill_a_slot   (fill_a_slot),
     .fill_a_column (fill_a_column),
@@ -460,12 +464,20 @@ module im2col_slice #(
     .tap_pop              (tap_pop),
     .filled_a             (filled_a),
     .filled_b             (filled_b),
+    .fill_a_valid         (fill_a_valid),
+    .fill_a_slot          (fill_a_slot),
+    .fill_a_column        (fill_a_column),
+    .fill_b_valid         (fill_b_valid),
+    .fill_b_slot          (fill_b_slot),
+    .fill_b_column        (fill_b_column),
     .load_a               (load_a),
     .load_a_slot          (load_a_slot),
     .load_a_column        (load_a_column),
+    .load_a_direct        (load_a_direct),
     .load_b               (load_b),
     .load_b_slot          (load_b_slot),
     .load_b_column        (load_b_column),
+    .load_b_direct        (load_b_direct),
     .land_a               (land_a),
     .land_a_position      (land_a_position),
     .land_b               (land_b),

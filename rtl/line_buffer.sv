@@ -6,9 +6,11 @@ module line_buffer #(
   input  logic               load_a,
   input  logic [2:0]         load_a_slot,
   input  logic [5:0]         load_a_column,
+  input  logic               load_a_direct,
   input  logic               load_b,
   input  logic [2:0]         load_b_slot,
   input  logic [5:0]         load_b_column,
+  input  logic               load_b_direct,
   input  logic               fill_a_valid,
   input  logic [2:0]         fill_a_slot,
   input  logic [5:0]         fill_a_column,
@@ -39,10 +41,12 @@ module line_buffer #(
   endfunction
 
   // window loads come first; a fill waits in the fill buffer
-  logic       ce_a;
-  logic [7:0] addr_a;
-  logic       ce_b;
-  logic [7:0] addr_b;
+  logic         ce_a;
+  logic [7:0]   addr_a;
+  logic [127:0] ram_a;
+  logic         ce_b;
+  logic [7:0]   addr_b;
+  logic [127:0] ram_b;
 
   assign fill_a_accept = fill_a_valid && !load_a;
   assign fill_b_accept = fill_b_valid && !load_b;
@@ -62,7 +66,7 @@ module line_buffer #(
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_wdata  (bist_wdata),
-    .rdata       (read_a[63:0])
+    .rdata       (ram_a[63:0])
   );
 
   sram_256x64 u_pair_a_high (
@@ -76,7 +80,7 @@ module line_buffer #(
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_wdata  (bist_wdata),
-    .rdata       (read_a[127:64])
+    .rdata       (ram_a[127:64])
   );
 
   sram_256x64 u_pair_b_low (
@@ -90,7 +94,7 @@ module line_buffer #(
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_wdata  (bist_wdata),
-    .rdata       (read_b[63:0])
+    .rdata       (ram_b[63:0])
   );
 
   sram_256x64 u_pair_b_high (
@@ -104,10 +108,39 @@ module line_buffer #(
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_wdata  (bist_wdata),
-    .rdata       (read_b[127:64])
+    .rdata       (ram_b[127:64])
   );
 
-  assign bist_rdata = {read_b, read_a};
+  assign bist_rdata = {ram_b, ram_a};
+
+  // a load taken from the fill queue gets the written word a cycle later, in
+  // place of the read data
+  logic         direct_a;
+  logic         direct_b;
+  logic [127:0] direct_a_data;
+  logic [127:0] direct_b_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_a <= 1'b0;
+      direct_b <= 1'b0;
+    end else begin
+      direct_a <= load_a_direct;
+      direct_b <= load_b_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_a_direct) begin
+      direct_a_data <= fill_a_data;
+    end
+    if (load_b_direct) begin
+      direct_b_data <= fill_b_data;
+    end
+  end
+
+  assign read_a = direct_a ? direct_a_data : ram_a;
+  assign read_b = direct_b ? direct_b_data : ram_b;
 
   // fill position of each slot and pair: one past the last column written
   logic [6:0] position_a [SLOTS];

@@ -130,6 +130,7 @@ module row_fetch #(
   logic [7:0]         group_index;
   logic [7:0]         row_product;
   logic [6:0]         build_new;
+  logic [6:0]         build_pad;
   logic [20:0]        build_slot;
   logic [55:0]        build_index;
   logic [20:0]        build_bank;
@@ -171,6 +172,24 @@ module row_fetch #(
     end
   end
 
+  // A padded kernel row takes a turn of the requester as long as a fetch of
+  // it would, without a read, so that the four slices' fetches stay in step
+  // and keep to different banks. A padded row that the previous output row
+  // of the run also reads would have been a tag hit, so it takes no turn, and
+  // in a layer of one run slice 0 reads alone and skips its padded rows.
+  logic               several_runs;
+  logic               follows;
+  logic signed [11:0] previous_first;
+  logic signed [11:0] previous_last;
+  logic [3:0]         previous_group;
+  logic               previous_valid;
+  logic               aligned;
+  logic               pad_turn;
+
+  assign aligned = (dilation == 3'd1) || ((dilation == 3'd2) && !stride[0]) || (dilation == stride);
+  assign several_runs = out_height > {6'd0, run_rows};
+  assign pad_turn = several_runs && !in_range && !(follows && aligned && (row_iy <= previous_last));
+
   assign proceed = alloc_busy && (!in_range || hit || any_free);
   assign row_slot = hit ? hit_slot : free_slot;
   assign touch = proceed && in_range && hit;
@@ -194,6 +213,7 @@ module row_fetch #(
   assign walk_advance = push_pending;
 
   logic [6:0]  done_new;
+  logic [6:0]  done_pad;
   logic [20:0] done_slot;
   logic [55:0] done_index;
   logic [20:0] done_bank;
@@ -201,6 +221,7 @@ module row_fetch #(
 
   always_comb begin
     done_new = build_new;
+    done_pad = build_pad;
     done_slot = build_slot;
     done_index = build_index;
     done_bank = build_bank;
@@ -210,6 +231,7 @@ module row_fetch #(
     for (int k = 0; k < 7; k++) begin
       if (alloc_ky == 3'(k)) begin
         done_new[k] = in_range && !hit;
+        done_pad[k] = pad_turn;
         done_slot[k*3 +: 3] = row_slot;
         done_index[k*8 +: 8] = row_index;
         done_bank[k*3 +: 3] = row_iy[2:0];
@@ -243,6 +265,7 @@ module row_fetch #(
       group_index <= base + 8'(walk_group * group_pitch);
       row_product <= 8'(walk_iy[10:3] * row_pitch);
       build_new <= '0;
+      build_pad <= '0;
       build_slots <= '0;
     end else if (proceed) begin
       alloc_ky <= alloc_ky + 3'd1;
@@ -251,10 +274,37 @@ module row_fetch #(
         row_product <= row_product + row_pitch;
       end
       build_new <= done_new;
+      build_pad <= done_pad;
       build_slot <= done_slot;
       build_index <= done_index;
       build_bank <= done_bank;
       build_slots <= done_slots;
+    end
+  end
+
+  // previous output row of the allocator
+  logic signed [11:0] alloc_first;
+
+  always_ff @(posedge clk) begin
+    if (!alloc_busy) begin
+      alloc_first <= walk_iy;
+      follows <= previous_valid && (walk_group == previous_group) && (walk_iy == previous_first + 12'(stride));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start) begin
+      previous_valid <= 1'b0;
+    end else if (row_done) begin
+      previous_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_done) begin
+      previous_first <= alloc_first;
+      previous_last <= row_iy;
+      previous_group <= alloc_group;
     end
   end
 
@@ -274,6 +324,7 @@ module row_fetch #(
 
   // two rows of fetch work queued for the requester
   logic [6:0]  queue_new [2];
+  logic [6:0]  queue_pad [2];
   logic [20:0] queue_slot [2];
   logic [55:0] queue_index [2];
   logic [20:0] queue_bank [2];
@@ -300,6 +351,7 @@ module row_fetch #(
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_new[queue_write] <= build_new;
+      queue_pad[queue_write] <= build_pad;
       queue_slot[queue_write] <= build_slot;
       queue_index[queue_write] <= build_index;
       queue_bank[queue_write] <= build_bank;
@@ -310,6 +362,7 @@ module row_fetch #(
   // requester: blocks in order, new kernel rows of a block in order, columns ascending
   logic                  fetch_busy;
   logic [6:0]            fetch_new;
+  logic [6:0]            fetch_pad;
   logic [20:0]           fetch_slot;
   logic [55:0]           fetch_index;
   logic [20:0]           fetch_bank;
@@ -338,6 +391,9 @@ module row_fetch #(
   logic              segment_done;
   logic [6:0]        resume_column;
   logic [1:0]        resume_residue;
+  logic              pad_column;
+  logic [6:0]        fetch_visit;
+  logic [6:0]        head_visit;
   logic              more_rows;
   logic [2:0]        next_ky;
   logic [2:0]        first_ky;
@@ -352,8 +408,9 @@ module row_fetch #(
   assign column_used = ({1'b0, column} >= residue_bottom) && ($signed({1'b0, column}) <= residue_top);
   assign pair = column[1] ^ column[2];
   assign credit_ok = pair ? (credit_b != 5'd0) : (credit_a != 5'd0);
-  assign issue = fetch_busy && (fetch_new != 7'd0) && column_in && column_used && credit_ok;
-  assign step = fetch_busy && column_in && (!column_used || credit_ok);
+  assign issue = fetch_busy && fetch_new[fetch_ky] && column_in && column_used && credit_ok;
+  assign step = fetch_busy && column_in && (!column_used || credit_ok || fetch_pad[fetch_ky]);
+  assign pad_column = fetch_busy && fetch_pad[fetch_ky] && column_in && column_used;
   assign column_next = column + 7'(residue_step[residue*3 +: 3]);
   assign residue_after = residue_next[residue*2 +: 2];
   assign beyond = $signed({2'b0, column}) > step_end[residue];
@@ -362,32 +419,34 @@ module row_fetch #(
   assign resume_residue = column_in ? residue_after : residue;
   assign more_blocks = 3'(fetch_block) + 3'd1 < block_count;
   assign head_new = queue_new[queue_read];
+  assign head_visit = head_new | queue_pad[queue_read];
+  assign fetch_visit = fetch_new | fetch_pad;
   assign issue_slot = fetch_slot[fetch_ky*3 +: 3];
 
   always_comb begin
     more_rows = 1'b0;
     next_ky = '0;
     for (int k = 6; k >= 0; k--) begin
-      if (fetch_new[k] && (3'(k) > fetch_ky)) begin
+      if (fetch_visit[k] && (3'(k) > fetch_ky)) begin
         more_rows = 1'b1;
         next_ky = 3'(k);
       end
     end
     first_ky = '0;
     for (int k = 6; k >= 0; k--) begin
-      if (fetch_new[k]) begin
+      if (fetch_visit[k]) begin
         first_ky = 3'(k);
       end
     end
     queue_first_ky = '0;
     for (int k = 6; k >= 0; k--) begin
-      if (head_new[k]) begin
+      if (head_visit[k]) begin
         queue_first_ky = 3'(k);
       end
     end
   end
 
-  assign fetch_row_done = fetch_busy && ((fetch_new == 7'd0) || (segment_done && !more_rows && !more_blocks));
+  assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks));
   assign queue_pop = (queue_count != 2'd0) && (!fetch_busy || fetch_row_done);
   assign fetch_done = fetch_row_done;
   assign fetch_done_slots = fetch_slots;
@@ -403,6 +462,7 @@ module row_fetch #(
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       fetch_new <= head_new;
+      fetch_pad <= queue_pad[queue_read];
       fetch_slot <= queue_slot[queue_read];
       fetch_index <= queue_index[queue_read];
       fetch_bank <= queue_bank[queue_read];
@@ -473,11 +533,29 @@ module row_fetch #(
   // segment are in and a first window load could have read all of them, or
   // until the walk has placed all of the slice's rows, or eight, without a
   // fetch. Every slice then starts at the same point, whether or not its first
-  // taps or rows are padding, which keeps the four engines in step.
+  // taps or rows are padding, which keeps the four engines in step. The wait
+  // then runs on for K segments at one read a cycle, because full window loads
+  // leave the line buffer too few cycles to fill the first pass's later kernel
+  // rows as they are read, and a stream bound by its reads needs the lead.
+  // The columns of a padded segment count as answered seven cycles after
+  // their turn, the read path's length from a request to its answer.
+  localparam int ANSWER_CYCLES = 7;
+
+  logic [ANSWER_CYCLES-1:0] pad_echo;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start) begin
+      pad_echo <= '0;
+    end else begin
+      pad_echo <= {pad_echo[ANSWER_CYCLES-2:0], pad_column};
+    end
+  end
+
   logic [2:0] hold_state;
   logic [6:0] hold_issued;
   logic [6:0] hold_answered;
-  logic [2:0] hold_wait;
+  logic [9:0] hold_wait;
+  logic [9:0] hold_limit;
   logic       walk_over;
   logic       slot_wait;
 
@@ -490,7 +568,7 @@ module row_fetch #(
   localparam logic [2:0] HOLD_WRITES = 3'd2;
   localparam logic [2:0] HOLD_LOAD = 3'd3;
   localparam logic [2:0] HOLD_DONE = 3'd4;
-  localparam logic [2:0] HOLD_CYCLES = 3'd5;
+  localparam logic [9:0] HOLD_CYCLES = 10'd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_start) begin
@@ -507,12 +585,12 @@ module row_fetch #(
       hold_answered <= '0;
       hold_wait <= '0;
     end else begin
-      if (hold_answered != 7'h7f) begin
-        hold_answered <= hold_answered + 7'(answer);
+      if (hold_answered < 7'h7e) begin
+        hold_answered <= hold_answered + 7'(answer) + 7'(pad_echo[ANSWER_CYCLES-1]);
       end
       case (hold_state)
         HOLD_FIRST: begin
-          if (issue) begin
+          if (issue || pad_column) begin
             hold_issued <= 7'd1;
             hold_state <= segment_done ? HOLD_WRITES : HOLD_SEGMENT;
           end else if (!lead_ok || ((walk_over || slot_wait) && (queue_count == 2'd0) && !fetch_busy)) begin
@@ -520,19 +598,20 @@ module row_fetch #(
           end
         end
         HOLD_SEGMENT: begin
-          hold_issued <= hold_issued + 7'(issue);
+          hold_issued <= hold_issued + 7'(issue) + 7'(pad_column);
           if (segment_done) begin
             hold_state <= HOLD_WRITES;
           end
         end
         HOLD_WRITES: begin
+          hold_limit <= 10'(kernel) * 10'(hold_issued) + HOLD_CYCLES;
           if (hold_answered >= hold_issued) begin
             hold_state <= HOLD_LOAD;
           end
         end
         HOLD_LOAD: begin
-          hold_wait <= hold_wait + 3'd1;
-          if (hold_wait == HOLD_CYCLES) begin
+          hold_wait <= hold_wait + 10'd1;
+          if (hold_wait == hold_limit) begin
             hold_state <= HOLD_DONE;
           end
         end

@@ -29,12 +29,20 @@ module window_load #(
   output logic                      tap_pop,
   input  logic [SLOTS*7-1:0]        filled_a,
   input  logic [SLOTS*7-1:0]        filled_b,
+  input  logic                      fill_a_valid,
+  input  logic [2:0]                fill_a_slot,
+  input  logic [5:0]                fill_a_column,
+  input  logic                      fill_b_valid,
+  input  logic [2:0]                fill_b_slot,
+  input  logic [5:0]                fill_b_column,
   output logic                      load_a,
   output logic [2:0]                load_a_slot,
   output logic [5:0]                load_a_column,
+  output logic                      load_a_direct,
   output logic                      load_b,
   output logic [2:0]                load_b_slot,
   output logic [5:0]                load_b_column,
+  output logic                      load_b_direct,
   output logic                      land_a,
   output logic [POSITION_BITS-1:0]  land_a_position,
   output logic                      land_b,
@@ -123,8 +131,16 @@ module window_load #(
     end
   end
 
-  assign go_a = load_valid && next_a && allow_a && filled_ok_a;
-  assign go_b = load_valid && next_b && allow_b && filled_ok_b;
+  logic direct_a;
+  logic direct_b;
+
+  // a column that waits at the head of its fill queue is taken from there as
+  // it is written, so that the fill and the load share one access of the pair
+  assign direct_a = fill_a_valid && (fill_a_slot == load_slot) && (fill_a_column == next_a_column);
+  assign direct_b = fill_b_valid && (fill_b_slot == load_slot) && (fill_b_column == next_b_column);
+
+  assign go_a = load_valid && next_a && allow_a && (filled_ok_a || direct_a);
+  assign go_b = load_valid && next_b && allow_b && (filled_ok_b || direct_b);
 
   assign consume = front_valid && queue_room_one;
   assign swap = layer_go && (pending_count != 2'd0) && (complete_count != 2'd0) &&
@@ -138,12 +154,14 @@ module window_load #(
   assign load_done = load_valid && clear_a && clear_b && (shift_after == 3'd0);
   assign tap_pop = tap_valid && (!load_valid || load_done) && (pending_count != 2'd2);
 
-  assign load_a = go_a;
+  assign load_a = go_a && filled_ok_a;
   assign load_a_slot = load_slot;
   assign load_a_column = next_a_column;
-  assign load_b = go_b;
+  assign load_a_direct = go_a && !filled_ok_a;
+  assign load_b = go_b && filled_ok_b;
   assign load_b_slot = load_slot;
   assign load_b_column = next_b_column;
+  assign load_b_direct = go_b && !filled_ok_b;
 
   // next column of each pair
   logic         after_a;
