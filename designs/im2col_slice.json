@@ -36,6 +36,7 @@
     "files": [
       "rtl/apb_regfile.sv",
       "rtl/bank_arbiter.sv",
+      "rtl/bist_report.sv",
       "rtl/clock_mux.sv",
       "rtl/im2col_top.sv",
       "rtl/jtag_tap.sv",
@@ -46,6 +47,8 @@
       "rtl/reset_sync.sv",
       "rtl/start_control.sv",
       "rtl/sync_2ff.sv",
+      "rtl/sync_2ff_clear.sv",
+      "rtl/sync_async_clear.sv",
       "rtl/tile_bank.sv",
       "tb/im2col_tb.sv"
     ],

@@ -48,6 +48,7 @@
       "build/im2col_16/src/rtl/start_control.sv",
       "build/im2col_16/src/rtl/sync_2ff.sv",
       "build/im2col_16/src/rtl/sync_2ff_clear.sv",
+      "build/im2col_16/src/rtl/sync_async_clear.sv",
       "build/im2col_16/src/rtl/tile_bank.sv",
       "build/im2col_16/src/tb/im2col_tb.sv"
     ],

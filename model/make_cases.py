@@ -139,7 +139,44 @@ CASES = {
                       base=0, group_pitch=21),
     "bank0_next": Layer(21, 1, groups=4, kernel=4, run_rows=1, pad_top=3, pad_bottom=3, pad_left=1, pad_right=2,
                         base=128, group_pitch=21),
+
+    # the peak workload as the integration notes program it, padded on every side
+    "workload_padded": Layer(64, 8, groups=2, kernel=3, run_rows=1, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
+                             base=0, row_pitch=128, group_pitch=64),
+
+    # every window column lies in the left padding, so the taps read rows but
+    # no column is fetched; in the first two the output rows of a slice need
+    # more rows than the eight slots hold
+    "left_k5_s2": Layer(1, 15, kernel=5, stride=2, run_rows=1, pad_top=2, pad_bottom=2, pad_left=15, base=0,
+                        row_pitch=2),
+    "left_k7_s2": Layer(1, 15, kernel=7, stride=2, run_rows=1, pad_top=3, pad_bottom=3, pad_left=15, base=0,
+                        row_pitch=2),
+    "left_k7_s4_d2": Layer(1, 13, kernel=7, stride=4, dilation=2, run_rows=1, pad_top=14, pad_bottom=14,
+                           pad_left=15, base=0, row_pitch=2),
+
+    # one pass of eight vectors on slice 0, whose last waits on the engine
+    # when the core reset falls
+    "k1_w4": Layer(4, 1, kernel=1, run_rows=1, base=40),
+
+    # one run on slice 0 alone, so that no other slice reads its banks
+    "k1_g11_s0": Layer(10, 3, groups=11, kernel=1, run_rows=3, pad_right=1, base=0, group_pitch=10),
+    "k5_s3_d2_s0": Layer(64, 11, groups=2, kernel=5, stride=3, dilation=2, run_rows=1, base=0, row_pitch=128,
+                         group_pitch=64),
 }
+
+# one-slice layers of the rate classes, each held at one column count
+if WINDOW_COLUMNS == 12:
+    CASES |= {
+        "k3_s4_s0": Layer(64, 17, kernel=3, stride=4, run_rows=5, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
+                          base=0, row_pitch=64),
+        "k1_s3_s0": Layer(64, 13, kernel=1, stride=3, run_rows=5, base=0, row_pitch=64),
+    }
+if WINDOW_COLUMNS == 16:
+    CASES |= {
+        "k3_s3_s0": Layer(64, 13, kernel=3, stride=3, run_rows=5, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
+                          base=0, row_pitch=64),
+        "k2_s0": Layer(64, 5, kernel=2, run_rows=5, pad_bottom=1, pad_right=1, base=0, row_pitch=64),
+    }
 
 
 # cases in which every slice issues its first vector in the same cycle: no
@@ -150,12 +187,6 @@ ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "
 # seen in the arbiter's grants; the rate figure assumes no bank conflict, so
 # their rates are printed and not held
 BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
-
-# At 16 columns ctl_k3 takes about two thirds of a read a vector, against 0.44
-# at 12. Slice 0's first output row has a padded kernel row, so the slices
-# fall out of step and three of them queue for different words of bank 1.
-if WINDOW_COLUMNS == 16:
-    BANK_CONFLICT |= {"ctl_k3"}
 
 
 RANDOM_SEED = 7

@@ -237,11 +237,39 @@ module im2col_tb;
     end
   end
 
+  // eng_last low in every cycle with eng_valid low, from the core's first
+  // entry into reset on, outside the scan runs, whose flops drive the ports
+  // with their pattern; one report for each stretch of such cycles
+  bit core_reset_entered = 1'b0;
+  bit [SLICES-1:0] last_reported = '0;
+
+  always @(posedge clk) begin
+    if (!core_sync2) begin
+      core_reset_entered <= 1'b1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if ((core_reset_entered || !core_sync2) && !test_mode && eng_valid[k] !== 1'b1 && eng_last[k] !== 1'b0) begin
+        if (!last_reported[k]) begin
+          string state;
+          state = core_sync2 ? "out of reset" : "in reset";
+          fail($sformatf("eng%0d_last = %b while eng%0d_valid = %b, core %s", k, eng_last[k], k, eng_valid[k], state));
+        end
+        last_reported[k] <= 1'b1;
+      end else begin
+        last_reported[k] <= 1'b0;
+      end
+    end
+  end
+
   // engine sinks
   int ready_mode = 0;
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
   int stall_left = 0;
   int burst_left = 0;
+
+  // with every engine ready, engine 0 holds eng0_ready low once it has taken
+  // this many vectors; -1 leaves it ready
+  int engine0_budget = -1;
 
   function automatic int unsigned next_random();
     random_state = random_state * 64'd6364136223846793005 + 64'd1442695040888963407;
@@ -251,6 +279,12 @@ module im2col_tb;
   always @(posedge clk) begin
     if (ready_mode == 0) begin
       eng_ready <= '1;
+      if (engine0_budget >= 0) begin
+        if (eng_valid[0] && eng_ready[0] && core_sync2 && engine0_budget > 0) begin
+          engine0_budget = engine0_budget - 1;
+        end
+        eng_ready[0] <= engine0_budget > 0;
+      end
     end else begin
       // engine 0 half the time, engine 1 seven cycles in eight, engine 2 in
       // bursts of up to 32 cycles, engine 3 one cycle in four
@@ -712,6 +746,7 @@ module im2col_tb;
   endtask
 
   longint update_cycle = 0;
+  realtime update_time = 0;
 
   // from Run-Test/Idle back to Run-Test/Idle
   task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
@@ -739,6 +774,7 @@ module im2col_tb;
     tap_shift(data_in, bits, data_out);
     tap_move(1'b1);
     update_cycle = cycle;
+    update_time = $realtime;
     tap_move(1'b0);
   endtask
 
@@ -848,6 +884,18 @@ module im2col_tb;
     logic [63:0] out;
     tap_ir(IR_MBIST_START, captured);
     tap_dr(64'h1, 1, out);
+  endtask
+
+  // a BIST start with trst_n pulsed low delay ns after Update-DR, with tms
+  // high, and the TAP back in Run-Test/Idle afterwards
+  task automatic bist_request_tap_reset(input realtime delay);
+    bist_request();
+    #(update_time + delay - $realtime);
+    trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    #25.0;
+    trst_n = 1'b1;
+    tap_move(1'b0);
   endtask
 
   // macros in MBIST_STATUS order: banks 0 to 7, then line-buffer macros 0 to 3
@@ -1107,6 +1155,21 @@ module im2col_tb;
     end
   endtask
 
+  // A layer that has not sent every vector by the time limit hangs. A core
+  // reset ends it, so that the run goes on with its other checks.
+  task automatic end_hung_layer();
+    int outcome;
+    bit pending;
+    bit busy;
+    bit core_reset;
+    read_status(outcome, pending, busy, core_reset);
+    fail($sformatf("case %s hangs: OUTCOME %0d CORE_BUSY %b at the time limit, expected every vector and OUTCOME 2",
+                   case_name, outcome, busy));
+    core_reset_pulse(12);
+    quiet_cycles(100);
+    apb_write(ADDR_CONTROL, 32'h2);
+  endtask
+
   task automatic run_case(input string name, input bit write_tile_first = 1'b1);
     int outcome;
     load_case(name);
@@ -1119,6 +1182,10 @@ module im2col_tb;
       fail($sformatf("case %s: start answered OUTCOME %0d", name, outcome));
     end
     wait_vectors();
+    if (!all_received()) begin
+      end_hung_layer();
+      return;
+    end
     if (case_aligned && ready_mode == 0) begin
       check_aligned_start();
     end
@@ -1442,11 +1509,28 @@ module im2col_tb;
 
   // runs
 
+  // vectors of all four slices per 1000 cycles from the layer's first
+  // vector to its last, both counted, rounded
+  function automatic longint layer_vectors_per_kcycle();
+    longint first = -1;
+    longint last = -1;
+    longint vectors = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (received[k] > 0) begin
+        vectors += received[k];
+        if (first < 0 || first_cycle[k] < first) first = first_cycle[k];
+        if (last_cycle[k] > last) last = last_cycle[k];
+      end
+    end
+    if (vectors == 0) begin
+      return 0;
+    end
+    return (vectors * 1000 + (last - first + 1) / 2) / (last - first + 1);
+  endfunction
+
   task automatic test_workload();
     int outcome;
     longint first;
-    longint last;
-    longint vectors = 0;
 
     // the layer reads indices 0 to 127 while the network writes 128 to 255
     // of the next layer row by row, so each row's words go to one bank.
@@ -1481,15 +1565,8 @@ module im2col_tb;
     measure_peak = 1'b0;
     wait_idle(1'b1);
 
-    first = first_cycle[0];
-    last = last_cycle[0];
-    for (int k = 0; k < SLICES; k++) begin
-      vectors += received[k];
-      if (first_cycle[k] < first) first = first_cycle[k];
-      if (last_cycle[k] > last) last = last_cycle[k];
-    end
-    $display("FIGURE vectors_per_kcycle %0d", (vectors * 1000 + (last - first + 1) / 2) / (last - first + 1));
-    if ((vectors * 1000 + (last - first + 1) / 2) / (last - first + 1) < 4000) begin
+    $display("FIGURE vectors_per_kcycle %0d", layer_vectors_per_kcycle());
+    if (layer_vectors_per_kcycle() < 4000) begin
       fail("the workload issued fewer than 4000 vectors per 1000 cycles");
     end
     report_rate();
@@ -1530,6 +1607,19 @@ module im2col_tb;
     run_case("k5_g4");
     run_case("k7_g3");
     run_case("k7_r3");
+    run_case("k1_g11_s0");
+    if (COLUMNS == 16) begin
+      run_case("k2_s0");
+    end
+
+    // the workload as the integration notes program it, with padding on
+    // every side, counted as the workload run counts its own
+    run_case("workload_padded");
+    $display("FIGURE padded_vectors_per_kcycle %0d", layer_vectors_per_kcycle());
+    if (layer_vectors_per_kcycle() < 4000) begin
+      fail($sformatf("case workload_padded: %0d vectors per 1000 cycles from the first vector to the last, below 4000",
+                     layer_vectors_per_kcycle()));
+    end
   endtask
 
   task automatic test_stride();
@@ -1547,6 +1637,15 @@ module im2col_tb;
     run_case("k3_s4_w24");
     run_case("k4_s4_w48");
     run_case("k5_w10");
+
+    // one run on slice 0, held to the rate method as every case is
+    if (COLUMNS == 12) begin
+      run_case("k3_s4_s0");
+      run_case("k1_s3_s0");
+    end else begin
+      run_case("k3_s3_s0");
+    end
+    run_case("k5_s3_d2_s0");
   endtask
 
   task automatic test_dilation();
@@ -1584,6 +1683,12 @@ module im2col_tb;
     run_case("tall_k1");
     run_case("g16_k1");
     run_case("k1_h70");
+
+    // taps that read rows but no column: every slice sends its zero vectors
+    // and the layer ends with OUTCOME 2
+    run_case("left_k5_s2", 1'b0);
+    run_case("left_k7_s2", 1'b0);
+    run_case("left_k7_s4_d2", 1'b0);
 
     // every range limit is refused with a configuration error
     $readmemh("tests/cases/config_errors.hex", error_mem);
@@ -1680,6 +1785,32 @@ module im2col_tb;
     report_rate(!case_conflict);
     disarm();
 
+    // a core reset while the last vector of a pass waits on engine 0; the
+    // port check above judges eng0_last through the reset
+    load_case("k1_w4");
+    program_layer();
+    engine0_budget = 7;
+    start_layer(outcome);
+    if (outcome != OUTCOME_RUNNING) begin
+      fail($sformatf("case k1_w4 with engine 0 holding its last vector: start answered OUTCOME %0d, expected 1", outcome));
+    end
+    begin
+      longint deadline = cycle + 2000;
+      while (!(received[0] == 7 && eng_valid[0] === 1'b1 && eng_last[0] === 1'b1) && cycle < deadline) begin
+        @(posedge clk);
+      end
+    end
+    if (!(received[0] == 7 && eng_valid[0] === 1'b1 && eng_last[0] === 1'b1)) begin
+      fail($sformatf("case k1_w4: after %0d vectors engine 0 is not offered the pass's last vector (valid %b last %b)",
+                     received[0], eng_valid[0], eng_last[0]));
+    end
+    repeat (3) @(posedge clk);
+    core_reset_pulse(12);
+    engine0_budget = -1;
+    quiet_cycles(100);
+    expect_status(OUTCOME_ABORTED, 1'b1);
+    apb_write(ADDR_CONTROL, 32'h2);
+
     // a core reset during a BIST run aborts it; the next start runs to the end
     apb_write(ADDR_CONTROL, 32'h2);
     tap_reset_by_tms();
@@ -1726,6 +1857,59 @@ module im2col_tb;
     end
     expect_status(OUTCOME_NONE, 1'b1);
     apb_write(ADDR_CONTROL, 32'h2);
+
+    // TAP resets while the start crosses to the core, 2.5 to 5.5 tck cycles
+    // after Update-DR: the core has seen the request, so the run goes on and
+    // its end reads as DONE and OUTCOME 1
+    for (int n = 0; n < 10; n++) begin
+      realtime delay;
+      delay = 50.0 + 60.0 * n / 9.0;
+      bist_request_tap_reset(delay);
+      wait ($realtime >= update_time + 3500.0);
+      bist_status(status);
+      if (status !== 28'h000_0005) begin
+        fail($sformatf("MBIST_STATUS 0x%07h 3.5 us after a BIST start with a TAP reset %0.1f ns after Update-DR, expected 0x0000005",
+                       status, delay));
+      end
+    end
+
+    // the same TAP resets, then a core reset later in the run: OUTCOME 3.
+    // Each follows a run that ended, which leaves OUTCOME 1, and every second
+    // one also a core reset, which leaves it 0, so that neither earlier answer
+    // can stand in for it.
+    for (int n = 0; n < 4; n++) begin
+      realtime delay;
+      delay = 50.0 + 20.0 * n;
+      bist_request();
+      wait ($realtime >= update_time + 3500.0);
+      bist_status(status);
+      if (status !== 28'h000_0005) begin
+        fail($sformatf("MBIST_STATUS 0x%07h 3.5 us after a BIST start, expected 0x0000005", status));
+      end
+      if (n % 2 == 1) begin
+        core_reset_pulse(12);
+        quiet_cycles(100);
+        tap_idle(8);
+        bist_status(status);
+        if (status !== 28'h000_0000) begin
+          fail($sformatf("MBIST_STATUS 0x%07h after a core reset that followed a finished run, expected 0", status));
+        end
+        expect_status(OUTCOME_NONE, 1'b1);
+        apb_write(ADDR_CONTROL, 32'h2);
+      end
+      bist_request_tap_reset(delay);
+      wait (cycle >= update_cycle + 1000);
+      core_reset_pulse(12);
+      quiet_cycles(100);
+      tap_idle(8);
+      bist_status(status);
+      if (status !== 28'h000_000C) begin
+        fail($sformatf("MBIST_STATUS 0x%07h after a TAP reset %0.1f ns after Update-DR of a start and a core reset in its run, expected OUTCOME 3 alone",
+                       status, delay));
+      end
+      expect_status(OUTCOME_NONE, 1'b1);
+      apb_write(ADDR_CONTROL, 32'h2);
+    end
 
     bist_start = cycle;
     bist_request();
@@ -1997,6 +2181,25 @@ module im2col_tb;
     run_case("bank0_next", 1'b0);
   endtask
 
+  // With no BIST start since power-up, MBIST_STATUS reads 0 once the core's
+  // quiet time is over, whatever the order of the resets and whatever the
+  // flops without a reset powered up with. One simulation is one power-up:
+  // tests/power_ups.py repeats this run from random initial values.
+  longint core_release_cycle = 0;
+
+  task automatic check_power_up();
+    logic [27:0] status;
+    wait (cycle >= core_release_cycle + 64 + 10);
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a power-up with no BIST start, expected 0", status));
+    end
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    // a TAP reset selects IDCODE again, as after power-up
+    tap_reset_pulse();
+  endtask
+
   task automatic test_registers();
     logic [31:0] rdata;
     logic [63:0] out;
@@ -2004,6 +2207,8 @@ module im2col_tb;
     logic [3:0] captured;
     int outcome;
     longint bist_start;
+
+    check_power_up();
 
     // identification and reset values
     apb_expect(ADDR_ID, ID_VALUE);
@@ -2354,15 +2559,27 @@ module im2col_tb;
       case_offset[k] = 0;
     end
 
-    // the core leaves reset before the APB domain, so STATUS starts at 0
-    repeat (20) @(posedge clk);
+    // The core leaves reset before the APB domain, so STATUS starts at 0.
+    // Runs of the register map release trst_n first, between the first two
+    // rising edges of tck, so that at the next edge the TAP's synchronizers
+    // still hold what they sampled at power-up and not the core's reset flag.
+    if (test_name == "registers" || test_name == "power_up") begin
+      #25.0;
+      trst_n = 1'b1;
+      repeat (60) @(posedge clk);
+    end else begin
+      repeat (20) @(posedge clk);
+    end
     @(negedge clk);
     rst_n = 1'b1;
+    core_release_cycle = cycle;
     repeat (20) @(posedge clk);
     @(negedge pclk);
     presetn = 1'b1;
-    @(negedge tck);
-    trst_n = 1'b1;
+    if (trst_n !== 1'b1) begin
+      @(negedge tck);
+      trst_n = 1'b1;
+    end
     repeat (4) @(posedge pclk);
     live = 1'b1;
     tap_move(1'b0);
@@ -2380,6 +2597,7 @@ module im2col_tb;
       "other_resets": test_other_resets();
       "arbitration": test_arbitration();
       "registers": test_registers();
+      "power_up": check_power_up();
       "mbist_power": test_mbist_power();
       "bist_fault": test_bist_fault();
       "scan_shift_power": test_scan_shift_power();
