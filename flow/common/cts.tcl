@@ -352,8 +352,10 @@ proc delay_buffer {pin x y name} {
 # A slice's registers lie its own insertion delay (the slow corner's mean
 # from its clock report) behind its clock pin. A buffer at the clock port
 # drives a chain of repeaters to each slice pin, and the nearer slices get
-# delay buffers at the start of their chains until they come within 10 ps
-# of the farthest. The top's own tree hangs behind delay buffers on the
+# delay buffers at the start of their chains while they lie more than 12 ps,
+# about half a delay buffer, ahead of the farthest. At a 10 ps threshold a
+# 12-column slice 10.4 ps ahead took a buffer and came 11.6 ps after the
+# farthest, and its registers then lay 42.6 ps from the top's mean. The top's own tree hangs behind delay buffers on the
 # same port buffer, until its registers' mean lies 15 ps ahead of the
 # slices' registers. The slices then lag the top by 10 to 25 ps, inside the
 # 30 ps between the engine ports' budgets at the two levels (380 and
@@ -395,7 +397,7 @@ if {[llength $block_clock_pins] > 0} {
     set name [[$pin getInst] getName]
     set first [[$block findInst ${name}_clock_repeater_1] findITerm A]
     set delays 0
-    while {[dict get $slice_registers $name] < $latest - 10 && $delays < 8} {
+    while {[dict get $slice_registers $name] < $latest - 12 && $delays < 8} {
       set first [delay_buffer $first $port_x [expr {$port_y - 2000}] ${name}_clock_delay_$delays]
       incr delays
       estimate_parasitics -placement
