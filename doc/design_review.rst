@@ -752,11 +752,12 @@ Medium means a missed target that a change of plan recovers.
        reads its residue.
      - medium
      - The rate method adds the moved loads on the busier pair (Rates).
-       ``ctl_k3`` is a bank-conflict case at 16 columns, whose rate is
-       printed and not held. The derivative's patch starts each row at its
-       first used column, which takes ``k1_s2`` to 131 cycles; the last
-       cycle is the stream's last full load holding both pairs, which the
-       method does not model, so ``k1_s2`` stays a listed miss.
+       A padded kernel row takes its turn of the requester, so the slices
+       stay in step and ``ctl_k3`` takes 576 cycles on every slice. The
+       derivative's patch starts each row at its first used column, and a
+       window load takes a column from the head of its fill queue, which
+       takes ``k1_s2`` to 123 cycles. ``k5_s3_d2_s0`` (879 cycles against
+       872) is a listed miss.
      - ``test=dilation``, ``test=core_reset`` and ``test=stride`` at 16
        columns; the pending rows of ``im2col_slice_16`` and
        ``im2col_top_16``.

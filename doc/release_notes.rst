@@ -1,12 +1,63 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 repairs faults of release 1.1 that a simulation of the top at
+its ports found, in the 12-column product and in the 16-column derivative
+alike, and both products take the repairs in new layouts of both levels.
+Release 1.1's RTL and bench change is part of the sources, so ``make``
+builds the 12-column levels from ``rtl/`` alone; ID and IDCODE read as in
+release 1.1 (0x1C2C0101 and 0x20C2C001). Release 1.1's ECO stays in
+``eco/``, outside the build, and runs at commit c3ded91.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The layer-start hold also ends when the row allocator waits for a
+       free slot with nothing queued or being fetched.
+     - A legal layer whose taps read rows but no column filled every slot
+       without a read, and two slices never sent a vector.
+   * - ``eng_last`` is gated with ``rst_n`` as ``eng_valid`` is.
+     - ``eng_last`` stayed high in the first cycles of a core reset.
+   * - The core answers a BIST start with a toggle that it holds, the TAP
+       takes OUTCOME on its change outside the core's reset flag and for
+       two ``tck`` cycles after it, an open run is one whose running flag
+       the TAP has seen, and ``trst_n`` clears the TAP's synchronizers of
+       running and of the reset flag.
+     - A TAP reset during the start handshake lost the accepted start's
+       OUTCOME, a core reset later in that run left OUTCOME at 0, and a
+       power-up without a start could read OUTCOME 3.
+   * - A window load takes a column at the head of its fill queue as it is
+       written, and the layer-start hold lets the reads run K segments
+       ahead.
+     - 1x1 and strided one-slice layers ran below the rate method by up
+       to 16%.
+   * - A padded kernel row takes its turn of the row requester without a
+       read.
+     - At 16 columns slice 0's padded first row let its fetches run ahead
+       into another slice's bank, and the padded workload and ``ctl_k3``
+       lost rate.
+   * - The flow's unconstrained-endpoint check judges register ends, and
+       flat timing counts the registers behind clock gates.
+     - The check passed every register end unjudged.
+   * - The scan stitch keeps a flop fed from another domain through two
+       levels of logic off a segment's end; the top's chain-end latches
+       are clocked one root delay earlier at both products; a slice's
+       clock chain takes a delay buffer only while it lies more than
+       12 ps ahead of the farthest.
+     - Layout of the repaired RTL: a chain ended on the BIST result's
+       synchronizer, flat timing missed ``scan_out`` by 8.2 ps at 12
+       columns, and a slice's registers lay 42.6 ps from the top's mean.
+
 Release 2.0
 -----------
 
 Release 2.0 adds a second product, the subsystem at the planned width of
-16 window columns, beside release 1.1, which is unchanged and keeps its
-sign-off. The derivative's levels are ``im2col_slice_16`` and
+16 window columns, beside the 12-column product. The derivative's levels are ``im2col_slice_16`` and
 ``im2col_top_16``. They have release 1.1's function with 256-bit engine
 ports, 32 bytes a cycle a slice and 128 bytes a cycle in all. ``make
 COLUMNS=16`` builds them from release 1.1's sources with
@@ -33,17 +84,18 @@ The 16-column derivative).
        with a small trim buffer.
      - Flat timing missed ``scan_out`` in the 1 GHz modes by 9.7 ps.
    * - The rate method counts the moved loads on the busier line-buffer
-       pair, and ``ctl_k3`` is a bank-conflict case at 16 columns.
+       pair.
      - Found by tracing the bench's misses cycle by cycle; every
        12-column case is unchanged (X3).
    * - Power and IR drop in mbist mode are measured, for release 1.1 and
        the derivative (``runs/mbist-power.rst``).
      - No figure for the fourth mode had been taken.
 
-``k1_s2`` (1x1 kernel, stride 2) issues 96 vectors a slice in 131 cycles
-against the rate method's 130, so the derivative's ``test=stride`` run, and
-with it its coverage, mutation and gate-level checks, stand in
-``signoff/pending`` and the derivative is not signed off.
+With release 1.2's repairs, ``k5_s3_d2_s0`` (5x5 kernel, stride 3,
+dilation 2, one slice) takes 879 cycles against the rate method's 872, so
+the derivative's ``test=stride`` run, and with it its coverage, mutation
+and gate-level checks, stand in ``signoff/pending`` and the derivative is
+not signed off.
 
 Release 1.1
 -----------

@@ -498,6 +498,48 @@ placer's estimate of the fullest tile instead.
      - 0 (default draw)
      - 3,471
 
+   * - release 1.2, repaired RTL
+     - 7b5dfcc
+     - slice
+     - sign-off
+     - +36.5
+     - 0
+     - +4.5
+     - overflow 0
+     - 0 (default draw)
+     - 6,349
+   * - release 1.2, repaired RTL; IR 2.598% and SE slew 0.3207 ns missed
+     - 7b5dfcc
+     - top
+     - sign-off
+     - +38.2
+     - 0
+     - +4.6
+     - overflow 0
+     - 0 (default draw)
+     - 3,419
+   * - derivative, repaired RTL
+     - 7b5dfcc
+     - slice 16
+     - sign-off
+     - +14.3
+     - 0
+     - +2.6
+     - overflow 0
+     - 0 (default draw)
+     - 6,921
+   * - derivative, repaired RTL; one clock pin at 75.3 ps of slew
+     - 7b5dfcc
+     - top 16
+     - sign-off
+     - +49.5
+     - 0
+     - +2.9
+     - overflow 0
+     - 0 (default draw)
+     - 3,752
+
+
 Records
 -------
 
@@ -506,6 +548,9 @@ Records
 
    * - record
      - what it decided
+   * - ``repairs.rst``
+     - release 1.2's repairs, their tests before and after, the layouts of
+       both products and their whole runs
    * - ``clock-mux.rst``
      - kit cells in the APB clock mux and the reset bypass
    * - ``workload-start.rst``

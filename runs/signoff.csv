@@ -1,10 +1,11 @@
 name,figure,value
-im2col_slice,bench_cycles,3459
+im2col_slice,bench_cycles,3494
 im2col_slice,bench_longest_write_refusal,8
 im2col_slice,bench_mbist_cycles,3990
 im2col_slice,bench_net_writes_per_kcycle,998
-im2col_slice,bench_peak_end_ns,1498
-im2col_slice,bench_peak_start_ns,1243
+im2col_slice,bench_padded_vectors_per_kcycle,4000
+im2col_slice,bench_peak_end_ns,1537
+im2col_slice,bench_peak_start_ns,1282
 im2col_slice,bench_rate_bank0_k4,1000
 im2col_slice,bench_rate_bank0_k4_s0,1000
 im2col_slice,bench_rate_bank0_k4_s1,1000
@@ -16,20 +17,20 @@ im2col_slice,bench_rate_bank0_next_s1,1000
 im2col_slice,bench_rate_bank0_next_s2,1000
 im2col_slice,bench_rate_bank0_next_s3,1000
 im2col_slice,bench_rate_bp_k2_s2_d3,432
-im2col_slice,bench_rate_bp_k2_s2_d3_s0,499
-im2col_slice,bench_rate_bp_k2_s2_d3_s1,869
-im2col_slice,bench_rate_bp_k2_s2_d3_s2,437
-im2col_slice,bench_rate_bp_k2_s2_d3_s3,262
-im2col_slice,bench_rate_bp_k3,484
+im2col_slice,bench_rate_bp_k2_s2_d3_s0,501
+im2col_slice,bench_rate_bp_k2_s2_d3_s1,895
+im2col_slice,bench_rate_bp_k2_s2_d3_s2,434
+im2col_slice,bench_rate_bp_k2_s2_d3_s3,260
+im2col_slice,bench_rate_bp_k3,483
 im2col_slice,bench_rate_bp_k3_s0,503
 im2col_slice,bench_rate_bp_k3_s1,870
-im2col_slice,bench_rate_bp_k3_s2,444
-im2col_slice,bench_rate_bp_k3_s3,258
-im2col_slice,bench_rate_bp_k4_s2,432
-im2col_slice,bench_rate_bp_k4_s2_s0,498
-im2col_slice,bench_rate_bp_k4_s2_s1,874
-im2col_slice,bench_rate_bp_k4_s2_s2,450
-im2col_slice,bench_rate_bp_k4_s2_s3,239
+im2col_slice,bench_rate_bp_k3_s2,446
+im2col_slice,bench_rate_bp_k3_s3,256
+im2col_slice,bench_rate_bp_k4_s2,437
+im2col_slice,bench_rate_bp_k4_s2_s0,496
+im2col_slice,bench_rate_bp_k4_s2_s1,877
+im2col_slice,bench_rate_bp_k4_s2_s2,459
+im2col_slice,bench_rate_bp_k4_s2_s3,244
 im2col_slice,bench_rate_ctl_k3,1000
 im2col_slice,bench_rate_ctl_k3_s0,1000
 im2col_slice,bench_rate_ctl_k3_s1,1000
@@ -38,25 +39,29 @@ im2col_slice,bench_rate_ctl_k3_s3,1000
 im2col_slice,bench_rate_g16_k1,1000
 im2col_slice,bench_rate_g16_k1_s0,1000
 im2col_slice,bench_rate_g16_k1_s1,1000
+im2col_slice,bench_rate_k1_g11_s0,843
+im2col_slice,bench_rate_k1_g11_s0_s0,843
 im2col_slice,bench_rate_k1_h70,1000
 im2col_slice,bench_rate_k1_h70_s0,1000
 im2col_slice,bench_rate_k1_h70_s1,1000
 im2col_slice,bench_rate_k1_h70_s2,1000
 im2col_slice,bench_rate_k1_h70_s3,1000
-im2col_slice,bench_rate_k1_s2,762
-im2col_slice,bench_rate_k1_s2_s0,762
-im2col_slice,bench_rate_k1_s2_s1,762
-im2col_slice,bench_rate_k1_s2_s2,762
-im2col_slice,bench_rate_k1_s2_s3,762
+im2col_slice,bench_rate_k1_s2,857
+im2col_slice,bench_rate_k1_s2_s0,857
+im2col_slice,bench_rate_k1_s2_s1,857
+im2col_slice,bench_rate_k1_s2_s2,857
+im2col_slice,bench_rate_k1_s2_s3,857
+im2col_slice,bench_rate_k1_s3_s0,899
+im2col_slice,bench_rate_k1_s3_s0_s0,899
 im2col_slice,bench_rate_k2_d2,1000
 im2col_slice,bench_rate_k2_d2_s0,1000
-im2col_slice,bench_rate_k2_s2_g3,874
-im2col_slice,bench_rate_k2_s2_g3_s0,988
-im2col_slice,bench_rate_k2_s2_g3_s0_s0,988
-im2col_slice,bench_rate_k2_s2_g3_s1,913
-im2col_slice,bench_rate_k2_s2_g3_s2,850
-im2col_slice,bench_rate_k2_s3_d2,874
-im2col_slice,bench_rate_k2_s3_d2_s0,874
+im2col_slice,bench_rate_k2_s2_g3,973
+im2col_slice,bench_rate_k2_s2_g3_s0,1000
+im2col_slice,bench_rate_k2_s2_g3_s0_s0,1000
+im2col_slice,bench_rate_k2_s2_g3_s1,1000
+im2col_slice,bench_rate_k2_s2_g3_s2,1000
+im2col_slice,bench_rate_k2_s3_d2,970
+im2col_slice,bench_rate_k2_s3_d2_s0,970
 im2col_slice,bench_rate_k3_d4,1000
 im2col_slice,bench_rate_k3_d4_s0,1000
 im2col_slice,bench_rate_k3_d4_s1,1000
@@ -64,18 +69,20 @@ im2col_slice,bench_rate_k3_g4,1000
 im2col_slice,bench_rate_k3_g4_s0,1000
 im2col_slice,bench_rate_k3_g4_s1,1000
 im2col_slice,bench_rate_k3_g4_s2,1000
-im2col_slice,bench_rate_k3_s2_d3,990
-im2col_slice,bench_rate_k3_s2_d3_s0,990
+im2col_slice,bench_rate_k3_s2_d3,1000
+im2col_slice,bench_rate_k3_s2_d3_s0,1000
 im2col_slice,bench_rate_k3_s2_w20,1000
 im2col_slice,bench_rate_k3_s2_w20_s0,1000
 im2col_slice,bench_rate_k3_s2_w20_s1,1000
 im2col_slice,bench_rate_k3_s2_w20_s2,1000
 im2col_slice,bench_rate_k3_s2_w20_s3,1000
-im2col_slice,bench_rate_k3_s3_w34,800
-im2col_slice,bench_rate_k3_s3_w34_s0,800
-im2col_slice,bench_rate_k3_s3_w34_s1,800
-im2col_slice,bench_rate_k3_s3_w34_s2,800
-im2col_slice,bench_rate_k3_s3_w34_s3,800
+im2col_slice,bench_rate_k3_s3_w34,1000
+im2col_slice,bench_rate_k3_s3_w34_s0,1000
+im2col_slice,bench_rate_k3_s3_w34_s1,1000
+im2col_slice,bench_rate_k3_s3_w34_s2,1000
+im2col_slice,bench_rate_k3_s3_w34_s3,1000
+im2col_slice,bench_rate_k3_s4_s0,1000
+im2col_slice,bench_rate_k3_s4_s0_s0,1000
 im2col_slice,bench_rate_k3_s4_w24,1000
 im2col_slice,bench_rate_k3_s4_w24_s0,1000
 im2col_slice,bench_rate_k3_s4_w24_s1,1000
@@ -86,9 +93,9 @@ im2col_slice,bench_rate_k3_w20_s2,1000
 im2col_slice,bench_rate_k3_w20_s3,1000
 im2col_slice,bench_rate_k4_s3_d4,1000
 im2col_slice,bench_rate_k4_s3_d4_s0,1000
-im2col_slice,bench_rate_k4_s4_w48,731
-im2col_slice,bench_rate_k4_s4_w48_s0,731
-im2col_slice,bench_rate_k4_s4_w48_s1,731
+im2col_slice,bench_rate_k4_s4_w48,1000
+im2col_slice,bench_rate_k4_s4_w48_s0,1000
+im2col_slice,bench_rate_k4_s4_w48_s1,1000
 im2col_slice,bench_rate_k5_d2,1000
 im2col_slice,bench_rate_k5_d2_r3,1000
 im2col_slice,bench_rate_k5_d2_r3_s0,1000
@@ -108,16 +115,18 @@ im2col_slice,bench_rate_k5_g4,1000
 im2col_slice,bench_rate_k5_g4_s0,1000
 im2col_slice,bench_rate_k5_g4_s1,1000
 im2col_slice,bench_rate_k5_g4_s2,1000
-im2col_slice,bench_rate_k5_s2_g2,997
+im2col_slice,bench_rate_k5_s2_g2,1000
 im2col_slice,bench_rate_k5_s2_g2_s0,1000
-im2col_slice,bench_rate_k5_s2_g2_s1,997
-im2col_slice,bench_rate_k5_s2_g2_s2,994
-im2col_slice,bench_rate_k5_s2_g2_s3,994
-im2col_slice,bench_rate_k5_s2_g4,972
-im2col_slice,bench_rate_k5_s2_g4_s0,994
-im2col_slice,bench_rate_k5_s2_g4_s1,955
-im2col_slice,bench_rate_k5_s2_g4_s2,974
-im2col_slice,bench_rate_k5_s2_g4_s3,958
+im2col_slice,bench_rate_k5_s2_g2_s1,1000
+im2col_slice,bench_rate_k5_s2_g2_s2,1000
+im2col_slice,bench_rate_k5_s2_g2_s3,1000
+im2col_slice,bench_rate_k5_s2_g4,1000
+im2col_slice,bench_rate_k5_s2_g4_s0,1000
+im2col_slice,bench_rate_k5_s2_g4_s1,1000
+im2col_slice,bench_rate_k5_s2_g4_s2,1000
+im2col_slice,bench_rate_k5_s2_g4_s3,1000
+im2col_slice,bench_rate_k5_s3_d2_s0,993
+im2col_slice,bench_rate_k5_s3_d2_s0_s0,993
 im2col_slice,bench_rate_k5_w10,1000
 im2col_slice,bench_rate_k5_w10_s0,1000
 im2col_slice,bench_rate_k5_w10_s1,1000
@@ -151,16 +160,31 @@ im2col_slice,bench_rate_k7_r3_s0,1000
 im2col_slice,bench_rate_k7_r3_s1,1000
 im2col_slice,bench_rate_k7_r3_s2,1000
 im2col_slice,bench_rate_k7_r3_s3,1000
-im2col_slice,bench_rate_next_k1,753
-im2col_slice,bench_rate_next_k1_s0,753
-im2col_slice,bench_rate_next_k1_s1,753
-im2col_slice,bench_rate_next_k1_s2,753
-im2col_slice,bench_rate_next_k1_s3,753
-im2col_slice,bench_rate_rand_00,836
-im2col_slice,bench_rate_rand_00_s0,831
-im2col_slice,bench_rate_rand_00_s1,853
-im2col_slice,bench_rate_rand_00_s2,829
-im2col_slice,bench_rate_rand_00_s3,829
+im2col_slice,bench_rate_left_k5_s2,1000
+im2col_slice,bench_rate_left_k5_s2_s0,1000
+im2col_slice,bench_rate_left_k5_s2_s1,1000
+im2col_slice,bench_rate_left_k5_s2_s2,1000
+im2col_slice,bench_rate_left_k5_s2_s3,1000
+im2col_slice,bench_rate_left_k7_s2,1000
+im2col_slice,bench_rate_left_k7_s2_s0,1000
+im2col_slice,bench_rate_left_k7_s2_s1,1000
+im2col_slice,bench_rate_left_k7_s2_s2,1000
+im2col_slice,bench_rate_left_k7_s2_s3,1000
+im2col_slice,bench_rate_left_k7_s4_d2,1000
+im2col_slice,bench_rate_left_k7_s4_d2_s0,1000
+im2col_slice,bench_rate_left_k7_s4_d2_s1,1000
+im2col_slice,bench_rate_left_k7_s4_d2_s2,1000
+im2col_slice,bench_rate_left_k7_s4_d2_s3,1000
+im2col_slice,bench_rate_next_k1,803
+im2col_slice,bench_rate_next_k1_s0,803
+im2col_slice,bench_rate_next_k1_s1,803
+im2col_slice,bench_rate_next_k1_s2,803
+im2col_slice,bench_rate_next_k1_s3,803
+im2col_slice,bench_rate_rand_00,935
+im2col_slice,bench_rate_rand_00_s0,923
+im2col_slice,bench_rate_rand_00_s1,946
+im2col_slice,bench_rate_rand_00_s2,936
+im2col_slice,bench_rate_rand_00_s3,936
 im2col_slice,bench_rate_rand_01,1000
 im2col_slice,bench_rate_rand_01_s0,1000
 im2col_slice,bench_rate_rand_01_s1,1000
@@ -181,8 +205,8 @@ im2col_slice,bench_rate_rand_08,1000
 im2col_slice,bench_rate_rand_08_s0,1000
 im2col_slice,bench_rate_rand_09,1000
 im2col_slice,bench_rate_rand_09_s0,1000
-im2col_slice,bench_rate_rand_10,996
-im2col_slice,bench_rate_rand_10_s0,988
+im2col_slice,bench_rate_rand_10,1000
+im2col_slice,bench_rate_rand_10_s0,1000
 im2col_slice,bench_rate_rand_10_s1,1000
 im2col_slice,bench_rate_rand_10_s2,1000
 im2col_slice,bench_rate_rand_11,1000
@@ -198,29 +222,35 @@ im2col_slice,bench_rate_tall_k1_s1,1000
 im2col_slice,bench_rate_tall_k1_s2,1000
 im2col_slice,bench_rate_tall_k1_s3,1000
 im2col_slice,bench_rate_workload,1000
+im2col_slice,bench_rate_workload_padded,1000
+im2col_slice,bench_rate_workload_padded_s0,1000
+im2col_slice,bench_rate_workload_padded_s1,1000
+im2col_slice,bench_rate_workload_padded_s2,1000
+im2col_slice,bench_rate_workload_padded_s3,1000
 im2col_slice,bench_rate_workload_s0,1000
 im2col_slice,bench_rate_workload_s1,1000
 im2col_slice,bench_rate_workload_s2,1000
 im2col_slice,bench_rate_workload_s3,1000
 im2col_slice,bench_vectors_per_kcycle,4000
-im2col_slice,cell_area_um2,6074.92
-im2col_slice,core_area_um2,13093.3
-im2col_slice,die_area_um2,13155.1
+im2col_slice,cell_area_um2,6348.95
+im2col_slice,core_area_um2,13598.6
+im2col_slice,die_area_um2,13661.5
 im2col_slice,excepted_endpoints,0
 im2col_slice,exceptions,9
-im2col_slice,hold_slack_ns,0.005247
+im2col_slice,hold_slack_ns,0.004524
 im2col_slice,period_ns,1
-im2col_slice,power_mw,35.9048
-im2col_slice,setup_slack_ns,0.016779
-im2col_slice,synth_cells,26235
-im2col_slice,timed_endpoints,79811
-im2col_slice,wire_length_um,176060
-im2col_slice_16,bench_cycles,2884
+im2col_slice,power_mw,36.4415
+im2col_slice,setup_slack_ns,0.036505
+im2col_slice,synth_cells,28042
+im2col_slice,timed_endpoints,82771
+im2col_slice,wire_length_um,188403
+im2col_slice_16,bench_cycles,2934
 im2col_slice_16,bench_longest_write_refusal,8
 im2col_slice_16,bench_mbist_cycles,3990
 im2col_slice_16,bench_net_writes_per_kcycle,998
-im2col_slice_16,bench_peak_end_ns,1502
-im2col_slice_16,bench_peak_start_ns,1247
+im2col_slice_16,bench_padded_vectors_per_kcycle,4000
+im2col_slice_16,bench_peak_end_ns,1553
+im2col_slice_16,bench_peak_start_ns,1298
 im2col_slice_16,bench_rate_bank0_k4,1000
 im2col_slice_16,bench_rate_bank0_k4_s0,1000
 im2col_slice_16,bench_rate_bank0_k4_s1,1000
@@ -231,38 +261,42 @@ im2col_slice_16,bench_rate_bank0_next_s0,1000
 im2col_slice_16,bench_rate_bank0_next_s1,1000
 im2col_slice_16,bench_rate_bank0_next_s2,1000
 im2col_slice_16,bench_rate_bank0_next_s3,1000
-im2col_slice_16,bench_rate_bp_k2_s2_d3,420
-im2col_slice_16,bench_rate_bp_k2_s2_d3_s0,501
-im2col_slice_16,bench_rate_bp_k2_s2_d3_s1,678
-im2col_slice_16,bench_rate_bp_k2_s2_d3_s2,464
+im2col_slice_16,bench_rate_bp_k2_s2_d3,433
+im2col_slice_16,bench_rate_bp_k2_s2_d3_s0,485
+im2col_slice_16,bench_rate_bp_k2_s2_d3_s1,777
+im2col_slice_16,bench_rate_bp_k2_s2_d3_s2,500
 im2col_slice_16,bench_rate_bp_k2_s2_d3_s3,257
-im2col_slice_16,bench_rate_bp_k3,471
+im2col_slice_16,bench_rate_bp_k3,476
 im2col_slice_16,bench_rate_bp_k3_s0,499
 im2col_slice_16,bench_rate_bp_k3_s1,869
-im2col_slice_16,bench_rate_bp_k3_s2,415
-im2col_slice_16,bench_rate_bp_k3_s3,249
-im2col_slice_16,bench_rate_bp_k4_s2,412
-im2col_slice_16,bench_rate_bp_k4_s2_s0,507
-im2col_slice_16,bench_rate_bp_k4_s2_s1,705
-im2col_slice_16,bench_rate_bp_k4_s2_s2,448
-im2col_slice_16,bench_rate_bp_k4_s2_s3,220
-im2col_slice_16,bench_rate_ctl_k3,959
+im2col_slice_16,bench_rate_bp_k3_s2,417
+im2col_slice_16,bench_rate_bp_k3_s3,257
+im2col_slice_16,bench_rate_bp_k4_s2,413
+im2col_slice_16,bench_rate_bp_k4_s2_s0,504
+im2col_slice_16,bench_rate_bp_k4_s2_s1,850
+im2col_slice_16,bench_rate_bp_k4_s2_s2,422
+im2col_slice_16,bench_rate_bp_k4_s2_s3,218
+im2col_slice_16,bench_rate_ctl_k3,1000
 im2col_slice_16,bench_rate_ctl_k3_s0,1000
-im2col_slice_16,bench_rate_ctl_k3_s1,944
-im2col_slice_16,bench_rate_ctl_k3_s2,900
+im2col_slice_16,bench_rate_ctl_k3_s1,1000
+im2col_slice_16,bench_rate_ctl_k3_s2,1000
 im2col_slice_16,bench_rate_ctl_k3_s3,1000
 im2col_slice_16,bench_rate_g16_k1,1000
 im2col_slice_16,bench_rate_g16_k1_s0,1000
 im2col_slice_16,bench_rate_g16_k1_s1,1000
+im2col_slice_16,bench_rate_k1_g11_s0,843
+im2col_slice_16,bench_rate_k1_g11_s0_s0,843
 im2col_slice_16,bench_rate_k1_h70,1000
 im2col_slice_16,bench_rate_k1_h70_s0,1000
 im2col_slice_16,bench_rate_k1_h70_s1,1000
 im2col_slice_16,bench_rate_k1_h70_s2,1000
 im2col_slice_16,bench_rate_k1_h70_s3,1000
-im2col_slice_16,bench_rate_k2_d2,928
-im2col_slice_16,bench_rate_k2_d2_s0,928
-im2col_slice_16,bench_rate_k2_s3_d2,874
-im2col_slice_16,bench_rate_k2_s3_d2_s0,874
+im2col_slice_16,bench_rate_k2_d2,1000
+im2col_slice_16,bench_rate_k2_d2_s0,1000
+im2col_slice_16,bench_rate_k2_s0,1000
+im2col_slice_16,bench_rate_k2_s0_s0,1000
+im2col_slice_16,bench_rate_k2_s3_d2,970
+im2col_slice_16,bench_rate_k2_s3_d2_s0,970
 im2col_slice_16,bench_rate_k3_d4,1000
 im2col_slice_16,bench_rate_k3_d4_s0,1000
 im2col_slice_16,bench_rate_k3_d4_s1,1000
@@ -270,10 +304,10 @@ im2col_slice_16,bench_rate_k3_g4,1000
 im2col_slice_16,bench_rate_k3_g4_s0,1000
 im2col_slice_16,bench_rate_k3_g4_s1,1000
 im2col_slice_16,bench_rate_k3_g4_s2,1000
-im2col_slice_16,bench_rate_k3_s2_d3,990
-im2col_slice_16,bench_rate_k3_s2_d3_s0,990
-im2col_slice_16,bench_rate_k4_s3_d4,885
-im2col_slice_16,bench_rate_k4_s3_d4_s0,885
+im2col_slice_16,bench_rate_k3_s2_d3,1000
+im2col_slice_16,bench_rate_k3_s2_d3_s0,1000
+im2col_slice_16,bench_rate_k4_s3_d4,976
+im2col_slice_16,bench_rate_k4_s3_d4_s0,976
 im2col_slice_16,bench_rate_k5_d2,1000
 im2col_slice_16,bench_rate_k5_d2_r3,1000
 im2col_slice_16,bench_rate_k5_d2_r3_s0,1000
@@ -316,16 +350,31 @@ im2col_slice_16,bench_rate_k7_r3_s0,1000
 im2col_slice_16,bench_rate_k7_r3_s1,1000
 im2col_slice_16,bench_rate_k7_r3_s2,1000
 im2col_slice_16,bench_rate_k7_r3_s3,1000
-im2col_slice_16,bench_rate_next_k1,518
-im2col_slice_16,bench_rate_next_k1_s0,518
-im2col_slice_16,bench_rate_next_k1_s1,518
-im2col_slice_16,bench_rate_next_k1_s2,518
-im2col_slice_16,bench_rate_next_k1_s3,518
-im2col_slice_16,bench_rate_rand_00,672
-im2col_slice_16,bench_rate_rand_00_s0,658
-im2col_slice_16,bench_rate_rand_00_s1,702
-im2col_slice_16,bench_rate_rand_00_s2,663
-im2col_slice_16,bench_rate_rand_00_s3,663
+im2col_slice_16,bench_rate_left_k5_s2,1000
+im2col_slice_16,bench_rate_left_k5_s2_s0,1000
+im2col_slice_16,bench_rate_left_k5_s2_s1,1000
+im2col_slice_16,bench_rate_left_k5_s2_s2,1000
+im2col_slice_16,bench_rate_left_k5_s2_s3,1000
+im2col_slice_16,bench_rate_left_k7_s2,1000
+im2col_slice_16,bench_rate_left_k7_s2_s0,1000
+im2col_slice_16,bench_rate_left_k7_s2_s1,1000
+im2col_slice_16,bench_rate_left_k7_s2_s2,1000
+im2col_slice_16,bench_rate_left_k7_s2_s3,1000
+im2col_slice_16,bench_rate_left_k7_s4_d2,1000
+im2col_slice_16,bench_rate_left_k7_s4_d2_s0,1000
+im2col_slice_16,bench_rate_left_k7_s4_d2_s1,1000
+im2col_slice_16,bench_rate_left_k7_s4_d2_s2,1000
+im2col_slice_16,bench_rate_left_k7_s4_d2_s3,1000
+im2col_slice_16,bench_rate_next_k1,564
+im2col_slice_16,bench_rate_next_k1_s0,564
+im2col_slice_16,bench_rate_next_k1_s1,564
+im2col_slice_16,bench_rate_next_k1_s2,564
+im2col_slice_16,bench_rate_next_k1_s3,564
+im2col_slice_16,bench_rate_rand_00,758
+im2col_slice_16,bench_rate_rand_00_s0,735
+im2col_slice_16,bench_rate_rand_00_s1,787
+im2col_slice_16,bench_rate_rand_00_s2,755
+im2col_slice_16,bench_rate_rand_00_s3,755
 im2col_slice_16,bench_rate_rand_01,1000
 im2col_slice_16,bench_rate_rand_01_s0,1000
 im2col_slice_16,bench_rate_rand_01_s1,1000
@@ -346,41 +395,47 @@ im2col_slice_16,bench_rate_rand_08,1000
 im2col_slice_16,bench_rate_rand_08_s0,1000
 im2col_slice_16,bench_rate_rand_09,1000
 im2col_slice_16,bench_rate_rand_09_s0,1000
-im2col_slice_16,bench_rate_rand_10,996
-im2col_slice_16,bench_rate_rand_10_s0,988
+im2col_slice_16,bench_rate_rand_10,1000
+im2col_slice_16,bench_rate_rand_10_s0,1000
 im2col_slice_16,bench_rate_rand_10_s1,1000
 im2col_slice_16,bench_rate_rand_10_s2,1000
-im2col_slice_16,bench_rate_rand_11,840
-im2col_slice_16,bench_rate_rand_11_s0,840
+im2col_slice_16,bench_rate_rand_11,960
+im2col_slice_16,bench_rate_rand_11_s0,960
 im2col_slice_16,bench_rate_tall_k1,1000
 im2col_slice_16,bench_rate_tall_k1_s0,1000
 im2col_slice_16,bench_rate_tall_k1_s1,1000
 im2col_slice_16,bench_rate_tall_k1_s2,1000
 im2col_slice_16,bench_rate_tall_k1_s3,1000
 im2col_slice_16,bench_rate_workload,1000
+im2col_slice_16,bench_rate_workload_padded,1000
+im2col_slice_16,bench_rate_workload_padded_s0,1000
+im2col_slice_16,bench_rate_workload_padded_s1,1000
+im2col_slice_16,bench_rate_workload_padded_s2,1000
+im2col_slice_16,bench_rate_workload_padded_s3,1000
 im2col_slice_16,bench_rate_workload_s0,1000
 im2col_slice_16,bench_rate_workload_s1,1000
 im2col_slice_16,bench_rate_workload_s2,1000
 im2col_slice_16,bench_rate_workload_s3,1000
 im2col_slice_16,bench_vectors_per_kcycle,4000
-im2col_slice_16,cell_area_um2,6553.68
-im2col_slice_16,core_area_um2,14280.7
-im2col_slice_16,die_area_um2,14345.2
+im2col_slice_16,cell_area_um2,6921.33
+im2col_slice_16,core_area_um2,14788.5
+im2col_slice_16,die_area_um2,14854.1
 im2col_slice_16,excepted_endpoints,0
 im2col_slice_16,exceptions,9
-im2col_slice_16,hold_slack_ns,0.004254
+im2col_slice_16,hold_slack_ns,0.002552
 im2col_slice_16,period_ns,1
-im2col_slice_16,power_mw,36.8335
-im2col_slice_16,setup_slack_ns,0.037699
-im2col_slice_16,synth_cells,29170
-im2col_slice_16,timed_endpoints,89403
-im2col_slice_16,wire_length_um,194236
-im2col_top,bench_cycles,3459
+im2col_slice_16,power_mw,37.7184
+im2col_slice_16,setup_slack_ns,0.014347
+im2col_slice_16,synth_cells,30998
+im2col_slice_16,timed_endpoints,92363
+im2col_slice_16,wire_length_um,208889
+im2col_top,bench_cycles,3494
 im2col_top,bench_longest_write_refusal,8
 im2col_top,bench_mbist_cycles,3990
 im2col_top,bench_net_writes_per_kcycle,998
-im2col_top,bench_peak_end_ns,1498
-im2col_top,bench_peak_start_ns,1243
+im2col_top,bench_padded_vectors_per_kcycle,4000
+im2col_top,bench_peak_end_ns,1537
+im2col_top,bench_peak_start_ns,1282
 im2col_top,bench_rate_bank0_k4,1000
 im2col_top,bench_rate_bank0_k4_s0,1000
 im2col_top,bench_rate_bank0_k4_s1,1000
@@ -392,20 +447,20 @@ im2col_top,bench_rate_bank0_next_s1,1000
 im2col_top,bench_rate_bank0_next_s2,1000
 im2col_top,bench_rate_bank0_next_s3,1000
 im2col_top,bench_rate_bp_k2_s2_d3,432
-im2col_top,bench_rate_bp_k2_s2_d3_s0,499
-im2col_top,bench_rate_bp_k2_s2_d3_s1,869
-im2col_top,bench_rate_bp_k2_s2_d3_s2,437
-im2col_top,bench_rate_bp_k2_s2_d3_s3,262
-im2col_top,bench_rate_bp_k3,484
+im2col_top,bench_rate_bp_k2_s2_d3_s0,501
+im2col_top,bench_rate_bp_k2_s2_d3_s1,895
+im2col_top,bench_rate_bp_k2_s2_d3_s2,434
+im2col_top,bench_rate_bp_k2_s2_d3_s3,260
+im2col_top,bench_rate_bp_k3,483
 im2col_top,bench_rate_bp_k3_s0,503
 im2col_top,bench_rate_bp_k3_s1,870
-im2col_top,bench_rate_bp_k3_s2,444
-im2col_top,bench_rate_bp_k3_s3,258
-im2col_top,bench_rate_bp_k4_s2,432
-im2col_top,bench_rate_bp_k4_s2_s0,498
-im2col_top,bench_rate_bp_k4_s2_s1,874
-im2col_top,bench_rate_bp_k4_s2_s2,450
-im2col_top,bench_rate_bp_k4_s2_s3,239
+im2col_top,bench_rate_bp_k3_s2,446
+im2col_top,bench_rate_bp_k3_s3,256
+im2col_top,bench_rate_bp_k4_s2,437
+im2col_top,bench_rate_bp_k4_s2_s0,496
+im2col_top,bench_rate_bp_k4_s2_s1,877
+im2col_top,bench_rate_bp_k4_s2_s2,459
+im2col_top,bench_rate_bp_k4_s2_s3,244
 im2col_top,bench_rate_ctl_k3,1000
 im2col_top,bench_rate_ctl_k3_s0,1000
 im2col_top,bench_rate_ctl_k3_s1,1000
@@ -414,25 +469,29 @@ im2col_top,bench_rate_ctl_k3_s3,1000
 im2col_top,bench_rate_g16_k1,1000
 im2col_top,bench_rate_g16_k1_s0,1000
 im2col_top,bench_rate_g16_k1_s1,1000
+im2col_top,bench_rate_k1_g11_s0,843
+im2col_top,bench_rate_k1_g11_s0_s0,843
 im2col_top,bench_rate_k1_h70,1000
 im2col_top,bench_rate_k1_h70_s0,1000
 im2col_top,bench_rate_k1_h70_s1,1000
 im2col_top,bench_rate_k1_h70_s2,1000
 im2col_top,bench_rate_k1_h70_s3,1000
-im2col_top,bench_rate_k1_s2,762
-im2col_top,bench_rate_k1_s2_s0,762
-im2col_top,bench_rate_k1_s2_s1,762
-im2col_top,bench_rate_k1_s2_s2,762
-im2col_top,bench_rate_k1_s2_s3,762
+im2col_top,bench_rate_k1_s2,857
+im2col_top,bench_rate_k1_s2_s0,857
+im2col_top,bench_rate_k1_s2_s1,857
+im2col_top,bench_rate_k1_s2_s2,857
+im2col_top,bench_rate_k1_s2_s3,857
+im2col_top,bench_rate_k1_s3_s0,899
+im2col_top,bench_rate_k1_s3_s0_s0,899
 im2col_top,bench_rate_k2_d2,1000
 im2col_top,bench_rate_k2_d2_s0,1000
-im2col_top,bench_rate_k2_s2_g3,874
-im2col_top,bench_rate_k2_s2_g3_s0,988
-im2col_top,bench_rate_k2_s2_g3_s0_s0,988
-im2col_top,bench_rate_k2_s2_g3_s1,913
-im2col_top,bench_rate_k2_s2_g3_s2,850
-im2col_top,bench_rate_k2_s3_d2,874
-im2col_top,bench_rate_k2_s3_d2_s0,874
+im2col_top,bench_rate_k2_s2_g3,973
+im2col_top,bench_rate_k2_s2_g3_s0,1000
+im2col_top,bench_rate_k2_s2_g3_s0_s0,1000
+im2col_top,bench_rate_k2_s2_g3_s1,1000
+im2col_top,bench_rate_k2_s2_g3_s2,1000
+im2col_top,bench_rate_k2_s3_d2,970
+im2col_top,bench_rate_k2_s3_d2_s0,970
 im2col_top,bench_rate_k3_d4,1000
 im2col_top,bench_rate_k3_d4_s0,1000
 im2col_top,bench_rate_k3_d4_s1,1000
@@ -440,18 +499,20 @@ im2col_top,bench_rate_k3_g4,1000
 im2col_top,bench_rate_k3_g4_s0,1000
 im2col_top,bench_rate_k3_g4_s1,1000
 im2col_top,bench_rate_k3_g4_s2,1000
-im2col_top,bench_rate_k3_s2_d3,990
-im2col_top,bench_rate_k3_s2_d3_s0,990
+im2col_top,bench_rate_k3_s2_d3,1000
+im2col_top,bench_rate_k3_s2_d3_s0,1000
 im2col_top,bench_rate_k3_s2_w20,1000
 im2col_top,bench_rate_k3_s2_w20_s0,1000
 im2col_top,bench_rate_k3_s2_w20_s1,1000
 im2col_top,bench_rate_k3_s2_w20_s2,1000
 im2col_top,bench_rate_k3_s2_w20_s3,1000
-im2col_top,bench_rate_k3_s3_w34,800
-im2col_top,bench_rate_k3_s3_w34_s0,800
-im2col_top,bench_rate_k3_s3_w34_s1,800
-im2col_top,bench_rate_k3_s3_w34_s2,800
-im2col_top,bench_rate_k3_s3_w34_s3,800
+im2col_top,bench_rate_k3_s3_w34,1000
+im2col_top,bench_rate_k3_s3_w34_s0,1000
+im2col_top,bench_rate_k3_s3_w34_s1,1000
+im2col_top,bench_rate_k3_s3_w34_s2,1000
+im2col_top,bench_rate_k3_s3_w34_s3,1000
+im2col_top,bench_rate_k3_s4_s0,1000
+im2col_top,bench_rate_k3_s4_s0_s0,1000
 im2col_top,bench_rate_k3_s4_w24,1000
 im2col_top,bench_rate_k3_s4_w24_s0,1000
 im2col_top,bench_rate_k3_s4_w24_s1,1000
@@ -462,9 +523,9 @@ im2col_top,bench_rate_k3_w20_s2,1000
 im2col_top,bench_rate_k3_w20_s3,1000
 im2col_top,bench_rate_k4_s3_d4,1000
 im2col_top,bench_rate_k4_s3_d4_s0,1000
-im2col_top,bench_rate_k4_s4_w48,731
-im2col_top,bench_rate_k4_s4_w48_s0,731
-im2col_top,bench_rate_k4_s4_w48_s1,731
+im2col_top,bench_rate_k4_s4_w48,1000
+im2col_top,bench_rate_k4_s4_w48_s0,1000
+im2col_top,bench_rate_k4_s4_w48_s1,1000
 im2col_top,bench_rate_k5_d2,1000
 im2col_top,bench_rate_k5_d2_r3,1000
 im2col_top,bench_rate_k5_d2_r3_s0,1000
@@ -484,16 +545,18 @@ im2col_top,bench_rate_k5_g4,1000
 im2col_top,bench_rate_k5_g4_s0,1000
 im2col_top,bench_rate_k5_g4_s1,1000
 im2col_top,bench_rate_k5_g4_s2,1000
-im2col_top,bench_rate_k5_s2_g2,997
+im2col_top,bench_rate_k5_s2_g2,1000
 im2col_top,bench_rate_k5_s2_g2_s0,1000
-im2col_top,bench_rate_k5_s2_g2_s1,997
-im2col_top,bench_rate_k5_s2_g2_s2,994
-im2col_top,bench_rate_k5_s2_g2_s3,994
-im2col_top,bench_rate_k5_s2_g4,972
-im2col_top,bench_rate_k5_s2_g4_s0,994
-im2col_top,bench_rate_k5_s2_g4_s1,955
-im2col_top,bench_rate_k5_s2_g4_s2,974
-im2col_top,bench_rate_k5_s2_g4_s3,958
+im2col_top,bench_rate_k5_s2_g2_s1,1000
+im2col_top,bench_rate_k5_s2_g2_s2,1000
+im2col_top,bench_rate_k5_s2_g2_s3,1000
+im2col_top,bench_rate_k5_s2_g4,1000
+im2col_top,bench_rate_k5_s2_g4_s0,1000
+im2col_top,bench_rate_k5_s2_g4_s1,1000
+im2col_top,bench_rate_k5_s2_g4_s2,1000
+im2col_top,bench_rate_k5_s2_g4_s3,1000
+im2col_top,bench_rate_k5_s3_d2_s0,993
+im2col_top,bench_rate_k5_s3_d2_s0_s0,993
 im2col_top,bench_rate_k5_w10,1000
 im2col_top,bench_rate_k5_w10_s0,1000
 im2col_top,bench_rate_k5_w10_s1,1000
@@ -527,16 +590,31 @@ im2col_top,bench_rate_k7_r3_s0,1000
 im2col_top,bench_rate_k7_r3_s1,1000
 im2col_top,bench_rate_k7_r3_s2,1000
 im2col_top,bench_rate_k7_r3_s3,1000
-im2col_top,bench_rate_next_k1,753
-im2col_top,bench_rate_next_k1_s0,753
-im2col_top,bench_rate_next_k1_s1,753
-im2col_top,bench_rate_next_k1_s2,753
-im2col_top,bench_rate_next_k1_s3,753
-im2col_top,bench_rate_rand_00,836
-im2col_top,bench_rate_rand_00_s0,831
-im2col_top,bench_rate_rand_00_s1,853
-im2col_top,bench_rate_rand_00_s2,829
-im2col_top,bench_rate_rand_00_s3,829
+im2col_top,bench_rate_left_k5_s2,1000
+im2col_top,bench_rate_left_k5_s2_s0,1000
+im2col_top,bench_rate_left_k5_s2_s1,1000
+im2col_top,bench_rate_left_k5_s2_s2,1000
+im2col_top,bench_rate_left_k5_s2_s3,1000
+im2col_top,bench_rate_left_k7_s2,1000
+im2col_top,bench_rate_left_k7_s2_s0,1000
+im2col_top,bench_rate_left_k7_s2_s1,1000
+im2col_top,bench_rate_left_k7_s2_s2,1000
+im2col_top,bench_rate_left_k7_s2_s3,1000
+im2col_top,bench_rate_left_k7_s4_d2,1000
+im2col_top,bench_rate_left_k7_s4_d2_s0,1000
+im2col_top,bench_rate_left_k7_s4_d2_s1,1000
+im2col_top,bench_rate_left_k7_s4_d2_s2,1000
+im2col_top,bench_rate_left_k7_s4_d2_s3,1000
+im2col_top,bench_rate_next_k1,803
+im2col_top,bench_rate_next_k1_s0,803
+im2col_top,bench_rate_next_k1_s1,803
+im2col_top,bench_rate_next_k1_s2,803
+im2col_top,bench_rate_next_k1_s3,803
+im2col_top,bench_rate_rand_00,935
+im2col_top,bench_rate_rand_00_s0,923
+im2col_top,bench_rate_rand_00_s1,946
+im2col_top,bench_rate_rand_00_s2,936
+im2col_top,bench_rate_rand_00_s3,936
 im2col_top,bench_rate_rand_01,1000
 im2col_top,bench_rate_rand_01_s0,1000
 im2col_top,bench_rate_rand_01_s1,1000
@@ -557,8 +635,8 @@ im2col_top,bench_rate_rand_08,1000
 im2col_top,bench_rate_rand_08_s0,1000
 im2col_top,bench_rate_rand_09,1000
 im2col_top,bench_rate_rand_09_s0,1000
-im2col_top,bench_rate_rand_10,996
-im2col_top,bench_rate_rand_10_s0,988
+im2col_top,bench_rate_rand_10,1000
+im2col_top,bench_rate_rand_10_s0,1000
 im2col_top,bench_rate_rand_10_s1,1000
 im2col_top,bench_rate_rand_10_s2,1000
 im2col_top,bench_rate_rand_11,1000
@@ -574,30 +652,36 @@ im2col_top,bench_rate_tall_k1_s1,1000
 im2col_top,bench_rate_tall_k1_s2,1000
 im2col_top,bench_rate_tall_k1_s3,1000
 im2col_top,bench_rate_workload,1000
+im2col_top,bench_rate_workload_padded,1000
+im2col_top,bench_rate_workload_padded_s0,1000
+im2col_top,bench_rate_workload_padded_s1,1000
+im2col_top,bench_rate_workload_padded_s2,1000
+im2col_top,bench_rate_workload_padded_s3,1000
 im2col_top,bench_rate_workload_s0,1000
 im2col_top,bench_rate_workload_s1,1000
 im2col_top,bench_rate_workload_s2,1000
 im2col_top,bench_rate_workload_s3,1000
 im2col_top,bench_vectors_per_kcycle,4000
-im2col_top,cell_area_um2,3327.33
-im2col_top,core_area_um2,117337
-im2col_top,die_area_um2,117613
-im2col_top,excepted_endpoints,3290
-im2col_top,exceptions,25
-im2col_top,hold_slack_ns,0.003891
-im2col_top,max_delays_ns,36
+im2col_top,cell_area_um2,3418.75
+im2col_top,core_area_um2,119407
+im2col_top,die_area_um2,119688
+im2col_top,excepted_endpoints,3396
+im2col_top,exceptions,26
+im2col_top,hold_slack_ns,0.004556
+im2col_top,max_delays_ns,36.5
 im2col_top,period_ns,1
-im2col_top,power_mw,222.88
-im2col_top,setup_slack_ns,0.016576
-im2col_top,synth_cells,11413
-im2col_top,timed_endpoints,37843
-im2col_top,wire_length_um,451095
-im2col_top_16,bench_cycles,2884
+im2col_top,power_mw,225.495
+im2col_top,setup_slack_ns,0.038188
+im2col_top,synth_cells,11459
+im2col_top,timed_endpoints,37955
+im2col_top,wire_length_um,460650
+im2col_top_16,bench_cycles,2934
 im2col_top_16,bench_longest_write_refusal,8
 im2col_top_16,bench_mbist_cycles,3990
 im2col_top_16,bench_net_writes_per_kcycle,998
-im2col_top_16,bench_peak_end_ns,1502
-im2col_top_16,bench_peak_start_ns,1247
+im2col_top_16,bench_padded_vectors_per_kcycle,4000
+im2col_top_16,bench_peak_end_ns,1553
+im2col_top_16,bench_peak_start_ns,1298
 im2col_top_16,bench_rate_bank0_k4,1000
 im2col_top_16,bench_rate_bank0_k4_s0,1000
 im2col_top_16,bench_rate_bank0_k4_s1,1000
@@ -608,38 +692,42 @@ im2col_top_16,bench_rate_bank0_next_s0,1000
 im2col_top_16,bench_rate_bank0_next_s1,1000
 im2col_top_16,bench_rate_bank0_next_s2,1000
 im2col_top_16,bench_rate_bank0_next_s3,1000
-im2col_top_16,bench_rate_bp_k2_s2_d3,420
-im2col_top_16,bench_rate_bp_k2_s2_d3_s0,501
-im2col_top_16,bench_rate_bp_k2_s2_d3_s1,678
-im2col_top_16,bench_rate_bp_k2_s2_d3_s2,464
+im2col_top_16,bench_rate_bp_k2_s2_d3,433
+im2col_top_16,bench_rate_bp_k2_s2_d3_s0,485
+im2col_top_16,bench_rate_bp_k2_s2_d3_s1,777
+im2col_top_16,bench_rate_bp_k2_s2_d3_s2,500
 im2col_top_16,bench_rate_bp_k2_s2_d3_s3,257
-im2col_top_16,bench_rate_bp_k3,471
+im2col_top_16,bench_rate_bp_k3,476
 im2col_top_16,bench_rate_bp_k3_s0,499
 im2col_top_16,bench_rate_bp_k3_s1,869
-im2col_top_16,bench_rate_bp_k3_s2,415
-im2col_top_16,bench_rate_bp_k3_s3,249
-im2col_top_16,bench_rate_bp_k4_s2,412
-im2col_top_16,bench_rate_bp_k4_s2_s0,507
-im2col_top_16,bench_rate_bp_k4_s2_s1,705
-im2col_top_16,bench_rate_bp_k4_s2_s2,448
-im2col_top_16,bench_rate_bp_k4_s2_s3,220
-im2col_top_16,bench_rate_ctl_k3,959
+im2col_top_16,bench_rate_bp_k3_s2,417
+im2col_top_16,bench_rate_bp_k3_s3,257
+im2col_top_16,bench_rate_bp_k4_s2,413
+im2col_top_16,bench_rate_bp_k4_s2_s0,504
+im2col_top_16,bench_rate_bp_k4_s2_s1,850
+im2col_top_16,bench_rate_bp_k4_s2_s2,422
+im2col_top_16,bench_rate_bp_k4_s2_s3,218
+im2col_top_16,bench_rate_ctl_k3,1000
 im2col_top_16,bench_rate_ctl_k3_s0,1000
-im2col_top_16,bench_rate_ctl_k3_s1,944
-im2col_top_16,bench_rate_ctl_k3_s2,900
+im2col_top_16,bench_rate_ctl_k3_s1,1000
+im2col_top_16,bench_rate_ctl_k3_s2,1000
 im2col_top_16,bench_rate_ctl_k3_s3,1000
 im2col_top_16,bench_rate_g16_k1,1000
 im2col_top_16,bench_rate_g16_k1_s0,1000
 im2col_top_16,bench_rate_g16_k1_s1,1000
+im2col_top_16,bench_rate_k1_g11_s0,843
+im2col_top_16,bench_rate_k1_g11_s0_s0,843
 im2col_top_16,bench_rate_k1_h70,1000
 im2col_top_16,bench_rate_k1_h70_s0,1000
 im2col_top_16,bench_rate_k1_h70_s1,1000
 im2col_top_16,bench_rate_k1_h70_s2,1000
 im2col_top_16,bench_rate_k1_h70_s3,1000
-im2col_top_16,bench_rate_k2_d2,928
-im2col_top_16,bench_rate_k2_d2_s0,928
-im2col_top_16,bench_rate_k2_s3_d2,874
-im2col_top_16,bench_rate_k2_s3_d2_s0,874
+im2col_top_16,bench_rate_k2_d2,1000
+im2col_top_16,bench_rate_k2_d2_s0,1000
+im2col_top_16,bench_rate_k2_s0,1000
+im2col_top_16,bench_rate_k2_s0_s0,1000
+im2col_top_16,bench_rate_k2_s3_d2,970
+im2col_top_16,bench_rate_k2_s3_d2_s0,970
 im2col_top_16,bench_rate_k3_d4,1000
 im2col_top_16,bench_rate_k3_d4_s0,1000
 im2col_top_16,bench_rate_k3_d4_s1,1000
@@ -647,10 +735,10 @@ im2col_top_16,bench_rate_k3_g4,1000
 im2col_top_16,bench_rate_k3_g4_s0,1000
 im2col_top_16,bench_rate_k3_g4_s1,1000
 im2col_top_16,bench_rate_k3_g4_s2,1000
-im2col_top_16,bench_rate_k3_s2_d3,990
-im2col_top_16,bench_rate_k3_s2_d3_s0,990
-im2col_top_16,bench_rate_k4_s3_d4,885
-im2col_top_16,bench_rate_k4_s3_d4_s0,885
+im2col_top_16,bench_rate_k3_s2_d3,1000
+im2col_top_16,bench_rate_k3_s2_d3_s0,1000
+im2col_top_16,bench_rate_k4_s3_d4,976
+im2col_top_16,bench_rate_k4_s3_d4_s0,976
 im2col_top_16,bench_rate_k5_d2,1000
 im2col_top_16,bench_rate_k5_d2_r3,1000
 im2col_top_16,bench_rate_k5_d2_r3_s0,1000
@@ -693,16 +781,31 @@ im2col_top_16,bench_rate_k7_r3_s0,1000
 im2col_top_16,bench_rate_k7_r3_s1,1000
 im2col_top_16,bench_rate_k7_r3_s2,1000
 im2col_top_16,bench_rate_k7_r3_s3,1000
-im2col_top_16,bench_rate_next_k1,518
-im2col_top_16,bench_rate_next_k1_s0,518
-im2col_top_16,bench_rate_next_k1_s1,518
-im2col_top_16,bench_rate_next_k1_s2,518
-im2col_top_16,bench_rate_next_k1_s3,518
-im2col_top_16,bench_rate_rand_00,672
-im2col_top_16,bench_rate_rand_00_s0,658
-im2col_top_16,bench_rate_rand_00_s1,702
-im2col_top_16,bench_rate_rand_00_s2,663
-im2col_top_16,bench_rate_rand_00_s3,663
+im2col_top_16,bench_rate_left_k5_s2,1000
+im2col_top_16,bench_rate_left_k5_s2_s0,1000
+im2col_top_16,bench_rate_left_k5_s2_s1,1000
+im2col_top_16,bench_rate_left_k5_s2_s2,1000
+im2col_top_16,bench_rate_left_k5_s2_s3,1000
+im2col_top_16,bench_rate_left_k7_s2,1000
+im2col_top_16,bench_rate_left_k7_s2_s0,1000
+im2col_top_16,bench_rate_left_k7_s2_s1,1000
+im2col_top_16,bench_rate_left_k7_s2_s2,1000
+im2col_top_16,bench_rate_left_k7_s2_s3,1000
+im2col_top_16,bench_rate_left_k7_s4_d2,1000
+im2col_top_16,bench_rate_left_k7_s4_d2_s0,1000
+im2col_top_16,bench_rate_left_k7_s4_d2_s1,1000
+im2col_top_16,bench_rate_left_k7_s4_d2_s2,1000
+im2col_top_16,bench_rate_left_k7_s4_d2_s3,1000
+im2col_top_16,bench_rate_next_k1,564
+im2col_top_16,bench_rate_next_k1_s0,564
+im2col_top_16,bench_rate_next_k1_s1,564
+im2col_top_16,bench_rate_next_k1_s2,564
+im2col_top_16,bench_rate_next_k1_s3,564
+im2col_top_16,bench_rate_rand_00,758
+im2col_top_16,bench_rate_rand_00_s0,735
+im2col_top_16,bench_rate_rand_00_s1,787
+im2col_top_16,bench_rate_rand_00_s2,755
+im2col_top_16,bench_rate_rand_00_s3,755
 im2col_top_16,bench_rate_rand_01,1000
 im2col_top_16,bench_rate_rand_01_s0,1000
 im2col_top_16,bench_rate_rand_01_s1,1000
@@ -723,36 +826,41 @@ im2col_top_16,bench_rate_rand_08,1000
 im2col_top_16,bench_rate_rand_08_s0,1000
 im2col_top_16,bench_rate_rand_09,1000
 im2col_top_16,bench_rate_rand_09_s0,1000
-im2col_top_16,bench_rate_rand_10,996
-im2col_top_16,bench_rate_rand_10_s0,988
+im2col_top_16,bench_rate_rand_10,1000
+im2col_top_16,bench_rate_rand_10_s0,1000
 im2col_top_16,bench_rate_rand_10_s1,1000
 im2col_top_16,bench_rate_rand_10_s2,1000
-im2col_top_16,bench_rate_rand_11,840
-im2col_top_16,bench_rate_rand_11_s0,840
+im2col_top_16,bench_rate_rand_11,960
+im2col_top_16,bench_rate_rand_11_s0,960
 im2col_top_16,bench_rate_tall_k1,1000
 im2col_top_16,bench_rate_tall_k1_s0,1000
 im2col_top_16,bench_rate_tall_k1_s1,1000
 im2col_top_16,bench_rate_tall_k1_s2,1000
 im2col_top_16,bench_rate_tall_k1_s3,1000
 im2col_top_16,bench_rate_workload,1000
+im2col_top_16,bench_rate_workload_padded,1000
+im2col_top_16,bench_rate_workload_padded_s0,1000
+im2col_top_16,bench_rate_workload_padded_s1,1000
+im2col_top_16,bench_rate_workload_padded_s2,1000
+im2col_top_16,bench_rate_workload_padded_s3,1000
 im2col_top_16,bench_rate_workload_s0,1000
 im2col_top_16,bench_rate_workload_s1,1000
 im2col_top_16,bench_rate_workload_s2,1000
 im2col_top_16,bench_rate_workload_s3,1000
 im2col_top_16,bench_vectors_per_kcycle,4000
-im2col_top_16,cell_area_um2,3471.09
-im2col_top_16,core_area_um2,121984
-im2col_top_16,die_area_um2,122271
-im2col_top_16,excepted_endpoints,3328
+im2col_top_16,cell_area_um2,3751.92
+im2col_top_16,core_area_um2,123868
+im2col_top_16,die_area_um2,124159
+im2col_top_16,excepted_endpoints,3396
 im2col_top_16,exceptions,26
-im2col_top_16,hold_slack_ns,0.003053
+im2col_top_16,hold_slack_ns,0.002928
 im2col_top_16,max_delays_ns,36.5
 im2col_top_16,period_ns,1
-im2col_top_16,power_mw,227.663
-im2col_top_16,setup_slack_ns,0.035737
-im2col_top_16,synth_cells,11454
-im2col_top_16,timed_endpoints,38923
-im2col_top_16,wire_length_um,471751
+im2col_top_16,power_mw,233.3
+im2col_top_16,setup_slack_ns,0.049506
+im2col_top_16,synth_cells,11417
+im2col_top_16,timed_endpoints,38979
+im2col_top_16,wire_length_um,523344
 im2col_top_eco,bench_cycles,3459
 im2col_top_eco,bench_longest_write_refusal,8
 im2col_top_eco,bench_mbist_cycles,3990

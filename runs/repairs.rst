@@ -1,0 +1,208 @@
+Design repairs of release 1.2
+=============================
+
+Faults of release 1.1 found by simulating the top at its ports from
+power-up, repaired in the RTL and the flow of both products, each with a
+test of the project's own testbench that fails on release 1.1's RTL and
+passes on the repaired one. Both levels of both products were laid out
+again from the repaired sources and signed off by whole runs.
+
+Repairs and their tests
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause and repair
+     - test (run), release 1.1 RTL
+     - repaired RTL
+   * - a legal layer whose taps read rows but no column hangs
+     - The layer-start hold ended on the first read, on eight rows
+       allocated ahead, or on a finished walk. Slices 1 and 2 of the
+       reported layer need five slots a row and read no column, so the
+       allocator waited for a slot that only the window frees. The hold
+       now also ends when the allocator waits for a free slot with nothing
+       queued or being fetched.
+     - ``left_k5_s2`` (``limits``): slices sent 400, 0, 0 and 400 vectors,
+       OUTCOME 1; ``left_k7_s2``: none of 784 on any slice;
+       ``left_k7_s4_d2`` passed
+     - all three pass at both widths
+   * - ``eng_last`` high in the first cycles of a core reset
+     - ``eng_valid`` was gated with ``rst_n`` and ``eng_last`` came from the
+       formatter, reset a cycle later; now gated alike.
+     - a port check on all four engines in every run, and ``k1_w4``
+       (``core_reset``): fails
+     - passes
+   * - a TAP reset in the BIST start handshake loses OUTCOME
+     - The TAP took the answer as request and synchronized acknowledge,
+       and ``trst_n`` cleared the request, so the short acknowledge was
+       missed; ``trst_n`` also closed the run. The core now toggles
+       ``bist_answer`` at each decision and holds it; the TAP takes the code
+       when its three-stage copy changes outside the reset flag and the two
+       cycles after it. A run is open from the synchronized rise of
+       running.
+     - ten starts with ``trst_n`` 50 to 110 ns after Update-DR
+       (``core_reset``): 8 of 10 read 0x000000D
+     - 10 of 10 read 0x0000005
+   * - OUTCOME 3 after a power-up without a start
+     - The synchronizers of running and of the reset flag held power-up
+       values at the first ``tck`` edges after ``trst_n``. ``trst_n`` now
+       clears them.
+     - ``registers`` and ``tests/power_ups.py`` (40 power-ups from random
+       initial values): 9 of 40 read 0x000000C
+     - 40 of 40 and 200 more read 0
+   * - one-slice layers below the rate method
+     - A window load held its pair while its own columns waited in the
+       fill queue, and full loads left no cycle for fills. A load now takes
+       a column from the head of the fill queue as it is written, and the
+       layer-start hold runs K segments longer.
+     - the six layers of the report (``stride``, ``groups``): each misses
+     - all pass at 12 columns; at 16, ``k5_s3_d2_s0`` takes 879 cycles
+       against 872
+   * - at 16 columns the slices fall out of step
+     - Slice 0's padded first row skipped a kernel row's fetch, so its
+       fetches ran ahead into bank 0 and then bank 1 beside other slices'
+       reads of other words. A padded kernel row now takes its requester
+       turn without a read.
+     - ``workload_padded`` (``groups``) and ``ctl_k3`` held at 16 columns
+       (``core_reset``): 1,160 and 1,167 cycles against 1,152 (3,949 per
+       1000), ``ctl_k3`` 610 and 640 against 576
+     - 1,152 on every slice, 4,000 per 1000; ``ctl_k3`` 576
+   * - the flow's unconstrained-endpoint check cannot fail on a register
+     - It skipped every single input pin, register data pins included; it
+       now skips input ports only. Flat timing counts the registers behind
+       clock gates.
+     - ``constrained-faults``: the old check passed a copy of the slice's
+       constraints that leaves 128 register ends untimed
+     - CONSTRAINED FAIL, 128 ends; every stage of both products passes
+
+The test of a TAP reset in a run followed by a core reset (OUTCOME 3) and
+``left_k7_s4_d2`` never failed on release 1.1's RTL: the first failed on a
+copy of the repaired TAP that leaves runs closed after a TAP reset, and the
+second layer needs at most seven row slots. The 40 random power-ups run
+outside CI and sign-off (``python3 tests/power_ups.py BINARY --runs 40``);
+sign-off's bench has one power-up from zero initial values in
+``registers``. Random one-slice layers were drawn outside the bench, 690 a
+width over three classes: after the repair one 1x1 layer at 12 columns
+takes 65 cycles against 64, and none misses at 16. ``k5_s2_g2`` at 16
+columns fell from 884 to 844 per 1000 on slice 0, within its figure.
+
+Layout
+------
+
+The repaired RTL needed three layout changes, each found in a run before
+the final one. The scan stitch ended a top chain on the first stage of the
+BIST result's pclk synchronizer, whose clear puts a gate ahead of it, and
+sign-off's crossings check failed it; the stitch now searches two levels of
+logic. Flat timing of the 12-column top missed ``scan_out[6]`` by 8.2 ps,
+so both tops clock their chain-end latches one root delay earlier with a
+trim buffer, as the derivative did. The 12-column top's slice 0 took a
+delay buffer at 10.4 ps ahead of the farthest slice and came 11.6 ps after
+it, and the target check read its registers 42.6 ps from the top's mean
+(limit 40); a slice takes a buffer now only while more than 12 ps ahead,
+and the check reads 26.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - synthesized cells
+     - before (release 1.1 or 2.0 layout)
+   * - ``im2col_slice``
+     - 116.586 x 117.180 (13,662 um2)
+     - 28,042
+     - 114.372 x 115.020, 26,226
+   * - ``im2col_top``
+     - 520.290 x 230.040
+     - 11,471
+     - 511.272 x 230.040
+   * - ``im2col_slice_16``
+     - 121.446 x 122.310 (14,854 um2)
+     - 30,998
+     - 119.394 x 120.150
+   * - ``im2col_top_16``
+     - 539.730 x 230.040
+     - 11,417
+     - 531.522 x 230.040
+
+The slice's outline, derived at 52% utilization, is above the die-area
+goal of 13,260 um2 set from the frozen RTL; the goal stands in
+``signoff/pending`` with its figure.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` at commit 7b5dfcc, slice first. The
+12-column slice ran twice: its first run failed ``faults``, because the
+keep-out fault's clean copy ran the target check on a top whose slice 0
+lay 42.6 ps from the top's mean; with the top's clock chain repaired the
+second run (below) passed it.
+
+::
+
+   SIGNOFF OPEN im2col_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+   SIGNOFF FAIL im2col_top (not signed off): 28 passed; failed: ir, electrical; open: levels; not applicable: frozen, antenna, record
+   SIGNOFF OPEN im2col_slice_16 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, goals, record
+   SIGNOFF FAIL im2col_top_16 (not signed off): 24 passed; failed: clocks, faults; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, record
+
+Lines of the failing checks::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.5976 % (at most 2.1), 18.2 mV at u_slice3 (443.478, 77.128)
+           fail drop/VSS: 2.4053 % (at most 2.1), 16.8 mV at u_slice3 (443.19, 77.067)
+   FAIL  electrical   21 of 25 items passed
+           fail slew/func/SS: 29 pins over; worst u_bank_arbiter.gen_queue[2].u_queue.gen_entry[20].stored[8]$_DFF_P_/SE 0.3207 ns (at most 0.32)
+   FAIL  clocks       37 of 41 items passed            (im2col_top_16)
+           fail slew/func/TT: 75.349 ps (at most 60), u_read_crossbar.crossbar_valid[1]$_SDFF_PP0_/CLK; 1 of 3368 pins over
+   ERROR faults       4 of 5 items passed              (im2col_top_16)
+           error missing_bump: patch exited with 1: 1 out of 1 hunk FAILED
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``im2col_slice``
+     - ``im2col_top``
+     - ``im2col_slice_16``
+     - ``im2col_top_16``
+   * - setup slack (ps)
+     - +36.5
+     - +38.2
+     - +14.3
+     - +49.5
+   * - hold slack (ps)
+     - +4.5
+     - +4.6
+     - +2.6
+     - +2.9
+   * - power (mW)
+     - 36.4
+     - 225.5
+     - 37.7
+     - 233.3
+   * - IR drop, VDD (%)
+     - 0.208
+     - 2.598
+     - 0.208
+     - 2.040
+
+The top's drop at 12 columns rose from release 1.1's 2.09% because the
+repaired slices widen the top from 511.272 to 520.290 um while its grid
+keeps 20 bumps a rail and the 12.5 um strap pitch; the worst point lies at
+the east slice, past the last bump column. The derivative's grid (10 um
+pitch, 22 bumps a rail) would be the next run. The electrical and clock
+slew misses are one branch each and were not repaired by an ECO.
+
+Own checks on these layouts (``make target-check bump-check flat-timing
+scan-shift-final scan-shift-final-top chain-map-check bist-svf reset-gate
+ir-sum``, and with ``COLUMNS=16``): all pass but ``ir-sum`` at 12 columns,
+3.507% on VDD at 1.25 times against 3%; the derivative's is 2.810%. Flat
+timing: worst setup +9.0 ps (12) and +13.4 ps (16) at ``scan_out``, worst
+hold +4.7 and +3.3 ps; every register behind a clock gate is timed in
+every mode (27,998 and 32,094 in shift). Not run: release runs, DRC
+seeds beyond the default draws, shift and capture power.
+
+CI from a clean clone of 69cb71c with an empty ``HOME``: 19 passed, 0
+failed, 10 minutes.
