@@ -204,5 +204,5 @@ hold +4.7 and +3.3 ps; every register behind a clock gate is timed in
 every mode (27,998 and 32,094 in shift). Not run: release runs, DRC
 seeds beyond the default draws, shift and capture power.
 
-CI from a clean clone of 69cb71c with an empty ``HOME``: 19 passed, 0
-failed, 10 minutes.
+CI from a clean clone with an empty ``HOME``: 19 passed, 0 failed, 10
+minutes, at 69cb71c and again at 0bb574b.
