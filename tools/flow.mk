@@ -30,6 +30,12 @@ SCAN_SWAP_ALLOW = ,STA-3294
 # -through or -to (the top's crossings), which only makes it stricter.
 VIEW_ALLOW = ,LPN-0006
 
+# The ECO's sizing of chain-end latches also passes STA-3192. A clock buffer
+# that it adds joins a net whose extracted wires lack the new pin, and the
+# timer estimates that net until the changed nets are routed and extracted
+# again.
+ECO_LATCH_ALLOW = ,STA-3192
+
 tool_versions:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy; do $$tool --version | head -1; done
 
