@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bump_sources import ORIGIN, PAD, PITCH, bumps, read_def  # noqa: E402
+from bump_sources import PAD, PITCH, bumps, origin, read_def  # noqa: E402
 
 
 def main():
@@ -17,6 +17,7 @@ def main():
     args = parser.parse_args()
 
     die_box, straps = read_def(args.def_file)
+    x0, y0 = origin(die_box)
     rows = []
     for net, x, y in bumps(die_box):
         under = sorted((left + right) / 2 for left, right, bottom, top in straps.get(net, [])
@@ -24,8 +25,8 @@ def main():
                        and top >= y + PAD / 2)
         if not under:
             sys.exit(f"bump_map: the {net} bump at ({x}, {y}) um covers no M9 strap of {net}")
-        column = round((x - ORIGIN) / PITCH)
-        row = round((y - ORIGIN) / PITCH)
+        column = round((x - x0) / PITCH)
+        row = round((y - y0) / PITCH)
         rows.append((f"bump_{column}_{row}", net, x, y, under))
 
     with open(args.out, "w") as out:

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Feed points of the top's supplies under the bumps, for the IR-drop run.
 
-VDD and VSS bumps alternate on a 50 um array from (25, 25) um. Each bump
-feeds the M9 straps of its own supply that lie under its pad, at points
-spaced along each strap within the pad.
+VDD and VSS bumps alternate on a 50 um array that fills the die: as many
+columns and rows as hold a whole pad inside it, centred on the die, with a
+VDD bump in the southwest corner. Each bump feeds the M9 straps of its own
+supply that lie under its pad, at points spaced along each strap within the
+pad. flow/im2col_top/pdn.tcl centres its M8 and M9 straps on the same array.
 """
 
 import argparse
@@ -11,7 +13,6 @@ import re
 import sys
 
 PITCH = 50.0
-ORIGIN = 25.0
 PAD = 16.0
 POINTS_PER_STRAP = 5
 
@@ -43,19 +44,25 @@ def read_def(path):
     return die_box, straps
 
 
+def array(low, high):
+    """Count and first centre of the bumps along one side of the die."""
+    count = int((high - low - PAD) // PITCH) + 1
+    return count, low + (high - low - (count - 1) * PITCH) / 2
+
+
+def origin(die_box):
+    """Centre of the southwest bump."""
+    x_min, y_min, x_max, y_max = die_box
+    return array(x_min, x_max)[1], array(y_min, y_max)[1]
+
+
 def bumps(die_box):
     x_min, y_min, x_max, y_max = die_box
-    column = 0
-    x = ORIGIN
-    while x + PAD / 2 <= x_max:
-        row = 0
-        y = ORIGIN
-        while y + PAD / 2 <= y_max:
-            yield ("VDD" if (column + row) % 2 == 0 else "VSS"), x, y
-            row += 1
-            y += PITCH
-        column += 1
-        x += PITCH
+    columns, x0 = array(x_min, x_max)
+    rows, y0 = array(y_min, y_max)
+    for column in range(columns):
+        for row in range(rows):
+            yield ("VDD" if (column + row) % 2 == 0 else "VSS"), x0 + column * PITCH, y0 + row * PITCH
 
 
 def main():
