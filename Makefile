@@ -72,6 +72,15 @@ $(TOP_NAME)_SUPPLY_PITCH = $(if $(SUFFIX),10.0,12.5)
 # by a small buffer
 $(TOP_NAME)_LATCH_CLOCK_LEAD = 1
 $(TOP_NAME)_LATCH_CLOCK_TRIM = BUFx2_ASAP7_75t_L
+# The routed top's long scan-enable branches read up to 0.3207 ns of slew at
+# sign-off where repair on global routes left them at the 0.32 ns limit, so
+# the top repairs slew on global routes to 10% under the limit.
+$(TOP_NAME)_REPAIR_SLEW_MARGIN = 10
+# The top's chain-end latches are clocked by a chain of their own, whose
+# estimate at the tree missed the routed arrival by up to 73 ps, so the ECO
+# sizes their own buffers on the extracted wires, and adds one where a
+# latch stays too early.
+$(TOP_NAME)_BALANCE_LATCHES = 1
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
 $(TOP_NAME)_ECO_HOLD_MARGIN = 4
@@ -93,7 +102,7 @@ level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DI
   PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
   SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS) \
   SUPPLY_STRAP_PITCH=$($(1)_SUPPLY_PITCH) LATCH_CLOCK_LEAD=$(or $($(1)_LATCH_CLOCK_LEAD),0) \
-  LATCH_CLOCK_TRIM=$($(1)_LATCH_CLOCK_TRIM)
+  LATCH_CLOCK_TRIM=$($(1)_LATCH_CLOCK_TRIM) REPAIR_SLEW_MARGIN=$(or $($(1)_REPAIR_SLEW_MARGIN),0)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
 
@@ -157,8 +166,8 @@ build/$(1)/8_route.stamp: FORCE | build/$(1)/7_grt.odb
 	@$$(call stamp,$(1)) build/$(1)/7_grt.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/route.tcl
 
 build/$(1)/8_eco.stamp: FORCE | build/$(1)/8_route.odb
-	@$$(call stamp,$(1) modes $$(ECO_MODES) hold margin $$($(1)_ECO_HOLD_MARGIN)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
-	  $$(COMMON_SCRIPTS) flow/common/eco.tcl
+	@$$(call stamp,$(1) modes $$(ECO_MODES) hold margin $$($(1)_ECO_HOLD_MARGIN) latches $$($(1)_BALANCE_LATCHES)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
+	  $$(COMMON_SCRIPTS) flow/common/eco.tcl flow/common/latch_balance.tcl
 
 build/$(1)/9_final.stamp: FORCE | build/$(1)/8_eco.odb
 	@$$(call stamp,$(1)) build/$(1)/8_eco.odb build/$(1)/1_synth.sdc $$(ROUTE_SCRIPTS) flow/common/finish.tcl
@@ -219,17 +228,25 @@ ECO_MODES = func shift capture mbist
 
 define run_eco
 	@echo "8_eco of $(1)"
-	@start=$$(date +%s); dir=build/$(1); report=$$dir/8_eco.rpt; \
-	rm -f $$dir/8_eco_*.ends $$dir/8_eco_*.changed $$dir/8_eco.spef $$report; \
+	@start=$$(date +%s); dir=build/$(1); report=$$dir/8_eco.rpt; allow=; \
+	rm -f $$dir/8_eco_*.ends $$dir/8_eco_*.changed $$dir/8_eco_latches.rpt $$dir/8_eco.spef $$report; \
 	cp $$dir/8_route.odb $$dir/8_eco.odb; cp $$dir/8_route.def $$dir/8_eco.def; \
 	eco() { \
 	  env $(call level_env,$(1)) ECO_STEP=$$1 SIGNOFF_MODE=$$2 CORNERS="$$3" ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
-	    $(call layout,flow/common/eco.tcl,$$dir/8_eco_session.log) \
+	    $(call layout,flow/common/eco.tcl,$$dir/8_eco_session.log,$$allow) \
 	    || { tail -20 $$dir/8_eco_session.log; exit 1; }; \
 	  mv $$dir/8_eco_session.log $$dir/8_eco_$$4.log; \
 	  mv $$dir/8_eco_session.record.json $$dir/8_eco_$$4.record.json; \
 	}; \
 	eco extract func slow extract; \
+	if [ "$($(1)_BALANCE_LATCHES)" = 1 ]; then \
+	  allow=$(ECO_LATCH_ALLOW); eco latches func slow latches; allow=; \
+	  cat $$dir/8_eco_latches.rpt >> $$report; \
+	  if [ -f $$dir/8_eco_latches.changed ]; then \
+	    echo "latches: $$(cat $$dir/8_eco_latches.changed)" >> $$report; \
+	    eco extract func slow extract_latches; \
+	  fi; \
+	fi; \
 	repaired=0; \
 	for round in before after; do \
 	  for mode in $(ECO_MODES); do \

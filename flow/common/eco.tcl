@@ -53,20 +53,6 @@ if {$step eq "check"} {
   exit
 }
 
-# repair of one mode, on both corners so that a hold fix does not cost setup
-set misses {}
-foreach corner $::env(CORNERS) {
-  set file [open $build/8_eco_${mode}_$corner.ends]
-  gets $file
-  if {[gets $file line] >= 0} {
-    lappend misses $corner
-  }
-  close $file
-}
-if {[llength $misses] == 0} {
-  error "repair of $mode without a miss"
-}
-
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
@@ -76,14 +62,37 @@ foreach inst [$block getInsts] {
 
 set top_layer [top_routing_layer]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -start_incremental
 
-# Repair aims at zero slack, so that only the ends that miss are worked on.
-if {"slow" in $misses} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
-}
-if {"fast" in $misses} {
-  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+if {$step eq "latches"} {
+  source $::env(FLOW_DIR)/common/latch_balance.tcl
+  global_route -start_incremental
+  if {![balance_end_latches $build/8_eco_latches.rpt]} {
+    puts "eco latches: no change"
+    exit
+  }
+} else {
+  # repair of one mode, on both corners so that a hold fix does not cost setup
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set file [open $build/8_eco_${mode}_$corner.ends]
+    gets $file
+    if {[gets $file line] >= 0} {
+      lappend misses $corner
+    }
+    close $file
+  }
+  if {[llength $misses] == 0} {
+    error "repair of $mode without a miss"
+  }
+  global_route -start_incremental
+
+  # Repair aims at zero slack, so that only the ends that miss are worked on.
+  if {"slow" in $misses} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+  }
+  if {"fast" in $misses} {
+    repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+  }
 }
 
 # new and resized cells are legalised around the others, which stay put
@@ -128,8 +137,9 @@ detailed_route -output_drc $build/8_eco.drc -top_routing_layer $top_layer -or_se
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
-puts [format "eco %s: %d cells new or resized, %d nets routed again" $mode [dict size $changed] [dict size $nets]]
-set file [open $build/8_eco_$mode.changed w]
+set tag [expr {$step eq "latches" ? "latches" : $mode}]
+puts [format "eco %s: %d cells new or resized, %d nets routed again" $tag [dict size $changed] [dict size $nets]]
+set file [open $build/8_eco_$tag.changed w]
 puts $file [format "%d cells new or resized, %d nets routed again" [dict size $changed] [dict size $nets]]
 close $file
 write_stage 8_eco

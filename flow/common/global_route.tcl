@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 read_constraints
 set_propagated_clock [all_clocks]
 set hold_margin 5
-repair_design
+# the level may repair slew and capacitance to a margin under the limits,
+# in percent, where its extracted wires read more than the global routes
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
