@@ -457,10 +457,13 @@ during the last block, in kernel row order. At a layer start the slots of
 the previous layer are marked for release, and their tags never match again.
 
 The requester issues the reads of an output row once all of its kernel rows
-have slots. It goes block by block, and in each block through the new kernel
-rows in order, issuing the columns that the block adds in ascending order,
-one a cycle. A column waits while the credit pool of its pair is empty, and
-the columns behind it wait too. Rows in padding are not fetched, and of each
+have slots. When the allocator waits for a free slot while no fetch work is
+queued or being fetched, the requester starts on the kernel rows already
+placed, and at the end of them in the first block it waits until the next
+kernel row is placed or the output row is complete. It goes block by block,
+and in each block through the new kernel rows in order, issuing the columns
+that the block adds in ascending order, one a cycle. A column waits while
+the credit pool of its pair is empty, and the columns behind it wait too. Rows in padding are not fetched, and of each
 row only the columns that some tap of an output column inside the output
 width reads. For each residue of x + pad_left modulo the stride that a
 kernel column reaches, these are the columns from the first to the last that
@@ -690,12 +693,18 @@ stall. This holds for every output row of kernels up to 4x4.
 An output row with more new rows than free slots, such as the first row of a
 group for 5x5 and 7x7, claims the rest as the last block of the previous
 output row releases its kernel rows, one after the last tap of each kernel
-row (see Line buffer). Its fetch, and its first tap, wait for all of its
-slots. With K new rows and 8 − K free slots, the last claim follows the
-release of kernel row 2K − 9 (counted from 0) of the previous output row,
-so at least (8 − K)·8K vectors of the previous pass remain: 56 cycles for
-7x7 and 120 for 5x5. The fetch of the new row's first kernel row and its read latency
-fit in that time, and the first pass of the new row starts without a stall.
+row (see Line buffer). Its first tap waits for all of its slots, but the
+kernel rows placed in the free slots are fetched while the allocator waits
+for the rest, and each later row once it is claimed. With K new rows and
+8 − K free slots, the last claim follows the release of kernel row 2K − 9
+(counted from 0) of the previous output row, so at least (8 − K)·8K vectors
+of the previous pass remain: 56 cycles for 7x7 and 120 for 5x5. The fetch of
+the new row's first kernel row and its read latency fit in that time, and
+the first pass of the new row starts without a stall. At 16 columns the full
+loads of a full block take every cycle of both pairs, so each word of the
+new row that is not yet written when its first pass starts costs a cycle of
+its pair. The early fetch of the rows in the free slots keeps that within
+the refill cycles of section Rates of the testbench cases.
 Where s / gcd(s, d) exceeds 8 − K, as for 7x7 when s does not divide d, the
 rows that the next output row does not read are the previous row's first
 kernel rows, so its claims are served the same way. No testbench case has

@@ -209,7 +209,7 @@ module row_fetch #(
     end
   end
 
-  assign queue_push = push_pending;
+  assign queue_push = push_pending && !follow;
   assign walk_advance = push_pending;
 
   logic [6:0]  done_new;
@@ -401,6 +401,12 @@ module row_fetch #(
   logic              more_blocks;
   logic              fetch_row_done;
   logic [6:0]        head_new;
+  logic              follow;
+  logic              follow_start;
+  logic              row_wait;
+  logic [6:0]        build_visit;
+  logic [2:0]        build_first_ky;
+  logic              start;
 
   assign column_in = $signed({1'b0, column}) <= segment_end;
   assign residue_bottom = residue_low[residue*8 +: 8];
@@ -408,13 +414,13 @@ module row_fetch #(
   assign column_used = ({1'b0, column} >= residue_bottom) && ($signed({1'b0, column}) <= residue_top);
   assign pair = column[1] ^ column[2];
   assign credit_ok = pair ? (credit_b != 5'd0) : (credit_a != 5'd0);
-  assign issue = fetch_busy && fetch_new[fetch_ky] && column_in && column_used && credit_ok;
-  assign step = fetch_busy && column_in && (!column_used || credit_ok || fetch_pad[fetch_ky]);
-  assign pad_column = fetch_busy && fetch_pad[fetch_ky] && column_in && column_used;
+  assign issue = fetch_busy && !row_wait && fetch_new[fetch_ky] && column_in && column_used && credit_ok;
+  assign step = fetch_busy && !row_wait && column_in && (!column_used || credit_ok || fetch_pad[fetch_ky]);
+  assign pad_column = fetch_busy && !row_wait && fetch_pad[fetch_ky] && column_in && column_used;
   assign column_next = column + 7'(residue_step[residue*3 +: 3]);
   assign residue_after = residue_next[residue*2 +: 2];
   assign beyond = $signed({2'b0, column}) > step_end[residue];
-  assign segment_done = fetch_busy && (!column_in || (step && beyond));
+  assign segment_done = fetch_busy && (row_wait ? (more_rows || !follow) : (!column_in || (step && beyond)));
   assign resume_column = column_in ? column_next : column;
   assign resume_residue = column_in ? residue_after : residue;
   assign more_blocks = 3'(fetch_block) + 3'd1 < block_count;
@@ -444,31 +450,77 @@ module row_fetch #(
         queue_first_ky = 3'(k);
       end
     end
+    build_first_ky = '0;
+    for (int k = 6; k >= 0; k--) begin
+      if (build_visit[k]) begin
+        build_first_ky = 3'(k);
+      end
+    end
   end
 
-  assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks));
+  assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks && !follow));
   assign queue_pop = (queue_count != 2'd0) && (!fetch_busy || fetch_row_done);
   assign fetch_done = fetch_row_done;
   assign fetch_done_slots = fetch_slots;
+
+  // While the allocator waits for a free slot, the requester fetches the rows
+  // already placed from the allocator's registers, so that a new group's rows
+  // are not all read in the previous output row's last block. It waits at the
+  // end of the placed rows of the first block until the next row is placed.
+  assign build_visit = build_new | build_pad;
+  assign follow_start = alloc_busy && !proceed && !fetch_busy && (queue_count == 2'd0) && (build_visit != 7'd0);
+  assign start = queue_pop || follow_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start) begin
+      follow <= 1'b0;
+    end else if (follow_start) begin
+      follow <= 1'b1;
+    end else if (push_pending) begin
+      follow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wait <= 1'b0;
+    end else if (start) begin
+      row_wait <= 1'b0;
+    end else if (segment_done) begin
+      row_wait <= !more_rows && follow && !row_wait;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
     end else if (!fetch_busy || fetch_row_done) begin
-      fetch_busy <= queue_count != 2'd0;
+      fetch_busy <= (queue_count != 2'd0) || follow_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (follow_start || follow) begin
+      fetch_new <= build_new;
+      fetch_pad <= build_pad;
+      fetch_slot <= build_slot;
+      fetch_index <= build_index;
+      fetch_bank <= build_bank;
+      fetch_slots <= build_slots;
+    end else if (queue_pop) begin
       fetch_new <= head_new;
       fetch_pad <= queue_pad[queue_read];
       fetch_slot <= queue_slot[queue_read];
       fetch_index <= queue_index[queue_read];
       fetch_bank <= queue_bank[queue_read];
       fetch_slots <= queue_slots[queue_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       fetch_block <= '0;
-      fetch_ky <= queue_first_ky;
+      fetch_ky <= follow_start ? build_first_ky : queue_first_ky;
       column <= '0;
       residue <= first_residue;
       block_start <= '0;
@@ -479,7 +531,7 @@ module row_fetch #(
         fetch_ky <= next_ky;
         column <= block_start;
         residue <= block_residue;
-      end else begin
+      end else if (!follow || row_wait) begin
         fetch_block <= fetch_block + 1'b1;
         fetch_ky <= first_ky;
         column <= resume_column;
@@ -496,11 +548,11 @@ module row_fetch #(
 
   // the last column from which a step stays in the segment, by residue
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (start) begin
       for (int r = 0; r < 4; r++) begin
         step_end[r] <= block_step_end[r*9 +: 9];
       end
-    end else if (segment_done && !more_rows) begin
+    end else if (segment_done && !more_rows && (!follow || row_wait)) begin
       for (int r = 0; r < 4; r++) begin
         step_end[r] <= block_step_end[((32'(fetch_block) + 1) * 4 + r) * 9 +: 9];
       end
