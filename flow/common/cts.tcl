@@ -355,9 +355,12 @@ proc delay_buffer {pin x y name} {
 # delay buffers at the start of their chains while they lie more than 12 ps,
 # about half a delay buffer, ahead of the farthest. At a 10 ps threshold a
 # 12-column slice 10.4 ps ahead took a buffer and came 11.6 ps after the
-# farthest, and its registers then lay 42.6 ps from the top's mean. The top's own tree hangs behind delay buffers on the
-# same port buffer, until its registers' mean lies 15 ps ahead of the
-# slices' registers. The slices then lag the top by 10 to 25 ps, inside the
+# farthest, and its registers then lay 42.6 ps from the top's mean. The
+# top's own tree hangs behind delay buffers on the same port buffer, until
+# its registers' mean lies within 4 ps of 15 ps ahead of the slices'
+# registers. The routed tree came out 16 ps faster than this estimate, and
+# with 8 ps in place of 4 the 12-column slices then lagged the top's mean by
+# up to 44.7 ps. The slices should lag the top by 10 to 25 ps, inside the
 # 30 ps between the engine ports' budgets at the two levels (380 and
 # 350 ps), and the hold of those ports, whose nets pass straight from the
 # slice pins to the top's, needs that lag.
@@ -413,7 +416,7 @@ if {[llength $block_clock_pins] > 0} {
   set target [expr {$earliest - 15}]
   set tree_loads $roots
   set delays 0
-  while {$mean < $target - 8} {
+  while {$mean < $target - 4} {
     if {$delays == 16} {
       error [format "the tree's mean stays at %.1f ps, short of %.1f ps" $mean $target]
     }
