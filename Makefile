@@ -64,10 +64,11 @@ $(TOP_NAME)_CHAINS = $(SLICE)/scan_chains.txt
 $(TOP_NAME)_BLOCK_LAYOUTS = $(SLICE)/9_final.gds
 $(TOP_NAME)_BLOCK_CLOCK = $(SLICE)/9_final.clock
 $(TOP_NAME)_SPARE_CLUSTERS = 18
-# The 16-column top dropped 2.21% on VDD with M8 and M9 pairs every 12.5 um,
-# over its 2.1% share, with the drop spread over the slices and banks; pairs
-# every 10 um carry a quarter more of the current from the bumps.
-$(TOP_NAME)_SUPPLY_PITCH = $(if $(SUFFIX),10.0,12.5)
+# With M8 and M9 pairs every 12.5 um the 16-column top dropped 2.21% on VDD,
+# and the 12-column top 2.150% on the filled bump array, over the top's 2.1%
+# share; pairs every 10 um carry a quarter more of the current from the
+# bumps (1.36% at 16 columns).
+$(TOP_NAME)_SUPPLY_PITCH = 10.0
 # chain-end latches of the top clocked one root delay earlier, then trimmed
 # by a small buffer
 $(TOP_NAME)_LATCH_CLOCK_LEAD = 1
