@@ -52,6 +52,25 @@ release 1.1 (0x1C2C0101 and 0x20C2C001). Release 1.1's ECO stays in
      - Layout of the repaired RTL: a chain ended on the BIST result's
        synchronizer, flat timing missed ``scan_out`` by 8.2 ps at 12
        columns, and a slice's registers lay 42.6 ps from the top's mean.
+   * - While the row allocator waits for a free slot with no fetch
+       queued, the requester fetches the kernel rows already placed.
+     - At 16 columns ``k5_s3_d2_s0`` took 879 cycles against the rate
+       method's 872, because a new group's last rows were read only in the
+       previous output row's last block.
+   * - The bump array fills the die (11 columns and 5 rows, 28 VDD and 27
+       VSS bumps, centred), and M8 and M9 pairs stand every 10 µm at both
+       widths, one pair centred under each row and column of bumps.
+     - The repaired slices widen the top to 520 µm, past the last of the
+       ten bump columns from 25 µm, and the east slice dropped 2.6% on VDD
+       against the top's 2.1%. The chip's bump pattern changes with it
+       (Integration notes, section Power, IR drop and bumps).
+   * - The top repairs slew 10% under the limit on global routes, its
+       tree's root delay comes within 4 ps of its target, and an ECO step
+       sizes the clock buffers of the chain-end latches on the routed
+       wires.
+     - Scan-enable pins at 0.3207 ns against 0.32, slices' registers up to
+       44.7 ps from the top's mean against 40, and latches that missed
+       ``scan_out``'s budget or the port skew limit after routing.
 
 Release 2.0
 -----------
