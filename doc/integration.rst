@@ -10,16 +10,18 @@ described in the Specification, the ports and registers in the Interface
 document, and the scan chains and the BIST procedure for the tester in the
 Production test document.
 
-The figures below come from the routed build of commit d870064 and from
-the whole sign-off runs of both levels on it. The views of that build are
-the ones committed in ``views/``. Release 1.1 changes the top by a
-metal-only ECO (``runs/eco-1.1.rst``): its views are in
-``views/im2col_top_eco/`` under the same file names, and sections Memory
-BIST through the TAP, Spare cells and Scan give what changed. The slice is
-the same in both releases. Both levels give SIGNOFF PASS in those
-runs, and the project's own checks of the same layouts pass: flat timing,
-the sum of the two levels' IR drops, scan shift, BIST and reset on the
-routed netlists, the floorplan and clock targets, and the chain maps.
+The figures below come from the routed layouts of release 1.2 (commit
+0cca9c4) and from the whole sign-off runs of both levels on them. The views
+of those layouts are the ones committed in ``views/``. Release 1.1 changed
+the top of release 1.0 by a metal-only ECO (``runs/eco-1.1.rst``), whose
+views stay in ``views/im2col_top_eco/`` under the same file names. Release
+1.2 builds that change from its sources, and sections Memory BIST through
+the TAP, Spare cells and Scan give what it changed. On these layouts the
+sign-off of the 12-column slice fails only on its recorded setup slack
+(+12.6 ps against +36.5 ps recorded) and on its die-area goal, and that of
+the 16-column slice also fails on its mutants. The project's own checks
+pass at both widths: flat timing, scan shift, BIST and reset on the routed
+netlists, the floorplan and clock targets, the bump map and the chain maps.
 
 Hand-off views
 --------------
@@ -112,7 +114,7 @@ along each edge from its west or south end (``scripts/pin_map.py``). The
 supply pins are the M6 straps of the slice and the M9 straps of the top,
 and are given in the LEF.
 
-The bump map lists the 40 bumps that the top's grid is built for, with
+The bump map lists the 55 bumps that the top's grid is built for, with
 their supply, centre, pad size and the M9 straps of their supply that each
 pad covers (``scripts/bump_map.py``, on the grid of
 ``scripts/bump_sources.py``). Sign-off's IR-drop analysis feeds each bump
@@ -161,8 +163,8 @@ Liberty views give the earliest and latest register from the pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, read here at an input
 transition of 20 ps. The port budgets count from the registers' mean
 arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
-``clk`` figures include the slices' registers, which lag the top's by about
-18 to 30 ps (Specification, section Clock trees).
+``clk`` figures include the slices' registers, which lie up to 36 ps from
+the top's mean (Specification, section Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -173,60 +175,60 @@ arrival, which sign-off measured with a ``BUFx4`` driving the pin. The top's
      - mean at sign-off (ps)
    * - slice ``clk``
      - slow
-     - 140.9 to 207.6
+     - 129.3 to 203.9
      - 192.5
    * -
      - typical
-     - 108.9 to 153.9
+     - 98.0 to 149.6
      - 143.1
    * -
      - fast
-     - 90.3 to 125.2
+     - 79.6 to 121.4
      - 116.0
    * - top ``clk``
      - slow
-     - 260.1 to 376.9
+     - 248.2 to 371.9
      - 335.0
    * -
      - typical
-     - 198.9 to 281.9
+     - 191.5 to 276.9
      - 248.2
    * -
      - fast
-     - 163.2 to 229.6
+     - 158.4 to 228.5
      - 199.5
    * - top ``pclk``
      - slow
-     - 114.4 to 137.1
+     - 122.6 to 141.9
      - 134.2
    * -
      - typical
-     - 84.8 to 101.6
+     - 91.1 to 105.6
      - 98.6
    * -
      - fast
-     - 67.5 to 81.0
+     - 72.8 to 84.5
      - 78.4
    * - top ``tck``
      - slow
-     - 153.4 to 160.9
+     - 135.9 to 143.6
      - 188.6
    * -
      - typical
-     - 118.8 to 124.9
+     - 106.7 to 112.7
      - 142.9
    * -
      - fast
-     - 98.8 to 103.9
+     - 89.9 to 94.9
      - 117.0
 
 The Liberty column gives the rising clock. The means come from the whole
 sign-off runs and are the same in func, capture and mbist. In shift, where
 ``pclk`` is stopped, the top's ``clk`` means are 0.1 ps lower and the others
 are unchanged. The flow's clock report (``make target-check``) gives a mean
-register insertion of 194.0 ps at the slow corner and 116.3 ps at the fast
-corner for the slice's ``clk``, and 334.4 and 198.8 ps for the top's, and
-puts the slices' registers 17.7 to 30.2 ps behind the top's.
+register insertion of 186.3 ps at the slow corner and 109.3 ps at the fast
+corner for the slice's ``clk``, and 319.1 and 190.9 ps for the top's, and
+puts the slices' registers at most 35.9 ps from the top's mean.
 
 Power-up and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -289,108 +291,113 @@ slightly.
    * - ``net_wr_valid``, ``net_wr_addr``, ``net_wr_data``
      - top
      - 450 ps input delay
-     - +155.5
-     - +11.7
+     - +137.2
+     - +11.2
    * - ``net_wr_ready``
      - top
      - 450 ps output delay
-     - +229.0
-     - +60.0
+     - +161.0
+     - +61.6
    * - ``eng0_ready`` to ``eng3_ready``
      - top
      - 350 ps input delay
-     - +8.9
-     - +39.6
+     - +82.0
+     - +42.3
    * - ``engN_valid``, ``engN_last``, ``engN_data``
      - top
      - 350 ps output delay
-     - +216.8
-     - +77.2
+     - +148.6
+     - +76.4
    * - ``apb_*`` inputs
      - top
      - 2.5 ns on ``pclk``
-     - +1983.6
-     - +5.2
+     - +1975.2
+     - +9.8
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - top
      - 2.5 ns on ``pclk``
-     - +2257.2
-     - +46.2
+     - +2246.2
+     - +49.0
    * - ``jtag_tms``, ``jtag_tdi``
      - top
      - 8 ns on ``tck``
-     - +11534.8
-     - +104.2
+     - +11496.1
+     - +81.6
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - top
      - 8 ns from the falling edge of ``tck``
-     - +1880.9
-     - +10033.0
+     - +1882.7
+     - +10035.1
    * - ``scan_in``
      - top
      - 4 ns in shift (40% of the period)
-     - +5702.0
-     - +24.0
+     - +5733.6
+     - +13.7
    * - ``scan_out``
      - top
      - 4 ns in shift (40% of the period)
-     - +946.8
-     - +4998.5
+     - +946.7
+     - +4999.9
    * - ``rd_rsp_*``, ``cfg_*``, ``ctl_start``, ``rst_n``
      - slice
      - 300 ps input delay
-     - +44.3
-     - +11.4
+     - +56.8
+     - +7.2
    * - ``rd_req_*``, ``ctl_busy``
      - slice
      - 550 ps output delay
-     - +44.3
-     - +27.9
+     - +56.8
+     - +23.2
    * - ``eng_ready``
      - slice
      - 380 ps input delay
-     - +21.6
-     - +23.0
+     - +98.9
+     - +19.5
    * - ``eng_valid``, ``eng_last``, ``eng_data``
      - slice
      - 380 ps output delay
-     - +127.8
-     - +50.6
+     - +121.6
+     - +48.1
    * - ``mbist_start``
      - slice
      - 500 ps input delay
-     - +337.6
-     - +11.7
+     - +326.5
+     - +18.5
    * - ``mbist_done``, ``mbist_fail``
      - slice
      - 500 ps output delay
-     - +202.5
-     - +67.1
+     - +218.2
+     - +66.5
    * - ``scan_in``
      - slice
      - 4 ns in shift
-     - +5805.5
-     - +7.8
+     - +5823.7
+     - -0.2
    * - ``scan_out``
      - slice
      - 4 ns in shift
-     - +917.2
-     - +5003.3
+     - +911.0
+     - +5003.8
 
 The slice's worst paths from ``rst_n``, ``rd_rsp_*`` and ``cfg_*`` and to
 ``rd_req_*`` are one path: ``rst_n`` gates ``rd_req_valid`` directly, so it
 has 300 ps in and 550 ps out of the cycle.
 The ``eng*`` budget of 350 ps assumes that each engine's input registers lie
 against the top's south edge. The scan ports also hold 40% of the 1 ns
-period in func, capture and mbist, where ``scan_out`` has +51.9 ps at the
-top and +18.0 ps at the slice. The reset inputs are bounded to one period of
-their domain's clock and have no hold check (``rst_n`` +225.6 ps,
-``presetn`` +2380.5 ps, ``trst_n`` +19473.8 ps).
+period in func, capture and mbist, where ``scan_out`` has +50.8 ps at the
+top and +14.0 ps at the slice. The reset inputs are bounded to one period of
+their domain's clock and have no hold check (``rst_n`` +148.6 ps,
+``presetn`` +2364.7 ps, ``trst_n`` +19565.4 ps).
+
+The slice's ``scan_in`` misses hold by 0.2 ps at the fast corner against
+its own budget alone. Flat timing of the top, which times the real paths in
+place of the budget, gives the path from ``scan_in[0]`` into ``u_slice0``
++14.7 ps in shift and finds no hold miss.
 
 Floorplan and pins
 ------------------
 
-The top is 511.272 x 230.040 µm in this build. Its width follows from
+The top is 519.912 x 230.040 µm. Its width follows from
 the slice outline (Specification, section Floorplan), and the flow computes
 it again from the slice outline of each build. Signals route on M1 to M7.
 M8 and M9 carry power only, and the chip routes no signal over the top on
@@ -460,21 +467,24 @@ The drops of the two levels add to 2.324% on VDD at the workload's power
 2.263%, 2.829% at 1.25 times. The top's worst drop lies at the centre of its
 north edge (250.7, 226.3 µm), 43 µm north of the last bump pads.
 
-The top's grid and its IR-drop analysis assume 40 bumps, 20 VDD and 20 VSS,
-on a 50 µm array that starts 25 µm from the top's southwest corner: 10
-columns and 4 rows, VDD where column plus row is even, with pads of 16 µm.
-The chip places each top so that its bumps fall there, with the same supply
-pattern. The bump map gives each bump. M8 (horizontal) and M9 (vertical)
-carry 2 µm VDD and VSS straps 1 µm apart, a pair every 12.5 µm from 10 µm,
-so that each pad covers an M9 strap of its own supply. The slice takes its
+The top's grid and its IR-drop analysis assume 55 bumps, 28 VDD and 27 VSS,
+on a 50 µm array that fills the die: as many columns and rows as hold a
+whole pad of 16 µm, centred on the die. On the 12-column top that is 11
+columns and 5 rows from (9.956, 15.020) µm, VDD where column plus row is
+even. The chip places each top so that its bumps fall there, with the same
+supply pattern. The bump map gives each bump. M8 (horizontal) and M9
+(vertical) carry 2 µm VDD and VSS straps 1 µm apart, a pair every 10 µm,
+with one pair centred under each row and column of bumps, so that each pad
+covers an M9 strap of its own supply. The slice takes its
 supply from the top's M7 straps through its M6 pins.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tester's supply also carries scan shift and capture. Sign-off's power
-and ir checks measured both at each level on the release build, with two
-testbench runs on the routed netlists. Both hold ``test_mode`` high and
+and ir checks measured both at each level on the layouts of release 1.1,
+with two testbench runs on the routed netlists, and the figures of this
+section, func included, are from those layouts. Both hold ``test_mode`` high and
 ``pclk`` stopped low, and shift a random pattern of 5,251 bits, the length
 of the longest chain, into every chain at 100 MHz. ``+test=scan_shift_power``
 is measured over the whole shift, 52.5 µs. ``+test=capture_power`` then
@@ -592,9 +602,9 @@ power_to=mbist_end_ns``.
 The slice placed four times
 ---------------------------
 
-``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 136.296,
-260.604 and 384.912 µm and y = 4.320 µm, for the slice outline of
-114.372 x 115.020 µm. The channels between them are
+``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 138.456,
+264.924 and 391.392 µm and y = 4.320 µm, for the slice outline of
+116.532 x 117.450 µm. The channels between them are
 9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
 11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
 told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
@@ -604,8 +614,8 @@ the engines receive the rows of a layer in that interleave.
 The engines abut the top's south edge. Each slice's ``eng_*`` pins lie on
 its own south edge, and the top's ``engN_*`` pins lie at the same x on the
 top's south edge, 4.32 µm below them, with a buffer of the top's on each in
-the strip between. The pins of engine 0 span x = 35.829 to 99.693 µm, and
-those of engines 1 to 3 lie 124.308 µm further east each.
+the strip between. The pins of engine 0 span x = 40.149 to 100.773 µm, and
+those of engines 1 to 3 lie 126.468 µm further east each.
 
 The slice is hardened with ``WINDOW_COLUMNS`` at 12 and is instantiated
 without a parameter override, so each ``engN_data`` is 192 bits wide, 24
@@ -616,8 +626,8 @@ engines' input width must follow the hardened value.
 
 Each slice keeps a 12 x 12 µm area at its southeast corner free for a
 thermal and process monitor. In top coordinates the four areas span x =
-114.360 to 126.360, 238.668 to 250.668, 362.976 to 374.976 and 487.284 to
-499.284 µm, at y = 4.320 to 16.320 µm. They hold no cell and no signal wire
+116.520 to 128.520, 242.988 to 254.988, 369.456 to 381.456 and 495.924 to
+507.924 µm, at y = 4.320 to 16.320 µm. They hold no cell and no signal wire
 of the slice. The slice's M5 and M6 supply straps cross them, and the top's
 M7 to M9 straps pass above.
 
@@ -691,9 +701,9 @@ Scan
 The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
-segment, and wherever a chain changes clock branch. Top chains 0 to 2
-hold 5,251 flops, chain 3 holds 5,248 and chains 4 to 7 hold
-5,247. Slice chains 0 to 2 hold 1,213 flops and chains 3 to 7 hold 1,212.
+segment, and wherever a chain changes clock branch. Top chains 0 to 6
+hold 5,436 flops and chain 7 holds 5,433. Slice chains 0 to 6 hold 1,259
+flops and chain 7 holds 1,258.
 The chain maps for the tester are described in the Production test
 document.
 
@@ -887,27 +897,31 @@ four ``im2col_slice_16`` inside, in place of ``im2col_top``. Its views are
 in ``views/im2col_top_16/`` and ``views/im2col_slice_16/`` and its test
 files in ``handoff/test/im2col_top_16/``, all named after the cells, and
 ``make COLUMNS=16 handoff`` builds its GDS, netlists and SPEF. Every rule
-of these notes holds for it, with the figures below in place of release
-1.1's. The figures come from its whole sign-off runs (``runs/derivative-16.rst``).
+of these notes holds for it, with the figures below in place of the
+12-column product's. The figures come from its whole sign-off runs
+(``runs/derivative-16.rst``) and from the project's own checks of its
+layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.1
+     - 12-column product
      - 16-column derivative
    * - outline of the top
-     - 511.272 x 230.040 um
-     - 531.522 x 230.040 um, slices of 119.394 x 120.150 um at a pitch of
-       129.384 um
+     - 519.912 x 230.040 um, slices of 116.532 x 117.450 um at a pitch of
+       126.468 um
+     - 540.216 x 230.040 um, slices of 121.608 x 122.310 um at a pitch of
+       131.544 um
    * - engine ports ``engN_data``
      - 192 bits, straight below each slice's pins on the south edge
      - 256 bits, placed the same way; 1,036 south pins in all
        (``views/im2col_top_16/im2col_top_16_pins.csv``)
    * - bumps
-     - 20 VDD and 20 VSS on the 50 um array from 25 um
-     - the same array and pattern; M8 and M9 pairs every 10 um
-       (``im2col_top_16_bumps.csv``)
+     - 28 VDD and 27 VSS on the 50 um array from (9.956, 15.020) um; M8
+       and M9 pairs every 10 um
+     - the same array and pattern from (20.108, 15.020) um, and the same
+       straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
      - 222.9 mW (slices 35.9 mW each)
      - 227.7 mW (slices 36.8 mW each)
@@ -915,23 +929,24 @@ of these notes holds for it, with the figures below in place of release
      - top 2.09%, slice 0.24%, 2.91% together at 1.25 times
      - top 2.00% (at the centre of the north edge), slice 0.30%,
        2.87% together at 1.25 times
-   * - power and IR drop in mbist
+   * - power and IR drop in mbist, measured on the layouts before
+       release 1.2
      - top 185.1 mW and 1.679%, slice 29.9 mW and 0.212%
      - top 185.5 mW and 1.507%, slice 30.1 mW and 0.208%
        (``runs/mbist-power.rst``)
    * - clock insertion at the top's ``clk`` pin, slow corner
-     - 334.4 ps mean register insertion
-     - 318.7 ps, slice registers at most 33.4 ps from the top's mean
+     - 319.1 ps mean register insertion, slice registers at most 35.9 ps
+       from the top's mean
+     - 328.8 ps, slice registers at most 33.1 ps from the top's mean
    * - worst slack at the engine ports, slow corner (flat)
-     - as in section Port budgets
-     - ``eng3_ready`` into ``u_slice3`` +99.3 ps; ``eng*_data`` out of
-       the slices' output registers with at least +85 ps of hold
+     - ``eng0_ready`` into ``u_slice0`` +80.5 ps
+     - ``eng3_ready`` into ``u_slice3`` +16.6 ps
    * - worst setup and hold, flat, every mode
-     - +7.4 ps and +4.3 ps
-     - +3.1 ps (``scan_out[4]``, func) and +4.0 ps
+     - +3.5 ps (``scan_out[2]``, func) and +4.4 ps
+     - +3.9 ps (``scan_out[3]``, func) and +4.1 ps
    * - scan chains
-     - 5,247 to 5,251 flops a top chain
-     - 5,828 to 5,832 flops a top chain, 58.3 us a load at 100 MHz
+     - 5,433 to 5,436 flops a top chain, 54.4 us a load at 100 MHz
+     - 6,016 to 6,020 flops a top chain, 60.2 us a load at 100 MHz
    * - rates
      - every class of the Specification's table
      - the Specification's method at 16 columns; 1x1 kernels and strides
@@ -952,11 +967,9 @@ Known limitations
        the top's 250 of its 1,248. Neither level's draw found a marker
        outside the classes that stock blocks also break.
    * - Hold margins are small at the fast corner.
-     - At sign-off +3.9 ps at the top in func, capture and mbist
-       (``apb_pwdata[14]`` into ``u_regfile``) and +5.2 ps in shift, and
-       +5.2 ps in the slice. Flat timing of both levels gives +4.3 ps in
-       every mode, as does the flow's ECO stage at the top. Flat timing's
-       worst setup slack is +7.4 ps (``eng3_ready`` into ``u_slice3``).
+     - At sign-off +0.2 ps in the slice. Flat timing of both levels gives
+       +4.4 ps in every mode, and its worst setup slack is +3.5 ps
+       (``scan_out[2]``).
    * - Timing through the SRAMs rests on their typical-only Liberty with a
        10% derate, so it is an estimate.
      - Every figure of paths through ``fakeram_256x64`` and

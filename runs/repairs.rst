@@ -206,3 +206,76 @@ seeds beyond the default draws, shift and capture power.
 
 CI from a clean clone with an empty ``HOME``: 19 passed, 0 failed, 10
 minutes, at 69cb71c and again at 0bb574b.
+
+Second layout
+-------------
+
+The first whole runs left three layout misses and one rate miss, and each
+was mended at its cause before the layouts were made again from commit
+44b5117.
+
+The top's IR drop came from its bump array. Ten columns from 25 um left
+the east slice of the 520 um top beyond the last column of bumps. The
+array now fills the die, centred, with as many 50 um columns and rows as
+hold a whole pad (11 x 5, 28 VDD and 27 VSS bumps at both widths), and the
+M8 and M9 pairs are centred under it. With pairs every 12.5 um the
+12-column top still dropped 2.150% on VDD at u_slice3, while the derivative
+with pairs every 10 um dropped 1.36%, so both now use 10 um.
+
+The scan-enable slew miss (0.3207 ns against 0.32) was a branch that repair
+on global routes had left at the limit; the top now repairs slew and
+capacitance 10% under the limits there. The derivative's clock slew miss
+did not recur on the new placement.
+
+The new placement moved the top's scan_out paths. The chain-end latches
+must open early enough for scan_out's budget, which counts from the
+registers' mean, and no more than 50 ps ahead of the port registers' mean,
+and at the top these bounds lie 5 to 15 ps apart. The tree's estimate of
+the latches' own chain missed the routed arrival by up to 73 ps (scan_out
+5 ps short at 12 columns, the latches 67 ps ahead of the port registers at
+16). A new ECO step (``flow/common/latch_balance.tcl``) sizes each latch's
+own clock buffers on the extracted wires and adds one where a latch stays
+too early. The same placement left the 12-column slices' registers 44.7 ps
+behind the top's mean against the 40 ps target, because the routed tree
+came out 16 ps faster than its estimate; the tree's root delay now stops
+within 4 ps of its target.
+
+``k5_s3_d2_s0`` at 16 columns lost its cycles at the group change: group
+1's rows 3 and 4 are claimed only in group 0's last block, and the
+requester waited for all five slots before its first read. It now fetches
+the rows already placed while the allocator waits (two register bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first layout (7b5dfcc)
+     - second layout (0cca9c4)
+   * - top IR drop, VDD, 12 columns
+     - 2.598% at u_slice3
+     - see the runs below
+   * - top IR drop, VDD, 16 columns
+     - 2.040%
+     - see the runs below
+   * - scan-enable slew, 12-column top
+     - 0.3207 ns on 29 pins
+     - under the limit
+   * - clock pin slew, 16-column top
+     - 75.3 ps at one pin
+     - under the limit
+   * - slices' registers from the top's mean
+     - 26.7 ps (12), 35.5 ps (16)
+     - 35.9 ps (12), 33.1 ps (16)
+   * - chain-end latches, ECO sizing (flow, slow corner)
+     - none
+     - 12: at 287 to 293 ps, port mean 339.4, scan_out +3.9 ps;
+       16: port mean 355.7, scan_out +0.8 ps
+   * - ``k5_s3_d2_s0`` at 16 columns
+     - 879 cycles against 872
+     - 822 (RTL and both netlists)
+   * - outline, 12-column slice and top
+     - 116.586 x 117.180, 520.290 x 230.040 um
+     - 116.532 x 117.450, 519.912 x 230.040 um
+   * - outline, 16-column slice and top
+     - 121.446 x 122.310, 539.730 x 230.040 um
+     - 121.608 x 122.310, 540.216 x 230.040 um
