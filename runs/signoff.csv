@@ -125,8 +125,8 @@ im2col_slice,bench_rate_k5_s2_g4_s0,1000
 im2col_slice,bench_rate_k5_s2_g4_s1,1000
 im2col_slice,bench_rate_k5_s2_g4_s2,1000
 im2col_slice,bench_rate_k5_s2_g4_s3,1000
-im2col_slice,bench_rate_k5_s3_d2_s0,993
-im2col_slice,bench_rate_k5_s3_d2_s0_s0,993
+im2col_slice,bench_rate_k5_s3_d2_s0,1000
+im2col_slice,bench_rate_k5_s3_d2_s0_s0,1000
 im2col_slice,bench_rate_k5_w10,1000
 im2col_slice,bench_rate_k5_w10_s0,1000
 im2col_slice,bench_rate_k5_w10_s1,1000
@@ -232,18 +232,18 @@ im2col_slice,bench_rate_workload_s1,1000
 im2col_slice,bench_rate_workload_s2,1000
 im2col_slice,bench_rate_workload_s3,1000
 im2col_slice,bench_vectors_per_kcycle,4000
-im2col_slice,cell_area_um2,6348.95
-im2col_slice,core_area_um2,13598.6
-im2col_slice,die_area_um2,13661.5
+im2col_slice,cell_area_um2,6347.51
+im2col_slice,core_area_um2,13623.8
+im2col_slice,die_area_um2,13686.7
 im2col_slice,excepted_endpoints,0
 im2col_slice,exceptions,9
-im2col_slice,hold_slack_ns,0.004524
+im2col_slice,hold_slack_ns,0.000164
 im2col_slice,period_ns,1
-im2col_slice,power_mw,36.4415
-im2col_slice,setup_slack_ns,0.036505
-im2col_slice,synth_cells,28042
-im2col_slice,timed_endpoints,82771
-im2col_slice,wire_length_um,188403
+im2col_slice,power_mw,36.4403
+im2col_slice,setup_slack_ns,0.012553
+im2col_slice,synth_cells,28039
+im2col_slice,timed_endpoints,82787
+im2col_slice,wire_length_um,189961
 im2col_slice_16,bench_cycles,2934
 im2col_slice_16,bench_longest_write_refusal,8
 im2col_slice_16,bench_mbist_cycles,3990
@@ -291,10 +291,20 @@ im2col_slice_16,bench_rate_k1_h70_s0,1000
 im2col_slice_16,bench_rate_k1_h70_s1,1000
 im2col_slice_16,bench_rate_k1_h70_s2,1000
 im2col_slice_16,bench_rate_k1_h70_s3,1000
+im2col_slice_16,bench_rate_k1_s2,889
+im2col_slice_16,bench_rate_k1_s2_s0,889
+im2col_slice_16,bench_rate_k1_s2_s1,889
+im2col_slice_16,bench_rate_k1_s2_s2,889
+im2col_slice_16,bench_rate_k1_s2_s3,889
 im2col_slice_16,bench_rate_k2_d2,1000
 im2col_slice_16,bench_rate_k2_d2_s0,1000
 im2col_slice_16,bench_rate_k2_s0,1000
 im2col_slice_16,bench_rate_k2_s0_s0,1000
+im2col_slice_16,bench_rate_k2_s2_g3,481
+im2col_slice_16,bench_rate_k2_s2_g3_s0,639
+im2col_slice_16,bench_rate_k2_s2_g3_s0_s0,639
+im2col_slice_16,bench_rate_k2_s2_g3_s1,484
+im2col_slice_16,bench_rate_k2_s2_g3_s2,596
 im2col_slice_16,bench_rate_k2_s3_d2,970
 im2col_slice_16,bench_rate_k2_s3_d2_s0,970
 im2col_slice_16,bench_rate_k3_d4,1000
@@ -306,8 +316,31 @@ im2col_slice_16,bench_rate_k3_g4_s1,1000
 im2col_slice_16,bench_rate_k3_g4_s2,1000
 im2col_slice_16,bench_rate_k3_s2_d3,1000
 im2col_slice_16,bench_rate_k3_s2_d3_s0,1000
+im2col_slice_16,bench_rate_k3_s2_w20,1000
+im2col_slice_16,bench_rate_k3_s2_w20_s0,1000
+im2col_slice_16,bench_rate_k3_s2_w20_s1,1000
+im2col_slice_16,bench_rate_k3_s2_w20_s2,1000
+im2col_slice_16,bench_rate_k3_s2_w20_s3,1000
+im2col_slice_16,bench_rate_k3_s3_s0,866
+im2col_slice_16,bench_rate_k3_s3_s0_s0,866
+im2col_slice_16,bench_rate_k3_s3_w34,1000
+im2col_slice_16,bench_rate_k3_s3_w34_s0,1000
+im2col_slice_16,bench_rate_k3_s3_w34_s1,1000
+im2col_slice_16,bench_rate_k3_s3_w34_s2,1000
+im2col_slice_16,bench_rate_k3_s3_w34_s3,1000
+im2col_slice_16,bench_rate_k3_s4_w24,1000
+im2col_slice_16,bench_rate_k3_s4_w24_s0,1000
+im2col_slice_16,bench_rate_k3_s4_w24_s1,1000
+im2col_slice_16,bench_rate_k3_w20,1000
+im2col_slice_16,bench_rate_k3_w20_s0,1000
+im2col_slice_16,bench_rate_k3_w20_s1,1000
+im2col_slice_16,bench_rate_k3_w20_s2,1000
+im2col_slice_16,bench_rate_k3_w20_s3,1000
 im2col_slice_16,bench_rate_k4_s3_d4,976
 im2col_slice_16,bench_rate_k4_s3_d4_s0,976
+im2col_slice_16,bench_rate_k4_s4_w48,1000
+im2col_slice_16,bench_rate_k4_s4_w48_s0,1000
+im2col_slice_16,bench_rate_k4_s4_w48_s1,1000
 im2col_slice_16,bench_rate_k5_d2,1000
 im2col_slice_16,bench_rate_k5_d2_r3,1000
 im2col_slice_16,bench_rate_k5_d2_r3_s0,1000
@@ -327,6 +360,28 @@ im2col_slice_16,bench_rate_k5_g4,1000
 im2col_slice_16,bench_rate_k5_g4_s0,1000
 im2col_slice_16,bench_rate_k5_g4_s1,1000
 im2col_slice_16,bench_rate_k5_g4_s2,1000
+im2col_slice_16,bench_rate_k5_s2_g2,965
+im2col_slice_16,bench_rate_k5_s2_g2_s0,962
+im2col_slice_16,bench_rate_k5_s2_g2_s1,963
+im2col_slice_16,bench_rate_k5_s2_g2_s2,971
+im2col_slice_16,bench_rate_k5_s2_g2_s3,971
+im2col_slice_16,bench_rate_k5_s2_g4,1000
+im2col_slice_16,bench_rate_k5_s2_g4_s0,1000
+im2col_slice_16,bench_rate_k5_s2_g4_s1,1000
+im2col_slice_16,bench_rate_k5_s2_g4_s2,1000
+im2col_slice_16,bench_rate_k5_s2_g4_s3,1000
+im2col_slice_16,bench_rate_k5_s3_d2_s0,973
+im2col_slice_16,bench_rate_k5_s3_d2_s0_s0,973
+im2col_slice_16,bench_rate_k5_w10,1000
+im2col_slice_16,bench_rate_k5_w10_s0,1000
+im2col_slice_16,bench_rate_k5_w10_s1,1000
+im2col_slice_16,bench_rate_k5_w10_s2,1000
+im2col_slice_16,bench_rate_k5_w10_s3,1000
+im2col_slice_16,bench_rate_k6_s2,1000
+im2col_slice_16,bench_rate_k6_s2_s0,1000
+im2col_slice_16,bench_rate_k6_s2_s1,1000
+im2col_slice_16,bench_rate_k6_s2_s2,1000
+im2col_slice_16,bench_rate_k6_s2_s3,1000
 im2col_slice_16,bench_rate_k7_d2_r3,1000
 im2col_slice_16,bench_rate_k7_d2_r3_s0,1000
 im2col_slice_16,bench_rate_k7_d2_r3_s1,1000
@@ -401,6 +456,11 @@ im2col_slice_16,bench_rate_rand_10_s1,1000
 im2col_slice_16,bench_rate_rand_10_s2,1000
 im2col_slice_16,bench_rate_rand_11,960
 im2col_slice_16,bench_rate_rand_11_s0,960
+im2col_slice_16,bench_rate_s4_d4_p15,1000
+im2col_slice_16,bench_rate_s4_d4_p15_s0,1000
+im2col_slice_16,bench_rate_s4_d4_p15_s1,1000
+im2col_slice_16,bench_rate_s4_d4_p15_s2,1000
+im2col_slice_16,bench_rate_s4_d4_p15_s3,1000
 im2col_slice_16,bench_rate_tall_k1,1000
 im2col_slice_16,bench_rate_tall_k1_s0,1000
 im2col_slice_16,bench_rate_tall_k1_s1,1000
@@ -417,18 +477,18 @@ im2col_slice_16,bench_rate_workload_s1,1000
 im2col_slice_16,bench_rate_workload_s2,1000
 im2col_slice_16,bench_rate_workload_s3,1000
 im2col_slice_16,bench_vectors_per_kcycle,4000
-im2col_slice_16,cell_area_um2,6921.33
-im2col_slice_16,core_area_um2,14788.5
-im2col_slice_16,die_area_um2,14854.1
+im2col_slice_16,cell_area_um2,6944.02
+im2col_slice_16,core_area_um2,14808.2
+im2col_slice_16,die_area_um2,14873.9
 im2col_slice_16,excepted_endpoints,0
 im2col_slice_16,exceptions,9
-im2col_slice_16,hold_slack_ns,0.002552
+im2col_slice_16,hold_slack_ns,0.003912
 im2col_slice_16,period_ns,1
-im2col_slice_16,power_mw,37.7184
-im2col_slice_16,setup_slack_ns,0.014347
-im2col_slice_16,synth_cells,30998
-im2col_slice_16,timed_endpoints,92363
-im2col_slice_16,wire_length_um,208889
+im2col_slice_16,power_mw,37.8603
+im2col_slice_16,setup_slack_ns,0.017444
+im2col_slice_16,synth_cells,30955
+im2col_slice_16,timed_endpoints,92379
+im2col_slice_16,wire_length_um,211669
 im2col_top,bench_cycles,3494
 im2col_top,bench_longest_write_refusal,8
 im2col_top,bench_mbist_cycles,3990
