@@ -16,10 +16,9 @@ of those layouts are the ones committed in ``views/``. Release 1.1 changed
 the top of release 1.0 by a metal-only ECO (``runs/eco-1.1.rst``), whose
 views stay in ``views/im2col_top_eco/`` under the same file names. Release
 1.2 builds that change from its sources, and sections Memory BIST through
-the TAP, Spare cells and Scan give what it changed. On these layouts the
-sign-off of the 12-column slice fails only on its recorded setup slack
-(+12.6 ps against +36.5 ps recorded) and on its die-area goal, and that of
-the 16-column slice also fails on its mutants. The project's own checks
+the TAP, Spare cells and Scan give what it changed. On these layouts
+every check of the 12-column top passes, the 12-column slice is open on its
+die-area goal, and the 16-column slice on its mutants. The project's own checks
 pass at both widths: flat timing, scan shift, BIST and reset on the routed
 netlists, the floorplan and clock targets, the bump map and the chain maps.
 
@@ -430,11 +429,11 @@ Power, IR drop and bumps
 Sign-off measures power at the typical corner over the peak window of the
 testbench's workload, in which every slice issues a vector, four bank reads
 are granted and the network writes in every cycle. In the runs of both
-levels that window runs from 1,243 to 1,498 ns (256 cycles).
-The table gives func, and shift and capture follow in their own section
-below. SRAM power is the estimate of the Specification (3 mW per
-``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure below
-is an estimate.
+levels that window runs from 1,282 to 1,537 ns (256 cycles).
+The table gives func at 12 columns, and shift and capture follow in their
+own section below. SRAM power is the estimate of the Specification (3 mW
+per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``), so every figure
+below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -443,29 +442,29 @@ is an estimate.
      - slice
      - top
    * - total power
-     - 35.9 mW
-     - 222.9 mW, 1.9 W/mm² over the die
+     - 36.4 mW
+     - 224.6 mW, 1.9 W/mm² over the die
    * - clock tree
      - 2.6 mW
      - 2.7 mW
    * - registers
-     - 6.6 mW
-     - 3.8 mW
+     - 7.1 mW
+     - 3.9 mW
    * - other logic
-     - 3.0 mW
-     - 9.4 mW
+     - 3.4 mW
+     - 8.6 mW
    * - macros
-     - 23.7 mW (four line-buffer SRAMs)
-     - 207.0 mW (four slices at 35.9 mW each, eight banks)
+     - 23.3 mW (four line-buffer SRAMs)
+     - 209.5 mW (four slices at 36.4 mW each, eight banks)
    * - static IR drop, VDD and VSS
-     - 0.24% and 0.22% (1.66 and 1.57 mV), within 0.3%
-     - 2.09% and 2.04% (14.6 and 14.3 mV), within 2.1%
+     - 0.208% and 0.208% (1.46 mV), within 0.3%
+     - 1.559% and 1.547% (10.9 and 10.8 mV), within 2.1%
 
-The drops of the two levels add to 2.324% on VDD at the workload's power
-(``make ir-sum``: 2.086% at the top and 0.238% in the slice), 2.905% at
+The drops of the two levels add to 1.767% on VDD at the workload's power
+(``make ir-sum``: 1.559% at the top and 0.208% in the slice), 2.209% at
 1.25 times that power, within the specification's 3%. On VSS they add to
-2.263%, 2.829% at 1.25 times. The top's worst drop lies at the centre of its
-north edge (250.7, 226.3 µm), 43 µm north of the last bump pads.
+1.755%, 2.194% at 1.25 times. The top's worst drop lies in its east slice
+(443.2, 77.7 µm).
 
 The top's grid and its IR-drop analysis assume 55 bumps, 28 VDD and 27 VSS,
 on a 50 µm array that fills the die: as many columns and rows as hold a

@@ -615,8 +615,8 @@ im2col_top,bench_rate_k5_s2_g4_s0,1000
 im2col_top,bench_rate_k5_s2_g4_s1,1000
 im2col_top,bench_rate_k5_s2_g4_s2,1000
 im2col_top,bench_rate_k5_s2_g4_s3,1000
-im2col_top,bench_rate_k5_s3_d2_s0,993
-im2col_top,bench_rate_k5_s3_d2_s0_s0,993
+im2col_top,bench_rate_k5_s3_d2_s0,1000
+im2col_top,bench_rate_k5_s3_d2_s0_s0,1000
 im2col_top,bench_rate_k5_w10,1000
 im2col_top,bench_rate_k5_w10_s0,1000
 im2col_top,bench_rate_k5_w10_s1,1000
@@ -722,19 +722,19 @@ im2col_top,bench_rate_workload_s1,1000
 im2col_top,bench_rate_workload_s2,1000
 im2col_top,bench_rate_workload_s3,1000
 im2col_top,bench_vectors_per_kcycle,4000
-im2col_top,cell_area_um2,3418.75
-im2col_top,core_area_um2,119407
-im2col_top,die_area_um2,119688
+im2col_top,cell_area_um2,3180.96
+im2col_top,core_area_um2,119320
+im2col_top,die_area_um2,119601
 im2col_top,excepted_endpoints,3396
 im2col_top,exceptions,26
-im2col_top,hold_slack_ns,0.004556
+im2col_top,hold_slack_ns,0.004426
 im2col_top,max_delays_ns,36.5
 im2col_top,period_ns,1
-im2col_top,power_mw,225.495
-im2col_top,setup_slack_ns,0.038188
+im2col_top,power_mw,224.608
+im2col_top,setup_slack_ns,0.037436
 im2col_top,synth_cells,11459
 im2col_top,timed_endpoints,37955
-im2col_top,wire_length_um,460650
+im2col_top,wire_length_um,462347
 im2col_top_16,bench_cycles,2934
 im2col_top_16,bench_longest_write_refusal,8
 im2col_top_16,bench_mbist_cycles,3990
