@@ -176,6 +176,9 @@ if WINDOW_COLUMNS == 16:
         "k3_s3_s0": Layer(64, 13, kernel=3, stride=3, run_rows=5, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
                           base=0, row_pitch=64),
         "k2_s0": Layer(64, 5, kernel=2, run_rows=5, pad_bottom=1, pad_right=1, base=0, row_pitch=64),
+        # seven live rows and three new rows an output row: the row slots run
+        # short in every pass, so a slot released late costs cycles
+        "k7_s3_d2_s0": Layer(64, 25, kernel=7, stride=3, dilation=2, run_rows=5, base=0, row_pitch=64),
     }
 
 

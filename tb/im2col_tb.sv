@@ -1644,6 +1644,7 @@ module im2col_tb;
       run_case("k1_s3_s0");
     end else begin
       run_case("k3_s3_s0");
+      run_case("k7_s3_d2_s0");
     end
     run_case("k5_s3_d2_s0");
   endtask
