@@ -71,6 +71,12 @@ release 1.1 (0x1C2C0101 and 0x20C2C001). Release 1.1's ECO stays in
      - Scan-enable pins at 0.3207 ns against 0.32, slices' registers up to
        44.7 ps from the top's mean against 40, and latches that missed
        ``scan_out``'s budget or the port skew limit after routing.
+   * - The testbench holds ``k7_s3_d2_s0`` at 16 columns (7x7, stride 3,
+       dilation 2, one slice), a layer whose row slots run short in every
+       pass.
+     - No case failed when a row slot was released late, and the
+       derivative slice's bench caught 25 of its 30 drawn mutants against
+       the 85% bar; it now catches 26.
 
 Release 2.0
 -----------

@@ -226,6 +226,13 @@ unchanged): the power and ir checks both gave the same refusal,
 run ended ``SIGNOFF PARTIAL`` with both checks OPEN under their rows. The
 rows stay.
 
+It was made a third time with signoff 1.6d on release 1.2's slice (the
+layout of 0cca9c4, built again from the sources of e36e1e6 on a
+new machine with every committed view unchanged; ``--out`` of its own,
+``-j 2``): the power and ir checks gave
+the same refusal with the same window, and the run ended ``SIGNOFF
+PARTIAL`` with both checks OPEN under their rows.
+
 The same pattern with the load and unload at 1 ns stands in. Without cell
 delays the state that the two pulses start from does not depend on the
 shift rate, because every scan flop takes its chain neighbour on every
