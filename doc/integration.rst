@@ -17,8 +17,9 @@ the top of release 1.0 by a metal-only ECO (``runs/eco-1.1.rst``), whose
 views stay in ``views/im2col_top_eco/`` under the same file names. Release
 1.2 builds that change from its sources, and sections Memory BIST through
 the TAP, Spare cells and Scan give what it changed. On these layouts
-every check of the 12-column top passes, the 12-column slice is open on its
-die-area goal, and the 16-column slice on its mutants. The project's own checks
+both 16-column levels are signed off; the 12-column slice is open on its
+die-area goal, and the 12-column top passes every check but the one that
+asks for a signed-off slice. The project's own checks
 pass at both widths: flat timing, scan shift, BIST and reset on the routed
 netlists, the floorplan and clock targets, the bump map and the chain maps.
 
@@ -897,9 +898,9 @@ in ``views/im2col_top_16/`` and ``views/im2col_slice_16/`` and its test
 files in ``handoff/test/im2col_top_16/``, all named after the cells, and
 ``make COLUMNS=16 handoff`` builds its GDS, netlists and SPEF. Every rule
 of these notes holds for it, with the figures below in place of the
-12-column product's. The figures come from its whole sign-off runs
-(``runs/derivative-16.rst``) and from the project's own checks of its
-layouts.
+12-column product's. The figures come from the whole sign-off runs of
+release 1.2's layouts (``runs/repairs.rst``) and from the project's own
+checks of the same layouts, but for the mbist row.
 
 .. list-table::
    :header-rows: 1
@@ -922,12 +923,12 @@ layouts.
      - the same array and pattern from (20.108, 15.020) um, and the same
        straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
-     - 222.9 mW (slices 35.9 mW each)
-     - 227.7 mW (slices 36.8 mW each)
-   * - static IR drop, VDD, at the workload
-     - top 2.09%, slice 0.24%, 2.91% together at 1.25 times
-     - top 2.00% (at the centre of the north edge), slice 0.30%,
-       2.87% together at 1.25 times
+     - 224.6 mW (slices 36.4 mW each)
+     - 231.8 mW (slices 37.9 mW each)
+   * - static IR drop at the workload, worse rail
+     - top 1.559% (VDD), slice 0.208%, 2.209% together at 1.25 times
+     - top 1.342% (VSS; 1.336% on VDD), slice 0.209%, 1.938% together
+       at 1.25 times
    * - power and IR drop in mbist, measured on the layouts before
        release 1.2
      - top 185.1 mW and 1.679%, slice 29.9 mW and 0.212%
@@ -963,7 +964,8 @@ Known limitations
        a marker outside the sample is not seen. Markers on the memories'
        pins count only at the top, where the slice's layout is merged.
      - The slice's sign-off DRC samples 36 of its 144 windows a draw, and
-       the top's 250 of its 1,248. Neither level's draw found a marker
+       the top's 250 of its 1,248 (at 16 columns 36 of 169 and 264 of
+       1,320). Neither level's draw found a marker
        outside the classes that stock blocks also break.
    * - Hold margins are small at the fast corner.
      - At sign-off +0.2 ps in the slice. Flat timing of both levels gives
@@ -975,8 +977,9 @@ Known limitations
        ``fakeram_256x128``.
    * - Power and IR drop rest on the estimated SRAM power. Capture is
        measured on its pattern shifting at 1 GHz.
-     - The top 222.9 mW in func, 212.1 mW in capture and 114.6 mW in
-       shift, with 35.9, 35.0 and 17.6 mW for each slice.
+     - The top 224.6 mW in func (release 1.2), and on release 1.1's
+       layouts 212.1 mW in capture and 114.6 mW in shift, with 36.4, 35.0
+       and 17.6 mW for each slice.
    * - The slice has 12 window columns, below the plan's 16.
      - 96 bytes a cycle for the four engines, against 128 at 16 columns.
    * - The rate tables hold only without bank conflicts. Where the reads

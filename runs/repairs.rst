@@ -253,10 +253,10 @@ the rows already placed while the allocator waits (two register bits).
      - second layout (0cca9c4)
    * - top IR drop, VDD, 12 columns
      - 2.598% at u_slice3
-     - see the runs below
+     - 1.559% at u_slice3 (whole run below)
    * - top IR drop, VDD, 16 columns
      - 2.040%
-     - see the runs below
+     - 1.336% (whole run below)
    * - scan-enable slew, 12-column top
      - 0.3207 ns on 29 pins
      - under the limit
@@ -279,3 +279,86 @@ the rows already placed while the allocator waits (two register bits).
    * - outline, 16-column slice and top
      - 121.446 x 122.310, 539.730 x 230.040 um
      - 121.608 x 122.310, 540.216 x 230.040 um
+
+Whole runs of the second layout
+-------------------------------
+
+The layouts of 0cca9c4 were built again on a new machine with ``make route
+handoff`` at both widths (``THREADS=4``), and every committed view (LEF,
+Liberty at three corners, the flat SDC of each mode, pin and bump maps) came
+out unchanged. Before the runs the testbench gained ``k7_s3_d2_s0`` at 16
+columns (commit 09dc3e2): the derivative slice's draw had left five
+survivors, 83.3% against 85%. Simulating each survivor on random and
+chosen layers showed that the slot tag survivor (slot 3's last use written
+to slot 7) keeps slot 3 until its stale count comes round, which costs
+cycles only where the slots run short. In a 7x7 layer at stride 3 and
+dilation 2 on slice 0 each later output row of a row class claims three new
+rows while seven are live; the mutant took 3,952 cycles for slice 0's 3,920
+vectors against the figure's 3,934 (992 per 1000 against 996), and the
+RTL as it is gives 998 per 1000. The other
+four survivors are listed in the README with the reason each stays.
+
+Whole runs with ``--record`` at commit 09dc3e2, both slices side by side and
+then both tops, each with ``-j 4``::
+
+   SIGNOFF OPEN im2col_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS im2col_slice_16: 29 passed; not applicable: frozen, antenna, levels, goals, record
+   SIGNOFF OPEN im2col_top (not signed off): 30 passed; open: levels; not applicable: frozen, antenna, record
+   SIGNOFF PASS im2col_top_16: 31 passed; not applicable: frozen, antenna, record
+
+The 12-column top's open item::
+
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail im2col_slice: build/signoff/im2col_slice/report.json says OPEN [open: listed at the block's level]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``im2col_slice``
+     - ``im2col_top``
+     - ``im2col_slice_16``
+     - ``im2col_top_16``
+   * - setup, SS
+     - +12.6 ps
+     - +37.4 ps
+     - +17.4 ps
+     - +23.1 ps
+   * - hold, FF
+     - +0.2 ps
+     - +4.4 ps
+     - +3.9 ps
+     - +4.4 ps
+   * - power at the workload's peak window
+     - 36.44 mW
+     - 224.6 mW
+     - 37.86 mW
+     - 231.8 mW
+   * - IR drop, worse rail
+     - 0.208%
+     - 1.559%
+     - 0.209%
+     - 1.342%
+   * - mutants, all and control
+     - 86.7%, 95%
+     - 93.3%, 80%
+     - 86.7%, 95%
+     - 93.3%, 80%
+   * - DRC windows drawn
+     - 36 of 144
+     - 250 of 1,248
+     - 36 of 169
+     - 264 of 1,320
+
+``make ir-sum``: 1.767% on VDD at the workload's power and 2.209% at 1.25
+times at 12 columns, 1.545% and 1.931% at 16 (VSS 1.550% and 1.938%). The
+project's own checks (``make target-check bump-check flat-timing
+scan-shift-final scan-shift-final-top chain-map-check bist-svf
+reset-gate``, and with ``COLUMNS=16``) all passed on the same builds; flat
+timing's worst setup is +3.5 ps (12, ``scan_out[2]``) and +3.9 ps (16,
+``scan_out[3]``), its worst hold +4.4 and +4.1 ps. The capture pattern
+shifting at 100 MHz was run once more on the 12-column slice and refused as
+before (``runs/test-mode-power.rst``). CI from a clean clone of 09dc3e2 with
+an empty ``HOME``: 19 passed, 0 failed, in 22 minutes while both slices'
+whole runs shared the machine. Not run: release runs, DRC seeds beyond the
+default draws, shift, capture and mbist power of these layouts.

@@ -405,6 +405,8 @@ im2col_slice_16,bench_rate_k7_r3_s0,1000
 im2col_slice_16,bench_rate_k7_r3_s1,1000
 im2col_slice_16,bench_rate_k7_r3_s2,1000
 im2col_slice_16,bench_rate_k7_r3_s3,1000
+im2col_slice_16,bench_rate_k7_s3_d2_s0,998
+im2col_slice_16,bench_rate_k7_s3_d2_s0_s0,998
 im2col_slice_16,bench_rate_left_k5_s2,1000
 im2col_slice_16,bench_rate_left_k5_s2_s0,1000
 im2col_slice_16,bench_rate_left_k5_s2_s1,1000
@@ -782,10 +784,20 @@ im2col_top_16,bench_rate_k1_h70_s0,1000
 im2col_top_16,bench_rate_k1_h70_s1,1000
 im2col_top_16,bench_rate_k1_h70_s2,1000
 im2col_top_16,bench_rate_k1_h70_s3,1000
+im2col_top_16,bench_rate_k1_s2,889
+im2col_top_16,bench_rate_k1_s2_s0,889
+im2col_top_16,bench_rate_k1_s2_s1,889
+im2col_top_16,bench_rate_k1_s2_s2,889
+im2col_top_16,bench_rate_k1_s2_s3,889
 im2col_top_16,bench_rate_k2_d2,1000
 im2col_top_16,bench_rate_k2_d2_s0,1000
 im2col_top_16,bench_rate_k2_s0,1000
 im2col_top_16,bench_rate_k2_s0_s0,1000
+im2col_top_16,bench_rate_k2_s2_g3,481
+im2col_top_16,bench_rate_k2_s2_g3_s0,639
+im2col_top_16,bench_rate_k2_s2_g3_s0_s0,639
+im2col_top_16,bench_rate_k2_s2_g3_s1,484
+im2col_top_16,bench_rate_k2_s2_g3_s2,596
 im2col_top_16,bench_rate_k2_s3_d2,970
 im2col_top_16,bench_rate_k2_s3_d2_s0,970
 im2col_top_16,bench_rate_k3_d4,1000
@@ -797,8 +809,31 @@ im2col_top_16,bench_rate_k3_g4_s1,1000
 im2col_top_16,bench_rate_k3_g4_s2,1000
 im2col_top_16,bench_rate_k3_s2_d3,1000
 im2col_top_16,bench_rate_k3_s2_d3_s0,1000
+im2col_top_16,bench_rate_k3_s2_w20,1000
+im2col_top_16,bench_rate_k3_s2_w20_s0,1000
+im2col_top_16,bench_rate_k3_s2_w20_s1,1000
+im2col_top_16,bench_rate_k3_s2_w20_s2,1000
+im2col_top_16,bench_rate_k3_s2_w20_s3,1000
+im2col_top_16,bench_rate_k3_s3_s0,866
+im2col_top_16,bench_rate_k3_s3_s0_s0,866
+im2col_top_16,bench_rate_k3_s3_w34,1000
+im2col_top_16,bench_rate_k3_s3_w34_s0,1000
+im2col_top_16,bench_rate_k3_s3_w34_s1,1000
+im2col_top_16,bench_rate_k3_s3_w34_s2,1000
+im2col_top_16,bench_rate_k3_s3_w34_s3,1000
+im2col_top_16,bench_rate_k3_s4_w24,1000
+im2col_top_16,bench_rate_k3_s4_w24_s0,1000
+im2col_top_16,bench_rate_k3_s4_w24_s1,1000
+im2col_top_16,bench_rate_k3_w20,1000
+im2col_top_16,bench_rate_k3_w20_s0,1000
+im2col_top_16,bench_rate_k3_w20_s1,1000
+im2col_top_16,bench_rate_k3_w20_s2,1000
+im2col_top_16,bench_rate_k3_w20_s3,1000
 im2col_top_16,bench_rate_k4_s3_d4,976
 im2col_top_16,bench_rate_k4_s3_d4_s0,976
+im2col_top_16,bench_rate_k4_s4_w48,1000
+im2col_top_16,bench_rate_k4_s4_w48_s0,1000
+im2col_top_16,bench_rate_k4_s4_w48_s1,1000
 im2col_top_16,bench_rate_k5_d2,1000
 im2col_top_16,bench_rate_k5_d2_r3,1000
 im2col_top_16,bench_rate_k5_d2_r3_s0,1000
@@ -818,6 +853,28 @@ im2col_top_16,bench_rate_k5_g4,1000
 im2col_top_16,bench_rate_k5_g4_s0,1000
 im2col_top_16,bench_rate_k5_g4_s1,1000
 im2col_top_16,bench_rate_k5_g4_s2,1000
+im2col_top_16,bench_rate_k5_s2_g2,965
+im2col_top_16,bench_rate_k5_s2_g2_s0,962
+im2col_top_16,bench_rate_k5_s2_g2_s1,963
+im2col_top_16,bench_rate_k5_s2_g2_s2,971
+im2col_top_16,bench_rate_k5_s2_g2_s3,971
+im2col_top_16,bench_rate_k5_s2_g4,1000
+im2col_top_16,bench_rate_k5_s2_g4_s0,1000
+im2col_top_16,bench_rate_k5_s2_g4_s1,1000
+im2col_top_16,bench_rate_k5_s2_g4_s2,1000
+im2col_top_16,bench_rate_k5_s2_g4_s3,1000
+im2col_top_16,bench_rate_k5_s3_d2_s0,973
+im2col_top_16,bench_rate_k5_s3_d2_s0_s0,973
+im2col_top_16,bench_rate_k5_w10,1000
+im2col_top_16,bench_rate_k5_w10_s0,1000
+im2col_top_16,bench_rate_k5_w10_s1,1000
+im2col_top_16,bench_rate_k5_w10_s2,1000
+im2col_top_16,bench_rate_k5_w10_s3,1000
+im2col_top_16,bench_rate_k6_s2,1000
+im2col_top_16,bench_rate_k6_s2_s0,1000
+im2col_top_16,bench_rate_k6_s2_s1,1000
+im2col_top_16,bench_rate_k6_s2_s2,1000
+im2col_top_16,bench_rate_k6_s2_s3,1000
 im2col_top_16,bench_rate_k7_d2_r3,1000
 im2col_top_16,bench_rate_k7_d2_r3_s0,1000
 im2col_top_16,bench_rate_k7_d2_r3_s1,1000
@@ -841,6 +898,8 @@ im2col_top_16,bench_rate_k7_r3_s0,1000
 im2col_top_16,bench_rate_k7_r3_s1,1000
 im2col_top_16,bench_rate_k7_r3_s2,1000
 im2col_top_16,bench_rate_k7_r3_s3,1000
+im2col_top_16,bench_rate_k7_s3_d2_s0,998
+im2col_top_16,bench_rate_k7_s3_d2_s0_s0,998
 im2col_top_16,bench_rate_left_k5_s2,1000
 im2col_top_16,bench_rate_left_k5_s2_s0,1000
 im2col_top_16,bench_rate_left_k5_s2_s1,1000
@@ -892,6 +951,11 @@ im2col_top_16,bench_rate_rand_10_s1,1000
 im2col_top_16,bench_rate_rand_10_s2,1000
 im2col_top_16,bench_rate_rand_11,960
 im2col_top_16,bench_rate_rand_11_s0,960
+im2col_top_16,bench_rate_s4_d4_p15,1000
+im2col_top_16,bench_rate_s4_d4_p15_s0,1000
+im2col_top_16,bench_rate_s4_d4_p15_s1,1000
+im2col_top_16,bench_rate_s4_d4_p15_s2,1000
+im2col_top_16,bench_rate_s4_d4_p15_s3,1000
 im2col_top_16,bench_rate_tall_k1,1000
 im2col_top_16,bench_rate_tall_k1_s0,1000
 im2col_top_16,bench_rate_tall_k1_s1,1000
@@ -908,19 +972,19 @@ im2col_top_16,bench_rate_workload_s1,1000
 im2col_top_16,bench_rate_workload_s2,1000
 im2col_top_16,bench_rate_workload_s3,1000
 im2col_top_16,bench_vectors_per_kcycle,4000
-im2col_top_16,cell_area_um2,3751.92
-im2col_top_16,core_area_um2,123868
-im2col_top_16,die_area_um2,124159
+im2col_top_16,cell_area_um2,3305.83
+im2col_top_16,core_area_um2,123980
+im2col_top_16,die_area_um2,124271
 im2col_top_16,excepted_endpoints,3396
 im2col_top_16,exceptions,26
-im2col_top_16,hold_slack_ns,0.002928
+im2col_top_16,hold_slack_ns,0.00437
 im2col_top_16,max_delays_ns,36.5
 im2col_top_16,period_ns,1
-im2col_top_16,power_mw,233.3
-im2col_top_16,setup_slack_ns,0.049506
+im2col_top_16,power_mw,231.794
+im2col_top_16,setup_slack_ns,0.023148
 im2col_top_16,synth_cells,11417
 im2col_top_16,timed_endpoints,38979
-im2col_top_16,wire_length_um,523344
+im2col_top_16,wire_length_um,495842
 im2col_top_eco,bench_cycles,3459
 im2col_top_eco,bench_longest_write_refusal,8
 im2col_top_eco,bench_mbist_cycles,3990
