@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=groups",
       "+test=stride",
+      "+test=one_run",
       "+test=dilation",
       "+test=backpressure",
       "+test=limits",

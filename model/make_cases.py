@@ -179,8 +179,38 @@ if WINDOW_COLUMNS == 16:
         # seven live rows and three new rows an output row: the row slots run
         # short in every pass, so a slot released late costs cycles
         "k7_s3_d2_s0": Layer(64, 25, kernel=7, stride=3, dilation=2, run_rows=5, base=0, row_pitch=64),
+        # a strided layer of one vector a cycle, whose first pass's second tap
+        # must not wait
+        "k7_s2_g3_s0": Layer(51, 6, groups=3, kernel=7, stride=2, run_rows=3, pad_bottom=6, pad_right=5, base=0,
+                             row_pitch=51, group_pitch=51),
     }
 
+# one-run layers on slice 0, held at both column counts: full first blocks
+# with short last blocks, 1x1 at stride 3 and 4, and 1x1 with a short first
+# segment
+CASES |= {
+    "k3_s3_g10_s0": Layer(46, 15, groups=10, kernel=3, stride=3, run_rows=5, pad_bottom=2, pad_left=2, base=0,
+                          row_pitch=46, group_pitch=92),
+    "k4_s4_d3_s0": Layer(39, 37, groups=2, kernel=4, stride=4, dilation=3, run_rows=7, pad_right=4, base=0,
+                         row_pitch=39, group_pitch=195),
+    "k4_s4_g13_s0": Layer(64, 7, groups=13, kernel=4, stride=4, run_rows=1, pad_right=7, base=0, row_pitch=64,
+                          group_pitch=64),
+    "k3_s4_g11_s0": Layer(64, 20, groups=11, kernel=3, stride=4, run_rows=5, pad_right=6, base=0, row_pitch=64,
+                          group_pitch=192),
+    "k1_s3_g16_s0": Layer(64, 15, groups=16, kernel=1, stride=3, run_rows=5, pad_left=2, base=0, row_pitch=64,
+                          group_pitch=128),
+    "k1_g14_s0": Layer(15, 5, groups=14, kernel=1, run_rows=5, pad_left=10, base=0, row_pitch=15, group_pitch=15),
+    "k1_w18_s0": Layer(18, 1, groups=2, kernel=1, run_rows=1, pad_left=10, pad_right=10, base=0, row_pitch=18,
+                       group_pitch=18),
+    "k3_s3_d4_s0": Layer(64, 25, groups=3, kernel=3, stride=3, dilation=4, run_rows=7, pad_top=4, pad_right=1,
+                         base=0, row_pitch=64, group_pitch=0),
+    "k4_s4_d3_r3_s0": Layer(64, 17, groups=2, kernel=4, stride=4, dilation=3, run_rows=3, pad_bottom=4,
+                            pad_right=12, base=0, row_pitch=64, group_pitch=192),
+    "k4_s3_d2_s0": Layer(58, 21, groups=2, kernel=4, stride=3, dilation=2, run_rows=7, base=0, row_pitch=58,
+                         group_pitch=174),
+    "k1_s4_g16_s0": Layer(64, 12, groups=16, kernel=1, stride=4, run_rows=3, pad_right=1, base=0, row_pitch=64,
+                          group_pitch=128),
+}
 
 # cases in which every slice issues its first vector in the same cycle: no
 # network writes, and the slices' first reads meet no other word of their banks
@@ -190,6 +220,11 @@ ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "
 # seen in the arbiter's grants; the rate figure assumes no bank conflict, so
 # their rates are printed and not held
 BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
+
+# cases whose pitches make pixels of different rows or groups share a word;
+# the tile is written whole before them and only read, so the streams hold
+RATE_ONLY_PITCHES = {"k3_s3_g10_s0", "k4_s4_d3_s0", "k4_s4_g13_s0", "k3_s4_g11_s0", "k1_s3_g16_s0",
+                     "k3_s3_d4_s0", "k4_s4_d3_r3_s0", "k4_s3_d2_s0", "k1_s4_g16_s0"}
 
 
 RANDOM_SEED = 7
@@ -269,6 +304,11 @@ def kernel_rows(layer, out_y):
     return rows
 
 
+def below_input(layer, out_y):
+    """An output row whose kernel rows all lie in the padding below the input."""
+    return out_y * layer.stride - layer.pad_top >= layer.in_height
+
+
 def fetched_columns(layer, end=None):
     """Columns of one row that are fetched: for each residue of x + pad_left modulo
     the stride that a kernel column reaches, the first to the last column that its
@@ -341,8 +381,10 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
 
     A pass takes max(V, F, (L + F) / 2, (L - M + F) / 2 + M_p) cycles, with F,
     L, the moved loads M and those of the busier pair M_p averaged over the
-    passes of one group of a run, and an output row whose new rows exceed the
-    slots that the previous output row leaves free adds the refill cycles.
+    passes of one group of a run. A pass whose kernel rows all lie in the
+    padding below the input takes V and is left out of the averages. An
+    output row whose new rows exceed the slots that the previous output row
+    leaves free adds the refill cycles.
     """
     blocks = layer.blocks(columns)
     vectors = layer.vectors_per_pass()
@@ -356,7 +398,9 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
     started = False
     for run in layer.run_of_slice(slice_id):
         rows = layer.run_rows_in_order(run)
-        fills = len({iy for y in rows for iy in kernel_rows(layer, y)}) * row_words / (len(rows) * blocks)
+        reading = [y for y in rows if not below_input(layer, y)]
+        fetched = len({iy for y in rows for iy in kernel_rows(layer, y)}) * row_words
+        fills = fetched / (len(reading) * blocks) if reading else 0.0
         line = max((loads + fills) / 2, (loads - moved + fills) / 2 + busier)
         pass_cycles = max(vectors, fills, line)
         for group in range(layer.groups):
@@ -367,7 +411,7 @@ def rate_cycles(layer, slice_id, columns=WINDOW_COLUMNS):
                     if len(set(live) - set(kept)) > ROW_SLOTS - len(previous[1]):
                         cycles += REFILL_CYCLES_7X7 if layer.kernel == 7 else REFILL_CYCLES
                 previous = (group, live)
-                cycles += blocks * pass_cycles
+                cycles += blocks * (vectors if below_input(layer, out_y) else pass_cycles)
                 if live and not started:
                     cycles += first_pass_wait(layer, out_y, pass_cycles, columns)
                     started = True
@@ -451,7 +495,8 @@ def main():
 
     for name, layer in CASES.items():
         layer.check()
-        check_aliasing(name, layer)
+        if name not in RATE_ONLY_PITCHES:
+            check_aliasing(name, layer)
         counts = write_case(out / f"{name}.hex", layer, tile, name in ALIGNED_START, name in BANK_CONFLICT)
         print(f"{name:10s} out {layer.out_width}x{layer.out_height} vectors {counts} of {SLICES} slices")
 

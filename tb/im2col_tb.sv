@@ -134,6 +134,8 @@ module im2col_tb;
 
   // run state
   string test_name = "workload";
+  string case_dir = "tests/cases/";
+  string case_only = "";
   string case_name = "";
   int errors = 0;
   longint cycle = 0;
@@ -1002,7 +1004,7 @@ module im2col_tb;
     for (int n = 0; n < CASE_ENTRIES; n++) begin
       case_mem[n] = '0;
     end
-    $readmemh({"tests/cases/", name, ".hex"}, case_mem);
+    $readmemh({case_dir, name, ".hex"}, case_mem);
     header = case_mem[0];
     case_shape = header[31:0];
     case_kernel = header[63:32];
@@ -1647,6 +1649,25 @@ module im2col_tb;
       run_case("k7_s3_d2_s0");
     end
     run_case("k5_s3_d2_s0");
+  endtask
+
+  // one run on slice 0 in layers whose blocks, strides or first segments
+  // leave few cycles between reads, each held to the rate method
+  task automatic test_one_run();
+    run_case("k3_s3_g10_s0");
+    run_case("k4_s4_d3_s0");
+    run_case("k4_s4_g13_s0");
+    run_case("k3_s4_g11_s0");
+    run_case("k1_s3_g16_s0");
+    run_case("k1_g14_s0");
+    run_case("k1_w18_s0");
+    run_case("k3_s3_d4_s0");
+    run_case("k4_s4_d3_r3_s0");
+    run_case("k4_s3_d2_s0");
+    run_case("k1_s4_g16_s0");
+    if (COLUMNS == 16) begin
+      run_case("k7_s2_g3_s0");
+    end
   endtask
 
   task automatic test_dilation();
@@ -2534,6 +2555,8 @@ module im2col_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("case=%s", case_only));
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ 64'(seed);
     end
@@ -2590,6 +2613,8 @@ module im2col_tb;
       "workload": test_workload();
       "groups": test_groups();
       "stride": test_stride();
+      "one_run": test_one_run();
+      "case": run_case(case_only);
       "dilation": test_dilation();
       "backpressure": test_backpressure();
       "limits": test_limits();
