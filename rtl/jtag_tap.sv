@@ -104,8 +104,9 @@ module jtag_tap
   // Only single levels cross through synchronizers. The fail flags and the
   // answer code are copied into tck flops under a synchronized qualifier,
   // while the core holds them stable, and the copies are what is captured.
-  // A TAP reset clears the synchronizers of running and of the reset flag,
-  // whose power-up values would otherwise be read as the core's.
+  // A TAP reset clears the synchronizer of running, whose power-up value
+  // would otherwise open a run. The reset flag's synchronizer keeps sampling
+  // through a TAP reset, so a core reset inside one is still seen.
   logic       ack_sync;
   logic       done_sync;
   logic       running_sync;
@@ -130,11 +131,10 @@ module jtag_tap
     .q       (running_sync)
   );
 
-  sync_async_clear u_core_reset_sync (
-    .clk     (tck),
-    .clear_n (trst_n),
-    .d       (core_reset_flag),
-    .q       (core_reset_sync)
+  sync_2ff u_core_reset_sync (
+    .clk (tck),
+    .d   (core_reset_flag),
+    .q   (core_reset_sync)
   );
 
   // answer toggle
@@ -184,7 +184,9 @@ module jtag_tap
   // outcome
   // An open run is one whose running flag has been seen, so a run accepted
   // before a TAP reset still counts. At the rise of the core's reset flag
-  // OUTCOME reads aborted for an open run and none otherwise.
+  // OUTCOME reads aborted for an open run and none otherwise. While trst_n is
+  // low the flag's history stays clear, so every cycle in which the flag is
+  // seen counts as its rise.
   logic       core_reset_rise;
   logic       running_last;
   logic       run_open;
