@@ -599,7 +599,9 @@ partial block):
 
 F is the number of words that one group of a run fetches, divided by its
 R·B passes, where B = ceil(out_width / W). L and M_p are averaged over the
-same B passes. M_p counts the moved columns that the loads read (see Window
+same B passes. Passes whose kernel rows all lie in the padding below the
+input take V cycles and are left out of the averages of F and L, because
+the reads of the rows before them cannot move into them. M_p counts the moved columns that the loads read (see Window
 loads) on the pair that takes more of them. The moved columns lie at the same
 window positions in every block. Where the window moves by a multiple of
 eight input columns from block to block, as W·s does at W = 16 for every
@@ -728,7 +730,8 @@ The testbench cases differ from the layers above in width, height, padding
 and run length, so each case has its own figure, computed by the same method
 for the output rows that each slice takes. A pass takes
 max(V, F, (L + F) / 2, (L − M + F) / 2 + M_p) cycles, with F, L and M_p
-averaged over the passes of one group of a run. F counts once every input row
+averaged over the passes of one group of a run, less those that lie wholly
+in the padding below the input, which take V cycles. F counts once every input row
 inside the input that the run reads, with the columns fetched as under Line
 buffer. An output row whose new rows inside the input outnumber the slots
 that the previous output row leaves free adds refill cycles. For a 7x7 kernel these are 2 cycles, the design's figure of no cycle
@@ -743,7 +746,9 @@ layers at stride 2 still lose up to 5 cycles a slice at their group changes
 The first output row of a slice adds the wait of its first pass for its
 later kernel rows: the first vector follows the first fetched row's first
 block, the first blocks of the next fetched rows follow at one read a cycle,
-and kernel row ky is first read 8·K·ky vectors after the first vector. The
+and kernel row ky is first read 8·K·ky vectors after the first vector. A
+block's words are the row's fetched columns up to the last column that a tap
+of the block's last output column reads. The
 wait is the largest lag of a row's first block behind its first read, less
 the cycles by which reads or loads already make the pass longer than V. It is
 nonzero only where a first block holds more words than eight vectors a kernel
