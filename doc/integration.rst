@@ -237,12 +237,9 @@ At power-up ``rst_n``, ``presetn`` and ``trst_n`` are held low while
 ``clk`` and ``pclk`` run, with ``test_mode`` and ``scan_en`` at 0. The resets
 may then be released in any order. STATUS reads 0 once the core's first 64
 cycles out of reset have passed, and a layer can be started from then on.
-MBIST_STATUS reads 0 once the TAP has seen the core's reset flag rise, which
-it does when ``tck`` runs and ``trst_n`` is released no later than
-``rst_n``. If ``tck`` does not run while the flag is high, or ``trst_n`` is
-released after the flag has fallen, OUTCOME has no defined value until the
-first BIST start is answered or the TAP sees a core reset (Interface,
-section TAP and memory BIST).
+MBIST_STATUS reads 0 once the TAP has seen the core's reset flag, for which
+``tck`` must run while the flag is high (Interface, section TAP and memory
+BIST).
 
 ``rst_n`` and ``presetn`` are synchronized inside the top for assertion and
 release. A domain enters reset on the second rising edge of its clock after

@@ -400,8 +400,8 @@ synchronizers are bypassed and the resets act directly.
    * - ``trst_n``
      - Returns the TAP to Test-Logic-Reset with IDCODE selected. Drops a
        BIST start that has been recorded but not yet requested, and clears
-       the request level. Clears the TAP's synchronizers of the running
-       flag and the core's reset flag, and its record of an open run.
+       the request level. Clears the TAP's synchronizer of the running
+       flag and its record of an open run.
      - A BIST run continues, and so does a start that the core has already
        seen. OUTCOME, DONE and the fail flags have no reset and stay
        readable through the TAP.
@@ -981,14 +981,17 @@ A run accepted before a TAP reset is open again once the TAP sees its
 running flag rise after the reset. The toggle's synchronizer and the TAP's
 copy of it have no reset, so an answer that the core decided before or
 during a TAP reset is taken after it without its acknowledge, and OUTCOME
-reads it (1 for an accepted start). A TAP reset while the core's reset flag is high makes
-the TAP see the flag rise again after the reset, with no open run, so
-OUTCOME can read 0 where it read 3.
+reads it (1 for an accepted start).
+
+The reset flag's synchronizer has no reset, so the TAP sees a core reset
+whatever ``trst_n`` does. While ``trst_n`` is low the TAP has no open run
+and takes every cycle in which it sees the flag as the flag's rise, so a
+core reset that the TAP sees during a TAP reset, or a TAP reset while the
+flag is high, leaves OUTCOME at 0, also where a run was open.
 
 After power-up DONE, RUNNING and the fail flags read 0 until the first run.
-OUTCOME reads 0 once the TAP has seen the core's reset flag rise, which it
-does when ``tck`` runs and ``trst_n`` is released before the flag rises or
-at least one ``tck`` cycle before it falls. Otherwise OUTCOME is undefined
+OUTCOME reads 0 once the TAP has seen the core's reset flag, for which
+``tck`` must run while the flag is high. Otherwise OUTCOME is undefined
 until the TAP takes its first answer or sees a core reset.
 
 March C- is, for each macro and every address: write 0 ascending; read 0,
