@@ -1327,6 +1327,16 @@ module im2col_tb;
     trst_n = 1'b1;
   endtask
 
+  // trst_n rises delay ns after the core's reset flag has fallen. The flag
+  // is not a port, so 64 core cycles after the core leaves reset stand for
+  // it, which is more than its quiet time.
+  task automatic release_tap_after_flag(input realtime delay);
+    wait (core_sync2 === 1'b1);
+    repeat (64) @(posedge clk);
+    #(delay);
+    trst_n = 1'b1;
+  endtask
+
   // returns at the edge at which the APB domain leaves reset
   task automatic apb_reset_pulse(input int cycles);
     @(negedge pclk);
@@ -1942,12 +1952,46 @@ module im2col_tb;
     judge_bist_window();
   endtask
 
+  // A core reset inside a TAP reset, after a run that read OUTCOME 1. The
+  // TAP must still see the core's reset flag, so MBIST_STATUS reads 0 and
+  // STATUS shows the core reset alone.
+  task automatic core_reset_in_tap_reset(input real core_delay, input real core_width, input real release_delay);
+    logic [27:0] status;
+    longint bist_start;
+
+    bist_start = cycle;
+    bist_request();
+    bist_finish(bist_start, 1'b0);
+
+    @(negedge tck);
+    trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    #(core_delay);
+    rst_n = 1'b0;
+    #(core_width);
+    rst_n = 1'b1;
+    release_tap_after_flag(release_delay);
+
+    tap_reset_by_tms();
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after a core reset of %0.1f ns, %0.1f ns into a TAP reset released %0.1f ns after the reset flag, expected 0",
+                     status, core_width, core_delay, release_delay));
+    end
+    expect_status(OUTCOME_NONE, 1'b1);
+    apb_write(ADDR_CONTROL, 32'h2);
+  endtask
+
   task automatic test_other_resets();
     int outcome;
     logic [31:0] rdata;
     logic error;
     logic [3:0] captured;
+    logic [27:0] status;
     longint bist_start;
+    real core_delays [5] = '{20.0, 60.0, 30.0, 47.9, 38.6};
+    real core_widths [5] = '{40.0, 9.5, 3.0, 18.3, 26.4};
+    real release_delays [5] = '{60.0, 20.0, 44.7, 31.2, 53.5};
 
     // APB reset during a layer and during an access: the layer finishes
     load_case("ctl_k3");
@@ -2052,6 +2096,37 @@ module im2col_tb;
       fail($sformatf("unmapped read across an APB reset gave 0x%08h pslverr %b, expected 0 and 1", rdata, error));
     end
     expect_status(OUTCOME_NONE, 1'b0, 2'b01);
+
+    // core reset inside a TAP reset
+    // Each entry gives the delay from trst_n falling to rst_n falling, the
+    // width of rst_n and the delay of trst_n after the reset flag, in ns.
+    for (int n = 0; n < 5; n++) begin
+      core_reset_in_tap_reset(core_delays[n], core_widths[n], release_delays[n]);
+    end
+
+    // all three resets again after a finished run, released core first,
+    // then the TAP once the reset flag has fallen, then APB
+    bist_start = cycle;
+    bist_request();
+    bist_finish(bist_start, 1'b0);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    jtag_tms = 1'b1;
+    #27.0;
+    rst_n = 1'b1;
+    release_tap_after_flag(41.3);
+    #18.6;
+    presetn = 1'b1;
+    wait (apb_sync2 === 1'b1);
+    tap_reset_by_tms();
+    bist_status(status);
+    if (status !== 28'h000_0000) begin
+      fail($sformatf("MBIST_STATUS 0x%07h after all three resets with trst_n released after the reset flag, expected 0", status));
+    end
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_BASE, 32'h0);
   endtask
 
   task automatic test_arbitration();
@@ -2587,9 +2662,14 @@ module im2col_tb;
     // Runs of the register map release trst_n first, between the first two
     // rising edges of tck, so that at the next edge the TAP's synchronizers
     // still hold what they sampled at power-up and not the core's reset flag.
+    // The run power_up_late holds trst_n low until the flag has fallen, so
+    // the TAP sees the flag only while in reset.
     if (test_name == "registers" || test_name == "power_up") begin
       #25.0;
       trst_n = 1'b1;
+      repeat (60) @(posedge clk);
+    end else if (test_name == "power_up_late") begin
+      #25.0;
       repeat (60) @(posedge clk);
     end else begin
       repeat (20) @(posedge clk);
@@ -2600,7 +2680,9 @@ module im2col_tb;
     repeat (20) @(posedge clk);
     @(negedge pclk);
     presetn = 1'b1;
-    if (trst_n !== 1'b1) begin
+    if (test_name == "power_up_late") begin
+      release_tap_after_flag(33.0);
+    end else if (trst_n !== 1'b1) begin
       @(negedge tck);
       trst_n = 1'b1;
     end
@@ -2624,6 +2706,7 @@ module im2col_tb;
       "arbitration": test_arbitration();
       "registers": test_registers();
       "power_up": check_power_up();
+      "power_up_late": check_power_up();
       "mbist_power": test_mbist_power();
       "bist_fault": test_bist_fault();
       "scan_shift_power": test_scan_shift_power();
