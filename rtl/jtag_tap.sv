@@ -141,9 +141,10 @@ module jtag_tap
   // The toggle returns to 0 at a core reset in the cycle in which the reset
   // flag rises. It passes one stage more than the flag, and no code is taken
   // while the flag is seen and for two cycles after, which covers the one
-  // cycle that either synchronizer may take longer to resolve. The toggle
-  // and its copy keep no reset, so an answer that reached the core before a
-  // TAP reset is still taken after it.
+  // cycle that either synchronizer may take longer to resolve. The toggle,
+  // its copy and the flag's history keep no reset, so an answer that reached
+  // the core before a TAP reset is still taken after it, and a toggle that a
+  // core reset inside a TAP reset returns to 0 is never taken as an answer.
   logic [2:0] answer_stages;
   logic       answer_sync;
   logic       answer_seen;
@@ -154,6 +155,7 @@ module jtag_tap
   always_ff @(posedge tck) begin
     answer_stages <= {answer_stages[1:0], bist_answer};
     answer_seen <= answer_sync;
+    core_reset_history <= {core_reset_history[0], core_reset_sync};
   end
 
   assign answer_sync = answer_stages[2];
@@ -185,15 +187,16 @@ module jtag_tap
   // An open run is one whose running flag has been seen, so a run accepted
   // before a TAP reset still counts. At the rise of the core's reset flag
   // OUTCOME reads aborted for an open run and none otherwise. While trst_n is
-  // low the flag's history stays clear, so every cycle in which the flag is
-  // seen counts as its rise.
+  // low the flag's last value stays clear, so every cycle in which the flag
+  // is seen counts as its rise.
+  logic       core_reset_last;
   logic       core_reset_rise;
   logic       running_last;
   logic       run_open;
   logic [1:0] outcome;
   logic [1:0] outcome_next;
 
-  assign core_reset_rise = core_reset_sync && !core_reset_history[0];
+  assign core_reset_rise = core_reset_sync && !core_reset_last;
 
   always_comb begin
     outcome_next = outcome;
@@ -211,11 +214,11 @@ module jtag_tap
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      core_reset_history <= '0;
+      core_reset_last <= 1'b0;
       running_last <= 1'b0;
       run_open <= 1'b0;
     end else begin
-      core_reset_history <= {core_reset_history[0], core_reset_sync};
+      core_reset_last <= core_reset_sync;
       running_last <= running_sync;
       if (core_reset_sync || done_rise) begin
         run_open <= 1'b0;
