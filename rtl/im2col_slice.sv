@@ -188,6 +188,7 @@ module im2col_slice #(
   logic [5:0]  meta_column;
   logic [3:0]  alloc_seq;
   logic        layer_go;
+  logic        layer_go_next;
   logic [7:0]  live;
   logic [63:0] live_row;
   logic [31:0] live_group;
@@ -239,6 +240,7 @@ module im2col_slice #(
     .rd_req_addr   (rd_req_addr),
     .alloc_seq     (alloc_seq),
     .layer_go      (layer_go),
+    .layer_go_next (layer_go_next),
     .live          (live),
     .live_row      (live_row),
     .live_group    (live_group)
@@ -442,6 +444,7 @@ module im2col_slice #(
     .rst_n                (reset_n),
     .layer_start          (layer_start),
     .layer_go             (layer_go),
+    .layer_go_next        (layer_go_next),
     .stride               (stride),
     .tap_valid            (tap_valid),
     .tap_kind             (tap_kind),

@@ -45,6 +45,7 @@ module row_fetch #(
   output logic [10:0]         rd_req_addr,
   output logic [3:0]          alloc_seq,
   output logic                layer_go,
+  output logic                layer_go_next,
   output logic [7:0]          live,
   output logic [63:0]         live_row,
   output logic [31:0]         live_group
@@ -399,6 +400,7 @@ module row_fetch #(
   logic [2:0]        first_ky;
   logic [2:0]        queue_first_ky;
   logic              more_blocks;
+  logic signed [7:0] next_end;
   logic              fetch_row_done;
   logic [6:0]        head_new;
   logic              follow;
@@ -407,6 +409,16 @@ module row_fetch #(
   logic [6:0]        build_visit;
   logic [2:0]        build_first_ky;
   logic              start;
+
+  // start each row at its first used column, so that no request cycle is
+  // spent on column 0 when no tap reads its residue
+  logic       start_skip;
+  logic [6:0] start_column;
+  logic [1:0] start_residue;
+
+  assign start_skip = residue_low[first_residue*8 +: 8] != 8'd0;
+  assign start_column = start_skip ? 7'(residue_step[first_residue*3 +: 3]) : 7'd0;
+  assign start_residue = start_skip ? residue_next[first_residue*2 +: 2] : first_residue;
 
   assign column_in = $signed({1'b0, column}) <= segment_end;
   assign residue_bottom = residue_low[residue*8 +: 8];
@@ -423,7 +435,12 @@ module row_fetch #(
   assign segment_done = fetch_busy && (row_wait ? (more_rows || !follow) : (!column_in || (step && beyond)));
   assign resume_column = column_in ? column_next : column;
   assign resume_residue = column_in ? residue_after : residue;
-  assign more_blocks = 3'(fetch_block) + 3'd1 < block_count;
+
+  // the row ends with the last block that reads a column of it, so that
+  // blocks past the row's end take no request cycle
+  assign next_end = block_end[(32'(fetch_block) + 1) * 8 +: 8];
+  assign more_blocks = (3'(fetch_block) + 3'd1 < block_count) && ($signed({1'b0, resume_column}) <= next_end);
+
   assign head_new = queue_new[queue_read];
   assign head_visit = head_new | queue_pad[queue_read];
   assign fetch_visit = fetch_new | fetch_pad;
@@ -521,10 +538,10 @@ module row_fetch #(
     if (start) begin
       fetch_block <= '0;
       fetch_ky <= follow_start ? build_first_ky : queue_first_ky;
-      column <= '0;
-      residue <= first_residue;
-      block_start <= '0;
-      block_residue <= first_residue;
+      column <= start_column;
+      residue <= start_residue;
+      block_start <= start_column;
+      block_residue <= start_residue;
       segment_end <= block_end[7:0];
     end else if (segment_done) begin
       if (more_rows) begin
@@ -673,6 +690,7 @@ module row_fetch #(
   end
 
   assign layer_go = hold_state == HOLD_DONE;
+  assign layer_go_next = (hold_state == HOLD_LOAD) && (hold_wait == hold_limit);
 
   // request register
   logic        request_valid;

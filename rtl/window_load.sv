@@ -7,6 +7,7 @@ module window_load #(
   input  logic                      rst_n,
   input  logic                      layer_start,
   input  logic                      layer_go,
+  input  logic                      layer_go_next,
   input  logic [2:0]                stride,
   input  logic                      tap_valid,
   input  logic [1:0]                tap_kind,
@@ -113,8 +114,10 @@ module window_load #(
 
   // a full load may start before the swap when its first word cannot land
   // earlier than the swap: the front bank ends within two vectors that the
-  // output queue is sure to take
-  assign early = previous_in_front || (layer_go && (!front_valid || ((pair_index >= 3'd6) && queue_room_two)));
+  // output queue is sure to take, or the layer's first tap is complete and
+  // the hold ends in the next cycle
+  assign early = previous_in_front || (layer_go && (!front_valid || ((pair_index >= 3'd6) && queue_room_two))) ||
+                 (layer_go_next && !front_valid && (complete_count != 2'd0));
 
   // a shifted load lands past the columns still to be shifted
   assign land_offset = (shift_left >= 3'd2) ? shift_left - 3'd2 : 3'd0;
