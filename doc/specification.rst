@@ -116,19 +116,16 @@ slice is 121.608 x 122.310 µm (14,874 µm², aspect ratio 1.006). The top's
 floorplan script places the four wider slices with the same channels, so
 the top is 540.216 x 230.040 µm.
 
-Three things differ from release 1.1 beyond the column count. The row
-requester of the derivative starts each row at its first used column, so
-that at strides of 2 and more it spends no cycle on column 0 when no tap
-reads its residue (Design review X3). The top's M8 and M9 pairs stand every
-10 µm in place of 12.5 µm, because the wider top with the 1.x grid dropped
-2.21% on VDD (X1). Its 540.2 µm die holds the same 11 x 5 bump array as the
-12-column top, from (20.1, 15.0) µm. The top's chain-end latches are fed
-one root delay earlier, through a small trim buffer, so that ``scan_out``
-meets its budget in flat timing and the latches stay within the port skew
-limit. Release 1.2 gives the 12-column top the same strap pitch and
-chain-end latch timing. The rates of the layer classes at 16 columns follow
-from the method of section Rates with W = 16; the classes that a read a
-cycle or full window loads bound run slower than at 12 columns (X2).
+Two things differ from release 1.1 beyond the column count. The top's M8 and
+M9 pairs stand every 10 µm in place of 12.5 µm, because the wider top with
+the 1.x grid dropped 2.21% on VDD (X1). Its 540.2 µm die holds the same 11 x
+5 bump array as the 12-column top, from (20.1, 15.0) µm. The top's chain-end
+latches are fed one root delay earlier, through a small trim buffer, so that
+``scan_out`` meets its budget in flat timing and the latches stay within the
+port skew limit. Release 1.2 gives the 12-column top the same strap pitch
+and chain-end latch timing. The rates of the layer classes at 16 columns
+follow from the method of section Rates with W = 16; the classes that a read
+a cycle or full window loads bound run slower than at 12 columns (X2).
 
 Data format and tile addressing
 -------------------------------
@@ -467,12 +464,17 @@ placed, and at the end of them in the first block it waits until the next
 kernel row is placed or the output row is complete. It goes block by block,
 and in each block through the new kernel rows in order, issuing the columns
 that the block adds in ascending order, one a cycle. A column waits while
-the credit pool of its pair is empty, and the columns behind it wait too. Rows in padding are not fetched, and of each
-row only the columns that some tap of an output column inside the output
-width reads. For each residue of x + pad_left modulo the stride that a
-kernel column reaches, these are the columns from the first to the last that
-such taps read, clipped to the row. Rows that successive output rows of a
-run share, and the halo columns of each row, are fetched once.
+the credit pool of its pair is empty, and the columns behind it wait too.
+Each row starts at its first used column, so that at strides of 2 and more
+no cycle is spent on column 0 when no tap reads its residue (Design review
+X3), and ends with the last block that reads a column of it, so that a last
+block wholly in the right padding takes no cycle. Rows in padding are not
+fetched, and of each row only the columns that some tap of an output column
+inside the output width reads. For each residue of x + pad_left modulo the
+stride that a kernel column reaches, these are the columns from the first to
+the last that such taps read, clipped to the row. Rows that successive
+output rows of a run share, and the halo columns of each row, are fetched
+once.
 
 Window loads
 ------------
