@@ -512,10 +512,12 @@ share one access of the pair, and the word reaches the back bank through a
 register in place of the macro's read data. Without this a load held its
 pair while its own columns waited to be filled, and at 1x1 and strided
 layers the pair that carries more of a row's columns ran out of cycles. A
-column lands in the back bank two cycles after it is read. A full load may therefore start up to two cycles before the swap that
-empties the back bank, when the front bank has at most two channel pairs
-left and the output queue has room for both. A moved load starts after the
-swap.
+column lands in the back bank two cycles after it is read. A full load may
+therefore start up to two cycles before the swap that empties the back
+bank, when the front bank has at most two channel pairs left and the output
+queue has room for both. The load of the layer's second tap starts in the
+cycle before the layer-start hold ends, when the first tap is complete. A
+moved load starts after the swap.
 
 The formatter's output queue of three vectors drives ``eng_*`` from its
 head. The front bank moves on to its next channel pair only in a cycle that
