@@ -320,7 +320,9 @@ Medium means a missed target that a change of plan recovers.
        column 1 before it is written.
      - high
      - Each slot keeps a fill position for each pair, and a load compares
-       the column with the position of its own pair.
+       the column with the position of its own pair. Since rows are fetched
+       residue by residue, each pair keeps one position for each column
+       class (``line_buffer_tags_one_class``).
      - ``line_buffer_tags_single_count`` (the counterexample) and
        ``line_buffer_tags_wide``. ``test=workload``, ``test=core_reset``
        (``ctl_k3``) and ``test=groups`` (``k3_g4``), two or more groups on
@@ -754,7 +756,7 @@ Medium means a missed target that a change of plan recovers.
      - The rate method adds the moved loads on the busier pair (Rates).
        A padded kernel row takes its turn of the requester, so the slices
        stay in step and ``ctl_k3`` takes 576 cycles on every slice. The
-       derivative's patch starts each row at its first used column, and a
+       requester starts each residue at its first used column, and a
        window load takes a column from the head of its fill queue, which
        takes ``k1_s2`` to 123 cycles. ``k5_s3_d2_s0`` (879 cycles against
        872) is a listed miss.

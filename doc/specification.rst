@@ -125,7 +125,10 @@ latches are fed one root delay earlier, through a small trim buffer, so that
 port skew limit. Release 1.2 gives the 12-column top the same strap pitch
 and chain-end latch timing. The rates of the layer classes at 16 columns
 follow from the method of section Rates with W = 16; the classes that a read
-a cycle or full window loads bound run slower than at 12 columns (X2).
+a cycle or full window loads bound run slower than at 12 columns (X2). Both
+products start each residue of a row at its first used column, so that at
+strides of 2 and more no request cycle is spent on a residue that no tap
+reads (Design review X3).
 
 Data format and tile addressing
 -------------------------------
@@ -308,7 +311,8 @@ Slice units
    * - halo line buffer
      - ``line_buffer``
      - four ``sram_256x64`` as two 128-bit pairs holding eight row slots of
-       64 pixel columns, with a fill position for each slot and pair
+       64 pixel columns, with a fill position for each slot, pair and
+       column class
    * - tap sequencer
      - ``tap_sequence``
      - walks block, kernel row and kernel column, and gives each tap its
@@ -429,10 +433,12 @@ Any eight consecutive columns then fall four in each pair. The 12 columns
 of a window fall six in each pair at strides 2 and 4, but at stride 1 up to
 eight, and at stride 3 up to seven, can fall in one pair.
 
-Each slot keeps a fill position in each pair, one past the last column
-written. Columns of a row are fetched in ascending order, so a window load
-waits only until the fill position passes the columns it reads, and a load
-can start on a row that is still being filled.
+Each slot keeps a fill position in each pair for each column class (the
+column modulo the stride), one past the last column of the class written.
+Within a class and a pair the columns of a row are fetched in ascending
+order, so a window load waits only until the fill position of its class
+passes the columns it reads, and a load can start on a row that is still
+being filled. The columns of one tap all lie in one class.
 
 The address generator works one output row at a time, in the row order,
 ahead of the window loads. For each kernel row of the output row it checks
@@ -462,19 +468,20 @@ have slots. When the allocator waits for a free slot while no fetch work is
 queued or being fetched, the requester starts on the kernel rows already
 placed, and at the end of them in the first block it waits until the next
 kernel row is placed or the output row is complete. It goes block by block,
-and in each block through the new kernel rows in order, issuing the columns
-that the block adds in ascending order, one a cycle. A column waits while
-the credit pool of its pair is empty, and the columns behind it wait too.
-Each row starts at its first used column, so that at strides of 2 and more
-no cycle is spent on column 0 when no tap reads its residue (Design review
-X3), and ends with the last block that reads a column of it, so that a last
-block wholly in the right padding takes no cycle. Rows in padding are not
-fetched, and of each row only the columns that some tap of an output column
-inside the output width reads. For each residue of x + pad_left modulo the
-stride that a kernel column reaches, these are the columns from the first to
-the last that such taps read, clipped to the row. Rows that successive
-output rows of a run share, and the halo columns of each row, are fetched
-once.
+and in each block through the new kernel rows in order. Of each kernel row
+it issues the columns that the block adds one a cycle, residue by residue of
+x + pad_left modulo the stride, in the order in which the kernel columns
+first read the residues, and in ascending order within a residue. The words
+of a block then arrive in the order in which its window loads read them. A
+residue without a column in the block takes no cycle. The first block of
+some output rows is fetched in two parts (section Window loads). A column
+waits while the credit pool of its pair is empty, and the columns behind it
+wait too. Rows in padding are not fetched, and of each
+row only the columns that some tap of an output column inside the output
+width reads. For each residue of x + pad_left modulo the stride that a
+kernel column reaches, these are the columns from the first to the last that
+such taps read, clipped to the row. Rows that successive output rows of a
+run share, and the halo columns of each row, are fetched once.
 
 Window loads
 ------------
@@ -504,10 +511,10 @@ input column lies outside the row, or whose output column lies past the
 output width, so the content of a column that was not read never reaches an
 engine.
 
-A load reads a column once the fill position of the column's slot and pair
-has passed it, as registered in the previous cycle, and takes its pair ahead
-of the fill buffer. A column that waits at the head of its pair's queue in
-the fill buffer is taken from there as it is written: the fill and the load
+A load reads a column once the fill position of the column's slot, pair and
+class has passed it, as registered in the previous cycle, and takes its pair
+ahead of the fill buffer. A column that waits at the head of its pair's
+queue in the fill buffer is taken from there as it is written: the fill and the load
 share one access of the pair, and the word reaches the back bank through a
 register in place of the macro's read data. Without this a load held its
 pair while its own columns waited to be filled, and at 1x1 and strided
@@ -518,6 +525,20 @@ bank, when the front bank has at most two channel pairs left and the output
 queue has room for both. The load of the layer's second tap starts in the
 cycle before the layer-start hold ends, when the first tap is complete. A
 moved load starts after the swap.
+
+Because the words of a block arrive in the order of its loads, a word that
+is not yet written when its load comes is at the head of its queue, and the
+block's loads can run on words that arrive during the block. Such a word
+costs one access of its pair in place of two, but the reads supply only one
+a cycle, while a full load reads up to two columns a cycle. Where several
+residues are used and K is at most 4, the first block of an output row with
+a short last block is therefore fetched in two parts, each in the order
+above: first, for every new kernel row, the columns that window positions 0
+to W − 9 read, and then those that the last eight positions read. The first
+part is fetched and written while the previous output row's short block
+leaves the pairs free, and the last eight positions of each tap stream to
+the loads at one word a cycle of the tap. Larger kernels leave too few free
+slots to fetch the next row that early.
 
 The formatter's output queue of three vectors drives ``eng_*`` from its
 head. The front bank moves on to its next channel pair only in a cycle that
@@ -534,7 +555,8 @@ front bank, and with it the first vector, then waits for the layer-start
 hold in ``row_fetch``. The hold ends K·n + 6 cycles after every answer to
 the first fetched segment of n columns has arrived (the columns of the
 first block in the first kernel row that needs a fetch, in the first output
-row that has one).
+row that has one, or of the first part where that block is fetched in two
+parts).
 Every slice thus waits for one segment of the same length, whether or not
 its first kernel rows or output rows lie in padding, and the four slices
 issue their first vectors in the same cycle when their reads are granted

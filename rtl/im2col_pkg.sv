@@ -29,4 +29,14 @@ package im2col_pkg;
   // macro count for the bist status
   localparam int MACROS = BANKS + SLICES * 4;
 
+  // class of a pixel column, its residue modulo the stride
+  function automatic logic [1:0] column_class(input logic [5:0] column, input logic [2:0] stride);
+    case (stride)
+      3'd2: column_class = {1'b0, column[0]};
+      3'd3: column_class = 2'(column % 6'd3);
+      3'd4: column_class = column[1:0];
+      default: column_class = 2'd0;
+    endcase
+  endfunction
+
 endpackage

@@ -97,11 +97,8 @@ module im2col_slice #(
   logic [2:0]          block_count;
   logic signed [7:0]   column_limit;
   logic [BLOCKS*8-1:0] block_end;
-  logic [BLOCKS*36-1:0] block_step_end;
   logic [31:0]         residue_low;
   logic [31:0]         residue_high;
-  logic [11:0]         residue_step;
-  logic [7:0]          residue_next;
   logic [1:0]          first_residue;
   logic [9:0]          first_row;
   logic [4:0]          run_step;
@@ -151,11 +148,8 @@ module im2col_slice #(
     .block_count     (block_count),
     .column_limit    (column_limit),
     .block_end       (block_end),
-    .block_step_end  (block_step_end),
     .residue_low     (residue_low),
     .residue_high    (residue_high),
-    .residue_step    (residue_step),
-    .residue_next    (residue_next),
     .first_residue   (first_residue),
     .first_row       (first_row),
     .run_step        (run_step),
@@ -217,11 +211,8 @@ module im2col_slice #(
     .run_iy_step   (run_iy_step),
     .block_count   (block_count),
     .block_end     (block_end),
-    .block_step_end (block_step_end),
     .residue_low   (residue_low),
     .residue_high  (residue_high),
-    .residue_step  (residue_step),
-    .residue_next  (residue_next),
     .first_residue (first_residue),
     .retire        (retire),
     .row_free      (row_free),
@@ -278,8 +269,8 @@ module im2col_slice #(
   logic [2:0]   load_b_slot;
   logic [5:0]   load_b_column;
   logic         load_b_direct;
-  logic [55:0]  filled_a;
-  logic [55:0]  filled_b;
+  logic [223:0] filled_a;
+  logic [223:0] filled_b;
   logic [127:0] read_a;
   logic [127:0] read_b;
   logic         bist_start;
@@ -318,6 +309,7 @@ module im2col_slice #(
   line_buffer u_line (
     .clk           (clk),
     .rst_n         (reset_n),
+    .stride        (stride),
     .load_a        (load_a),
     .load_a_slot   (load_a_slot),
     .load_a_column (load_a_column),

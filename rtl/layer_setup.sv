@@ -42,11 +42,8 @@ module layer_setup #(
   output logic [2:0]                block_count,
   output logic signed [7:0]         column_limit,
   output logic [BLOCKS*8-1:0]       block_end,
-  output logic [BLOCKS*36-1:0]      block_step_end,
   output logic [31:0]               residue_low,
   output logic [31:0]               residue_high,
-  output logic [11:0]               residue_step,
-  output logic [7:0]                residue_next,
   output logic [1:0]                first_residue,
   output logic [9:0]                first_row,
   output logic [4:0]                run_step,
@@ -192,7 +189,6 @@ module layer_setup #(
   logic signed [9:0] block_top [BLOCKS];
   logic signed [9:0] residue_top [4];
   logic signed [9:0] residue_bottom [4];
-  logic [2:0]        step_d [4];
 
   always_ff @(posedge clk) begin
     widest <= 10'(out_span_q) + 10'(kernel_reach_q) - 10'(pad_left);
@@ -203,16 +199,6 @@ module layer_setup #(
     for (int r = 0; r < 4; r++) begin
       residue_top[r] <= 10'(out_span_q) + 10'(high_reach[r]) - 10'(pad_left);
       residue_bottom[r] <= 10'(low_reach[r]) - 10'(pad_left);
-    end
-
-    // distance to the next used residue, the zero residue is always used
-    for (int r = 0; r < 4; r++) begin
-      step_d[r] <= stride;
-      for (int t = 4; t >= 1; t--) begin
-        if ((3'(t) <= stride) && residue_used_d[2'(residue_of(5'(r + t), stride))]) begin
-          step_d[r] <= 3'(t);
-        end
-      end
     end
   end
 
@@ -237,8 +223,6 @@ module layer_setup #(
         residue_low[r*8 +: 8] <= (residue_bottom[r] < 0) ? 8'd0 : 8'(residue_bottom[r]);
         residue_high[r*8 +: 8] <= 8'((residue_top[r] > limit_wide) ? limit_wide : residue_top[r]);
       end
-      residue_step[r*3 +: 3] <= step_d[r];
-      residue_next[r*2 +: 2] <= 2'(residue_of(5'(r) + 5'(step_d[r]), stride));
     end
   end
 
@@ -250,15 +234,6 @@ module layer_setup #(
     run_step <= 5'({run_rows, 2'b00});
     first_row_iy <= 12'(first_run_d * stride) - 12'(pad_top);
     run_iy_step <= 7'({run_rows, 2'b00} * stride);
-  end
-
-  // last column of a block from which each residue step stays inside it
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BLOCKS; b++) begin
-      for (int r = 0; r < 4; r++) begin
-        block_step_end[(b*4+r)*9 +: 9] <= 9'($signed(block_end[b*8 +: 8])) - 9'(residue_step[r*3 +: 3]);
-      end
-    end
   end
 
   // start pulse once every stage has settled

@@ -3,6 +3,7 @@ module line_buffer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic [2:0]         stride,
   input  logic               load_a,
   input  logic [2:0]         load_a_slot,
   input  logic [5:0]         load_a_column,
@@ -23,8 +24,8 @@ module line_buffer #(
   output logic               fill_b_accept,
   input  logic               claim,
   input  logic [2:0]         claim_slot,
-  output logic [SLOTS*7-1:0] filled_a,
-  output logic [SLOTS*7-1:0] filled_b,
+  output logic [SLOTS*28-1:0] filled_a,
+  output logic [SLOTS*28-1:0] filled_b,
   output logic [127:0]       read_a,
   output logic [127:0]       read_b,
   input  logic               bist_select,
@@ -142,25 +143,34 @@ module line_buffer #(
   assign read_a = direct_a ? direct_a_data : ram_a;
   assign read_b = direct_b ? direct_b_data : ram_b;
 
-  // fill position of each slot and pair: one past the last column written
-  logic [6:0] position_a [SLOTS];
-  logic [6:0] position_b [SLOTS];
+  // Fill position of each slot, pair and column class (the column modulo the
+  // stride), one past the last column of the class written. The requester
+  // fetches each class in ascending order, but the classes interleave.
+  logic [6:0] position_a [SLOTS][4];
+  logic [6:0] position_b [SLOTS][4];
+  logic [1:0] class_a;
+  logic [1:0] class_b;
+
+  assign class_a = im2col_pkg::column_class(fill_a_column, stride);
+  assign class_b = im2col_pkg::column_class(fill_b_column, stride);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (!rst_n) begin
-        position_a[s] <= '0;
-        position_b[s] <= '0;
-      end else begin
-        if (claim && (claim_slot == 3'(s))) begin
-          position_a[s] <= '0;
-        end else if (fill_a_accept && (fill_a_slot == 3'(s))) begin
-          position_a[s] <= {1'b0, fill_a_column} + 7'd1;
-        end
-        if (claim && (claim_slot == 3'(s))) begin
-          position_b[s] <= '0;
-        end else if (fill_b_accept && (fill_b_slot == 3'(s))) begin
-          position_b[s] <= {1'b0, fill_b_column} + 7'd1;
+      for (int c = 0; c < 4; c++) begin
+        if (!rst_n) begin
+          position_a[s][c] <= '0;
+          position_b[s][c] <= '0;
+        end else begin
+          if (claim && (claim_slot == 3'(s))) begin
+            position_a[s][c] <= '0;
+          end else if (fill_a_accept && (fill_a_slot == 3'(s)) && (class_a == 2'(c))) begin
+            position_a[s][c] <= {1'b0, fill_a_column} + 7'd1;
+          end
+          if (claim && (claim_slot == 3'(s))) begin
+            position_b[s][c] <= '0;
+          end else if (fill_b_accept && (fill_b_slot == 3'(s)) && (class_b == 2'(c))) begin
+            position_b[s][c] <= {1'b0, fill_b_column} + 7'd1;
+          end
         end
       end
     end
@@ -168,8 +178,10 @@ module line_buffer #(
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      filled_a[s*7 +: 7] = position_a[s];
-      filled_b[s*7 +: 7] = position_b[s];
+      for (int c = 0; c < 4; c++) begin
+        filled_a[(s*4+c)*7 +: 7] = position_a[s][c];
+        filled_b[(s*4+c)*7 +: 7] = position_b[s][c];
+      end
     end
   end
 

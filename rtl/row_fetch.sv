@@ -22,11 +22,8 @@ module row_fetch #(
   input  logic [6:0]          run_iy_step,
   input  logic [2:0]          block_count,
   input  logic [BLOCKS*8-1:0] block_end,
-  input  logic [BLOCKS*36-1:0] block_step_end,
   input  logic [31:0]         residue_low,
   input  logic [31:0]         residue_high,
-  input  logic [11:0]         residue_step,
-  input  logic [7:0]          residue_next,
   input  logic [1:0]          first_residue,
   input  logic                retire,
   input  logic                row_free,
@@ -360,7 +357,90 @@ module row_fetch #(
     end
   end
 
-  // requester: blocks in order, new kernel rows of a block in order, columns ascending
+  // Residues of x + pad_left modulo the stride in the order of the kernel
+  // columns that first read them. The requester fetches a block's columns of
+  // a kernel row residue by residue in this order, ascending within each, so
+  // that words arrive in the order the window loads read them and a load can
+  // take its word from the head of the fill queue.
+  logic [1:0] order_residue [4];
+  logic [2:0] order_count;
+  logic [3:0] order_seen;
+  logic [1:0] kernel_residue;
+  logic [1:0] pass_residue [4];
+  logic [1:0] pass_last;
+
+  always_comb begin
+    order_seen = '0;
+    order_count = '0;
+    kernel_residue = '0;
+    for (int j = 0; j < 4; j++) begin
+      order_residue[j] = '0;
+    end
+    for (int k = 0; k < 7; k++) begin
+      kernel_residue = im2col_pkg::column_class(6'(k * dilation), stride);
+      if ((3'(k) < kernel) && !order_seen[kernel_residue]) begin
+        order_seen[kernel_residue] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (order_count == 3'(j)) begin
+            order_residue[j] = kernel_residue;
+          end
+        end
+        order_count = order_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      pass_residue[j] <= order_residue[j];
+    end
+    pass_last <= 2'(order_count - 3'd1);
+  end
+
+  // residue of a column, x + pad_left modulo the stride
+  function automatic logic [1:0] residue_at(input logic [6:0] value, input logic [2:0] step,
+                                            input logic [1:0] origin);
+    case (step)
+      3'd2: residue_at = {1'b0, value[0] ^ origin[0]};
+      3'd3: residue_at = 2'((value + 7'(origin)) % 7'd3);
+      3'd4: residue_at = value[1:0] + origin;
+      default: residue_at = 2'd0;
+    endcase
+  endfunction
+
+  // A full load reads up to two columns a cycle, and a word that is not
+  // written before its load can only be taken from the fill queue as it
+  // arrives, one a cycle. Where several residues are used, the first block of
+  // a row with a short last block is therefore fetched in two parts: the
+  // columns of the first W - 8 window positions of every kernel row, written
+  // while the previous row's short block leaves the pairs free, and then
+  // those of the last eight, which stream to the loads at one a cycle of the
+  // tap. Kernels above 4x4 leave too few free slots to fetch a row that early.
+  logic       lead_split;
+  logic [6:0] lead_span;
+
+  always_ff @(posedge clk) begin
+    lead_split <= (kernel <= 3'd4) && (order_count > 3'd1);
+  end
+
+  assign lead_span = 7'((im2col_pkg::WINDOW_COLUMNS - 8) * stride);
+
+  // first column at or after a segment's start with the wanted residue that a
+  // tap reads
+  function automatic logic [6:0] pass_column(input logic [6:0] segment_start, input logic [1:0] start_residue,
+                                             input logic [1:0] wanted, input logic [2:0] step,
+                                             input logic [7:0] bottom);
+    logic [2:0] distance;
+    logic [6:0] first;
+    distance = {1'b0, wanted} + step - {1'b0, start_residue};
+    if (distance >= step) begin
+      distance = distance - step;
+    end
+    first = segment_start + 7'(distance);
+    pass_column = ({1'b0, first} < bottom) ? bottom[6:0] : first;
+  endfunction
+
+  // requester: blocks in order, new kernel rows of a block in order, residues in order
   logic                  fetch_busy;
   logic [6:0]            fetch_new;
   logic [6:0]            fetch_pad;
@@ -373,9 +453,7 @@ module row_fetch #(
   logic [6:0]            column;
   logic [1:0]            residue;
   logic [6:0]            block_start;
-  logic [1:0]            block_residue;
   logic signed [7:0]     segment_end;
-  logic signed [8:0]     step_end [4];
   logic [4:0]            credit_a;
   logic [4:0]            credit_b;
 
@@ -387,11 +465,27 @@ module row_fetch #(
   logic              credit_ok;
   logic              step;
   logic [6:0]        column_next;
-  logic [1:0]        residue_after;
   logic              beyond;
   logic              segment_done;
-  logic [6:0]        resume_column;
-  logic [1:0]        resume_residue;
+  logic [1:0]        pass;
+  logic              fetch_stream;
+  logic              stream_switch;
+  logic [6:0]        lead_end;
+  logic              split_block;
+  logic              pass_end;
+  logic              last_pass;
+  logic              segment_empty;
+  logic [3:0]        pass_live;
+  logic [6:0]        live_column [4];
+  logic [6:0]        pass_first [4];
+  logic [6:0]        start_first [4];
+  logic [6:0]        next_first [4];
+  logic              block_next;
+  logic [1:0]        first_live;
+  logic [1:0]        next_live;
+  logic              next_pass;
+  logic [6:0]        segment_next;
+  logic [1:0]        segment_next_residue;
   logic              pad_column;
   logic [6:0]        fetch_visit;
   logic [6:0]        head_visit;
@@ -410,16 +504,6 @@ module row_fetch #(
   logic [2:0]        build_first_ky;
   logic              start;
 
-  // start each row at its first used column, so that no request cycle is
-  // spent on column 0 when no tap reads its residue
-  logic       start_skip;
-  logic [6:0] start_column;
-  logic [1:0] start_residue;
-
-  assign start_skip = residue_low[first_residue*8 +: 8] != 8'd0;
-  assign start_column = start_skip ? 7'(residue_step[first_residue*3 +: 3]) : 7'd0;
-  assign start_residue = start_skip ? residue_next[first_residue*2 +: 2] : first_residue;
-
   assign column_in = $signed({1'b0, column}) <= segment_end;
   assign residue_bottom = residue_low[residue*8 +: 8];
   assign residue_top = residue_high[residue*8 +: 8];
@@ -429,18 +513,79 @@ module row_fetch #(
   assign issue = fetch_busy && !row_wait && fetch_new[fetch_ky] && column_in && column_used && credit_ok;
   assign step = fetch_busy && !row_wait && column_in && (!column_used || credit_ok || fetch_pad[fetch_ky]);
   assign pad_column = fetch_busy && !row_wait && fetch_pad[fetch_ky] && column_in && column_used;
-  assign column_next = column + 7'(residue_step[residue*3 +: 3]);
-  assign residue_after = residue_next[residue*2 +: 2];
-  assign beyond = $signed({2'b0, column}) > step_end[residue];
-  assign segment_done = fetch_busy && (row_wait ? (more_rows || !follow) : (!column_in || (step && beyond)));
-  assign resume_column = column_in ? column_next : column;
-  assign resume_residue = column_in ? residue_after : residue;
+  assign split_block = lead_split && (fetch_block == '0) && (block_count > 3'd1);
+  assign column_next = column + 7'(stride);
+  assign lead_end = pass_first[pass] + lead_span;
+  assign beyond = ($signed({1'b0, column_next}) > segment_end) || ($signed({1'b0, column_next}) > residue_top) ||
+                  (split_block && !fetch_stream && (column_next >= lead_end));
+  assign pass_end = !column_in || (step && beyond);
+  assign next_pass = fetch_busy && !row_wait && pass_end && !last_pass;
+  assign segment_done = fetch_busy && (row_wait ? (more_rows || !follow) : (pass_end && last_pass));
+  assign segment_next = ($signed({1'b0, block_start}) > segment_end) ? block_start : 7'(segment_end + 8'sd1);
+  assign segment_next_residue = residue_at(segment_next, stride, first_residue);
+  assign segment_empty = pass_live == 4'd0;
+
+  // first column of each residue in a layer's first segment and in the next
+  // segment, kept for the segment being fetched
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      start_first[j] = pass_column(7'd0, first_residue, pass_residue[j], stride, residue_low[pass_residue[j]*8 +: 8]);
+      next_first[j] = pass_column(segment_next, segment_next_residue, pass_residue[j], stride,
+                                  residue_low[pass_residue[j]*8 +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (start) begin
+        pass_first[j] <= start_first[j];
+      end else if (block_next) begin
+        pass_first[j] <= next_first[j];
+      end
+    end
+  end
+
+  // Residues of the segment that hold a column to visit. Passes without one
+  // are skipped, so that they take no request cycle.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      live_column[j] = (split_block && fetch_stream) ? pass_first[j] + lead_span : pass_first[j];
+      pass_live[j] = (2'(j) <= pass_last) && ($signed({1'b0, live_column[j]}) <= segment_end) &&
+                     ($signed({1'b0, live_column[j]}) <= $signed(residue_high[pass_residue[j]*8 +: 8]));
+    end
+    first_live = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (pass_live[j]) begin
+        first_live = 2'(j);
+      end
+    end
+    last_pass = 1'b1;
+    next_live = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (pass_live[j] && (2'(j) > pass)) begin
+        last_pass = 1'b0;
+        next_live = 2'(j);
+      end
+    end
+  end
 
   // the row ends with the last block that reads a column of it, so that
   // blocks past the row's end take no request cycle
-  assign next_end = block_end[(32'(fetch_block) + 1) * 8 +: 8];
-  assign more_blocks = (3'(fetch_block) + 3'd1 < block_count) && ($signed({1'b0, resume_column}) <= next_end);
+  logic next_block_live;
 
+  assign next_end = block_end[(32'(fetch_block) + 1) * 8 +: 8];
+
+  always_comb begin
+    next_block_live = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if ((2'(j) <= pass_last) && ($signed({1'b0, next_first[j]}) <= next_end) &&
+          ($signed({1'b0, next_first[j]}) <= $signed(residue_high[pass_residue[j]*8 +: 8]))) begin
+        next_block_live = 1'b1;
+      end
+    end
+  end
+
+  assign more_blocks = (3'(fetch_block) + 3'd1 < block_count) && next_block_live;
   assign head_new = queue_new[queue_read];
   assign head_visit = head_new | queue_pad[queue_read];
   assign fetch_visit = fetch_new | fetch_pad;
@@ -455,6 +600,12 @@ module row_fetch #(
         next_ky = 3'(k);
       end
     end
+
+    // a block that adds no column passes all of its kernel rows at once
+    if (segment_empty && !row_wait) begin
+      more_rows = 1'b0;
+    end
+
     first_ky = '0;
     for (int k = 6; k >= 0; k--) begin
       if (fetch_visit[k]) begin
@@ -475,7 +626,9 @@ module row_fetch #(
     end
   end
 
-  assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks && !follow));
+  assign stream_switch = split_block && !fetch_stream;
+  assign block_next = segment_done && !more_rows && (!follow || row_wait) && !stream_switch;
+  assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks && !follow && !stream_switch));
   assign queue_pop = (queue_count != 2'd0) && (!fetch_busy || fetch_row_done);
   assign fetch_done = fetch_row_done;
   assign fetch_done_slots = fetch_slots;
@@ -538,41 +691,40 @@ module row_fetch #(
     if (start) begin
       fetch_block <= '0;
       fetch_ky <= follow_start ? build_first_ky : queue_first_ky;
-      column <= start_column;
-      residue <= start_residue;
-      block_start <= start_column;
-      block_residue <= start_residue;
+      fetch_stream <= 1'b0;
+      pass <= '0;
+      column <= start_first[0];
+      residue <= pass_residue[0];
+      block_start <= '0;
       segment_end <= block_end[7:0];
     end else if (segment_done) begin
       if (more_rows) begin
         fetch_ky <= next_ky;
-        column <= block_start;
-        residue <= block_residue;
+        pass <= first_live;
+        column <= live_column[first_live];
+        residue <= pass_residue[first_live];
+      end else if ((!follow || row_wait) && stream_switch) begin
+        fetch_stream <= 1'b1;
+        fetch_ky <= first_ky;
+        pass <= '0;
+        column <= pass_first[0] + lead_span;
+        residue <= pass_residue[0];
       end else if (!follow || row_wait) begin
         fetch_block <= fetch_block + 1'b1;
         fetch_ky <= first_ky;
-        column <= resume_column;
-        residue <= resume_residue;
-        block_start <= resume_column;
-        block_residue <= resume_residue;
+        fetch_stream <= 1'b0;
+        pass <= '0;
+        column <= next_first[0];
+        residue <= pass_residue[0];
+        block_start <= segment_next;
         segment_end <= block_end[(32'(fetch_block) + 1) * 8 +: 8];
       end
+    end else if (next_pass) begin
+      pass <= next_live;
+      column <= live_column[next_live];
+      residue <= pass_residue[next_live];
     end else if (step) begin
       column <= column_next;
-      residue <= residue_after;
-    end
-  end
-
-  // the last column from which a step stays in the segment, by residue
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int r = 0; r < 4; r++) begin
-        step_end[r] <= block_step_end[r*9 +: 9];
-      end
-    end else if (segment_done && !more_rows && (!follow || row_wait)) begin
-      for (int r = 0; r < 4; r++) begin
-        step_end[r] <= block_step_end[((32'(fetch_block) + 1) * 4 + r) * 9 +: 9];
-      end
     end
   end
 

@@ -28,8 +28,8 @@ module window_load #(
   input  logic                      tap_row_end,
   input  logic                      tap_row_free,
   output logic                      tap_pop,
-  input  logic [SLOTS*7-1:0]        filled_a,
-  input  logic [SLOTS*7-1:0]        filled_b,
+  input  logic [SLOTS*28-1:0]       filled_a,
+  input  logic [SLOTS*28-1:0]       filled_b,
   input  logic                      fill_a_valid,
   input  logic [2:0]                fill_a_slot,
   input  logic [5:0]                fill_a_column,
@@ -85,6 +85,8 @@ module window_load #(
   logic [W-1:0] rest_b;
   logic         filled_ok_a;
   logic         filled_ok_b;
+  logic [1:0]   load_class;
+  logic [1:0]   tap_class;
 
   // taps loaded but not yet in the front bank, oldest first
   logic [1:0]   pending_count;
@@ -218,6 +220,7 @@ module window_load #(
     if (tap_pop) begin
       load_kind <= tap_kind;
       load_slot <= tap_slot;
+      load_class <= tap_class;
       load_origin <= tap_origin;
       load_row_end <= tap_row_end;
       load_row_free <= tap_row_free;
@@ -241,24 +244,25 @@ module window_load #(
     end
   end
 
-  // fill position of the loading slot, one cycle old, which only delays a load;
-  // after a pop the value read for the queue head is the one that applies
+  // fill position of the loading slot, one cycle old, which only delays a
+  // load; in the cycle of a pop it is read for the tap that the pop starts.
+  // Every column of a tap has the same class, so one position serves the tap.
   logic [6:0] filled_load_a;
   logic [6:0] filled_load_b;
-  logic [6:0] filled_head_a;
-  logic [6:0] filled_head_b;
-  logic       popped;
+  logic [2:0] look_slot;
+  logic [1:0] look_class;
+
+  assign tap_class = im2col_pkg::column_class(tap_first_a ? tap_first_a_column : tap_first_b_column, stride);
+  assign look_slot = tap_pop ? tap_slot : load_slot;
+  assign look_class = tap_pop ? tap_class : load_class;
 
   always_ff @(posedge clk) begin
-    filled_load_a <= filled_a[load_slot*7 +: 7];
-    filled_load_b <= filled_b[load_slot*7 +: 7];
-    filled_head_a <= filled_a[tap_slot*7 +: 7];
-    filled_head_b <= filled_b[tap_slot*7 +: 7];
-    popped <= tap_pop;
+    filled_load_a <= filled_a[(look_slot*4+look_class)*7 +: 7];
+    filled_load_b <= filled_b[(look_slot*4+look_class)*7 +: 7];
   end
 
-  assign filled_ok_a = popped ? (filled_head_a > {1'b0, next_a_column}) : (filled_load_a > {1'b0, next_a_column});
-  assign filled_ok_b = popped ? (filled_head_b > {1'b0, next_b_column}) : (filled_load_b > {1'b0, next_b_column});
+  assign filled_ok_a = filled_load_a > {1'b0, next_a_column};
+  assign filled_ok_b = filled_load_b > {1'b0, next_b_column};
 
   // landing columns in the back bank, with the read data a cycle later
   always_ff @(posedge clk) begin
