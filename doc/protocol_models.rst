@@ -251,21 +251,22 @@ The front bank holds a tap for one cycle or more, at the engine's choice,
 instead of eight channel-pair cycles. The tile is a FIFO of reads with a free
 delay, and the tile read model covers it. Pixel values are not kept. The
 model checks which row and column each read and each window column holds. A
-row is fetched in ascending column order, and the address generator finishes
-one row before it checks the next need, where the design may interleave
-rows by block. Strides and dilations of 3 and 4, kernels above 3, other
+row is fetched residue by residue over its whole width, and the address
+generator finishes one row before it checks the next need, where the design
+goes residue by residue within each block and may interleave rows by block. Strides and dilations of 3 and 4, kernels above 3, other
 slices, reset and BIST are not modelled.
 
 Last-use release model
 ----------------------
 
 The model follows the line-buffer RTL at commit 0798ea9 (``row_fetch``,
-``slot_tags``, ``tap_sequence`` and ``window_load``) for slice 0 through a
+``slot_tags``, ``tap_sequence`` and ``window_load``), with the fetch order
+and fill positions of commit b23c72b, for slice 0 through a
 whole layer, and starts the next layer when it ends. Output rows are numbered
 in the order of the walk (run, group, row order of the run). The model holds
 the slot table with the RTL's fields (valid, row, group, the number of the
 last output row that mapped the slot, retired, fetching, and a fill position
-for each pair), the allocator, the requester with one credit pool and one
+for each pair and column class), the allocator, the requester with one credit pool and one
 fill queue for each pair, the reads in flight, the tap sequencer's lookups
 and the window loader with its back and front banks. As model-only records
 each slot keeps the output row whose claim is being fetched and which columns
@@ -279,8 +280,11 @@ output row only while fewer than ``MAP_AHEAD`` allocated output rows are
 unfinished by the window, and fewer than two allocated output rows wait for
 the requester. The requester takes allocated output rows in order and
 fetches the rows that each one claimed block by block, the new kernel rows
-of a block in order and the block's columns in ascending order, one a cycle
-while the column's pair has a credit. When an output row's fetch ends, its
+of a block in order and the block's columns residue by residue, ascending
+within each residue as under Line-buffer tag model, one a cycle while the
+column's pair has a credit. The two-part fetch of a heavy first block
+(specification, section Window loads) needs more than eight window columns
+and is not modelled. When an output row's fetch ends, its
 claimed slots stop fetching. The tap sequencer looks up the slot of each
 need by its tag once the need's output row is allocated, up to one need
 ahead of the window loader, and the loader reads that slot.
@@ -313,10 +317,10 @@ and the slot table takes the cycle's touch, claim, retire and release.
        in the fill buffer; every tap lookup finds its row; a load reads only
        from a slot that holds its row; a word is written only into the slot
        that holds its row, each column once and in ascending order within its
-       pair
+       pair and column class
    * - data
-     - a load reads a column once the fill position of the column's pair has
-       passed it, and the column must then have been written
+     - a load reads a column once the fill position of the column's pair and
+       class has passed it, and the column must then have been written
    * - order
      - responses fill in request order; within a group pass no row is
        claimed twice, so the rows that the output rows of a pass share are
@@ -465,8 +469,10 @@ Line buffer:
    check never hits a free slot.
 10. The address generator checks needs in load order, one a cycle, and
     works at most one group pass ahead of the window loads. On a miss it
-    takes a free slot and issues every used column of the row, one a cycle
-    and in ascending order, before it checks the next need. On a hit it
+    takes a free slot and issues every used column of the row, one a cycle,
+    before it checks the next need. It goes residue by residue of x +
+    pad_left modulo the stride, in the order in which the kernel columns
+    first read the residues, and in ascending order within a residue. On a hit it
     marks the slot with the pass of the need.
 11. A window load uses a row only after the address generator has checked
     that need, so the load finds the row in its slot by tag.
@@ -474,11 +480,13 @@ Line buffer:
     what keeps rule 9 free of deadlock. With natural order a 3x3 kernel at
     dilation 2 deadlocks in 4 slots, and a 7x7 or 5x5 kernel at dilation 2
     deadlocks in 8.
-13. Each slot keeps one fill count for each pair. A load may read column x
-    when the count of x's pair exceeds the index of x among the row's used
-    columns in that pair. One count for the whole slot is wrong, because the
-    fill buffer writes the pairs independently and a word of one pair can
-    overtake a word of the other.
+13. Each slot keeps one fill count for each pair and column class (the column
+    modulo the stride). A load may read column x when the count of x's pair
+    and class exceeds the index of x among the row's used columns of that
+    pair and class. One count for the whole slot is wrong, because the fill
+    buffer writes the pairs independently and a word of one pair can
+    overtake a word of the other. One count for each pair is wrong, because
+    a column of an earlier residue can follow a higher column of its pair.
 14. In each cycle, the fill buffer writes each pair that no window load reads
     from the oldest word it holds for that pair. A load that waits for a
     column does not hold its pair. The credit returns when the word is
@@ -589,62 +597,74 @@ verifier.
    * - ``line_buffer_tags``
      - none
      - no error
-     - 1,006,703
-     - 2,786,724
-     - 168
+     - 1,008,517
+     - 2,787,888
+     - 117
    * - ``line_buffer_tags_wide``
      - ``COLUMNS=4 CREDITS=3 ROW_WIDTH=4``
      - no error
-     - 889,737
-     - 2,760,907
-     - 147
+     - 903,208
+     - 2,803,380
+     - 108
    * - ``line_buffer_tags_natural_order``
      - ``GROUPED_ROW_ORDER=false``
      - deadlock (expected)
-     - 224,919
-     - 609,814
-     - 28
+     - 222,814
+     - 603,036
+     - 19
    * - ``line_buffer_tags_single_count``
      - wide, ``COUNT_PER_PAIR=false``
      - unfilled column read (expected)
-     - 54,300
-     - 151,102
-     - 7
+     - 56,461
+     - 156,845
+     - 5
    * - ``line_buffer_tags_output_edge``
      - ``LOAD_PAST_OUTPUT_EDGE=false``
      - wrong window pixel (expected)
-     - 26,238
-     - 64,742
-     - 4
+     - 25,734
+     - 63,341
+     - 2
+   * - ``line_buffer_tags_one_class``
+     - ``COUNT_PER_CLASS=false``
+     - unfilled column read (expected)
+     - 1,712
+     - 2,645
+     - under 1
    * - ``line_buffer_last_use``
      - none
      - no error
-     - 489,103
-     - 1,516,208
-     - 25
+     - 487,447
+     - 1,515,997
+     - 24
    * - ``line_buffer_last_use_natural_order``
      - ``GROUPED_ROW_ORDER=false FETCH_ONCE=false``
      - no error
-     - 466,876
-     - 1,446,969
+     - 465,220
+     - 1,446,758
      - 18
    * - ``line_buffer_last_use_refetch``
      - ``GROUPED_ROW_ORDER=false``
      - row fetched twice in one group pass (expected)
-     - 172,462
-     - 528,697
+     - 175,052
+     - 540,526
      - 7
    * - ``line_buffer_last_use_early_release``
      - ``EARLY_RELEASE=true``
      - slot released while a mapped output row reads it (expected)
-     - 6,709
-     - 12,517
+     - 6,793
+     - 12,855
      - under 1
    * - ``line_buffer_last_use_two_slots``
      - ``SLOTS=2``
      - deadlock (expected)
-     - 288
-     - 217
+     - 205
+     - 134
+     - under 1
+   * - ``line_buffer_last_use_one_position``
+     - ``POSITION_PER_CLASS=false``
+     - column written out of order (expected)
+     - 3,080
+     - 4,452
      - under 1
 
 The state counts of runs that stop at an error depend on the order in which
@@ -692,6 +712,15 @@ line buffer, and it covers each case by the layers whose vectors it checks.
        ``test=workload`` (``workload`` and ``next_k1``), ``test=core_reset``
        (``ctl_k3``), and ``test=groups`` (``k3_g4``, four groups). A load
        that read an unfilled column would show as a wrong vector.
+   * - fill count per pair, ``line_buffer_tags_one_class``
+     - At 2x2, stride 2, pair B holds columns 2, 3 and 4 of a row 5 pixels
+       wide. Fetched residue by residue, column 4 is written before column
+       3, so one count for pair B reaches 2 and the load at kx = 1 reads
+       column 3 before it is written.
+     - The strided layers of ``test=stride``, ``test=dilation`` and
+       ``test=one_run`` at both widths, whose rows are fetched residue by
+       residue. A load that read an unfilled column would show as a wrong
+       vector.
    * - output edge, ``line_buffer_tags_output_edge``
      - At 3x3, stride 2, dilation 2, a row 5 pixels wide has 3 output
        columns. In the last block, window column 1 lies past the output
@@ -710,8 +739,9 @@ line buffer, and it covers each case by the layers whose vectors it checks.
      - The ``test=dilation`` cases above, which run in the row order of the
        interface. The testbench cannot see how often a row is fetched.
 
-``line_buffer_last_use_early_release`` and ``line_buffer_last_use_two_slots``
-are faults put into the model, not into the design. They show that its
-ownership and deadlock checks fail on a release one output row early (at
-1x1, stride 2, the slot of output row 4 is released when row 0 ends) and on
-fewer slots than kernel rows.
+``line_buffer_last_use_early_release``, ``line_buffer_last_use_two_slots``
+and ``line_buffer_last_use_one_position`` are faults put into the model, not
+into the design. They show that its ownership and deadlock checks fail on a
+release one output row early (at 1x1, stride 2, the slot of output row 4 is
+released when row 0 ends), on fewer slots than kernel rows, and on one fill
+position for each pair of a row fetched residue by residue.

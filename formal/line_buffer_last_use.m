@@ -14,6 +14,8 @@ const
   FETCH_ONCE: true;
   -- fault: a slot also retires with the output row before its last user
   EARLY_RELEASE: false;
+  -- fault: one fill position for each pair, not one for each column class
+  POSITION_PER_CLASS: true;
 
   -- bounds of the configurations below
   MAX_RUN_ROWS: 5;
@@ -26,6 +28,7 @@ type
   slot_t: 0..SLOTS - 1;
   column_t: 0..ROW_WIDTH - 1;
   pair_t: 0..1;
+  class_t: 0..MAX_STRIDE - 1;
   row_t: 0..MAX_ROWS - 1;
   group_t: 0..MAX_GROUPS - 1;
   seq_t: 0..MAX_SEQ;
@@ -52,8 +55,9 @@ type
     retired: boolean;
     fetching: boolean;
     claim_seq: seq_t;
-    -- fill position of each pair, one past the last column written
-    position: array [pair_t] of 0..ROW_WIDTH;
+    -- fill position of each pair and column class (the column modulo the
+    -- stride), one past the last column of the class written
+    position: array [pair_t] of array [class_t] of 0..ROW_WIDTH;
     written: array [column_t] of boolean;
   end;
 
@@ -250,6 +254,39 @@ begin
   return ((x / 2) % 2 + (x / 4) % 2) % 2;
 end;
 
+function class_of(x: column_t): class_t;
+begin
+  if !POSITION_PER_CLASS then
+    return 0;
+  endif;
+  return x % config.stride;
+end;
+
+-- place of a column's residue of x + pad_left modulo the stride in the order
+-- in which the kernel columns first read the residues
+function residue_rank(x: column_t): 0..MAX_STRIDE - 1;
+var
+  residue: 0..MAX_STRIDE - 1;
+  rank: 0..MAX_STRIDE;
+  seen: array [0..MAX_STRIDE - 1] of boolean;
+begin
+  residue := (x + pad_left()) % config.stride;
+  rank := 0;
+  for r: 0..MAX_STRIDE - 1 do
+    seen[r] := false;
+  endfor;
+  for k: tap_t do
+    if k < config.kernel & !seen[(k * config.dilation) % config.stride] then
+      if (k * config.dilation) % config.stride = residue then
+        return rank;
+      endif;
+      seen[(k * config.dilation) % config.stride] := true;
+      rank := rank + 1;
+    endif;
+  endfor;
+  return rank - 1;
+end;
+
 -- the window moves by d/s columns between taps of a kernel row when s divides d
 function shift_mode(): boolean;
 begin
@@ -366,14 +403,26 @@ begin
   return -1;
 end;
 
-function next_fetched(from: 0..ROW_WIDTH; b: block_t): -1..ROW_WIDTH - 1;
+-- the fetched column of block b that follows column after (-1 for the
+-- first) in the requester's order: residue by residue, ascending within each
+function next_fetched(after: -1..ROW_WIDTH - 1; b: block_t): -1..ROW_WIDTH - 1;
+var
+  best: -1..ROW_WIDTH - 1;
 begin
+  best := -1;
   for x: column_t do
-    if x >= from & x <= block_end(b) & fetched(x) then
-      return x;
+    if x >= block_start(b) & x <= block_end(b) & fetched(x) then
+      if after < 0 | residue_rank(x) > residue_rank(after)
+         | (residue_rank(x) = residue_rank(after) & x > after) then
+        if best < 0 then
+          best := x;
+        elsif residue_rank(x) < residue_rank(best) then
+          best := x;
+        endif;
+      endif;
     endif;
   endfor;
-  return -1;
+  return best;
 end;
 
 function word_on_its_way(k: slot_t): boolean;
@@ -475,7 +524,7 @@ begin
     for ky: tap_t do
       if ky > ky_from & ky < config.kernel then
         if claimed_slot(fetch_seq, ky) >= 0 then
-          x := next_fetched(block_start(block), block);
+          x := next_fetched(-1, block);
           if x >= 0 then
             fetch_block := block;
             fetch_ky := ky;
@@ -693,7 +742,7 @@ begin
               if s.row != input_row(q, ky) | s.group != seq_group(q) then
                 error "window load read a slot that holds another row";
               endif;
-              if s.position[p] > x then
+              if s.position[p][class_of(x)] > x then
                 if !s.written[x] then
                   error "window load read a column not yet filled";
                 endif;
@@ -747,11 +796,11 @@ begin
           if s.row != w.row | s.group != w.group then
             error "word written into a slot that holds another row";
           endif;
-          if s.written[w.column] | s.position[j] > w.column then
+          if s.written[w.column] | s.position[j][class_of(w.column)] > w.column then
             error "column written twice or out of order";
           endif;
           s.written[w.column] := true;
-          s.position[j] := w.column + 1;
+          s.position[j][class_of(w.column)] := w.column + 1;
         endalias;
       endalias;
       for e := 0 to PAIR_CREDITS - 1 do
@@ -798,7 +847,7 @@ begin
         w.group := slots[k].group;
       endalias;
       in_flight_count := in_flight_count + 1;
-      x := next_fetched(fetch_column + 1, fetch_block);
+      x := next_fetched(fetch_column, fetch_block);
       if x >= 0 then
         fetch_column := x;
       else
@@ -873,7 +922,9 @@ begin
       s.fetching := true;
       s.claim_seq := alloc_seq;
       for j: pair_t do
-        s.position[j] := 0;
+        for c: class_t do
+          s.position[j][c] := 0;
+        endfor;
       endfor;
       for z: column_t do
         s.written[z] := false;

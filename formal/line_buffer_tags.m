@@ -10,6 +10,8 @@ const
   MAX_GROUPS: 2;
   GROUPED_ROW_ORDER: true;
   COUNT_PER_PAIR: true;
+  -- fault: the count of a pair covers all of its column classes
+  COUNT_PER_CLASS: true;
   LOAD_PAST_OUTPUT_EDGE: true;
   LAST_USE_RELEASE: false;
 
@@ -23,6 +25,7 @@ type
   slot_t: 0..SLOTS - 1;
   column_t: 0..ROW_WIDTH - 1;
   pair_t: 0..1;
+  class_t: 0..MAX_STRIDE - 1;
   row_t: 0..MAX_ROWS - 1;
   group_t: 0..MAX_GROUPS - 1;
   need_t: 0..MAX_NEEDS;
@@ -44,8 +47,9 @@ type
     row: row_t;
     group: group_t;
     pass: pass_t;
-    -- filled columns, one count per pair (or one count in pair 0)
-    filled: array [pair_t] of 0..ROW_WIDTH;
+    -- filled columns, one count per pair and column class (the column
+    -- modulo the stride), or one count in pair 0 or in class 0
+    filled: array [pair_t] of array [class_t] of 0..ROW_WIDTH;
     written: array [column_t] of boolean;
   end;
 
@@ -269,7 +273,7 @@ begin
   return LOAD_PAST_OUTPUT_EDGE | inside_output(block, i);
 end;
 
--- columns that some tap reads are fetched, in ascending order
+-- columns that some tap reads are fetched
 function used(x: column_t): boolean;
 begin
   for block := 0 to ROW_WIDTH - 1 do
@@ -301,18 +305,46 @@ begin
   return c;
 end;
 
+-- place of a column's residue of x + pad_left modulo the stride in the order
+-- in which the kernel columns first read the residues
+function residue_rank(x: column_t): 0..MAX_STRIDE - 1;
+var
+  residue: 0..MAX_STRIDE - 1;
+  rank: 0..MAX_STRIDE;
+  seen: array [0..MAX_STRIDE - 1] of boolean;
+begin
+  residue := (x + pad_left()) % config.stride;
+  rank := 0;
+  for r: 0..MAX_STRIDE - 1 do
+    seen[r] := false;
+  endfor;
+  for k: tap_t do
+    if k < config.kernel & !seen[(k * config.dilation) % config.stride] then
+      if (k * config.dilation) % config.stride = residue then
+        return rank;
+      endif;
+      seen[(k * config.dilation) % config.stride] := true;
+      rank := rank + 1;
+    endif;
+  endfor;
+  return rank - 1;
+end;
+
+-- the fetch order: residue by residue, ascending within each
 function nth_used(k: 0..ROW_WIDTH - 1): column_t;
 var
   c: 0..ROW_WIDTH;
 begin
   c := 0;
-  for x: column_t do
-    if used(x) then
-      if c = k then
-        return x;
+  for rank: 0..MAX_STRIDE - 1 do
+    for x: column_t do
+      if used(x) & residue_rank(x) = rank then
+        if c = k then
+          return x;
+        endif;
+        c := c + 1;
       endif;
-      c := c + 1;
-    endif;
+    endfor;
   endfor;
   error "fetch index past the used columns";
 end;
@@ -324,7 +356,8 @@ var
 begin
   c := 1;
   for z: column_t do
-    if z < x & used(z) & (!COUNT_PER_PAIR | pair_of(z) = pair_of(x)) then
+    if z < x & used(z) & (!COUNT_PER_PAIR | pair_of(z) = pair_of(x))
+       & (!COUNT_PER_CLASS | z % config.stride = x % config.stride) then
       c := c + 1;
     endif;
   endfor;
@@ -335,6 +368,14 @@ function count_pair(x: column_t): pair_t;
 begin
   if COUNT_PER_PAIR then
     return pair_of(x);
+  endif;
+  return 0;
+end;
+
+function count_class(x: column_t): class_t;
+begin
+  if COUNT_PER_CLASS then
+    return x % config.stride;
   endif;
   return 0;
 end;
@@ -522,7 +563,7 @@ begin
           x := tap_column(f.block, i, load_kx);
           if k >= 0 & !taken[pair_of(x)] then
             taken[pair_of(x)] := true;
-            if slots[k].filled[count_pair(x)] >= needed_count(x) then
+            if slots[k].filled[count_pair(x)][count_class(x)] >= needed_count(x) then
               if !slots[k].written[x] then
                 error "window load read a column not yet filled";
               endif;
@@ -590,7 +631,8 @@ begin
               error "column written twice";
             endif;
             s.written[w.column] := true;
-            s.filled[count_pair(w.column)] := s.filled[count_pair(w.column)] + 1;
+            s.filled[count_pair(w.column)][count_class(w.column)] :=
+              s.filled[count_pair(w.column)][count_class(w.column)] + 1;
           endalias;
         endalias;
         for e := 1 to CREDITS - 1 do
@@ -668,7 +710,9 @@ begin
             slots[k].group := f.group;
             slots[k].pass := f.pass;
             for p: pair_t do
-              slots[k].filled[p] := 0;
+              for c: class_t do
+                slots[k].filled[p][c] := 0;
+              endfor;
             endfor;
             for z: column_t do
               slots[k].written[z] := false;

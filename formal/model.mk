@@ -19,6 +19,8 @@ model:
 	  --set ROW_WIDTH=4 --set COUNT_PER_PAIR=false --expect "window load read a column not yet filled"
 	$(MODEL_RUN) formal/line_buffer_tags.m line_buffer_tags_output_edge --set LOAD_PAST_OUTPUT_EDGE=false \
 	  --expect "window column holds another pixel than its tap"
+	$(MODEL_RUN) formal/line_buffer_tags.m line_buffer_tags_one_class --set COUNT_PER_CLASS=false \
+	  --expect "window load read a column not yet filled"
 	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use
 	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_natural_order \
 	  --set GROUPED_ROW_ORDER=false --set FETCH_ONCE=false
@@ -28,3 +30,5 @@ model:
 	  --expect "slot released while an output row that mapped it still reads it"
 	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_two_slots --set SLOTS=2 \
 	  --expect "deadlock"
+	$(MODEL_RUN) formal/line_buffer_last_use.m line_buffer_last_use_one_position --set POSITION_PER_CLASS=false \
+	  --expect "column written twice or out of order"
