@@ -35,7 +35,7 @@ cases-16-check: $(SOURCES_16_DONE)
 	@echo "$(CASES_16) is the model's at 16 columns"
 
 # the testbench's runs on the derivative's RTL
-BENCH_16_RUNS = workload groups stride one_run dilation backpressure limits random core_reset other_resets arbitration \
+BENCH_16_RUNS = workload groups stride dilation backpressure limits random core_reset other_resets arbitration \
   registers bist_fault bist_status
 
 bench-16: $(SOURCES_16_DONE)

@@ -60,7 +60,6 @@
       "+test=workload",
       "+test=groups",
       "+test=stride",
-      "+test=one_run",
       "+test=dilation",
       "+test=backpressure",
       "+test=limits",

@@ -1659,6 +1659,7 @@ module im2col_tb;
       run_case("k7_s3_d2_s0");
     end
     run_case("k5_s3_d2_s0");
+    test_one_run();
   endtask
 
   // one run on slice 0 in layers whose blocks, strides or first segments
