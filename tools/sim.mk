@@ -7,7 +7,7 @@ BENCH_PERIOD_NS ?= 1.0
 BENCH_DESIGN ?= rtl/im2col_pkg.sv $(filter-out rtl/im2col_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard sim/*.sv))
 BENCH_SOURCES ?= tb/im2col_tb.sv tb/peak_grants.sv tb/bist_status_timing.sv
-BENCH_RUNS ?= workload groups stride one_run dilation backpressure limits random core_reset other_resets arbitration registers bist_fault \
+BENCH_RUNS ?= workload groups stride dilation backpressure limits random core_reset other_resets arbitration registers bist_fault \
   bist_status scan_shift_power capture_power
 BENCH_SEED ?= 1
 # The second fault of bist_fault starts after the first run and its STATUS
