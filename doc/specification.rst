@@ -739,7 +739,7 @@ its pair. The early fetch of the rows in the free slots keeps that within
 the refill cycles of section Rates of the testbench cases.
 Where s / gcd(s, d) exceeds 8 − K, as for 7x7 when s does not divide d, the
 rows that the next output row does not read are the previous row's first
-kernel rows, so its claims are served the same way. At 16 columns
+kernel rows, so its claims are served the same way. At both widths
 ``k7_s3_d2_s0`` (7x7, s = 3, d = 2, R = 5, 64x25 pixels in, 18x5 out, on
 slice 0 alone) is such a layer: each later output row of a row class claims
 three new rows while the previous one holds seven, and the case is held to

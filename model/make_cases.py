@@ -176,19 +176,19 @@ if WINDOW_COLUMNS == 16:
         "k3_s3_s0": Layer(64, 13, kernel=3, stride=3, run_rows=5, pad_top=1, pad_bottom=1, pad_left=1, pad_right=1,
                           base=0, row_pitch=64),
         "k2_s0": Layer(64, 5, kernel=2, run_rows=5, pad_bottom=1, pad_right=1, base=0, row_pitch=64),
-        # seven live rows and three new rows an output row: the row slots run
-        # short in every pass, so a slot released late costs cycles
-        "k7_s3_d2_s0": Layer(64, 25, kernel=7, stride=3, dilation=2, run_rows=5, base=0, row_pitch=64),
         # a strided layer of one vector a cycle, whose first pass's second tap
         # must not wait
         "k7_s2_g3_s0": Layer(51, 6, groups=3, kernel=7, stride=2, run_rows=3, pad_bottom=6, pad_right=5, base=0,
                              row_pitch=51, group_pitch=51),
     }
 
-# one-run layers on slice 0, held at both column counts: full first blocks
-# with short last blocks, 1x1 at stride 3 and 4, and 1x1 with a short first
-# segment
+# one-run layers on slice 0, held at both column counts: row slots short in
+# every pass, full first blocks with short last blocks, 1x1 at stride 3 and
+# 4, and 1x1 with a short first segment
 CASES |= {
+    # seven live rows and three new rows an output row: the row slots run
+    # short in every pass, so a slot released late costs cycles
+    "k7_s3_d2_s0": Layer(64, 25, kernel=7, stride=3, dilation=2, run_rows=5, base=0, row_pitch=64),
     "k3_s3_g10_s0": Layer(46, 15, groups=10, kernel=3, stride=3, run_rows=5, pad_bottom=2, pad_left=2, base=0,
                           row_pitch=46, group_pitch=92),
     "k4_s4_d3_s0": Layer(39, 37, groups=2, kernel=4, stride=4, dilation=3, run_rows=7, pad_right=4, base=0,

@@ -1656,7 +1656,6 @@ module im2col_tb;
       run_case("k1_s3_s0");
     end else begin
       run_case("k3_s3_s0");
-      run_case("k7_s3_d2_s0");
     end
     run_case("k5_s3_d2_s0");
     test_one_run();
@@ -1665,6 +1664,7 @@ module im2col_tb;
   // one run on slice 0 in layers whose blocks, strides or first segments
   // leave few cycles between reads, each held to the rate method
   task automatic test_one_run();
+    run_case("k7_s3_d2_s0");
     run_case("k3_s3_g10_s0");
     run_case("k4_s4_d3_s0");
     run_case("k4_s4_g13_s0");
