@@ -53,7 +53,14 @@ $(SLICE_NAME)_DENSITY = 0.62
 $(SLICE_NAME)_CHAINS =
 $(SLICE_NAME)_BLOCK_LAYOUTS =
 $(SLICE_NAME)_SPARE_CLUSTERS = 22
-$(SLICE_NAME)_ECO_HOLD_MARGIN = 0
+# The tree's estimate places the slice's chain-end latches some 35 ps ahead
+# of their extracted falling-edge arrival, and scan_out missed its budget by
+# up to 21 ps, so the ECO sizes the latches' own buffers on the extracted
+# wires and feeds a late latch from higher up the tree.
+$(SLICE_NAME)_BALANCE_LATCHES = 1
+# Hold repair on the extracted wires left the 16-column slice at +0.1 ps,
+# so the slice's ECO repairs hold to 3 ps.
+$(SLICE_NAME)_ECO_HOLD_MARGIN = 3
 
 $(TOP_NAME)_MACROS = fakeram_256x128
 $(TOP_NAME)_FLOW = flow/im2col_top

@@ -63,6 +63,8 @@ foreach inst [$block getInsts] {
 set top_layer [top_routing_layer]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+set ::latch_moved {}
+set ::latch_left_nets {}
 if {$step eq "latches"} {
   source $::env(FLOW_DIR)/common/latch_balance.tcl
   global_route -start_incremental
@@ -95,12 +97,15 @@ if {$step eq "latches"} {
   }
 }
 
-# new and resized cells are legalised around the others, which stay put
+# new and resized cells are legalised around the others, which stay put;
+# a latch buffer fed from another net counts as changed, so its nets are
+# routed again
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || $name in $::latch_moved} {
     dict set changed $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -125,6 +130,9 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach name $::latch_left_nets {
+  dict set nets $name [$block findNet $name]
 }
 dict for {name net} $nets {
   set wire [$net getWire]

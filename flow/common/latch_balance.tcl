@@ -86,6 +86,25 @@ proc latch_state {latch port half_period} {
   return [list $arrival [get_property $port slack_max]]
 }
 
+# The net one level up the tree from the one that feeds the latch's own
+# buffers: the input of the clock buffer that drives it, or of a clock gate,
+# which passes every edge in shift, where the latch does its work.
+proc latch_upper_net {latch} {
+  set top [lindex [latch_own_buffers $latch] end]
+  set driver [latch_net_driver [[$top findITerm A] getNet]]
+  if {$driver eq {}} {
+    return {}
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [[$driver findITerm A] getNet]
+  }
+  if {[string match ICG* $master]} {
+    return [[$driver findITerm CLK] getNet]
+  }
+  return {}
+}
+
 proc latch_chain {latch} {
   lmap buffer [latch_own_buffers $latch] {list [$buffer getName] [[$buffer getMaster] getName]}
 }
@@ -161,6 +180,30 @@ proc balance_end_latches {report} {
       continue
     }
     lassign [size_latch_buffers $latch $port $own $masters $earliest $half_period] best best_score
+
+    # A latch that stays late, with room to be clocked earlier, is fed from
+    # one level further up the tree, at most twice, and its own buffers are
+    # sized again. The tree's estimate placed the slices' latches some 35 ps
+    # ahead of their extracted falling-edge arrival.
+    lassign [latch_state $latch $port $half_period] arrival slack
+    set moves 0
+    while {$best_score < $latch_margin && $slack < $latch_margin && $arrival - $earliest > $latch_margin
+           && $moves < 2} {
+      set upper [latch_upper_net $latch]
+      if {$upper eq {}} {
+        break
+      }
+      set input [[lindex [latch_own_buffers $latch] end] findITerm A]
+      lappend ::latch_left_nets [[$input getNet] getName]
+      $input disconnect
+      $input connect $upper
+      lappend ::latch_moved [[$input getInst] getName]
+      incr moves
+      set own [lrange [latch_own_buffers $latch] 0 2]
+      lassign [size_latch_buffers $latch $port $own $masters $earliest $half_period] best best_score
+      lassign [latch_state $latch $port $half_period] arrival slack
+    }
+
     # A latch that stays too early, with the slack to be clocked later,
     # takes one more buffer of its own, and the three nearest are sized again.
     lassign [latch_state $latch $port $half_period] arrival slack
@@ -183,7 +226,7 @@ proc balance_end_latches {report} {
     lassign [latch_state $latch $port $half_period] arrival slack
     puts $out [format "  buffers %s: clocked at %.1f ps, scan_out slack %.1f ps" \
       [join [lmap buffer $own {format %s:%s [$buffer getName] [[$buffer getMaster] getName]}] " "] $arrival $slack]
-    if {[latch_chain $latch] ne $chain} {
+    if {[latch_chain $latch] ne $chain || $moves > 0} {
       incr changes
     }
   }
