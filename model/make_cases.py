@@ -210,7 +210,25 @@ CASES |= {
                          group_pitch=174),
     "k1_s4_g16_s0": Layer(64, 12, groups=16, kernel=1, stride=4, run_rows=3, pad_right=1, base=0, row_pitch=64,
                           group_pitch=128),
+    # the second block's only unfetched column lies on the residue of kernel
+    # column 2, the third in fetch order, so the requester must find that
+    # block live from its third residue alone
+    "k5_s3_tail_s0": Layer(3 * WINDOW_COLUMNS + 3, 5, kernel=5, stride=3, run_rows=1, pad_right=2, base=0,
+                           row_pitch=3 * WINDOW_COLUMNS + 3),
 }
+
+# Padded rows that the previous output row of a run also reads take no turn
+# of the requester. In these layers a turn lasts nearly as long as a pass of
+# reads, so each extra turn at the top of slice 0's run costs its cycles.
+CASES |= {
+    "k5_s4_g3_top": Layer(49, 14, groups=3, kernel=5, stride=4, run_rows=3, pad_top=6, base=0, row_pitch=0,
+                          group_pitch=0),
+}
+if WINDOW_COLUMNS == 16:
+    CASES |= {
+        "k3_s4_d2_top": Layer(64, 14, groups=10, kernel=3, stride=4, dilation=2, run_rows=3, pad_top=7, base=0,
+                              row_pitch=0, group_pitch=0),
+    }
 
 # cases in which every slice issues its first vector in the same cycle: no
 # network writes, and the slices' first reads meet no other word of their banks
@@ -224,7 +242,8 @@ BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
 # cases whose pitches make pixels of different rows or groups share a word;
 # the tile is written whole before them and only read, so the streams hold
 RATE_ONLY_PITCHES = {"k3_s3_g10_s0", "k4_s4_d3_s0", "k4_s4_g13_s0", "k3_s4_g11_s0", "k1_s3_g16_s0",
-                     "k3_s3_d4_s0", "k4_s4_d3_r3_s0", "k4_s3_d2_s0", "k1_s4_g16_s0"}
+                     "k3_s3_d4_s0", "k4_s4_d3_r3_s0", "k4_s3_d2_s0", "k1_s4_g16_s0", "k5_s4_g3_top",
+                     "k3_s4_d2_top"}
 
 
 RANDOM_SEED = 7

@@ -1658,6 +1658,13 @@ module im2col_tb;
       run_case("k3_s3_s0");
     end
     run_case("k5_s3_d2_s0");
+
+    // padded rows at the top of slice 0's run that the previous output row
+    // also reads
+    run_case("k5_s4_g3_top");
+    if (COLUMNS == 16) begin
+      run_case("k3_s4_d2_top");
+    end
     test_one_run();
   endtask
 
@@ -1676,6 +1683,7 @@ module im2col_tb;
     run_case("k4_s4_d3_r3_s0");
     run_case("k4_s3_d2_s0");
     run_case("k1_s4_g16_s0");
+    run_case("k5_s3_tail_s0");
     if (COLUMNS == 16) begin
       run_case("k7_s2_g3_s0");
     end
