@@ -58,6 +58,10 @@ $(SLICE_NAME)_SPARE_CLUSTERS = 22
 # up to 21 ps, so the ECO sizes the latches' own buffers on the extracted
 # wires and feeds a late latch from higher up the tree.
 $(SLICE_NAME)_BALANCE_LATCHES = 1
+# Sign-off read the slices' latches that the ECO fed from higher up 10 to 13
+# ps further from the port registers' mean than the ECO did, over the port
+# skew limit of 50 ps, so the ECO keeps them within 38 ps.
+$(SLICE_NAME)_LATCH_SKEW_LIMIT = 38
 # Hold repair on the extracted wires left the 16-column slice at +0.1 ps,
 # so the slice's ECO repairs hold to 3 ps.
 $(SLICE_NAME)_ECO_HOLD_MARGIN = 3
@@ -110,7 +114,8 @@ level_env = LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DI
   PLACE_DENSITY=$($(1)_DENSITY) VIEW_DIR=build/views BLOCK_CLOCK_REPORT=$($(1)_BLOCK_CLOCK) \
   SCAN_SWAP_HOOK=$(SCAN_SWAP_HOOK) SCAN_STITCH_HOOK=$(SCAN_STITCH_HOOK) SPARE_CLUSTERS=$($(1)_SPARE_CLUSTERS) \
   SUPPLY_STRAP_PITCH=$($(1)_SUPPLY_PITCH) LATCH_CLOCK_LEAD=$(or $($(1)_LATCH_CLOCK_LEAD),0) \
-  LATCH_CLOCK_TRIM=$($(1)_LATCH_CLOCK_TRIM) REPAIR_SLEW_MARGIN=$(or $($(1)_REPAIR_SLEW_MARGIN),0)
+  LATCH_CLOCK_TRIM=$($(1)_LATCH_CLOCK_TRIM) REPAIR_SLEW_MARGIN=$(or $($(1)_REPAIR_SLEW_MARGIN),0) \
+  LATCH_SKEW_LIMIT=$(or $($(1)_LATCH_SKEW_LIMIT),50)
 
 stamp = STAMP_SETTINGS="$(1) threads $(THREADS) seed $(SEED) allow $(LAYOUT_ALLOW)" scripts/content_stamp.sh $@
 
@@ -174,7 +179,7 @@ build/$(1)/8_route.stamp: FORCE | build/$(1)/7_grt.odb
 	@$$(call stamp,$(1)) build/$(1)/7_grt.odb build/$(1)/1_synth.sdc $$(COMMON_SCRIPTS) flow/common/route.tcl
 
 build/$(1)/8_eco.stamp: FORCE | build/$(1)/8_route.odb
-	@$$(call stamp,$(1) modes $$(ECO_MODES) hold margin $$($(1)_ECO_HOLD_MARGIN) latches $$($(1)_BALANCE_LATCHES)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
+	@$$(call stamp,$(1) modes $$(ECO_MODES) hold margin $$($(1)_ECO_HOLD_MARGIN) latches $$($(1)_BALANCE_LATCHES) $$($(1)_LATCH_SKEW_LIMIT)) build/$(1)/8_route.odb build/$(1)/8_route.def build/$(1)/1_synth.sdc \
 	  $$(COMMON_SCRIPTS) flow/common/eco.tcl flow/common/latch_balance.tcl
 
 build/$(1)/9_final.stamp: FORCE | build/$(1)/8_eco.odb

@@ -6,7 +6,7 @@
 # extracted arrival, so the latches' own clock buffers are sized here on
 # the routed wires, one latch at a time.
 
-set latch_skew_limit 50.0
+set latch_skew_limit $::env(LATCH_SKEW_LIMIT)
 set latch_margin 4.0
 
 proc latch_buffer_masters {} {
