@@ -226,9 +226,9 @@ The Liberty column gives the rising clock. The means come from the whole
 sign-off runs and are the same in func, capture and mbist. In shift, where
 ``pclk`` is stopped, the top's ``clk`` means are 0.1 ps lower and the others
 are unchanged. The flow's clock report (``make target-check``) gives a mean
-register insertion of 186.3 ps at the slow corner and 109.3 ps at the fast
-corner for the slice's ``clk``, and 319.1 and 190.9 ps for the top's, and
-puts the slices' registers at most 35.9 ps from the top's mean.
+register insertion of 195.1 ps at the slow corner and 115.6 ps at the fast
+corner for the slice's ``clk``, and 332.6 and 200.9 ps for the top's, and
+puts the slices' registers at most 31.4 ps from the top's mean.
 
 Power-up and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -599,9 +599,9 @@ power_to=mbist_end_ns``.
 The slice placed four times
 ---------------------------
 
-``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 138.456,
-264.924 and 391.392 µm and y = 4.320 µm, for the slice outline of
-116.532 x 117.450 µm. The channels between them are
+``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 140.724,
+269.460 and 398.196 µm and y = 4.320 µm, for the slice outline of
+118.800 x 119.340 µm. The channels between them are
 9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
 11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
 told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
@@ -698,9 +698,9 @@ Scan
 The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
-segment, and wherever a chain changes clock branch. Top chains 0 to 6
-hold 5,436 flops and chain 7 holds 5,433. Slice chains 0 to 6 hold 1,259
-flops and chain 7 holds 1,258.
+segment, and wherever a chain changes clock branch. Top chains
+0 to 5 hold 5,476 flops, chain 6 holds 5,473 and chain 7 holds 5,472.
+Slice chains 0 to 5 hold 1,269 flops and chains 6 and 7 hold 1,268.
 The chain maps for the tester are described in the Production test
 document.
 
@@ -906,18 +906,18 @@ checks of the same layouts, but for the mbist row.
      - 12-column product
      - 16-column derivative
    * - outline of the top
-     - 519.912 x 230.040 um, slices of 116.532 x 117.450 um at a pitch of
-       126.468 um
-     - 540.216 x 230.040 um, slices of 121.608 x 122.310 um at a pitch of
-       131.544 um
+     - 528.984 x 230.040 um, slices of 118.800 x 119.340 um at a pitch of
+       128.736 um
+     - 549.288 x 230.040 um, slices of 123.876 x 124.470 um at a pitch of
+       133.812 um
    * - engine ports ``engN_data``
      - 192 bits, straight below each slice's pins on the south edge
      - 256 bits, placed the same way; 1,036 south pins in all
        (``views/im2col_top_16/im2col_top_16_pins.csv``)
    * - bumps
-     - 28 VDD and 27 VSS on the 50 um array from (9.956, 15.020) um; M8
+     - 28 VDD and 27 VSS on the 50 um array from (14.492, 15.020) um; M8
        and M9 pairs every 10 um
-     - the same array and pattern from (20.108, 15.020) um, and the same
+     - the same array and pattern from (24.644, 15.020) um, and the same
        straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
      - 224.6 mW (slices 36.4 mW each)
@@ -932,18 +932,18 @@ checks of the same layouts, but for the mbist row.
      - top 185.5 mW and 1.507%, slice 30.1 mW and 0.208%
        (``runs/mbist-power.rst``)
    * - clock insertion at the top's ``clk`` pin, slow corner
-     - 319.1 ps mean register insertion, slice registers at most 35.9 ps
+     - 332.6 ps mean register insertion, slice registers at most 31.4 ps
        from the top's mean
-     - 328.8 ps, slice registers at most 33.1 ps from the top's mean
+     - 352.8 ps, slice registers at most 26.6 ps from the top's mean
    * - worst slack at the engine ports, slow corner (flat)
-     - ``eng0_ready`` into ``u_slice0`` +80.5 ps
-     - ``eng3_ready`` into ``u_slice3`` +16.6 ps
+     - ``eng2_ready`` into ``u_slice2`` +14.8 ps
+     - ``eng0_ready`` into ``u_slice0`` +50.1 ps
    * - worst setup and hold, flat, every mode
-     - +3.5 ps (``scan_out[2]``, func) and +4.4 ps
-     - +3.9 ps (``scan_out[3]``, func) and +4.1 ps
+     - +2.2 ps (``scan_out[2]``, func) and +3.7 ps
+     - +13.9 ps (``scan_out[4]``, func) and +3.2 ps
    * - scan chains
-     - 5,433 to 5,436 flops a top chain, 54.4 us a load at 100 MHz
-     - 6,016 to 6,020 flops a top chain, 60.2 us a load at 100 MHz
+     - 5,472 to 5,476 flops a top chain, 54.8 us a load at 100 MHz
+     - 6,092 to 6,096 flops a top chain, 61.0 us a load at 100 MHz
    * - rates
      - every class of the Specification's table
      - the Specification's method at 16 columns; 1x1 kernels and strides

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 repairs two faults of release 1.2 that a simulation of the top
+at its ports from power-up found, in both products, and both products take
+the repairs in new layouts of both levels. ID and IDCODE read as in release
+1.1 (0x1C2C0101 and 0x20C2C001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The TAP's synchronizer of the core's reset flag has no reset, and
+       the flag's history that guards the answer toggle keeps running
+       through a TAP reset.
+     - A core reset while ``trst_n`` was low was never seen by the TAP, so
+       OUTCOME kept the last answer (0x0000004 after a finished run), and a
+       power-up that released ``trst_n`` after the flag had fallen left
+       OUTCOME at its power-up value.
+   * - The row requester fetches a block's columns residue by residue in
+       the order of its window loads, a heavy first block of a row with a
+       short last block streams its last eight window positions, each slot
+       keeps a fill position a pair and column class, a row ends with the
+       last block that reads a column of it, and the layer's second tap may
+       load in the cycle before the layer-start hold ends.
+     - One-run layers with a full first block and a short last block ran
+       up to 15% below the rate method, because the next row's words were
+       written while the full block's loads held both pairs, and several
+       1x1 and strided layers missed it by one cycle.
+   * - The rate method leaves passes below the input out of the averages
+       of F and L, and says which words belong to a block.
+     - Runs ending in output rows wholly in the bottom padding cannot move
+       their reads into those passes.
+   * - The slice's ECO sizes its chain-end latches' own clock buffers on
+       the extracted wires, feeds a latch that stays late from one level
+       further up the tree, and keeps the latches within 38 ps of the port
+       registers' mean.
+     - On the repaired RTL the slices' latches were clocked late enough
+       that scan_out missed its budget by up to 20.8 ps, and the first
+       balancing put two of them over the port skew limit at sign-off.
+   * - The slices grow to 118.800 x 119.340 µm (12 columns) and 123.876 x
+       124.470 µm (16), the tops to 528.984 and 549.288 µm, and the bump
+       array, centred on the die, starts at (14.5, 15.0) and (24.6,
+       15.0) µm.
+     - The outline follows the slice's cell area at 52% utilization, and
+       the repairs add about 4.6% of it. A chip takes the new bump map.
+
 Release 1.2
 -----------
 

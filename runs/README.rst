@@ -548,6 +548,10 @@ Records
 
    * - record
      - what it decided
+   * - ``repairs-1.3.rst``
+     - release 1.3's repairs, their tests before and after, the tests of
+       surviving mutants, the slices' latch balancing in the ECO, and the
+       whole runs of both products
    * - ``repairs.rst``
      - release 1.2's repairs, their tests before and after, the layouts of
        both products and their whole runs
