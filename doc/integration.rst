@@ -10,16 +10,17 @@ described in the Specification, the ports and registers in the Interface
 document, and the scan chains and the BIST procedure for the tester in the
 Production test document.
 
-The figures below come from the routed layouts of release 1.2 (commit
-0cca9c4) and from the whole sign-off runs of both levels on them. The views
+The figures below come from the routed layouts of release 1.3 (commit
+969cad0, and bf28dfd for the 16-column top's ECO) and from the whole
+sign-off runs of both levels on them. The views
 of those layouts are the ones committed in ``views/``. Release 1.1 changed
 the top of release 1.0 by a metal-only ECO (``runs/eco-1.1.rst``), whose
 views stay in ``views/im2col_top_eco/`` under the same file names. Release
 1.2 builds that change from its sources, and sections Memory BIST through
 the TAP, Spare cells and Scan give what it changed. On these layouts
-both 16-column levels are signed off; the 12-column slice is open on its
-die-area goal, and the 12-column top passes every check but the one that
-asks for a signed-off slice. The project's own checks
+the 12-column slice is open on its die-area goal, and the 12-column top
+passes every check but the one that asks for a signed-off slice. Both
+16-column levels are signed off. The project's own checks
 pass at both widths: flat timing, scan shift, BIST and reset on the routed
 netlists, the floorplan and clock targets, the bump map and the chain maps.
 
@@ -440,34 +441,35 @@ below is an estimate.
      - slice
      - top
    * - total power
-     - 36.4 mW
-     - 224.6 mW, 1.9 W/mm² over the die
+     - 36.8 mW
+     - 227.1 mW, 1.9 W/mm² over the die
    * - clock tree
-     - 2.6 mW
-     - 2.7 mW
+     - 2.8 mW
+     - 2.8 mW
    * - registers
-     - 7.1 mW
+     - 7.2 mW
      - 3.9 mW
    * - other logic
-     - 3.4 mW
-     - 8.6 mW
+     - 3.5 mW
+     - 9.4 mW
    * - macros
      - 23.3 mW (four line-buffer SRAMs)
-     - 209.5 mW (four slices at 36.4 mW each, eight banks)
+     - 211.0 mW (four slices at 36.8 mW each, eight banks)
    * - static IR drop, VDD and VSS
      - 0.208% and 0.208% (1.46 mV), within 0.3%
-     - 1.559% and 1.547% (10.9 and 10.8 mV), within 2.1%
+     - 1.337% and 1.362% (9.36 and 9.53 mV), within 2.1%
 
-The drops of the two levels add to 1.767% on VDD at the workload's power
-(``make ir-sum``: 1.559% at the top and 0.208% in the slice), 2.209% at
-1.25 times that power, within the specification's 3%. On VSS they add to
-1.755%, 2.194% at 1.25 times. The top's worst drop lies in its east slice
-(443.2, 77.7 µm).
+The drops of the two levels add to 1.570% on VSS at the workload's power
+(``make ir-sum``: 1.362% at the top and 0.208% in the slice), 1.962% at
+1.25 times that power, within the specification's 3%. On VDD they add to
+1.545%, 1.932% at 1.25 times. The top's worst drops lie at its third slice
+(322.6, 79.5 µm on VDD) and at a clock buffer above it (319.6, 135.8 µm on
+VSS).
 
 The top's grid and its IR-drop analysis assume 55 bumps, 28 VDD and 27 VSS,
 on a 50 µm array that fills the die: as many columns and rows as hold a
 whole pad of 16 µm, centred on the die. On the 12-column top that is 11
-columns and 5 rows from (9.956, 15.020) µm, VDD where column plus row is
+columns and 5 rows from (14.492, 15.020) µm, VDD where column plus row is
 even. The chip places each top so that its bumps fall there, with the same
 supply pattern. The bump map gives each bump. M8 (horizontal) and M9
 (vertical) carry 2 µm VDD and VSS straps 1 µm apart, a pair every 10 µm,
@@ -896,7 +898,7 @@ files in ``handoff/test/im2col_top_16/``, all named after the cells, and
 ``make COLUMNS=16 handoff`` builds its GDS, netlists and SPEF. Every rule
 of these notes holds for it, with the figures below in place of the
 12-column product's. The figures come from the whole sign-off runs of
-release 1.2's layouts (``runs/repairs.rst``) and from the project's own
+release 1.3's layouts (``runs/repairs-1.3.rst``) and from the project's own
 checks of the same layouts, but for the mbist row.
 
 .. list-table::
@@ -920,11 +922,12 @@ checks of the same layouts, but for the mbist row.
      - the same array and pattern from (24.644, 15.020) um, and the same
        straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
-     - 224.6 mW (slices 36.4 mW each)
-     - 231.8 mW (slices 37.9 mW each)
+     - 227.1 mW (slices 36.8 mW each)
+     - 232.6 mW (slices 38.1 mW each)
    * - static IR drop at the workload, worse rail
-     - top 1.559% (VDD), slice 0.208%, 2.209% together at 1.25 times
-     - top 1.342% (VSS; 1.336% on VDD), slice 0.209%, 1.938% together
+     - top 1.362% (VSS; 1.337% on VDD), slice 0.208%, 1.962% together
+       at 1.25 times
+     - top 1.403% (VSS; 1.349% on VDD), slice 0.208%, 2.014% together
        at 1.25 times
    * - power and IR drop in mbist, measured on the layouts before
        release 1.2
@@ -937,10 +940,10 @@ checks of the same layouts, but for the mbist row.
      - 352.8 ps, slice registers at most 26.6 ps from the top's mean
    * - worst slack at the engine ports, slow corner (flat)
      - ``eng2_ready`` into ``u_slice2`` +14.8 ps
-     - ``eng0_ready`` into ``u_slice0`` +50.1 ps
+     - ``eng0_ready`` into ``u_slice0`` +49.8 ps
    * - worst setup and hold, flat, every mode
      - +2.2 ps (``scan_out[2]``, func) and +3.7 ps
-     - +13.9 ps (``scan_out[4]``, func) and +3.2 ps
+     - +5.1 ps (``scan_out[0]``, func) and +3.2 ps
    * - scan chains
      - 5,472 to 5,476 flops a top chain, 54.8 us a load at 100 MHz
      - 6,092 to 6,096 flops a top chain, 61.0 us a load at 100 MHz

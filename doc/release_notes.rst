@@ -42,12 +42,20 @@ the repairs in new layouts of both levels. ID and IDCODE read as in release
      - On the repaired RTL the slices' latches were clocked late enough
        that scan_out missed its budget by up to 20.8 ps, and the first
        balancing put two of them over the port skew limit at sign-off.
+   * - The 16-column top's ECO keeps its chain-end latches within 64 ps of
+       its own estimate of the port registers' mean.
+     - That estimate ran 28 ps later than sign-off's mean, and latches held
+       within 50 ps of it stood 53.2 ps ahead of sign-off's mean, over the
+       port skew limit.
    * - The slices grow to 118.800 x 119.340 µm (12 columns) and 123.876 x
        124.470 µm (16), the tops to 528.984 and 549.288 µm, and the bump
        array, centred on the die, starts at (14.5, 15.0) and (24.6,
        15.0) µm.
      - The outline follows the slice's cell area at 52% utilization, and
        the repairs add about 4.6% of it. A chip takes the new bump map.
+
+Layers found outside the bench that still run below the rate method, and
+the layouts' sign-off, are listed in the README (Status, Open items).
 
 Release 1.2
 -----------

@@ -538,6 +538,46 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (default draw)
      - 3,752
+   * - release 1.3, repaired RTL
+     - c285472
+     - slice
+     - sign-off
+     - +23.3
+     - 0
+     - +3.3
+     - overflow 0
+     - 0 (default draw)
+     - 6,556
+   * - derivative 1.3, repaired RTL
+     - 706ce66
+     - slice 16
+     - sign-off
+     - +27.8
+     - 0
+     - +2.3
+     - overflow 0
+     - 0 (default draw)
+     - 7,343
+   * - release 1.3, repaired RTL
+     - edeed73
+     - top
+     - sign-off
+     - +15.6
+     - 0
+     - +2.2
+     - overflow 0
+     - 0 (default draw)
+     - 3,275
+   * - derivative 1.3; ECO latches within 64 ps of its own mean
+     - abd7607
+     - top 16
+     - sign-off
+     - +43.3
+     - 0
+     - +5.2
+     - overflow 0
+     - 0 (default draw)
+     - 3,283
 
 
 Records

@@ -108,14 +108,55 @@ pass below the input now takes V cycles: ``rand_11`` at 16 columns, 227 to
 the repaired RTL (seed 11): 397 met the method and none missed; three were
 not run, because they reached the script's 600 s limit on a machine that
 two sign-off runs and two layouts shared. The draws of the repairs' own
-work found two layers at 16 columns that miss (3x3, s 2, 54x7, padding 14
-left and 1 right, R 3: 653 cycles against 648, where a short first segment
-leaves too little lead for the second block's full loads; 4x4, s 2, d 3,
-R 7, six groups, 52x17: 7,692 against 7,680), and the search for mutant
-tests found two layers of padded top rows at stride 4 (16 columns, 5x5, R
-3, 56x14, four groups, top padding 6: 2,778 against 2,692; 12 columns,
-5x5, 48x4, ten groups, top padding 15, on slice 1: 2,028 against 2,000).
-Their causes were not traced, and no test holds them.
+work found two layers at 16 columns that miss, and the search for mutant
+tests found two layers of padded top rows at stride 4. Their streams were
+traced cycle by cycle on the repaired RTL (slice 0's or slice 1's idle
+cycles located by pass, tap and fill queue). None is repaired, and no test
+of the bench holds them, since a failing case would fail the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - measured, method
+     - cause found in the trace
+   * - 16 columns, 3x3, s 2, 54x7, padding 14 left and 1 right, R 3
+     - 649, 648 (653 on an earlier state of the repairs)
+     - The requester sends each residue's columns up to the block's last
+       column over all taps before the next residue's. A column that only
+       the last kernel column reads (column 50 of block 1, kernel row 2)
+       is then at the head of pair B's fill queue when the tap before it
+       needs column 19. With both pairs loading in every cycle, a late word
+       reaches a load only from the head of its queue, so the load waits
+       one cycle.
+   * - 16 columns, 4x4, s 2, d 3, R 7, six groups, 52x17
+     - 7,692, 7,680
+     - The same ordering: in the second part of block 0's kernel row 3 the
+       heads of the queues are columns 32 and 34 (residue 0, read only by
+       the third kernel column) while the second kernel column waits for
+       23 and 19; column 38, which block 0 never reads, is fetched because
+       residue 0 runs to the block's last column. Two cycles in each group.
+   * - 16 columns, 5x5, s 4, R 3, 56x14, four groups, top padding 6
+     - 2,778, 2,692 (slice 0)
+     - A bank conflict, so the rate method does not hold it: slice 1's run
+       reads input rows 6 to 10 in banks 6, 7, 0, 1 and 2, which slice 0
+       reads too. Slice 0's reads waited 152 cycles at the head of its
+       queue and slice 1's 161. With slice 1's requests held off, slice 0
+       took 2,667 cycles, within its figure.
+   * - 12 columns, 5x5, s 4, R 3, 48x4, ten groups, top padding 15
+     - 2,028, 2,000 (slice 1)
+     - No conflict (slice 0 reads no row, slice 1's reads never waited).
+       The layer has more output rows than R, so every kernel row in the
+       padding costs the requester a turn as long as a fetch (45 cycles):
+       three padded and two real rows take 225 cycles a group for a pass
+       of 200 vectors, and the lead from the layer start runs out after
+       the eighth group. The padded turns keep the slices in step, which
+       a layer whose input rows one run alone reads does not need.
+
+Both repairs would touch only the requester: a residue's main pass would
+end at the last column its first kernel column reads, with the rest in a
+second round of passes, and padded turns would be left out when the
+layer's input rows fall in one run.
 
 Tests for surviving mutants
 ---------------------------
@@ -215,3 +256,91 @@ slice's ECO repairs hold to 3 ps.
      - not laid out
      - not laid out
      - +14.2, +6.1
+
+The first whole run of the 16-column top (at edeed73) failed ``clocks`` on
+port skew: sign-off read the chain-end latch ``scan_lockup_1_1`` at 300.6 ps
+against a port-register mean of 353.8 ps, 53.2 ps, over the limit of 50 ps,
+in func, capture and mbist. The ECO had read the same mean at 382.0 ps and
+the latch at 309.4 ps, so it found the latches 72.6 ps early and no room on
+``scan_out`` to clock them later (its own estimate of that slack was 18.6
+ps, sign-off's 59.1 ps). The top's ECO at 16 columns now keeps the latches
+within 64 ps of its own mean. Relaid from the ECO stage at bf28dfd, it
+added a late clock buffer to each latch and put them at 322 to 325 ps in
+its own terms; the flow's final timing is +4.7 ps setup and +6.1 ps hold.
+The slice and the 12-column top are unchanged.
+
+Sign-off
+--------
+
+Whole runs with ``--record``, one level at a time or two at most on 15
+cores, the slices before the tops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, commit
+     - verdict
+     - setup, hold (ps)
+     - power, IR drop
+     - mutants (all, control)
+   * - ``im2col_slice``, c285472
+     - OPEN on the die-area goal (pending row)
+     - +23.3, +3.3
+     - 36.8 mW, 0.208%
+     - 86.7%, 95%
+   * - ``im2col_slice_16``, 706ce66
+     - PASS
+     - +27.8, +2.3
+     - 38.1 mW, 0.208%
+     - 93.3%, 100%
+   * - ``im2col_top``, edeed73
+     - OPEN on ``levels`` alone
+     - +15.6, +2.2
+     - 227.1 mW, 1.362% (VSS)
+     - 86.7%, 85%
+   * - ``im2col_top_16``, edeed73
+     - FAIL on port skew (above)
+     - not recorded here
+     - not recorded here
+     - not recorded here
+   * - ``im2col_top_16``, bf28dfd
+     - FAIL on ``faults`` alone (below)
+     - +43.3, +5.2
+     - 232.6 mW
+     - not recorded here
+   * - ``im2col_top_16``, abd7607
+     - PASS (31 passed)
+     - +43.3, +5.2
+     - 232.6 mW, 1.403% (VSS)
+     - 86.7%, 85%
+
+An earlier run of ``im2col_top`` (19b6866) failed ``faults`` because the
+planted missing-bump patch no longer applied to the new bump sources; with
+the patch written again (edeed73) all five fault cases pass. ``make
+ir-sum`` on the 12-column runs: 1.962% on VSS and 1.932% on VDD at 1.25
+times the workload's power, within 3%. At bf28dfd the 16-column top
+failed ``faults`` in the same way: its own missing-bump patch had not been
+written again. With that patch written for the new bump sources (c0fdf76,
+refused by ``make COLUMNS=16 bump-check``) the run at abd7607 passed, with
+the latches at most 42.3 ps ahead of the port registers' mean (0 of 299
+over). ``make COLUMNS=16 ir-sum``: 2.014% on VSS and 1.947% on VDD at 1.25
+times, within 3%.
+
+The project's own checks on the relaid 16-column top (bf28dfd): target,
+bump, flat timing (every mode passes, worst setup +5.1 ps at
+``scan_out[0]``, worst hold +3.2 ps), scan shift through the top, chain
+map, BIST SVF and reset, each also seen to fail on its planted bad input;
+``make COLUMNS=16 test-handoff`` left the chain maps and the BIST fail-bit
+map unchanged.
+
+Random one-run layers
+---------------------
+
+``tests/one_run_rates.py`` ran in the simulator on release 1.3's RTL, two
+processes, with a wrapper script that calls the simulator as the bench:
+at 16 columns (seed 16) 299 of 300 layers met the method and one missed
+(3x3, s 2, d 3, R 7, one group, 42x14, padding 2, 2, 1 and 2: 868 cycles
+against 864, a stride below the kernel's reach with several residues, the
+class of the first two layers above); at 12 columns (seed 12) all 300 met
+it.
+

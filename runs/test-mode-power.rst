@@ -233,6 +233,10 @@ new machine with every committed view unchanged; ``--out`` of its own,
 the same refusal with the same window, and the run ended ``SIGNOFF
 PARTIAL`` with both checks OPEN under their rows.
 
+A fourth run, with signoff 1.6d on release 1.3's slice (commit bf28dfd,
+``--out`` of its own, ``-j 2``), gave the same refusal with the same
+window after 470 s, and ended ``SIGNOFF PARTIAL`` in the same way.
+
 The same pattern with the load and unload at 1 ns stands in. Without cell
 delays the state that the two pulses start from does not depend on the
 shift rate, because every scan flop takes its chain neighbour on every
