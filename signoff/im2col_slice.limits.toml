@@ -25,9 +25,9 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # Slice outline sized at 52% utilization, aspect ratio at most 1.2: the
-# outline derived from release 1.2's RTL (5,547.3 um2 of standard cells at
-# scan-flop size, 116.532 x 117.450 um), within 1%
+# outline derived from release 1.3's RTL (5,800.6 um2 of standard cells at
+# scan-flop size, 118.800 x 119.340 um), within 1%
 [[goal]]
 figure = "die_area_um2"
-min = 13550
-max = 13830
+min = 14030
+max = 14320
