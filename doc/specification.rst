@@ -471,9 +471,14 @@ kernel row is placed or the output row is complete. It goes block by block,
 and in each block through the new kernel rows in order. Of each kernel row
 it issues the columns that the block adds one a cycle, residue by residue of
 x + pad_left modulo the stride, in the order in which the kernel columns
-first read the residues, and in ascending order within a residue. The words
-of a block then arrive in the order in which its window loads read them. A
-residue without a column in the block takes no cycle. The first block of
+first read the residues, and in ascending order within a residue. Where
+several residues are used and K is at most 4, a residue has at most two
+kernel columns, and its columns come in two rounds: first, residue by
+residue, those up to the last column that its first kernel column reads in
+the block, and then, in the same order, the rest up to the last column that
+its second kernel column reads. Its later columns are left to the next
+block. The words of a block then arrive in the order in which its window
+loads read them. A residue without a column in the block takes no cycle. The first block of
 some output rows is fetched in two parts (section Window loads). A column
 waits while the credit pool of its pair is empty, and the columns behind it
 wait too. Rows in padding are not fetched, and of each

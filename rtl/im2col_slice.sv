@@ -197,6 +197,7 @@ module im2col_slice #(
     .kernel        (kernel),
     .stride        (stride),
     .dilation      (dilation),
+    .pad_left      (pad_left),
     .out_height    (out_height),
     .groups        (groups),
     .run_rows      (run_rows),

@@ -8,6 +8,7 @@ module row_fetch #(
   input  logic [2:0]          kernel,
   input  logic [2:0]          stride,
   input  logic [2:0]          dilation,
+  input  logic [3:0]          pad_left,
   input  logic [8:0]          out_height,
   input  logic [4:0]          groups,
   input  logic [2:0]          run_rows,
@@ -368,6 +369,10 @@ module row_fetch #(
   logic [1:0] kernel_residue;
   logic [1:0] pass_residue [4];
   logic [1:0] pass_last;
+  logic [4:0] order_offset [4];
+  logic [4:0] pass_offset [4];
+  logic [4:0] order_reach [4];
+  logic [4:0] pass_reach [4];
 
   always_comb begin
     order_seen = '0;
@@ -375,6 +380,7 @@ module row_fetch #(
     kernel_residue = '0;
     for (int j = 0; j < 4; j++) begin
       order_residue[j] = '0;
+      order_offset[j] = '0;
     end
     for (int k = 0; k < 7; k++) begin
       kernel_residue = im2col_pkg::column_class(6'(k * dilation), stride);
@@ -383,9 +389,18 @@ module row_fetch #(
         for (int j = 0; j < 4; j++) begin
           if (order_count == 3'(j)) begin
             order_residue[j] = kernel_residue;
+            order_offset[j] = 5'(k * dilation);
           end
         end
         order_count = order_count + 3'd1;
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      order_reach[j] = order_offset[j];
+      for (int k = 0; k < 7; k++) begin
+        if ((3'(k) < kernel) && (im2col_pkg::column_class(6'(k * dilation), stride) == order_residue[j])) begin
+          order_reach[j] = 5'(k * dilation);
+        end
       end
     end
   end
@@ -393,6 +408,8 @@ module row_fetch #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       pass_residue[j] <= order_residue[j];
+      pass_offset[j] <= order_offset[j];
+      pass_reach[j] <= order_reach[j];
     end
     pass_last <= 2'(order_count - 3'd1);
   end
@@ -422,6 +439,17 @@ module row_fetch #(
   always_ff @(posedge clk) begin
     lead_split <= (kernel <= 3'd4) && (order_count > 3'd1);
   end
+
+  // With several residues and K at most 4, a residue's pass ends at the last
+  // column that its first kernel column reads in the block, and the columns
+  // that only its second kernel column reads follow in a second round of tail
+  // passes, so that both rounds run in the order of the kernel columns. A tail
+  // column queued ahead of the next residue would hold that residue's first
+  // load behind it at the head of its fill queue. Columns past the second
+  // kernel column's are left to the next block for the same reason.
+  logic tail_order;
+
+  assign tail_order = lead_split;
 
   assign lead_span = 7'((im2col_pkg::WINDOW_COLUMNS - 8) * stride);
 
@@ -468,6 +496,14 @@ module row_fetch #(
   logic              beyond;
   logic              segment_done;
   logic [1:0]        pass;
+  logic              tail_round;
+  logic signed [9:0] main_base;
+  logic signed [9:0] main_end [4];
+  logic signed [9:0] tail_end [4];
+  logic signed [9:0] tail_first [4];
+  logic [3:0]        tail_live;
+  logic              first_tail;
+  logic              next_tail;
   logic              fetch_stream;
   logic              stream_switch;
   logic [6:0]        lead_end;
@@ -504,7 +540,8 @@ module row_fetch #(
   logic [2:0]        build_first_ky;
   logic              start;
 
-  assign column_in = $signed({1'b0, column}) <= segment_end;
+  assign column_in = ($signed({1'b0, column}) <= segment_end) &&
+                     (!tail_order || ($signed({3'b0, column}) <= (tail_round ? tail_end[pass] : main_end[pass])));
   assign residue_bottom = residue_low[residue*8 +: 8];
   assign residue_top = residue_high[residue*8 +: 8];
   assign column_used = ({1'b0, column} >= residue_bottom) && ($signed({1'b0, column}) <= residue_top);
@@ -517,13 +554,14 @@ module row_fetch #(
   assign column_next = column + 7'(stride);
   assign lead_end = pass_first[pass] + lead_span;
   assign beyond = ($signed({1'b0, column_next}) > segment_end) || ($signed({1'b0, column_next}) > residue_top) ||
-                  (split_block && !fetch_stream && (column_next >= lead_end));
+                  (split_block && !fetch_stream && (column_next >= lead_end)) ||
+                  (tail_order && ($signed({3'b0, column_next}) > (tail_round ? tail_end[pass] : main_end[pass])));
   assign pass_end = !column_in || (step && beyond);
   assign next_pass = fetch_busy && !row_wait && pass_end && !last_pass;
   assign segment_done = fetch_busy && (row_wait ? (more_rows || !follow) : (pass_end && last_pass));
   assign segment_next = ($signed({1'b0, block_start}) > segment_end) ? block_start : 7'(segment_end + 8'sd1);
   assign segment_next_residue = residue_at(segment_next, stride, first_residue);
-  assign segment_empty = pass_live == 4'd0;
+  assign segment_empty = (pass_live == 4'd0) && (tail_live == 4'd0);
 
   // first column of each residue in a layer's first segment and in the next
   // segment, kept for the segment being fetched
@@ -532,6 +570,9 @@ module row_fetch #(
       start_first[j] = pass_column(7'd0, first_residue, pass_residue[j], stride, residue_low[pass_residue[j]*8 +: 8]);
       next_first[j] = pass_column(segment_next, segment_next_residue, pass_residue[j], stride,
                                   residue_low[pass_residue[j]*8 +: 8]);
+      if (tail_order && (tail_end[j] + $signed({7'b0, stride}) < $signed({3'b0, next_first[j]}))) begin
+        next_first[j] = 7'(tail_end[j] + $signed({7'b0, stride}));
+      end
     end
   end
 
@@ -545,26 +586,56 @@ module row_fetch #(
     end
   end
 
+  // last column of the block that each residue's first kernel column reads
+  always_ff @(posedge clk) begin
+    if (start) begin
+      main_base <= 10'((im2col_pkg::WINDOW_COLUMNS - 1) * stride) - 10'(pad_left);
+    end else if (block_next) begin
+      main_base <= main_base + 10'(im2col_pkg::WINDOW_COLUMNS * stride);
+    end
+  end
+
   // Residues of the segment that hold a column to visit. Passes without one
-  // are skipped, so that they take no request cycle.
+  // are skipped, so that they take no request cycle. The first part of a
+  // split block takes no tail.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       live_column[j] = (split_block && fetch_stream) ? pass_first[j] + lead_span : pass_first[j];
+      main_end[j] = main_base + 10'(pass_offset[j]);
+      tail_end[j] = main_base + 10'(pass_reach[j]);
+      tail_first[j] = (main_end[j] + $signed({7'b0, stride}) > $signed({3'b0, pass_first[j]})) ?
+                      main_end[j] + $signed({7'b0, stride}) : $signed({3'b0, pass_first[j]});
       pass_live[j] = (2'(j) <= pass_last) && ($signed({1'b0, live_column[j]}) <= segment_end) &&
-                     ($signed({1'b0, live_column[j]}) <= $signed(residue_high[pass_residue[j]*8 +: 8]));
+                     ($signed({1'b0, live_column[j]}) <= $signed(residue_high[pass_residue[j]*8 +: 8])) &&
+                     (!tail_order || ($signed({3'b0, live_column[j]}) <= main_end[j]));
+      tail_live[j] = tail_order && !(split_block && !fetch_stream) && (2'(j) <= pass_last) &&
+                     (tail_first[j] <= segment_end) && (tail_first[j] <= tail_end[j]) &&
+                     (tail_first[j] <= $signed(residue_high[pass_residue[j]*8 +: 8]));
     end
     first_live = '0;
+    first_tail = pass_live == 4'd0;
     for (int j = 3; j >= 0; j--) begin
-      if (pass_live[j]) begin
+      if (first_tail ? tail_live[j] : pass_live[j]) begin
         first_live = 2'(j);
       end
     end
     last_pass = 1'b1;
     next_live = '0;
+    next_tail = 1'b0;
+    if (!tail_round) begin
+      for (int j = 3; j >= 0; j--) begin
+        if (tail_live[j]) begin
+          last_pass = 1'b0;
+          next_live = 2'(j);
+          next_tail = 1'b1;
+        end
+      end
+    end
     for (int j = 3; j >= 0; j--) begin
-      if (pass_live[j] && (2'(j) > pass)) begin
+      if ((tail_round ? tail_live[j] : pass_live[j]) && (2'(j) > pass)) begin
         last_pass = 1'b0;
         next_live = 2'(j);
+        next_tail = tail_round;
       end
     end
   end
@@ -693,6 +764,7 @@ module row_fetch #(
       fetch_ky <= follow_start ? build_first_ky : queue_first_ky;
       fetch_stream <= 1'b0;
       pass <= '0;
+      tail_round <= 1'b0;
       column <= start_first[0];
       residue <= pass_residue[0];
       block_start <= '0;
@@ -701,12 +773,14 @@ module row_fetch #(
       if (more_rows) begin
         fetch_ky <= next_ky;
         pass <= first_live;
-        column <= live_column[first_live];
+        tail_round <= first_tail;
+        column <= first_tail ? 7'(tail_first[first_live]) : live_column[first_live];
         residue <= pass_residue[first_live];
       end else if ((!follow || row_wait) && stream_switch) begin
         fetch_stream <= 1'b1;
         fetch_ky <= first_ky;
         pass <= '0;
+        tail_round <= 1'b0;
         column <= pass_first[0] + lead_span;
         residue <= pass_residue[0];
       end else if (!follow || row_wait) begin
@@ -714,6 +788,7 @@ module row_fetch #(
         fetch_ky <= first_ky;
         fetch_stream <= 1'b0;
         pass <= '0;
+        tail_round <= 1'b0;
         column <= next_first[0];
         residue <= pass_residue[0];
         block_start <= segment_next;
@@ -721,7 +796,8 @@ module row_fetch #(
       end
     end else if (next_pass) begin
       pass <= next_live;
-      column <= live_column[next_live];
+      tail_round <= next_tail;
+      column <= next_tail ? 7'(tail_first[next_live]) : live_column[next_live];
       residue <= pass_residue[next_live];
     end else if (step) begin
       column <= column_next;
