@@ -543,7 +543,8 @@ to W − 9 read, and then those that the last eight positions read. The first
 part is fetched and written while the previous output row's short block
 leaves the pairs free, and the last eight positions of each tap stream to
 the loads at one word a cycle of the tap. Larger kernels leave too few free
-slots to fetch the next row that early.
+slots to fetch the next row that early. The layer's first output row that
+has a fetch has no previous row, and is fetched in one part.
 
 The formatter's output queue of three vectors drives ``eng_*`` from its
 head. The front bank moves on to its next channel pair only in a cycle that
@@ -560,8 +561,7 @@ front bank, and with it the first vector, then waits for the layer-start
 hold in ``row_fetch``. The hold ends K·n + 6 cycles after every answer to
 the first fetched segment of n columns has arrived (the columns of the
 first block in the first kernel row that needs a fetch, in the first output
-row that has one, or of the first part where that block is fetched in two
-parts).
+row that has one).
 Every slice thus waits for one segment of the same length, whether or not
 its first kernel rows or output rows lie in padding, and the four slices
 issue their first vectors in the same cycle when their reads are granted

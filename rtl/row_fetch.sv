@@ -508,6 +508,7 @@ module row_fetch #(
   logic              stream_switch;
   logic [6:0]        lead_end;
   logic              split_block;
+  logic              layer_first;
   logic              pass_end;
   logic              last_pass;
   logic              segment_empty;
@@ -550,7 +551,7 @@ module row_fetch #(
   assign issue = fetch_busy && !row_wait && fetch_new[fetch_ky] && column_in && column_used && credit_ok;
   assign step = fetch_busy && !row_wait && column_in && (!column_used || credit_ok || fetch_pad[fetch_ky]);
   assign pad_column = fetch_busy && !row_wait && fetch_pad[fetch_ky] && column_in && column_used;
-  assign split_block = lead_split && (fetch_block == '0) && (block_count > 3'd1);
+  assign split_block = lead_split && (fetch_block == '0) && (block_count > 3'd1) && !layer_first;
   assign column_next = column + 7'(stride);
   assign lead_end = pass_first[pass] + lead_span;
   assign beyond = ($signed({1'b0, column_next}) > segment_end) || ($signed({1'b0, column_next}) > residue_top) ||
@@ -701,6 +702,17 @@ module row_fetch #(
   assign block_next = segment_done && !more_rows && (!follow || row_wait) && !stream_switch;
   assign fetch_row_done = fetch_busy && ((fetch_visit == 7'd0) || (segment_done && !more_rows && !more_blocks && !follow && !stream_switch));
   assign queue_pop = (queue_count != 2'd0) && (!fetch_busy || fetch_row_done);
+
+  // The layer's first fetched row has no previous row whose short block
+  // could take a first part, and the layer-start hold counts its first
+  // segment, so it is fetched in one part.
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start) begin
+      layer_first <= 1'b1;
+    end else if (fetch_row_done && (fetch_visit != 7'd0)) begin
+      layer_first <= 1'b0;
+    end
+  end
   assign fetch_done = fetch_row_done;
   assign fetch_done_slots = fetch_slots;
 
