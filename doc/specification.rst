@@ -576,8 +576,10 @@ whose first output row has a padded kernel row fetches in step with the
 others and the four keep to different banks (section Loop order). Its
 columns count as answered seven cycles after their turn, the read path's
 length, in the hold above. A padded row that the previous output row of the
-same run and group also reads would have hit its tag, and takes no turn; nor
-does any padded row of a layer of one run, which only slice 0 reads.
+same run and group also reads would have hit its tag, and takes no turn.
+Nor does any padded row of a layer whose output rows that read the input
+all lie in one run (a layer of one run is such a layer), because no other
+slice then reads a bank.
 
 The six cycles cover a first window load that reads the last columns of the
 segment, and give the reads that follow the segment that much more lead,

@@ -104,6 +104,7 @@ module im2col_slice #(
   logic [4:0]          run_step;
   logic signed [11:0]  first_row_iy;
   logic [6:0]          run_iy_step;
+  logic                several_runs;
 
   layer_setup #(
     .WINDOW_COLUMNS (W)
@@ -154,7 +155,8 @@ module im2col_slice #(
     .first_row       (first_row),
     .run_step        (run_step),
     .first_row_iy    (first_row_iy),
-    .run_iy_step     (run_iy_step)
+    .run_iy_step     (run_iy_step),
+    .several_runs    (several_runs)
   );
 
   // row fetch
@@ -200,6 +202,7 @@ module im2col_slice #(
     .out_height    (out_height),
     .groups        (groups),
     .run_rows      (run_rows),
+    .several_runs  (several_runs),
     .base          (base),
     .row_pitch     (row_pitch),
     .group_pitch   (group_pitch),

@@ -48,7 +48,8 @@ module layer_setup #(
   output logic [9:0]                first_row,
   output logic [4:0]                run_step,
   output logic signed [11:0]        first_row_iy,
-  output logic [6:0]                run_iy_step
+  output logic [6:0]                run_iy_step,
+  output logic                      several_runs
 );
 
   localparam int W = WINDOW_COLUMNS;
@@ -202,11 +203,45 @@ module layer_setup #(
     end
   end
 
-  // third stage: the last column any tap reads
+  // first output row that reads the input
+  logic signed [5:0] top_lead;
+  logic [3:0]        input_first;
+
+  assign top_lead = $signed({2'd0, pad_top}) - $signed({1'b0, kernel_reach_q});
+
+  always_ff @(posedge clk) begin
+    if (top_lead <= 0) begin
+      input_first <= '0;
+    end else begin
+      case (stride)
+        3'd2: input_first <= 4'((top_lead + 6'sd1) >>> 1);
+        3'd3: input_first <= 4'((top_lead + 6'sd2) / 6'sd3);
+        3'd4: input_first <= 4'((top_lead + 6'sd3) >>> 2);
+        default: input_first <= 4'(top_lead);
+      endcase
+    end
+  end
+
+  // third stage: the last column any tap reads, and the first row of the
+  // next run after the first that reads the input
   logic signed [9:0] limit_wide;
+  logic [4:0]        next_run_first;
 
   always_ff @(posedge clk) begin
     limit_wide <= (widest < width_last) ? widest : width_last;
+    case (run_rows)
+      3'd3: next_run_first <= ({1'b0, input_first} / 5'd3 + 5'd1) * 5'd3;
+      3'd5: next_run_first <= ({1'b0, input_first} / 5'd5 + 5'd1) * 5'd5;
+      3'd7: next_run_first <= ({1'b0, input_first} / 5'd7 + 5'd1) * 5'd7;
+      default: next_run_first <= 5'(input_first) + 5'd1;
+    endcase
+  end
+
+  // Padded kernel rows take requester turns only where more than one run
+  // reads the input, because otherwise no other slice reads a bank.
+  always_ff @(posedge clk) begin
+    several_runs <= ({4'd0, next_run_first} < out_height) &&
+                    ({2'd0, 7'(next_run_first) * 7'(stride)} < {1'b0, in_height} + {5'd0, pad_top});
   end
 
   // fourth stage: bounds clipped to the row, unused residues never match

@@ -11,6 +11,7 @@ module row_fetch #(
   input  logic [8:0]          out_height,
   input  logic [4:0]          groups,
   input  logic [2:0]          run_rows,
+  input  logic                several_runs,
   input  logic [7:0]          base,
   input  logic [7:0]          row_pitch,
   input  logic [7:0]          group_pitch,
@@ -174,8 +175,7 @@ module row_fetch #(
   // it would, without a read, so that the four slices' fetches stay in step
   // and keep to different banks. A padded row that the previous output row
   // of the run also reads would have been a tag hit, so it takes no turn, and
-  // in a layer of one run slice 0 reads alone and skips its padded rows.
-  logic               several_runs;
+  // where one run alone reads the input its slice skips its padded rows.
   logic               follows;
   logic signed [11:0] previous_first;
   logic signed [11:0] previous_last;
@@ -185,7 +185,6 @@ module row_fetch #(
   logic               pad_turn;
 
   assign aligned = (dilation == 3'd1) || ((dilation == 3'd2) && !stride[0]) || (dilation == stride);
-  assign several_runs = out_height > {6'd0, run_rows};
   assign pad_turn = several_runs && !in_range && !(follows && aligned && (row_iy <= previous_last));
 
   assign proceed = alloc_busy && (!in_range || hit || any_free);
