@@ -216,6 +216,34 @@ CASES |= {
     "k5_s3_tail_s0": Layer(3 * WINDOW_COLUMNS + 3, 5, kernel=5, stride=3, run_rows=1, pad_right=2, base=0,
                            row_pitch=3 * WINDOW_COLUMNS + 3),
 }
+if WINDOW_COLUMNS == 16:
+    CASES |= {
+        # full first blocks, short last blocks
+        "k4_s4_g2_s0": Layer(64, 15, groups=2, kernel=4, stride=4, run_rows=7, pad_top=2, pad_left=3, pad_right=2,
+                             base=0, row_pitch=64, group_pitch=128),
+        "k3_s3_g5_s0": Layer(53, 18, groups=5, kernel=3, stride=3, run_rows=7, pad_top=4, pad_bottom=1, base=0,
+                             row_pitch=53, group_pitch=159),
+        # strided layers at one vector a cycle
+        "k4_s3_g3_s0": Layer(64, 10, groups=3, kernel=4, stride=3, run_rows=3, pad_top=2, pad_right=1, base=0,
+                             row_pitch=64, group_pitch=128),
+        "k3_s2_d3_w42_s0": Layer(42, 14, kernel=3, stride=2, dilation=3, run_rows=7, pad_top=2, pad_bottom=2,
+                                 pad_left=1, pad_right=2, base=0, row_pitch=42, group_pitch=84),
+        "k3_s2_l14_s0": Layer(54, 7, kernel=3, stride=2, run_rows=3, pad_left=14, pad_right=1, base=0, row_pitch=54,
+                              group_pitch=54),
+        "k4_s2_s0": Layer(64, 8, kernel=4, stride=2, run_rows=5, pad_bottom=1, pad_left=1, pad_right=3, base=0,
+                          row_pitch=64, group_pitch=64),
+        # 7x7 group changes at stride 3
+        "k7_s3_g6_s0": Layer(64, 7, groups=6, kernel=7, stride=3, run_rows=3, pad_bottom=2, pad_left=2, pad_right=5,
+                             base=0, row_pitch=64, group_pitch=64),
+    }
+if WINDOW_COLUMNS == 12:
+    CASES |= {
+        # stride 3 behind wide left padding
+        "k3_s3_l13_s0": Layer(64, 19, kernel=3, stride=3, run_rows=7, pad_left=13, base=0, row_pitch=64,
+                              group_pitch=192),
+        "k3_s3_g2_l13_s0": Layer(64, 5, groups=2, kernel=3, stride=3, run_rows=1, pad_left=13, pad_right=1, base=0,
+                                 row_pitch=64, group_pitch=64),
+    }
 
 # Padded rows that the previous output row of a run also reads take no turn
 # of the requester. In these layers a turn lasts nearly as long as a pass of
@@ -223,6 +251,9 @@ CASES |= {
 CASES |= {
     "k5_s4_g3_top": Layer(49, 14, groups=3, kernel=5, stride=4, run_rows=3, pad_top=6, base=0, row_pitch=0,
                           group_pitch=0),
+    # slice 1 reading below a run of padding
+    "k5_s4_g10_top": Layer(48, 4, groups=10, kernel=5, stride=4, run_rows=3, pad_top=15, base=0, row_pitch=48,
+                           group_pitch=48),
 }
 if WINDOW_COLUMNS == 16:
     CASES |= {
@@ -243,7 +274,7 @@ BANK_CONFLICT = {"k2_s2_g3", "rand_10"}
 # the tile is written whole before them and only read, so the streams hold
 RATE_ONLY_PITCHES = {"k3_s3_g10_s0", "k4_s4_d3_s0", "k4_s4_g13_s0", "k3_s4_g11_s0", "k1_s3_g16_s0",
                      "k3_s3_d4_s0", "k4_s4_d3_r3_s0", "k4_s3_d2_s0", "k1_s4_g16_s0", "k5_s4_g3_top",
-                     "k3_s4_d2_top"}
+                     "k3_s4_d2_top", "k4_s3_g3_s0", "k3_s3_g5_s0", "k7_s3_g6_s0", "k5_s4_g10_top"}
 
 
 RANDOM_SEED = 7

@@ -1686,7 +1686,21 @@ module im2col_tb;
     run_case("k5_s3_tail_s0");
     if (COLUMNS == 16) begin
       run_case("k7_s2_g3_s0");
+      run_case("k4_s4_g2_s0");
+      run_case("k3_s3_g5_s0");
+      run_case("k4_s3_g3_s0");
+      run_case("k3_s2_d3_w42_s0");
+      run_case("k3_s2_l14_s0");
+      run_case("k4_s2_s0");
+      run_case("k7_s3_g6_s0");
     end
+    if (COLUMNS == 12) begin
+      run_case("k3_s3_l13_s0");
+      run_case("k3_s3_g2_l13_s0");
+    end
+
+    // slice 1 reading below a run of padding
+    run_case("k5_s4_g10_top");
   endtask
 
   task automatic test_dilation();
