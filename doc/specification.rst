@@ -471,9 +471,14 @@ kernel row is placed or the output row is complete. It goes block by block,
 and in each block through the new kernel rows in order. Of each kernel row
 it issues the columns that the block adds one a cycle, residue by residue of
 x + pad_left modulo the stride, in the order in which the kernel columns
-first read the residues, and in ascending order within a residue. The words
-of a block then arrive in the order in which its window loads read them. A
-residue without a column in the block takes no cycle. The first block of
+first read the residues, and in ascending order within a residue. Where
+several residues are used and K is at most 4, a residue has at most two
+kernel columns, and its columns come in two rounds: first, residue by
+residue, those up to the last column that its first kernel column reads in
+the block, and then, in the same order, the rest up to the last column that
+its second kernel column reads. Its later columns are left to the next
+block. The words of a block then arrive in the order in which its window
+loads read them. A residue without a column in the block takes no cycle. The first block of
 some output rows is fetched in two parts (section Window loads). A column
 waits while the credit pool of its pair is empty, and the columns behind it
 wait too. Rows in padding are not fetched, and of each
@@ -538,7 +543,8 @@ to W − 9 read, and then those that the last eight positions read. The first
 part is fetched and written while the previous output row's short block
 leaves the pairs free, and the last eight positions of each tap stream to
 the loads at one word a cycle of the tap. Larger kernels leave too few free
-slots to fetch the next row that early.
+slots to fetch the next row that early. The layer's first output row that
+has a fetch has no previous row, and is fetched in one part.
 
 The formatter's output queue of three vectors drives ``eng_*`` from its
 head. The front bank moves on to its next channel pair only in a cycle that
@@ -555,8 +561,7 @@ front bank, and with it the first vector, then waits for the layer-start
 hold in ``row_fetch``. The hold ends K·n + 6 cycles after every answer to
 the first fetched segment of n columns has arrived (the columns of the
 first block in the first kernel row that needs a fetch, in the first output
-row that has one, or of the first part where that block is fetched in two
-parts).
+row that has one).
 Every slice thus waits for one segment of the same length, whether or not
 its first kernel rows or output rows lie in padding, and the four slices
 issue their first vectors in the same cycle when their reads are granted
@@ -576,8 +581,10 @@ whose first output row has a padded kernel row fetches in step with the
 others and the four keep to different banks (section Loop order). Its
 columns count as answered seven cycles after their turn, the read path's
 length, in the hold above. A padded row that the previous output row of the
-same run and group also reads would have hit its tag, and takes no turn; nor
-does any padded row of a layer of one run, which only slice 0 reads.
+same run and group also reads would have hit its tag, and takes no turn.
+Nor does any padded row of a layer whose output rows that read the input
+all lie in one run (a layer of one run is such a layer), because no other
+slice then reads a bank.
 
 The six cycles cover a first window load that reads the last columns of the
 segment, and give the reads that follow the segment that much more lead,
