@@ -538,8 +538,10 @@ costs one access of its pair in place of two, but the reads supply only one
 a cycle, while a full load reads up to two columns a cycle. Where several
 residues are used and K is at most 4, the first block of an output row with
 a short last block is therefore fetched in two parts, each in the order
-above: first, for every new kernel row, the columns that window positions 0
-to W − 9 read, and then those that the last eight positions read. The first
+above: first, for every new kernel row, the columns of each residue that lie
+less than (W − 8)·s past its first column in the block, the columns that
+window positions 0 to W − 9 of the residue's first kernel column read, and
+then the rest. The first
 part is fetched and written while the previous output row's short block
 leaves the pairs free, and the last eight positions of each tap stream to
 the loads at one word a cycle of the tap. Larger kernels leave too few free
