@@ -53,6 +53,10 @@ CASES = {
                        pad_left=15, pad_right=15, base=3, row_pitch=20),
     "k6_s2": Layer(20, 7, kernel=6, stride=2, run_rows=1, pad_top=2, pad_bottom=3, pad_left=2, pad_right=3,
                    base=100),
+    # padding above the first output rows of three slices, which still issue
+    # their first vectors in one cycle
+    "k2_s4_p10": Layer(27, 13, kernel=2, stride=4, run_rows=1, pad_top=10, pad_bottom=7, pad_left=2, pad_right=1,
+                       base=0, row_pitch=27),
     "k2_s3_d2": Layer(30, 16, groups=2, kernel=2, stride=3, dilation=2, run_rows=5, pad_top=1, pad_left=2,
                       pad_right=1, base=40, row_pitch=60, group_pitch=30),
 
@@ -263,7 +267,7 @@ if WINDOW_COLUMNS == 16:
 
 # cases in which every slice issues its first vector in the same cycle: no
 # network writes, and the slices' first reads meet no other word of their banks
-ALIGNED_START = {"k1_s2", "k6_s2", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "k3_g4"}
+ALIGNED_START = {"k1_s2", "k6_s2", "k2_s4_p10", "k3_w20", "k3_s3_w34", "k5_d2_r3", "k7_r3", "k3_g4"}
 
 # cases whose slices' reads wait behind another slice's reads of the same bank,
 # seen in the arbiter's grants; the rate figure assumes no bank conflict, so

@@ -341,3 +341,100 @@ The gate-level runs of the sign-off bench (gatesim), with the new
 ``--release`` were not made. ``make bench-poppy`` passes ``bist_fault``
 (``BENCH PASS``), but its target reports a failure on every run because
 Poppy prints a warning about ``tb/peak_grants.sv`` after that line.
+
+Survivors after the requester's tail passes
+-------------------------------------------
+
+The slice's check at commit c40f877, after the requester's tail passes, the
+unsplit first row and the slice setup's ``several_runs``, caught 24 of the 30
+drawn over all modules (80%, against 85%). The numbers below are those of
+that draw. Three survivors lay in the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+     - answer
+   * - slice 21
+     - ``layer_setup``, bit 4 of ``input_first + 1`` inverted, so at run
+       length 1 the next run's first row lies 16 rows too far and
+       ``several_runs`` is cleared in layers of 2 to 17 output rows
+     - caught
+     - case ``k2_s4_p10`` in run stride
+   * - slice 32
+     - ``row_fetch``, kernel column 2 left out of the reach of the third
+       residue in fetch order
+     - no output can change
+     - argument below, proof undecided
+   * - slice 107
+     - ``row_fetch``, the tail pass of the fourth residue in fetch order is
+       never live
+     - no output can change
+     - argument below, proof undecided
+
+The check names the source expression, but the loops over residues and
+kernel columns are unrolled before the draw, so each of 32 and 107 sits in
+one iteration. The mutated netlist shows which: for 32 the term of
+``2 < kernel`` compared with ``pass_residue[2]``, for 107 the term gated by
+``3 <= pass_last``. A hand-made mutant of every iteration is a different
+mutant. With no tail pass at all, ``k4_s3_d2_s0`` in run one_run streams
+wrong data in columns 10 and 11, because the next block starts after the
+tail columns.
+
+Mutant 32 cannot change ``order_reach[2]`` while three or more residues are
+used. Columns 0 and 1 give the first two residues in fetch order, so a
+kernel column 2 on the third residue is that residue's first column, and
+``order_offset[2]`` is already ``2 * dilation``, the value that the dropped
+term writes. Later columns overwrite it alike in both designs. With fewer
+residues ``pass_reach[2]`` can differ, but it reaches only ``tail_end[2]``,
+``next_first[2]`` and ``pass_first[2]``, and every use of index 2 is gated
+by ``2 <= pass_last``, or by ``pass``, which takes only 0 or the index of a
+live pass.
+
+Mutant 107 forces to 0 a term that is 0 in the RTL. ``tail_live[3]`` needs
+four residues (``pass_last`` of 3) and tail order, which needs a kernel of
+at most 4. Four residues from at most four kernel columns leave one column
+on each, so ``pass_reach[3]`` equals ``pass_offset[3]``, ``tail_end[3]``
+equals ``main_end[3]``, and ``tail_first[3]``, at least ``main_end[3]`` plus
+the stride, lies above it. Both registers follow the same cycle's kernel,
+stride and dilation. The stride is 4 with four residues, so ``main_end``
+stays below 300 and nothing wraps.
+
+Both were also put to the miter of ``make mutant-proofs`` over ``row_fetch``
+alone with every input free (223 inputs, about 2,080 flops and 39,000
+gates, read with the compatibility option because ``row_fetch`` uses
+``follow`` ahead of its declaration, which ``prove.py`` does not pass).
+Reachability gave no answer within 400 s for either.
+
+Mutant 21 clears ``several_runs`` in layers of run length 1 where more than
+one run reads the input, so a slice's padded kernel rows take no requester
+turn and its reads leave step with the other slices. In ``k6_s2`` every
+slice's first vector moved by the same 15 cycles, so no case caught it. The
+new case ``k2_s4_p10`` (27 x 13 pixels, 2x2 kernel, stride 4, run length 1,
+padding 10 above and 7 below) gives slices 0, 1 and 2 padded rows in their
+first output row, and is held to an aligned start. It was found among 30
+drawn layers of run length 1, of which 12 told the two designs apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - first vectors of slices 0 to 3 (cycle)
+   * - RTL, 12 and 16 columns
+     - 9,681 (9,686 at 16 columns) in every slice
+   * - mutant 21 in the check
+     - 9,701, 9,709, 9,650, 9,704
+
+The sign-off check caught 21 in run stride::
+
+   ERROR 9774.0 ns run stride: case k2_s4_p10: slice 0 issued its first vector in cycle 9701, slice 1 in cycle 9709
+
+and now passes 25 of 30 (83.3%, against 85%), with 2, 18, 24, 29, 32,
+107 and 109 left (32 and 107 argued above). The check still fails.
+``signoff run signoff/im2col_slice.toml --only mutants -j 4`` took 590 s.
+Run stride passes in the simulator at 12 columns and, but for the three
+known misses of ``k4_s4_g2_s0``, ``k3_s3_g5_s0`` and ``k7_s3_g6_s0``, at 16.
+A search of 40 multi-run layers with dilations 2 to 4 found no case for
+mutant 24.

@@ -1638,6 +1638,7 @@ module im2col_tb;
     run_case("k1_s2");
     run_case("s4_d4_p15");
     run_case("k6_s2");
+    run_case("k2_s4_p10");
     run_case("k2_s3_d2");
     run_case("k5_s2_g2");
     run_case("k5_s2_g4");
