@@ -36,28 +36,28 @@ set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # read path, configuration and control (north edge)
-# the registers' mean arrival of clk, ps: slow 198.6, typical 146.3, fast 116.9
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 300 [get_ports {rd_rsp_* cfg_* ctl_start rst_n}]
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports {rd_rsp_* cfg_* ctl_start rst_n}]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 550 [get_ports {rd_req_* ctl_busy}]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports {rd_req_* ctl_busy}]
+# the registers' mean arrival of clk, ps: slow 204.3, typical 150.9, fast 120.8
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 300 [get_ports {rd_rsp_* cfg_* ctl_start rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports {rd_rsp_* cfg_* ctl_start rst_n}]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 550 [get_ports {rd_req_* ctl_busy}]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports {rd_req_* ctl_busy}]
 
 # systolic engine port (south edge)
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 380 [get_ports eng_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 380 [get_ports eng_ready]
 # The top drives eng_ready straight from its port, and its tree leads the
 # slices' registers by up to 30 ps, so the slice keeps that much more hold.
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min -35 [get_ports eng_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 380 [get_ports {eng_valid eng_last eng_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports {eng_valid eng_last eng_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min -35 [get_ports eng_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 380 [get_ports {eng_valid eng_last eng_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports {eng_valid eng_last eng_data*}]
 
 # memory bist (west edge)
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 500 [get_ports mbist_start]
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports mbist_start]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 500 [get_ports {mbist_done mbist_fail*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports {mbist_done mbist_fail*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 500 [get_ports mbist_start]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports mbist_start]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 500 [get_ports {mbist_done mbist_fail*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports {mbist_done mbist_fail*}]
 
 # scan (west edge), 40% of the clock period in every mode, so 4 ns in shift
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_window.g_column[8].back_word[13]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_fill.g_entry[8].word_b[13]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
