@@ -357,10 +357,11 @@ proc delay_buffer {pin x y name} {
 # 12-column slice 10.4 ps ahead took a buffer and came 11.6 ps after the
 # farthest, and its registers then lay 42.6 ps from the top's mean. The
 # top's own tree hangs behind delay buffers on the same port buffer, until
-# its registers' mean lies within 4 ps of 15 ps ahead of the slices'
-# registers. The routed tree came out 16 ps faster than this estimate, and
-# with 8 ps in place of 4 the 12-column slices then lagged the top's mean by
-# up to 44.7 ps. The slices should lag the top by 10 to 25 ps, inside the
+# its registers' mean lies no more than 22 ps ahead of the latest slice's
+# registers. The routed slices lag by 10 to 17 ps more than this estimate.
+# Counted from the earliest slice (15 ps ahead, within 4 ps), a slice that
+# a delay buffer put 6 to 13 ps after the others lagged the top's mean by
+# 41.1 ps at 12 columns and 47.2 ps at 16. The slices should lag the top by 10 to 25 ps, inside the
 # 30 ps between the engine ports' budgets at the two levels (380 and
 # 350 ps), and the hold of those ports, whose nets pass straight from the
 # slice pins to the top's, needs that lag.
@@ -410,13 +411,14 @@ if {[llength $block_clock_pins] > 0} {
       [dict get $slice_registers $name]]
   }
   set earliest [tcl::mathfunc::min {*}[dict values $slice_registers]]
+  set latest [tcl::mathfunc::max {*}[dict values $slice_registers]]
 
   estimate_parasitics -placement
   set mean [mean_register_arrival slow clk]
-  set target [expr {$earliest - 15}]
+  set target [expr {$latest - 22}]
   set tree_loads $roots
   set delays 0
-  while {$mean < $target - 4} {
+  while {$mean < $target} {
     if {$delays == 16} {
       error [format "the tree's mean stays at %.1f ps, short of %.1f ps" $mean $target]
     }

@@ -40,41 +40,41 @@ set_load 5 [get_ports eng*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # network write port
-# the registers' mean arrival of clk, ps: slow 343.5, typical 255.4, fast 206.3
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 450 [get_ports net_wr_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports net_wr_ready]
+# the registers' mean arrival of clk, ps: slow 358.9, typical 267.0, fast 215.7
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 450 [get_ports net_wr_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports net_wr_ready]
 
 # systolic engine ports; the slices drive and receive them directly
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 350 [get_ports eng*_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports eng*_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 350 [get_ports {eng*_valid eng*_last eng*_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports {eng*_valid eng*_last eng*_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 350 [get_ports eng*_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports eng*_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 350 [get_ports {eng*_valid eng*_last eng*_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports {eng*_valid eng*_last eng*_data*}]
 
 # apb
-# the registers' mean arrival of pclk, ps: slow 125.4, typical 92.1, fast 73.2
-set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[2]$_SDFFE_PP0P_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+# the registers' mean arrival of pclk, ps: slow 124.7, typical 91.6, fast 72.9
+set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[8]$_SDFFE_PP0P_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 # In shift the apb flops take clk through the clock mux, later than the
 # core's mean, and the flow repairs hold in func alone. The other modes
 # therefore keep 20 ps more hold on the apb inputs than pclk needs.
-set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[2]$_SDFFE_PP0P_/CLK}] -min -20 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[2]$_SDFFE_PP0P_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[2]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[8]$_SDFFE_PP0P_/CLK}] -min -20 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[8]$_SDFFE_PP0P_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_base[8]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # jtag; tdo and its enable change on the falling edge of tck and are sampled
 # on the next rising edge
-# the registers' mean arrival of tck, ps: slow 211.2, typical 159.8, fast 130.5
-set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[5]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[5]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tdo jtag_tdo_en}]
-set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
+# the registers' mean arrival of tck, ps: slow 210.9, typical 159.5, fast 130.2
+set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.u_running_sync.stage[1]$_DFF_PN0_/CLK}] -max 8000 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.u_running_sync.stage[1]$_DFF_PN0_/CLK}] -min 0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.u_running_sync.stage[1]$_DFF_PN0_/CLK}] -max 8000 [get_ports {jtag_tdo jtag_tdo_en}]
+set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.u_running_sync.stage[1]$_DFF_PN0_/CLK}] -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
 
 # scan, 40% of the clock period in every mode, so 4 ns in shift
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 400.0 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -max 400.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.bank_index[13]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -max 400.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.gen_slice[2].edge_data[8]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
 
 # clock crossings
 # layer start and configuration cross by a four-phase handshake through
