@@ -96,14 +96,13 @@ $(TOP_NAME)_BALANCE_LATCHES = 1
 # Sign-off read the top's repaired hold end (shift, FF) 1.4 ps below the
 # flow, so the top's ECO repairs hold to 4 ps.
 $(TOP_NAME)_ECO_HOLD_MARGIN = 4
-# At 16 columns the ECO read the top's port registers' mean arrival 28 ps
-# later than sign-off (382.0 against 353.8 ps) and its latches 9 ps later,
-# so latches it held 50 ps ahead of its own mean stood 53 ps ahead of
-# sign-off's, over the port skew limit. The ECO keeps them within 64 ps of
-# its own mean there, about 45 ps of sign-off's.
-ifeq ($(COLUMNS),16)
+# The ECO reads the top's port registers' mean arrival 24 to 28 ps later
+# than sign-off (378.0 against 353.9 ps at 12 columns, 382.0 against 353.8
+# at 16) and its latches about 10 ps later, so latches it held 50 ps ahead
+# of its own mean stood 53 to 63 ps ahead of sign-off's, over the port skew
+# limit. The ECO keeps them within 64 ps of its own mean, about 45 ps of
+# sign-off's.
 $(TOP_NAME)_LATCH_SKEW_LIMIT = 64
-endif
 
 # The top is floorplanned and placed against the views of the routed slice,
 # so that its boundary timing sees the slice's own clock tree and wires.

@@ -41,7 +41,7 @@ set_load 5 [get_ports eng*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # network write port
-# the registers' mean arrival of clk, ps: slow 352.2, typical 262.5, fast 212.5
+# the registers' mean arrival of clk, ps: slow 352.2, typical 262.5, fast 212.6
 set_input_delay -clock clk -reference_pin [get_pins {u_start_control.check_step[1]$_SDFFE_PP0P_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_input_delay -clock clk -reference_pin [get_pins {u_start_control.check_step[1]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
 set_output_delay -clock clk -reference_pin [get_pins {u_start_control.check_step[1]$_SDFFE_PP0P_/CLK}] -max 450 [get_ports net_wr_ready]
@@ -65,7 +65,7 @@ set_output_delay -clock pclk -reference_pin [get_pins {u_regfile.layer_shape[14]
 
 # jtag; tdo and its enable change on the falling edge of tck and are sampled
 # on the next rising edge
-# the registers' mean arrival of tck, ps: slow 171.0, typical 130.0, fast 107.1
+# the registers' mean arrival of tck, ps: slow 171.1, typical 130.0, fast 107.1
 set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tdo jtag_tdo_en}]

@@ -39,40 +39,40 @@ set_load 5 [get_ports eng*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # network write port
-# the registers' mean arrival of clk, ps: slow 347.4, typical 258.7, fast 209.2
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 450 [get_ports net_wr_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports net_wr_ready]
+# the registers' mean arrival of clk, ps: slow 347.6, typical 258.8, fast 209.3
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 450 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports {net_wr_valid net_wr_addr* net_wr_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 450 [get_ports net_wr_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports net_wr_ready]
 
 # systolic engine ports; the slices drive and receive them directly
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 350 [get_ports eng*_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports eng*_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 350 [get_ports {eng*_valid eng*_last eng*_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {eng*_valid eng*_last eng*_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 350 [get_ports eng*_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports eng*_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 350 [get_ports {eng*_valid eng*_last eng*_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports {eng*_valid eng*_last eng*_data*}]
 
 # apb
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 # In shift the apb flops take clk through the clock mux, later than the
 # core's mean, and the flow repairs hold in func alone. The other modes
 # therefore keep 20 ps more hold on the apb inputs than pclk needs.
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # jtag; tdo and its enable change on the falling edge of tck and are sampled
 # on the next rising edge
-# the registers' mean arrival of tck, ps: slow 171.0, typical 130.0, fast 107.1
+# the registers' mean arrival of tck, ps: slow 171.1, typical 130.0, fast 107.1
 set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -max 8000 [get_ports {jtag_tdo jtag_tdo_en}]
 set_output_delay -clock tck -reference_pin [get_pins {u_jtag_tap.fail_held[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
 
 # scan, 40% of the clock period in every mode, so 4 ns in shift
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -max 4000.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_bank_arbiter.gen_queue[2].u_queue.head_addr[9]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 4000.0 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -max 4000.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_read_crossbar.access_bank[7]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
 
 # clock crossings
 # bist start crosses from tck by the same handshake, so one clk period
