@@ -601,9 +601,9 @@ power_to=mbist_end_ns``.
 The slice placed four times
 ---------------------------
 
-``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 140.724,
-269.460 and 398.196 µm and y = 4.320 µm, for the slice outline of
-118.800 x 119.340 µm. The channels between them are
+``u_slice0`` to ``u_slice3`` are placed in R0 at x = 11.988, 141.696,
+271.404 and 401.112 µm and y = 4.320 µm, for the slice outline of
+119.772 x 120.420 µm. The channels between them are
 9.936 µm wide, and those west of ``u_slice0`` and east of ``u_slice3``
 11.988 µm. The four instances share one GDS, LEF and Liberty view. Each is
 told its place by ``cfg_slice_id``, tied to 0 to 3 in the top, and slice k
@@ -701,8 +701,8 @@ The top has eight scan chains. Chain k runs from ``scan_in[k]`` through chain
 k of slices 0, 1, 2 and 3, then through a segment of top-level flops, to
 ``scan_out[k]``. Lockup latches sit at the end of each slice chain and each
 segment, and wherever a chain changes clock branch. Top chains
-0 to 5 hold 5,476 flops, chain 6 holds 5,473 and chain 7 holds 5,472.
-Slice chains 0 to 5 hold 1,269 flops and chains 6 and 7 hold 1,268.
+0 to 3 hold 5,508 flops, chain 4 holds 5,505 and chains 5 to 7 hold 5,504.
+Slice chains 0 to 3 hold 1,277 flops and chains 4 to 7 hold 1,276.
 The chain maps for the tester are described in the Production test
 document.
 
@@ -908,18 +908,18 @@ checks of the same layouts, but for the mbist row.
      - 12-column product
      - 16-column derivative
    * - outline of the top
-     - 528.984 x 230.040 um, slices of 118.800 x 119.340 um at a pitch of
-       128.736 um
-     - 549.288 x 230.040 um, slices of 123.876 x 124.470 um at a pitch of
-       133.812 um
+     - 532.872 x 230.040 um, slices of 119.772 x 120.420 um at a pitch of
+       129.708 um
+     - 554.904 x 230.040 um, slices of 125.280 x 125.820 um at a pitch of
+       135.216 um
    * - engine ports ``engN_data``
      - 192 bits, straight below each slice's pins on the south edge
      - 256 bits, placed the same way; 1,036 south pins in all
        (``views/im2col_top_16/im2col_top_16_pins.csv``)
    * - bumps
-     - 28 VDD and 27 VSS on the 50 um array from (14.492, 15.020) um; M8
+     - 28 VDD and 27 VSS on the 50 um array from (16.436, 15.020) um; M8
        and M9 pairs every 10 um
-     - the same array and pattern from (24.644, 15.020) um, and the same
+     - the same array and pattern from (27.452, 15.020) um, and the same
        straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
      - 227.1 mW (slices 36.8 mW each)
@@ -945,8 +945,8 @@ checks of the same layouts, but for the mbist row.
      - +2.2 ps (``scan_out[2]``, func) and +3.7 ps
      - +5.1 ps (``scan_out[0]``, func) and +3.2 ps
    * - scan chains
-     - 5,472 to 5,476 flops a top chain, 54.8 us a load at 100 MHz
-     - 6,092 to 6,096 flops a top chain, 61.0 us a load at 100 MHz
+     - 5,504 to 5,508 flops a top chain, 55.1 us a load at 100 MHz
+     - 6,121 to 6,124 flops a top chain, 61.2 us a load at 100 MHz
    * - rates
      - every class of the Specification's table
      - the Specification's method at 16 columns; 1x1 kernels and strides

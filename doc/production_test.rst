@@ -29,7 +29,7 @@ from the routed netlists and DEFs (the ``GATE_*`` variables of
      - ``scripts/mbist_map.py``
 
 The files in the repository were written from the routed netlists and DEFs
-of release 1.3 (commit 19b6866), the build whose figures the README gives.
+of release 1.4 (commit 562412c), the build whose figures the README gives.
 
 Release 1.1 parts take the files in ``handoff/test/im2col_top_eco``, written
 by ``make eco-test-handoff`` from the ECO's netlist and chains: the top's
@@ -43,9 +43,11 @@ Parts of the 16-column derivative (release 2.0, ``im2col_top_16``) take
 the files in ``handoff/test/im2col_top_16``, written by ``make COLUMNS=16
 test-handoff`` from its routed netlists and DEFs: both levels' chain maps
 under the cells' names, the fail-bit map and the SVF, which compares IDCODE
-0x30C2C001. Its top chains hold 6,092 to 6,096 flops (1,423 or 1,424 in
-each slice chain and 400 in each top segment), so a load takes 6,096 shift
-cycles, 61.0 us at 100 MHz. The BIST procedure and its cycle count are the
+0x30C2C001. Its top chains hold 6,121 to 6,124 flops (1,430 or 1,431 in
+each slice chain and 400 or 401 in each top segment), so a load takes 6,124
+shift cycles, 61.2 us at 100 MHz. At the top chain 7 carries inverted
+data at ``scan_out`` and the others true data, and in the slice chain 7
+carries true data and the others inverted data. The BIST procedure and its cycle count are the
 same as for release 1.1.
 
 Scan
@@ -72,16 +74,16 @@ flops and the reset synchronizer flops are not on the chains.
      - data at ``scan_out``
    * - ``im2col_top``
      - 8
-     - 5,476 in chains 0 to 5, 5,473 in chain 6, 5,472 in chain 7 (4 x
-       1,269 or 1,268 in the slices, and 400 or 401 flops in the top
+     - 5,508 in chains 0 to 3, 5,505 in chain 4, 5,504 in chains 5 to 7
+       (4 x 1,277 or 1,276 in the slices, and 400 or 401 flops in the top
        segment)
      - 6
-     - true, but inverted in chain 6
+     - true, but inverted in chain 4
    * - ``im2col_slice``
      - 8
-     - 1,269 in chains 0 to 5, 1,268 in chains 6 and 7
+     - 1,277 in chains 0 to 3, 1,276 in chains 4 to 7
      - 1
-     - inverted in chains 0 to 5, true in chains 6 and 7
+     - inverted in chains 0 to 3, true in chains 4 to 7
 
 A lockup latch (``DLLx1``, open while its clock is low) ends each slice chain,
 the APB part of each top segment and each top segment. It holds the chain's
@@ -138,7 +140,7 @@ Protocol
 
 During shift the clock multiplexer clocks the APB register flops from
 ``clk``, so every chain shifts on ``clk`` alone. A pattern is loaded and the
-previous one unloaded in 5,476 shift cycles, 54.8 us at 100 MHz. The tester
+previous one unloaded in 5,508 shift cycles, 55.1 us at 100 MHz. The tester
 may change ``scan_in`` up to 4 ns after a rising edge of ``clk``. Each
 ``scan_out`` pin is driven by its lockup latch, so it changes after a falling
 edge of ``clk`` and is valid from 4 ns before the next rising edge, where the

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 repairs strided layers of release 1.3 that ran below the rate
+method, in both products, and both products take the repairs in new
+layouts of both levels. ID and IDCODE read as in release 1.1 (0x1C2C0101
+and 0x20C2C001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Where several residues are used and K is at most 4, the requester
+       ends each residue's pass at the last column that its first kernel
+       column reads in the block, and fetches the rest in a second round
+       of tail passes.
+     - A column that only a later kernel column or the next block reads was
+       queued ahead of the next residue's columns, and held the next tap's
+       word at the head of its fill queue while full loads took both pairs
+       (one cycle a block in four 16-column layers).
+   * - The layer's first output row that has a fetch is fetched in one
+       part.
+     - Splitting it shortened the layer-start hold to the first part of
+       its first kernel row, and two 12-column layers with 13 columns of
+       left padding lost a cycle.
+   * - Padded kernel rows take requester turns only where the output rows
+       that read the input span more than one run.
+     - A layer whose input rows only slice 1 reads still paid a turn for
+       every padded kernel row and fell 28 cycles behind in ten groups.
+   * - The slices grow to 119.772 x 120.420 µm (12 columns) and 125.280 x
+       125.820 µm (16), the tops to 532.872 and 554.904 µm, and the bump
+       array, centred on the die, moves with them.
+     - The outline follows the slice's cell area at 52% utilization, and
+       the repairs add about 2.2% of it. A chip takes the new bump map.
+
+Three 16-column layers still run below the method, and the sign-off of the
+layouts is given in the README (Status, Open items).
+
 Release 1.3
 -----------
 

@@ -81,7 +81,7 @@ A window column costs about 730 placed cells. Reaching 23,000 would take
 about six columns, which is outside the allowed range, so the placed slice
 stays about 4,300 cells above its estimate. The top's own
 logic measured 11,018 cells at its first synthesis, against the estimate of
-14,000. In release 1.3 synthesis gives 30,462 cells, of which 10,150 are
+14,000. In release 1.4 synthesis gives 31,224 cells, of which 10,212 are
 registers, for the slice and 11,471 for the top's own logic.
 
 The 16-column derivative
@@ -106,20 +106,20 @@ with ``constraints/im2col_top_16.sdc``, which bounds release 1.1's crossing
 of the BIST result as ``constraints/im2col_top_eco.sdc`` does for the ECO,
 but finds the synthesized flops by name.
 
-The slice's outline follows from the 16-column netlist of release 1.3
-(33,299 cells at synthesis, and 11,465 for the top's own logic) by the rule
-of section Floorplan: 6,447.3 µm² of standard cells with every flop at its
+The slice's outline follows from the 16-column netlist of release 1.4
+(34,847 cells at synthesis, and 11,465 for the top's own logic) by the rule
+of section Floorplan: 6,624.1 µm² of standard cells with every flop at its
 scan flop's size, at 52% of the free core, with 2,809.0 µm² of macros and
-the 144 µm² keep-out, give a core of 15,351.7 µm². Made square on whole
+the 144 µm² keep-out, give a core of 15,691.7 µm². Made square on whole
 rows and sites, with a row of margin at the north and south edges, the
-slice is 123.876 x 124.470 µm (15,419 µm², aspect ratio 1.005). The top's
+slice is 125.280 x 125.820 µm (15,763 µm², aspect ratio 1.004). The top's
 floorplan script places the four wider slices with the same channels, so
-the top is 549.288 x 230.040 µm.
+the top is 554.904 x 230.040 µm.
 
 Two things differ from release 1.1 beyond the column count. The top's M8 and
 M9 pairs stand every 10 µm in place of 12.5 µm, because the wider top with
-the 1.x grid dropped 2.21% on VDD (X1). Its 549.3 µm die holds the same 11 x
-5 bump array as the 12-column top, from (24.6, 15.0) µm. The top's chain-end
+the 1.x grid dropped 2.21% on VDD (X1). Its 554.9 µm die holds the same 11 x
+5 bump array as the 12-column top, from (27.5, 15.0) µm. The top's chain-end
 latches are fed one root delay earlier, through a small trim buffer, so that
 ``scan_out`` meets its budget in flat timing and the latches stay within the
 port skew limit. Release 1.2 gives the 12-column top the same strap pitch
@@ -1253,8 +1253,8 @@ utilization falls below 52%.
 
 The flow counts each flop at the size of the scan flop that replaces it,
 and it makes the core square unless the macro columns need more height. The
-slice of release 1.3 has 5,800.6 µm² of standard cells counted this way and
-an outline of 118.800 x 119.340 µm (aspect 1.005), which is used below. A
+slice of release 1.4 has 5,928.1 µm² of standard cells counted this way and
+an outline of 119.772 x 120.420 µm (aspect 1.005), which is used below. A
 new synthesis gives a new outline, and the flow computes it again.
 
 .. list-table::
@@ -1315,21 +1315,21 @@ eight banks sit in a row in the band above, in mirrored pairs whose pin
 edges face a common channel that holds the bank registers and the arbiter's
 bank logic.
 
-  W_top = c_west + 4·W + 3·c_slice + c_east = 12.0 + 475.2 + 29.8 + 12.0 = 529.0 µm
+  W_top = c_west + 4·W + 3·c_slice + c_east = 12.0 + 479.1 + 29.8 + 12.0 = 532.9 µm
 
-with W = 118.8 µm from the slice outline, c_west = 12 µm, the channel that
+with W = 119.8 µm from the slice outline, c_west = 12 µm, the channel that
 reaches the west pins of slice 0, c_slice = 10 µm between slices, and
 c_east = 12 µm for the top's rows and straps along the east edge (all
 within the 12 µm limit). The channels are rounded down to the placement
-grid (11.988 and 9.936 µm), and slice k lies at x = 11.988 + 128.736k µm.
+grid (11.988 and 9.936 µm), and slice k lies at x = 11.988 + 129.708k µm.
 The flow computes the width again from the slice outline of each build.
 
   H_top = H + h_edge + h_crossbar + h_bank + h_north
   = 100 + 20 + 14 + 84 + 12 = 230 µm
 
 The bands below are planned for the 100 µm slice. The flow holds the die at
-230 µm, so with the 119.34 µm slices of release 1.3, placed 4.32 µm above
-the south edge, the three bands above the slice row share 106.4 µm, and the
+230 µm, so with the 120.42 µm slices of release 1.4, placed 4.32 µm above
+the south edge, the three bands above the slice row share 105.3 µm, and the
 banks are centred in it, about 12 µm from the slices and from the north
 edge.
 
@@ -1340,7 +1340,7 @@ edge.
      - height
      - contents
    * - slices
-     - 100 µm (119.34 µm in release 1.3)
+     - 100 µm (120.42 µm in release 1.4)
      - ``u_slice0`` to ``u_slice3``
    * - edge band
      - 20 µm
@@ -1360,8 +1360,8 @@ edge.
 
 The top's own logic, 11,018 cells at its first synthesis, takes about
 2,200 µm² at the slice's measured mean cell area of 0.20 µm². That is only
-about 4% of the 53,600 µm² left beside the slices and banks on a
-529.0 x 230 µm die. The size of the top follows from the slice row and the
+about 4% of the 53,500 µm² left beside the slices and banks on a
+532.9 x 230 µm die. The size of the top follows from the slice row and the
 bank row, not from its logic.
 
 The network write port, APB, ``clk`` and ``rst_n`` are on the north edge.
@@ -1378,8 +1378,8 @@ slices' M6 pins, and on M8 and M9, which carry power only. VDD and VSS bumps
 alternate on a 50 µm array over the top and feed the M9 straps under each
 pad. The array fills the die: it has as many columns and rows as hold a
 whole 16 µm pad, is centred on the die, and has a VDD bump at its
-southwest corner. On the 529.0 x 230.0 µm die of the 12-column top the
-array has 11 columns and 5 rows from (14.5, 15.0) µm, 28 VDD and 27 VSS
+southwest corner. On the 532.9 x 230.0 µm die of the 12-column top the
+array has 11 columns and 5 rows from (16.4, 15.0) µm, 28 VDD and 27 VSS
 bumps, and the nearest bumps of one rail are 50·√2 = 71 µm apart. M8 and
 M9 carry a VDD and VSS pair every 10 µm, and a pair is centred under each
 row and column.

@@ -578,6 +578,26 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (default draw)
      - 3,283
+   * - release 1.4, repaired RTL
+     - 472bebe
+     - slice
+     - sign-off
+     - +15.8
+     - 0
+     - +4.0
+     - overflow 0
+     - 0 (default draw)
+     - 6,698
+   * - derivative 1.4, repaired RTL
+     - 472bebe
+     - slice 16
+     - sign-off
+     - +27.4
+     - 0
+     - +4.1
+     - overflow 0
+     - 0 (default draw)
+     - 7,491
 
 
 Records
@@ -588,6 +608,10 @@ Records
 
    * - record
      - what it decided
+   * - ``repairs-1.4.rst``
+     - release 1.4's repairs, their tests before and after, the three
+       layers still below the rate method, the mutant tests, the top tree's
+       slice lag, and the whole runs of both products
    * - ``repairs-1.3.rst``
      - release 1.3's repairs, their tests before and after, the tests of
        surviving mutants, the slices' latch balancing in the ECO, and the

@@ -16,21 +16,21 @@ im2col_slice,bench_rate_bank0_next_s0,1000
 im2col_slice,bench_rate_bank0_next_s1,1000
 im2col_slice,bench_rate_bank0_next_s2,1000
 im2col_slice,bench_rate_bank0_next_s3,1000
-im2col_slice,bench_rate_bp_k2_s2_d3,435
-im2col_slice,bench_rate_bp_k2_s2_d3_s0,504
-im2col_slice,bench_rate_bp_k2_s2_d3_s1,869
-im2col_slice,bench_rate_bp_k2_s2_d3_s2,454
+im2col_slice,bench_rate_bp_k2_s2_d3,431
+im2col_slice,bench_rate_bp_k2_s2_d3_s0,499
+im2col_slice,bench_rate_bp_k2_s2_d3_s1,895
+im2col_slice,bench_rate_bp_k2_s2_d3_s2,434
 im2col_slice,bench_rate_bp_k2_s2_d3_s3,260
 im2col_slice,bench_rate_bp_k3,483
 im2col_slice,bench_rate_bp_k3_s0,503
 im2col_slice,bench_rate_bp_k3_s1,870
 im2col_slice,bench_rate_bp_k3_s2,446
 im2col_slice,bench_rate_bp_k3_s3,256
-im2col_slice,bench_rate_bp_k4_s2,436
-im2col_slice,bench_rate_bp_k4_s2_s0,500
-im2col_slice,bench_rate_bp_k4_s2_s1,875
+im2col_slice,bench_rate_bp_k4_s2,437
+im2col_slice,bench_rate_bp_k4_s2_s0,496
+im2col_slice,bench_rate_bp_k4_s2_s1,877
 im2col_slice,bench_rate_bp_k4_s2_s2,459
-im2col_slice,bench_rate_bp_k4_s2_s3,240
+im2col_slice,bench_rate_bp_k4_s2_s3,244
 im2col_slice,bench_rate_ctl_k3,1000
 im2col_slice,bench_rate_ctl_k3_s0,1000
 im2col_slice,bench_rate_ctl_k3_s1,1000
@@ -63,13 +63,18 @@ im2col_slice,bench_rate_k1_w18_s0,1000
 im2col_slice,bench_rate_k1_w18_s0_s0,1000
 im2col_slice,bench_rate_k2_d2,1000
 im2col_slice,bench_rate_k2_d2_s0,1000
-im2col_slice,bench_rate_k2_s2_g3,944
+im2col_slice,bench_rate_k2_s2_g3,1000
 im2col_slice,bench_rate_k2_s2_g3_s0,1000
 im2col_slice,bench_rate_k2_s2_g3_s0_s0,1000
-im2col_slice,bench_rate_k2_s2_g3_s1,993
-im2col_slice,bench_rate_k2_s2_g3_s2,889
+im2col_slice,bench_rate_k2_s2_g3_s1,1000
+im2col_slice,bench_rate_k2_s2_g3_s2,1000
 im2col_slice,bench_rate_k2_s3_d2,982
 im2col_slice,bench_rate_k2_s3_d2_s0,982
+im2col_slice,bench_rate_k2_s4_p10,1000
+im2col_slice,bench_rate_k2_s4_p10_s0,1000
+im2col_slice,bench_rate_k2_s4_p10_s1,1000
+im2col_slice,bench_rate_k2_s4_p10_s2,1000
+im2col_slice,bench_rate_k2_s4_p10_s3,1000
 im2col_slice,bench_rate_k3_d4,1000
 im2col_slice,bench_rate_k3_d4_s0,1000
 im2col_slice,bench_rate_k3_d4_s1,1000
@@ -84,10 +89,14 @@ im2col_slice,bench_rate_k3_s2_w20_s0,1000
 im2col_slice,bench_rate_k3_s2_w20_s1,1000
 im2col_slice,bench_rate_k3_s2_w20_s2,1000
 im2col_slice,bench_rate_k3_s2_w20_s3,1000
-im2col_slice,bench_rate_k3_s3_d4_s0,928
-im2col_slice,bench_rate_k3_s3_d4_s0_s0,928
+im2col_slice,bench_rate_k3_s3_d4_s0,941
+im2col_slice,bench_rate_k3_s3_d4_s0_s0,941
 im2col_slice,bench_rate_k3_s3_g10_s0,1000
 im2col_slice,bench_rate_k3_s3_g10_s0_s0,1000
+im2col_slice,bench_rate_k3_s3_g2_l13_s0,1000
+im2col_slice,bench_rate_k3_s3_g2_l13_s0_s0,1000
+im2col_slice,bench_rate_k3_s3_l13_s0,1000
+im2col_slice,bench_rate_k3_s3_l13_s0_s0,1000
 im2col_slice,bench_rate_k3_s3_w34,1000
 im2col_slice,bench_rate_k3_s3_w34_s0,1000
 im2col_slice,bench_rate_k3_s3_w34_s1,1000
@@ -151,6 +160,9 @@ im2col_slice,bench_rate_k5_s3_d2_s0,1000
 im2col_slice,bench_rate_k5_s3_d2_s0_s0,1000
 im2col_slice,bench_rate_k5_s3_tail_s0,1000
 im2col_slice,bench_rate_k5_s3_tail_s0_s0,1000
+im2col_slice,bench_rate_k5_s4_g10_top,1000
+im2col_slice,bench_rate_k5_s4_g10_top_s0,1000
+im2col_slice,bench_rate_k5_s4_g10_top_s1,1000
 im2col_slice,bench_rate_k5_s4_g3_top,980
 im2col_slice,bench_rate_k5_s4_g3_top_s0,991
 im2col_slice,bench_rate_k5_s4_g3_top_s1,946
@@ -261,18 +273,18 @@ im2col_slice,bench_rate_workload_s1,1000
 im2col_slice,bench_rate_workload_s2,1000
 im2col_slice,bench_rate_workload_s3,1000
 im2col_slice,bench_vectors_per_kcycle,4000
-im2col_slice,cell_area_um2,6555.56
-im2col_slice,core_area_um2,14113.4
-im2col_slice,die_area_um2,14177.6
+im2col_slice,cell_area_um2,6698.31
+im2col_slice,core_area_um2,14358.3
+im2col_slice,die_area_um2,14422.9
 im2col_slice,excepted_endpoints,0
 im2col_slice,exceptions,9
-im2col_slice,hold_slack_ns,0.003251
+im2col_slice,hold_slack_ns,0.003981
 im2col_slice,period_ns,1
-im2col_slice,power_mw,36.8251
-im2col_slice,setup_slack_ns,0.023254
-im2col_slice,synth_cells,30458
-im2col_slice,timed_endpoints,83411
-im2col_slice,wire_length_um,202218
+im2col_slice,power_mw,37.0798
+im2col_slice,setup_slack_ns,0.01576
+im2col_slice,synth_cells,31220
+im2col_slice,timed_endpoints,83871
+im2col_slice,wire_length_um,206473
 im2col_slice_16,bench_cycles,2934
 im2col_slice_16,bench_longest_write_refusal,8
 im2col_slice_16,bench_mbist_cycles,3990
@@ -315,33 +327,15 @@ im2col_slice_16,bench_rate_g16_k1_s0,1000
 im2col_slice_16,bench_rate_g16_k1_s1,1000
 im2col_slice_16,bench_rate_k1_g11_s0,843
 im2col_slice_16,bench_rate_k1_g11_s0_s0,843
-im2col_slice_16,bench_rate_k1_g14_s0,1000
-im2col_slice_16,bench_rate_k1_g14_s0_s0,1000
 im2col_slice_16,bench_rate_k1_h70,1000
 im2col_slice_16,bench_rate_k1_h70_s0,1000
 im2col_slice_16,bench_rate_k1_h70_s1,1000
 im2col_slice_16,bench_rate_k1_h70_s2,1000
 im2col_slice_16,bench_rate_k1_h70_s3,1000
-im2col_slice_16,bench_rate_k1_s2,889
-im2col_slice_16,bench_rate_k1_s2_s0,889
-im2col_slice_16,bench_rate_k1_s2_s1,889
-im2col_slice_16,bench_rate_k1_s2_s2,889
-im2col_slice_16,bench_rate_k1_s2_s3,889
-im2col_slice_16,bench_rate_k1_s3_g16_s0,773
-im2col_slice_16,bench_rate_k1_s3_g16_s0_s0,773
-im2col_slice_16,bench_rate_k1_s4_g16_s0,1000
-im2col_slice_16,bench_rate_k1_s4_g16_s0_s0,1000
-im2col_slice_16,bench_rate_k1_w18_s0,1000
-im2col_slice_16,bench_rate_k1_w18_s0_s0,1000
 im2col_slice_16,bench_rate_k2_d2,1000
 im2col_slice_16,bench_rate_k2_d2_s0,1000
 im2col_slice_16,bench_rate_k2_s0,1000
 im2col_slice_16,bench_rate_k2_s0_s0,1000
-im2col_slice_16,bench_rate_k2_s2_g3,499
-im2col_slice_16,bench_rate_k2_s2_g3_s0,646
-im2col_slice_16,bench_rate_k2_s2_g3_s0_s0,646
-im2col_slice_16,bench_rate_k2_s2_g3_s1,502
-im2col_slice_16,bench_rate_k2_s2_g3_s2,619
 im2col_slice_16,bench_rate_k2_s3_d2,982
 im2col_slice_16,bench_rate_k2_s3_d2_s0,982
 im2col_slice_16,bench_rate_k3_d4,1000
@@ -353,48 +347,8 @@ im2col_slice_16,bench_rate_k3_g4_s1,1000
 im2col_slice_16,bench_rate_k3_g4_s2,1000
 im2col_slice_16,bench_rate_k3_s2_d3,1000
 im2col_slice_16,bench_rate_k3_s2_d3_s0,1000
-im2col_slice_16,bench_rate_k3_s2_w20,1000
-im2col_slice_16,bench_rate_k3_s2_w20_s0,1000
-im2col_slice_16,bench_rate_k3_s2_w20_s1,1000
-im2col_slice_16,bench_rate_k3_s2_w20_s2,1000
-im2col_slice_16,bench_rate_k3_s2_w20_s3,1000
-im2col_slice_16,bench_rate_k3_s3_d4_s0,904
-im2col_slice_16,bench_rate_k3_s3_d4_s0_s0,904
-im2col_slice_16,bench_rate_k3_s3_g10_s0,530
-im2col_slice_16,bench_rate_k3_s3_g10_s0_s0,530
-im2col_slice_16,bench_rate_k3_s3_s0,864
-im2col_slice_16,bench_rate_k3_s3_s0_s0,864
-im2col_slice_16,bench_rate_k3_s3_w34,1000
-im2col_slice_16,bench_rate_k3_s3_w34_s0,1000
-im2col_slice_16,bench_rate_k3_s3_w34_s1,1000
-im2col_slice_16,bench_rate_k3_s3_w34_s2,1000
-im2col_slice_16,bench_rate_k3_s3_w34_s3,1000
-im2col_slice_16,bench_rate_k3_s4_d2_top,896
-im2col_slice_16,bench_rate_k3_s4_d2_top_s0,992
-im2col_slice_16,bench_rate_k3_s4_d2_top_s1,783
-im2col_slice_16,bench_rate_k3_s4_g11_s0,1000
-im2col_slice_16,bench_rate_k3_s4_g11_s0_s0,1000
-im2col_slice_16,bench_rate_k3_s4_w24,1000
-im2col_slice_16,bench_rate_k3_s4_w24_s0,1000
-im2col_slice_16,bench_rate_k3_s4_w24_s1,1000
-im2col_slice_16,bench_rate_k3_w20,1000
-im2col_slice_16,bench_rate_k3_w20_s0,1000
-im2col_slice_16,bench_rate_k3_w20_s1,1000
-im2col_slice_16,bench_rate_k3_w20_s2,1000
-im2col_slice_16,bench_rate_k3_w20_s3,1000
-im2col_slice_16,bench_rate_k4_s3_d2_s0,986
-im2col_slice_16,bench_rate_k4_s3_d2_s0_s0,986
 im2col_slice_16,bench_rate_k4_s3_d4,1000
 im2col_slice_16,bench_rate_k4_s3_d4_s0,1000
-im2col_slice_16,bench_rate_k4_s4_d3_r3_s0,1000
-im2col_slice_16,bench_rate_k4_s4_d3_r3_s0_s0,1000
-im2col_slice_16,bench_rate_k4_s4_d3_s0,955
-im2col_slice_16,bench_rate_k4_s4_d3_s0_s0,955
-im2col_slice_16,bench_rate_k4_s4_g13_s0,1000
-im2col_slice_16,bench_rate_k4_s4_g13_s0_s0,1000
-im2col_slice_16,bench_rate_k4_s4_w48,1000
-im2col_slice_16,bench_rate_k4_s4_w48_s0,1000
-im2col_slice_16,bench_rate_k4_s4_w48_s1,1000
 im2col_slice_16,bench_rate_k5_d2,1000
 im2col_slice_16,bench_rate_k5_d2_r3,1000
 im2col_slice_16,bench_rate_k5_d2_r3_s0,1000
@@ -414,33 +368,6 @@ im2col_slice_16,bench_rate_k5_g4,1000
 im2col_slice_16,bench_rate_k5_g4_s0,1000
 im2col_slice_16,bench_rate_k5_g4_s1,1000
 im2col_slice_16,bench_rate_k5_g4_s2,1000
-im2col_slice_16,bench_rate_k5_s2_g2,1000
-im2col_slice_16,bench_rate_k5_s2_g2_s0,1000
-im2col_slice_16,bench_rate_k5_s2_g2_s1,1000
-im2col_slice_16,bench_rate_k5_s2_g2_s2,1000
-im2col_slice_16,bench_rate_k5_s2_g2_s3,1000
-im2col_slice_16,bench_rate_k5_s2_g4,1000
-im2col_slice_16,bench_rate_k5_s2_g4_s0,1000
-im2col_slice_16,bench_rate_k5_s2_g4_s1,1000
-im2col_slice_16,bench_rate_k5_s2_g4_s2,1000
-im2col_slice_16,bench_rate_k5_s2_g4_s3,1000
-im2col_slice_16,bench_rate_k5_s3_d2_s0,991
-im2col_slice_16,bench_rate_k5_s3_d2_s0_s0,991
-im2col_slice_16,bench_rate_k5_s3_tail_s0,1000
-im2col_slice_16,bench_rate_k5_s3_tail_s0_s0,1000
-im2col_slice_16,bench_rate_k5_s4_g3_top,980
-im2col_slice_16,bench_rate_k5_s4_g3_top_s0,991
-im2col_slice_16,bench_rate_k5_s4_g3_top_s1,946
-im2col_slice_16,bench_rate_k5_w10,1000
-im2col_slice_16,bench_rate_k5_w10_s0,1000
-im2col_slice_16,bench_rate_k5_w10_s1,1000
-im2col_slice_16,bench_rate_k5_w10_s2,1000
-im2col_slice_16,bench_rate_k5_w10_s3,1000
-im2col_slice_16,bench_rate_k6_s2,1000
-im2col_slice_16,bench_rate_k6_s2_s0,1000
-im2col_slice_16,bench_rate_k6_s2_s1,1000
-im2col_slice_16,bench_rate_k6_s2_s2,1000
-im2col_slice_16,bench_rate_k6_s2_s3,1000
 im2col_slice_16,bench_rate_k7_d2_r3,1000
 im2col_slice_16,bench_rate_k7_d2_r3_s0,1000
 im2col_slice_16,bench_rate_k7_d2_r3_s1,1000
@@ -464,10 +391,6 @@ im2col_slice_16,bench_rate_k7_r3_s0,1000
 im2col_slice_16,bench_rate_k7_r3_s1,1000
 im2col_slice_16,bench_rate_k7_r3_s2,1000
 im2col_slice_16,bench_rate_k7_r3_s3,1000
-im2col_slice_16,bench_rate_k7_s2_g3_s0,1000
-im2col_slice_16,bench_rate_k7_s2_g3_s0_s0,1000
-im2col_slice_16,bench_rate_k7_s3_d2_s0,1000
-im2col_slice_16,bench_rate_k7_s3_d2_s0_s0,1000
 im2col_slice_16,bench_rate_left_k5_s2,1000
 im2col_slice_16,bench_rate_left_k5_s2_s0,1000
 im2col_slice_16,bench_rate_left_k5_s2_s1,1000
@@ -519,11 +442,6 @@ im2col_slice_16,bench_rate_rand_10_s1,1000
 im2col_slice_16,bench_rate_rand_10_s2,1000
 im2col_slice_16,bench_rate_rand_11,960
 im2col_slice_16,bench_rate_rand_11_s0,960
-im2col_slice_16,bench_rate_s4_d4_p15,1000
-im2col_slice_16,bench_rate_s4_d4_p15_s0,1000
-im2col_slice_16,bench_rate_s4_d4_p15_s1,1000
-im2col_slice_16,bench_rate_s4_d4_p15_s2,1000
-im2col_slice_16,bench_rate_s4_d4_p15_s3,1000
 im2col_slice_16,bench_rate_tall_k1,1000
 im2col_slice_16,bench_rate_tall_k1_s0,1000
 im2col_slice_16,bench_rate_tall_k1_s1,1000
@@ -540,18 +458,18 @@ im2col_slice_16,bench_rate_workload_s1,1000
 im2col_slice_16,bench_rate_workload_s2,1000
 im2col_slice_16,bench_rate_workload_s3,1000
 im2col_slice_16,bench_vectors_per_kcycle,4000
-im2col_slice_16,cell_area_um2,7343.06
-im2col_slice_16,core_area_um2,15352
-im2col_slice_16,die_area_um2,15418.8
+im2col_slice_16,cell_area_um2,7490.94
+im2col_slice_16,core_area_um2,15695.1
+im2col_slice_16,die_area_um2,15762.7
 im2col_slice_16,excepted_endpoints,0
 im2col_slice_16,exceptions,9
-im2col_slice_16,hold_slack_ns,0.002319
+im2col_slice_16,hold_slack_ns,0.004061
 im2col_slice_16,period_ns,1
-im2col_slice_16,power_mw,38.1021
-im2col_slice_16,setup_slack_ns,0.027787
-im2col_slice_16,synth_cells,33295
-im2col_slice_16,timed_endpoints,93579
-im2col_slice_16,wire_length_um,224862
+im2col_slice_16,power_mw,38.1945
+im2col_slice_16,setup_slack_ns,0.027421
+im2col_slice_16,synth_cells,34843
+im2col_slice_16,timed_endpoints,94039
+im2col_slice_16,wire_length_um,233348
 im2col_top,bench_cycles,3494
 im2col_top,bench_longest_write_refusal,8
 im2col_top,bench_mbist_cycles,3990
@@ -869,33 +787,15 @@ im2col_top_16,bench_rate_g16_k1_s0,1000
 im2col_top_16,bench_rate_g16_k1_s1,1000
 im2col_top_16,bench_rate_k1_g11_s0,843
 im2col_top_16,bench_rate_k1_g11_s0_s0,843
-im2col_top_16,bench_rate_k1_g14_s0,1000
-im2col_top_16,bench_rate_k1_g14_s0_s0,1000
 im2col_top_16,bench_rate_k1_h70,1000
 im2col_top_16,bench_rate_k1_h70_s0,1000
 im2col_top_16,bench_rate_k1_h70_s1,1000
 im2col_top_16,bench_rate_k1_h70_s2,1000
 im2col_top_16,bench_rate_k1_h70_s3,1000
-im2col_top_16,bench_rate_k1_s2,889
-im2col_top_16,bench_rate_k1_s2_s0,889
-im2col_top_16,bench_rate_k1_s2_s1,889
-im2col_top_16,bench_rate_k1_s2_s2,889
-im2col_top_16,bench_rate_k1_s2_s3,889
-im2col_top_16,bench_rate_k1_s3_g16_s0,773
-im2col_top_16,bench_rate_k1_s3_g16_s0_s0,773
-im2col_top_16,bench_rate_k1_s4_g16_s0,1000
-im2col_top_16,bench_rate_k1_s4_g16_s0_s0,1000
-im2col_top_16,bench_rate_k1_w18_s0,1000
-im2col_top_16,bench_rate_k1_w18_s0_s0,1000
 im2col_top_16,bench_rate_k2_d2,1000
 im2col_top_16,bench_rate_k2_d2_s0,1000
 im2col_top_16,bench_rate_k2_s0,1000
 im2col_top_16,bench_rate_k2_s0_s0,1000
-im2col_top_16,bench_rate_k2_s2_g3,499
-im2col_top_16,bench_rate_k2_s2_g3_s0,646
-im2col_top_16,bench_rate_k2_s2_g3_s0_s0,646
-im2col_top_16,bench_rate_k2_s2_g3_s1,502
-im2col_top_16,bench_rate_k2_s2_g3_s2,619
 im2col_top_16,bench_rate_k2_s3_d2,982
 im2col_top_16,bench_rate_k2_s3_d2_s0,982
 im2col_top_16,bench_rate_k3_d4,1000
@@ -907,48 +807,8 @@ im2col_top_16,bench_rate_k3_g4_s1,1000
 im2col_top_16,bench_rate_k3_g4_s2,1000
 im2col_top_16,bench_rate_k3_s2_d3,1000
 im2col_top_16,bench_rate_k3_s2_d3_s0,1000
-im2col_top_16,bench_rate_k3_s2_w20,1000
-im2col_top_16,bench_rate_k3_s2_w20_s0,1000
-im2col_top_16,bench_rate_k3_s2_w20_s1,1000
-im2col_top_16,bench_rate_k3_s2_w20_s2,1000
-im2col_top_16,bench_rate_k3_s2_w20_s3,1000
-im2col_top_16,bench_rate_k3_s3_d4_s0,904
-im2col_top_16,bench_rate_k3_s3_d4_s0_s0,904
-im2col_top_16,bench_rate_k3_s3_g10_s0,530
-im2col_top_16,bench_rate_k3_s3_g10_s0_s0,530
-im2col_top_16,bench_rate_k3_s3_s0,864
-im2col_top_16,bench_rate_k3_s3_s0_s0,864
-im2col_top_16,bench_rate_k3_s3_w34,1000
-im2col_top_16,bench_rate_k3_s3_w34_s0,1000
-im2col_top_16,bench_rate_k3_s3_w34_s1,1000
-im2col_top_16,bench_rate_k3_s3_w34_s2,1000
-im2col_top_16,bench_rate_k3_s3_w34_s3,1000
-im2col_top_16,bench_rate_k3_s4_d2_top,896
-im2col_top_16,bench_rate_k3_s4_d2_top_s0,992
-im2col_top_16,bench_rate_k3_s4_d2_top_s1,783
-im2col_top_16,bench_rate_k3_s4_g11_s0,1000
-im2col_top_16,bench_rate_k3_s4_g11_s0_s0,1000
-im2col_top_16,bench_rate_k3_s4_w24,1000
-im2col_top_16,bench_rate_k3_s4_w24_s0,1000
-im2col_top_16,bench_rate_k3_s4_w24_s1,1000
-im2col_top_16,bench_rate_k3_w20,1000
-im2col_top_16,bench_rate_k3_w20_s0,1000
-im2col_top_16,bench_rate_k3_w20_s1,1000
-im2col_top_16,bench_rate_k3_w20_s2,1000
-im2col_top_16,bench_rate_k3_w20_s3,1000
-im2col_top_16,bench_rate_k4_s3_d2_s0,986
-im2col_top_16,bench_rate_k4_s3_d2_s0_s0,986
 im2col_top_16,bench_rate_k4_s3_d4,1000
 im2col_top_16,bench_rate_k4_s3_d4_s0,1000
-im2col_top_16,bench_rate_k4_s4_d3_r3_s0,1000
-im2col_top_16,bench_rate_k4_s4_d3_r3_s0_s0,1000
-im2col_top_16,bench_rate_k4_s4_d3_s0,955
-im2col_top_16,bench_rate_k4_s4_d3_s0_s0,955
-im2col_top_16,bench_rate_k4_s4_g13_s0,1000
-im2col_top_16,bench_rate_k4_s4_g13_s0_s0,1000
-im2col_top_16,bench_rate_k4_s4_w48,1000
-im2col_top_16,bench_rate_k4_s4_w48_s0,1000
-im2col_top_16,bench_rate_k4_s4_w48_s1,1000
 im2col_top_16,bench_rate_k5_d2,1000
 im2col_top_16,bench_rate_k5_d2_r3,1000
 im2col_top_16,bench_rate_k5_d2_r3_s0,1000
@@ -968,33 +828,6 @@ im2col_top_16,bench_rate_k5_g4,1000
 im2col_top_16,bench_rate_k5_g4_s0,1000
 im2col_top_16,bench_rate_k5_g4_s1,1000
 im2col_top_16,bench_rate_k5_g4_s2,1000
-im2col_top_16,bench_rate_k5_s2_g2,1000
-im2col_top_16,bench_rate_k5_s2_g2_s0,1000
-im2col_top_16,bench_rate_k5_s2_g2_s1,1000
-im2col_top_16,bench_rate_k5_s2_g2_s2,1000
-im2col_top_16,bench_rate_k5_s2_g2_s3,1000
-im2col_top_16,bench_rate_k5_s2_g4,1000
-im2col_top_16,bench_rate_k5_s2_g4_s0,1000
-im2col_top_16,bench_rate_k5_s2_g4_s1,1000
-im2col_top_16,bench_rate_k5_s2_g4_s2,1000
-im2col_top_16,bench_rate_k5_s2_g4_s3,1000
-im2col_top_16,bench_rate_k5_s3_d2_s0,991
-im2col_top_16,bench_rate_k5_s3_d2_s0_s0,991
-im2col_top_16,bench_rate_k5_s3_tail_s0,1000
-im2col_top_16,bench_rate_k5_s3_tail_s0_s0,1000
-im2col_top_16,bench_rate_k5_s4_g3_top,980
-im2col_top_16,bench_rate_k5_s4_g3_top_s0,991
-im2col_top_16,bench_rate_k5_s4_g3_top_s1,946
-im2col_top_16,bench_rate_k5_w10,1000
-im2col_top_16,bench_rate_k5_w10_s0,1000
-im2col_top_16,bench_rate_k5_w10_s1,1000
-im2col_top_16,bench_rate_k5_w10_s2,1000
-im2col_top_16,bench_rate_k5_w10_s3,1000
-im2col_top_16,bench_rate_k6_s2,1000
-im2col_top_16,bench_rate_k6_s2_s0,1000
-im2col_top_16,bench_rate_k6_s2_s1,1000
-im2col_top_16,bench_rate_k6_s2_s2,1000
-im2col_top_16,bench_rate_k6_s2_s3,1000
 im2col_top_16,bench_rate_k7_d2_r3,1000
 im2col_top_16,bench_rate_k7_d2_r3_s0,1000
 im2col_top_16,bench_rate_k7_d2_r3_s1,1000
@@ -1018,10 +851,6 @@ im2col_top_16,bench_rate_k7_r3_s0,1000
 im2col_top_16,bench_rate_k7_r3_s1,1000
 im2col_top_16,bench_rate_k7_r3_s2,1000
 im2col_top_16,bench_rate_k7_r3_s3,1000
-im2col_top_16,bench_rate_k7_s2_g3_s0,1000
-im2col_top_16,bench_rate_k7_s2_g3_s0_s0,1000
-im2col_top_16,bench_rate_k7_s3_d2_s0,1000
-im2col_top_16,bench_rate_k7_s3_d2_s0_s0,1000
 im2col_top_16,bench_rate_left_k5_s2,1000
 im2col_top_16,bench_rate_left_k5_s2_s0,1000
 im2col_top_16,bench_rate_left_k5_s2_s1,1000
@@ -1073,11 +902,6 @@ im2col_top_16,bench_rate_rand_10_s1,1000
 im2col_top_16,bench_rate_rand_10_s2,1000
 im2col_top_16,bench_rate_rand_11,960
 im2col_top_16,bench_rate_rand_11_s0,960
-im2col_top_16,bench_rate_s4_d4_p15,1000
-im2col_top_16,bench_rate_s4_d4_p15_s0,1000
-im2col_top_16,bench_rate_s4_d4_p15_s1,1000
-im2col_top_16,bench_rate_s4_d4_p15_s2,1000
-im2col_top_16,bench_rate_s4_d4_p15_s3,1000
 im2col_top_16,bench_rate_tall_k1,1000
 im2col_top_16,bench_rate_tall_k1_s0,1000
 im2col_top_16,bench_rate_tall_k1_s1,1000
@@ -1094,19 +918,19 @@ im2col_top_16,bench_rate_workload_s1,1000
 im2col_top_16,bench_rate_workload_s2,1000
 im2col_top_16,bench_rate_workload_s3,1000
 im2col_top_16,bench_vectors_per_kcycle,4000
-im2col_top_16,cell_area_um2,3282.5
-im2col_top_16,core_area_um2,126062
-im2col_top_16,die_area_um2,126358
+im2col_top_16,cell_area_um2,3310.08
+im2col_top_16,core_area_um2,127350
+im2col_top_16,die_area_um2,127650
 im2col_top_16,excepted_endpoints,3372
 im2col_top_16,exceptions,26
-im2col_top_16,hold_slack_ns,0.0052
+im2col_top_16,hold_slack_ns,0.004082
 im2col_top_16,max_delays_ns,36.5
 im2col_top_16,period_ns,1
-im2col_top_16,power_mw,232.583
-im2col_top_16,setup_slack_ns,0.043346
+im2col_top_16,power_mw,233.372
+im2col_top_16,setup_slack_ns,0.035644
 im2col_top_16,synth_cells,11453
 im2col_top_16,timed_endpoints,38971
-im2col_top_16,wire_length_um,493691
+im2col_top_16,wire_length_um,510737
 im2col_top_eco,bench_cycles,3459
 im2col_top_eco,bench_longest_write_refusal,8
 im2col_top_eco,bench_mbist_cycles,3990
