@@ -10,9 +10,9 @@ described in the Specification, the ports and registers in the Interface
 document, and the scan chains and the BIST procedure for the tester in the
 Production test document.
 
-The figures below come from the routed layouts of release 1.3 (commit
-969cad0, and bf28dfd for the 16-column top's ECO) and from the whole
-sign-off runs of both levels on them. The views
+The figures below come from the routed layouts of release 1.4 (commit
+562412c, and fafa002 for the 16-column top) and from the whole sign-off
+runs of both levels on them. The views
 of those layouts are the ones committed in ``views/``. Release 1.1 changed
 the top of release 1.0 by a metal-only ECO (``runs/eco-1.1.rst``), whose
 views stay in ``views/im2col_top_eco/`` under the same file names. Release
@@ -898,7 +898,7 @@ files in ``handoff/test/im2col_top_16/``, all named after the cells, and
 ``make COLUMNS=16 handoff`` builds its GDS, netlists and SPEF. Every rule
 of these notes holds for it, with the figures below in place of the
 12-column product's. The figures come from the whole sign-off runs of
-release 1.3's layouts (``runs/repairs-1.3.rst``) and from the project's own
+release 1.4's layouts (``runs/repairs-1.4.rst``) and from the project's own
 checks of the same layouts, but for the mbist row.
 
 .. list-table::
@@ -922,12 +922,12 @@ checks of the same layouts, but for the mbist row.
      - the same array and pattern from (27.452, 15.020) um, and the same
        straps (``im2col_top_16_bumps.csv``)
    * - power at the workload, typical corner
-     - 227.1 mW (slices 36.8 mW each)
-     - 232.6 mW (slices 38.1 mW each)
+     - 228.2 mW (slices 37.1 mW each)
+     - 233.4 mW (slices 38.2 mW each)
    * - static IR drop at the workload, worse rail
-     - top 1.362% (VSS; 1.337% on VDD), slice 0.208%, 1.962% together
+     - top 1.173% (VSS; 1.132% on VDD), slice 0.212%, 1.731% together
        at 1.25 times
-     - top 1.403% (VSS; 1.349% on VDD), slice 0.208%, 2.014% together
+     - top 1.339% (VSS; 1.195% on VDD), slice 0.226%, 1.935% together
        at 1.25 times
    * - power and IR drop in mbist, measured on the layouts before
        release 1.2
@@ -935,22 +935,25 @@ checks of the same layouts, but for the mbist row.
      - top 185.5 mW and 1.507%, slice 30.1 mW and 0.208%
        (``runs/mbist-power.rst``)
    * - clock insertion at the top's ``clk`` pin, slow corner
-     - 332.6 ps mean register insertion, slice registers at most 31.4 ps
+     - 352.5 ps mean register insertion, slice registers at most 23.5 ps
        from the top's mean
-     - 352.8 ps, slice registers at most 26.6 ps from the top's mean
+     - 359.3 ps, slice registers at most 25.1 ps from the top's mean
    * - worst slack at the engine ports, slow corner (flat)
-     - ``eng2_ready`` into ``u_slice2`` +14.8 ps
-     - ``eng0_ready`` into ``u_slice0`` +49.8 ps
+     - ``eng3_ready`` into ``u_slice3`` +63.3 ps
+     - ``eng3_ready`` into ``u_slice3`` +30.0 ps
    * - worst setup and hold, flat, every mode
-     - +2.2 ps (``scan_out[2]``, func) and +3.7 ps
-     - +5.1 ps (``scan_out[0]``, func) and +3.2 ps
+     - +6.1 ps (``scan_out[2]``, func) and +4.2 ps
+     - +7.0 ps (``scan_out[5]``, func) and +4.4 ps
    * - scan chains
      - 5,504 to 5,508 flops a top chain, 55.1 us a load at 100 MHz
      - 6,121 to 6,124 flops a top chain, 61.2 us a load at 100 MHz
    * - rates
      - every class of the Specification's table
      - the Specification's method at 16 columns; 1x1 kernels and strides
-       of 2 and more run slower than at 12 columns (Design review X2)
+       of 2 and more run slower than at 12 columns (Design review X2).
+       Three one-run layers miss it by 6 to 46 cycles (4x4 stride 4 with
+       two groups, 3x3 stride 3 with five groups and 7x7 stride 3 with six
+       groups; README, Open items)
 
 Known limitations
 -----------------
@@ -968,16 +971,16 @@ Known limitations
        1,320). Neither level's draw found a marker
        outside the classes that stock blocks also break.
    * - Hold margins are small at the fast corner.
-     - At sign-off +0.2 ps in the slice. Flat timing of both levels gives
-       +4.4 ps in every mode, and its worst setup slack is +3.5 ps
-       (``scan_out[2]``).
+     - At sign-off +4.0 ps in the slice and +4.1 ps at the top. Flat
+       timing of both levels gives +4.2 ps in every mode, and its worst
+       setup slack is +6.1 ps (``scan_out[2]``).
    * - Timing through the SRAMs rests on their typical-only Liberty with a
        10% derate, so it is an estimate.
      - Every figure of paths through ``fakeram_256x64`` and
        ``fakeram_256x128``.
    * - Power and IR drop rest on the estimated SRAM power. Capture is
        measured on its pattern shifting at 1 GHz.
-     - The top 224.6 mW in func (release 1.2), and on release 1.1's
+     - The top 228.2 mW in func (release 1.4), and on release 1.1's
        layouts 212.1 mW in capture and 114.6 mW in shift, with 36.4, 35.0
        and 17.6 mW for each slice.
    * - The slice has 12 window columns, below the plan's 16.

@@ -579,7 +579,7 @@ placer's estimate of the fullest tile instead.
      - 0 (default draw)
      - 3,283
    * - release 1.4, repaired RTL
-     - 472bebe
+     - fc106de
      - slice
      - sign-off
      - +15.8
@@ -589,7 +589,7 @@ placer's estimate of the fullest tile instead.
      - 0 (default draw)
      - 6,698
    * - derivative 1.4, repaired RTL
-     - 472bebe
+     - 562412c
      - slice 16
      - sign-off
      - +27.4
@@ -598,6 +598,26 @@ placer's estimate of the fullest tile instead.
      - overflow 0
      - 0 (default draw)
      - 7,491
+   * - release 1.4; tree and latches as in fafa002 and 562412c
+     - 562412c
+     - top
+     - sign-off
+     - +48.9
+     - 0
+     - +4.1
+     - overflow 0
+     - 0 (default draw)
+     - 3,299
+   * - derivative 1.4; tree held to the latest slice
+     - fafa002
+     - top 16
+     - sign-off
+     - +35.6
+     - 0
+     - +4.1
+     - overflow 0
+     - 0 (default draw)
+     - 3,310
 
 
 Records

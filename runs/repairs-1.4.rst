@@ -195,3 +195,70 @@ and at both tops repaired shift-mode hold (41 and 66 ends, worst −2.8 and
 −7.6 ps, with 42 and 73 cells). Its worst setup slack after the ECO was
 +8.1 ps (slice), +4.6 ps (slice, 16 columns), +0.2 ps (top) and +9.6 ps
 (top, 16 columns).
+
+Sign-off
+--------
+
+Whole runs with ``--record`` (``runs/signoff.csv``). The first runs of the
+slices (472bebe) failed the target check's fault case, whose clean run
+reads the top's layout too: the top's slice 0 lagged the top's register
+mean by 41.1 ps at 12 columns and 47.2 ps at 16, against 40::
+
+   FAIL block_clocks: slice registers at most 41.1 ps from the top's register mean (at most 40); u_slice0 registers +41.1 ps from the top's mean at slow
+
+The top's tree counted its registers' target from the earliest slice, and
+slice 0, which a delay buffer had put 6 to 13 ps after the others, then lay
+far behind. The tree now holds the top's mean no more than 22 ps ahead of
+the latest slice (fafa002), and the lag fell to 23.5 and 25.1 ps. The
+12-column top's next run then failed port skew::
+
+   fail port_skew/func/SS/clk: 0.06275 ns (at most 0.05), scan_lockup_0_1/CLK at 0.2911, mean 0.3539; 8 of 299 port registers over
+
+The ECO read the port registers' mean 24 ps later than sign-off (378.0
+against 353.9 ps), as it did at 16 columns, and held the latches to 50 ps
+of its own mean. The tops' ECO keeps 64 ps at both widths now (562412c);
+the next run read 46.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - verdict
+     - setup, hold (ps)
+     - power, IR drop
+   * - ``im2col_slice``
+     - fc106de
+     - OPEN: mutants (25 of 30), goals (die area)
+     - +15.8, +4.0
+     - 37.1 mW, 0.212%
+   * - ``im2col_slice_16``
+     - 562412c
+     - OPEN: bench, coverage, mutants, gatesim (rate misses)
+     - +27.4, +4.1
+     - 38.2 mW, 0.226%
+   * - ``im2col_top``
+     - 562412c
+     - FAIL: mutants (25 of 30, pending row added in fc106de); open: levels
+     - +48.9, +4.1
+     - 228.2 mW, 1.173% (VSS)
+   * - ``im2col_top_16``
+     - fafa002
+     - OPEN: bench, coverage, mutants, gatesim, levels
+     - +35.6, +4.1
+     - 233.4 mW, 1.339% (VSS)
+
+The top's mutant check caught 25 of 30. Its survivors are bit 4 of a
+slice's ``block_top`` stuck at 1, bit 3 of the requester's
+``segment_next_residue`` inverted, the stride-3 column class in
+``order_reach`` stuck, the APB reset synchronizer's bypass input inverted
+and the TAP's running synchronizer never reset. No test was written for
+them in this release. The summed IR drop at 1.25 times the workload's power
+is 1.731% (12 columns) and 1.935% (16). Flat timing passes every mode at
+both widths (worst setup +6.1 and +7.0 ps at ``scan_out``, hold +4.2 and
++4.4 ps), and the scan shift, BIST, reset, chain-map and bump checks pass on
+both products' netlists.
+
+Not run: a ``--release`` run, the capture pattern shifting at 100 MHz
+(signoff is still 1.6d, which refused it on release 1.3), and a whole run
+of the 12-column top after the pending row of its mutant check.

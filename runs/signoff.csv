@@ -487,21 +487,21 @@ im2col_top,bench_rate_bank0_next_s0,1000
 im2col_top,bench_rate_bank0_next_s1,1000
 im2col_top,bench_rate_bank0_next_s2,1000
 im2col_top,bench_rate_bank0_next_s3,1000
-im2col_top,bench_rate_bp_k2_s2_d3,435
-im2col_top,bench_rate_bp_k2_s2_d3_s0,504
-im2col_top,bench_rate_bp_k2_s2_d3_s1,869
-im2col_top,bench_rate_bp_k2_s2_d3_s2,454
+im2col_top,bench_rate_bp_k2_s2_d3,431
+im2col_top,bench_rate_bp_k2_s2_d3_s0,499
+im2col_top,bench_rate_bp_k2_s2_d3_s1,895
+im2col_top,bench_rate_bp_k2_s2_d3_s2,434
 im2col_top,bench_rate_bp_k2_s2_d3_s3,260
 im2col_top,bench_rate_bp_k3,483
 im2col_top,bench_rate_bp_k3_s0,503
 im2col_top,bench_rate_bp_k3_s1,870
 im2col_top,bench_rate_bp_k3_s2,446
 im2col_top,bench_rate_bp_k3_s3,256
-im2col_top,bench_rate_bp_k4_s2,436
-im2col_top,bench_rate_bp_k4_s2_s0,500
-im2col_top,bench_rate_bp_k4_s2_s1,875
+im2col_top,bench_rate_bp_k4_s2,437
+im2col_top,bench_rate_bp_k4_s2_s0,496
+im2col_top,bench_rate_bp_k4_s2_s1,877
 im2col_top,bench_rate_bp_k4_s2_s2,459
-im2col_top,bench_rate_bp_k4_s2_s3,240
+im2col_top,bench_rate_bp_k4_s2_s3,244
 im2col_top,bench_rate_ctl_k3,1000
 im2col_top,bench_rate_ctl_k3_s0,1000
 im2col_top,bench_rate_ctl_k3_s1,1000
@@ -534,13 +534,18 @@ im2col_top,bench_rate_k1_w18_s0,1000
 im2col_top,bench_rate_k1_w18_s0_s0,1000
 im2col_top,bench_rate_k2_d2,1000
 im2col_top,bench_rate_k2_d2_s0,1000
-im2col_top,bench_rate_k2_s2_g3,944
+im2col_top,bench_rate_k2_s2_g3,1000
 im2col_top,bench_rate_k2_s2_g3_s0,1000
 im2col_top,bench_rate_k2_s2_g3_s0_s0,1000
-im2col_top,bench_rate_k2_s2_g3_s1,993
-im2col_top,bench_rate_k2_s2_g3_s2,889
+im2col_top,bench_rate_k2_s2_g3_s1,1000
+im2col_top,bench_rate_k2_s2_g3_s2,1000
 im2col_top,bench_rate_k2_s3_d2,982
 im2col_top,bench_rate_k2_s3_d2_s0,982
+im2col_top,bench_rate_k2_s4_p10,1000
+im2col_top,bench_rate_k2_s4_p10_s0,1000
+im2col_top,bench_rate_k2_s4_p10_s1,1000
+im2col_top,bench_rate_k2_s4_p10_s2,1000
+im2col_top,bench_rate_k2_s4_p10_s3,1000
 im2col_top,bench_rate_k3_d4,1000
 im2col_top,bench_rate_k3_d4_s0,1000
 im2col_top,bench_rate_k3_d4_s1,1000
@@ -555,10 +560,14 @@ im2col_top,bench_rate_k3_s2_w20_s0,1000
 im2col_top,bench_rate_k3_s2_w20_s1,1000
 im2col_top,bench_rate_k3_s2_w20_s2,1000
 im2col_top,bench_rate_k3_s2_w20_s3,1000
-im2col_top,bench_rate_k3_s3_d4_s0,928
-im2col_top,bench_rate_k3_s3_d4_s0_s0,928
+im2col_top,bench_rate_k3_s3_d4_s0,941
+im2col_top,bench_rate_k3_s3_d4_s0_s0,941
 im2col_top,bench_rate_k3_s3_g10_s0,1000
 im2col_top,bench_rate_k3_s3_g10_s0_s0,1000
+im2col_top,bench_rate_k3_s3_g2_l13_s0,1000
+im2col_top,bench_rate_k3_s3_g2_l13_s0_s0,1000
+im2col_top,bench_rate_k3_s3_l13_s0,1000
+im2col_top,bench_rate_k3_s3_l13_s0_s0,1000
 im2col_top,bench_rate_k3_s3_w34,1000
 im2col_top,bench_rate_k3_s3_w34_s0,1000
 im2col_top,bench_rate_k3_s3_w34_s1,1000
@@ -622,6 +631,9 @@ im2col_top,bench_rate_k5_s3_d2_s0,1000
 im2col_top,bench_rate_k5_s3_d2_s0_s0,1000
 im2col_top,bench_rate_k5_s3_tail_s0,1000
 im2col_top,bench_rate_k5_s3_tail_s0_s0,1000
+im2col_top,bench_rate_k5_s4_g10_top,1000
+im2col_top,bench_rate_k5_s4_g10_top_s0,1000
+im2col_top,bench_rate_k5_s4_g10_top_s1,1000
 im2col_top,bench_rate_k5_s4_g3_top,980
 im2col_top,bench_rate_k5_s4_g3_top_s0,991
 im2col_top,bench_rate_k5_s4_g3_top_s1,946
@@ -732,19 +744,19 @@ im2col_top,bench_rate_workload_s1,1000
 im2col_top,bench_rate_workload_s2,1000
 im2col_top,bench_rate_workload_s3,1000
 im2col_top,bench_vectors_per_kcycle,4000
-im2col_top,cell_area_um2,3274.52
-im2col_top,core_area_um2,121402
-im2col_top,die_area_um2,121687
+im2col_top,cell_area_um2,3298.52
+im2col_top,core_area_um2,122294
+im2col_top,die_area_um2,122582
 im2col_top,excepted_endpoints,3372
 im2col_top,exceptions,26
-im2col_top,hold_slack_ns,0.002182
+im2col_top,hold_slack_ns,0.004053
 im2col_top,max_delays_ns,36.5
 im2col_top,period_ns,1
-im2col_top,power_mw,227.127
-im2col_top,setup_slack_ns,0.015627
+im2col_top,power_mw,228.19
+im2col_top,setup_slack_ns,0.048889
 im2col_top,synth_cells,11459
 im2col_top,timed_endpoints,37947
-im2col_top,wire_length_um,483756
+im2col_top,wire_length_um,471449
 im2col_top_16,bench_cycles,2934
 im2col_top_16,bench_longest_write_refusal,8
 im2col_top_16,bench_mbist_cycles,3990
